@@ -1,0 +1,310 @@
+Rasterizer interface
+====================
+
+The rasterizer takes segments on a 128-bit valid/ready stream, renders one
+64x32 tile for each group of segments and streams its coverage as 8-bit alpha
+values, four per beat, on a 32-bit valid/ready stream. A 32-bit AXI4-Lite slave
+gives control, status and counters. This document gives everything that is
+seen at the ports. The arithmetic that turns segments into alpha values is in
+the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 83.3 MHz (12.0 ns), duty cycle 45% to 55%
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two outside the block
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``aresetn``
+     - in
+     - 1
+     - async
+     - AXI reset, active low
+   * - ``seg_valid``
+     - in
+     - 1
+     - ``clk``
+     - segment valid
+   * - ``seg_ready``
+     - out
+     - 1
+     - ``clk``
+     - segment ready
+   * - ``seg_data``
+     - in
+     - 128
+     - ``clk``
+     - segment word
+   * - ``cov_valid``
+     - out
+     - 1
+     - ``clk``
+     - coverage beat valid
+   * - ``cov_ready``
+     - in
+     - 1
+     - ``clk``
+     - coverage beat ready
+   * - ``cov_data``
+     - out
+     - 32
+     - ``clk``
+     - four alpha values
+   * - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:0]``
+     - in, out, in
+     -
+     - ``aclk``
+     - write address
+   * - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``aclk``
+     - write data
+   * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
+     - out, in, out
+     -
+     - ``aclk``
+     - write response, always OKAY
+   * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:0]``
+     - in, out, in
+     -
+     - ``aclk``
+     - read address
+   * - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``aclk``
+     - read data, always OKAY
+   * - ``irq``
+     - out
+     - 1
+     - ``aclk``
+     - interrupt, active high level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Clocks
+------
+
+``aclk`` is ``clk`` divided by two outside the block, and its rising edges
+coincide with every other rising edge of ``clk``. Paths between the two clocks
+are synchronous. At the block's pins, an ``aclk`` edge may lead or lag its
+``clk`` edge by at most 0.15 ns, and this skew is added to the setup and hold
+uncertainty between the two clocks. The high time of ``clk`` lies between 5.4
+and 6.6 ns. SRAM read data follows the falling edge of ``clk``, so the read
+paths are timed with the falling edge at 6.6 ns.
+
+Segment word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 23:0
+     - x0, signed 16.8 pixels, tile-relative
+   * - 47:24
+     - y0
+   * - 71:48
+     - x1
+   * - 95:72
+     - y1
+   * - 111:96
+     - path tag
+   * - 112
+     - fill rule (0 non-zero, 1 even-odd)
+   * - 113
+     - last segment of the group
+   * - 127:114
+     - reserved, ignored
+
+Groups and tiles
+----------------
+
+A group is the run of segments up to and including one with ``last`` set.
+Every group produces exactly one tile of 512 beats, even when no segment
+touches the tile. The fill rule of the group's last segment applies to the
+whole tile. Segments of one group may be processed in any order, and the result
+does not depend on it.
+
+A segment whose tag differs from the tag of the open group closes that group at
+the previous segment, as if that segment had ``last`` set. The tile is emitted
+with the previous segment's fill rule, the sticky ``TAG_ERROR`` bit is set, and
+the new segment opens the next group. The error is raised only between two
+segments of one group, never for the first segment after a ``last``.
+
+Endpoints may lie anywhere in the 16.8 range. Crossings with the tile's edges
+are computed from the segment's lower endpoint with slopes of 16 fractional
+bits, so a crossing is exact to one unit (1/256 pixel) for an endpoint within
+one tile of the tile, and to five units for an endpoint 1,000 pixels away.
+
+Coverage stream
+---------------
+
+Beat k of a tile (0 to 511) carries row k / 16, columns 4 (k mod 16) to
+4 (k mod 16) + 3, with column 4 (k mod 16) in bits 7:0. Row 0 is y in [0, 1)
+pixel. A tile takes 512 cycles while ``cov_ready`` stays high. The stream has
+no framing, so the compositor counts 512 beats a tile.
+
+Handshakes
+----------
+
+``seg_data`` and ``seg_valid`` go straight into flops, and ``seg_ready``,
+``cov_valid`` and ``cov_data`` come straight from flops. ``cov_ready`` acts in
+the cycle of the transfer. The segment port accepts only when the post-reset
+clear has finished and either ``ENABLE`` is set or a group is open.
+
+The first segment accepted after ``seg_ready`` rises has its first SRAM write
+within 24 cycles of its acceptance.
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time. A write is taken when both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
+``s_axi_wready`` then rise together for one cycle, and ``s_axi_bvalid`` follows
+and is held until ``s_axi_bready``. A read is taken while no read response is
+pending, and ``s_axi_rvalid`` is held until ``s_axi_rready``. Both responses are
+always OKAY. Address bits 1:0 are ignored. An address outside the map reads 0
+and ignores writes. Byte strobes apply to ``CONTROL``; ``STATUS`` and ``COMMAND``
+act on bits whose byte strobe is set.
+
+When a read and a write of the same register are taken at the same ``aclk``
+edge, the read returns the value from before the write.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``CONTROL``
+     - read/write
+     - 0
+     - bit 0 ``ENABLE``: take new groups; bit 1 ``IRQ_ENABLE``
+   * - 0x04
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - bit 0 ``TAG_ERROR`` (sticky, write 1 to clear); bit 1 ``INIT_DONE`` (read
+       only, the post-reset clear has finished); bit 2 ``GROUP_OPEN`` (read only)
+   * - 0x08
+     - ``COMMAND``
+     - write only, reads 0
+     - 0
+     - bit 0 ``CLEAR_COUNTERS``: writing 1 clears the three counters once
+   * - 0x0C
+     - ``SEGMENTS``
+     - read only
+     - 0
+     - segments accepted, wrapping
+   * - 0x10
+     - ``TILES``
+     - read only
+     - 0
+     - tiles whose last beat has been transferred, wrapping
+   * - 0x14
+     - ``CONTRIBUTIONS``
+     - read only
+     - 0
+     - cell contributions sent by the walkers, wrapping
+   * - 0x18
+     - ``CONFIG``
+     - read only
+     - WALKERS
+     - bits 3:0 the number of walkers
+
+``irq`` is ``TAG_ERROR`` and ``IRQ_ENABLE``, registered on ``aclk``.
+
+A counter read returns the count at the ``aclk`` edge that takes the read
+address. A ``STATUS`` clear or a ``COMMAND`` is held as a level until the core
+acknowledges it, so it acts exactly once. The write response does not wait for
+it. While the core is in reset, the request waits and acts after the reset;
+both actions only clear, so an action repeated by a reset in mid-handshake
+changes nothing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+     - first transfer after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - the whole core: open group, walkers, queues, the tile in progress,
+       counters, ``TAG_ERROR``; both buffers are cleared again in 512 cycles
+     - ``CONTROL``
+     - ``seg_ready`` rises about 515 cycles after ``rst_n`` rises;
+       ``cov_valid`` stays low until the next group's tile
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - ``CONTROL`` (so ``ENABLE`` and ``IRQ_ENABLE`` are 0), pending AXI
+       transfers and ``irq``
+     - the core, its counters and ``TAG_ERROR``
+     - the AXI ready outputs rise within 3 ``aclk`` cycles of the release
+
+``rst_n`` clears ``seg_ready`` and ``cov_valid`` asynchronously, so neither port
+transfers from the moment it falls. Every other core flop is reset through the
+``clk`` two-stage synchronizer, so its reset value appears at a clock edge.
+``aresetn`` clears the AXI ready and valid outputs asynchronously, and the rest
+of the AXI side through its own synchronizer. In test mode both synchronized
+resets are taken from their ports.
+
+A tile interrupted by ``rst_n`` is abandoned. The compositor, which shares
+``rst_n``, restarts its beat count, and output resumes at beat 0 of the next
+group's tile. When ``aresetn`` alone clears ``ENABLE``, the core finishes the
+open group and takes no new group until ``ENABLE`` is set again.
+
+Scan
+----
+
+In scan shift (``scan_en`` = 1, ``test_mode`` = 1) both clock ports carry the
+25 MHz test clock, every flop is on one of eight chains from ``scan_in[i]`` to
+``scan_out[i]``, each chain within one clock domain, and every clock gate is
+enabled.

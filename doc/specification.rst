@@ -1,0 +1,503 @@
+Coverage rasterizer specification
+==================================
+
+The rasterizer turns line segments into exact per-pixel coverage for one
+64x32 tile at a time. Segments arrive from the path flattener grouped by path
+and tile, with endpoints relative to the tile origin. Edge setup clips each
+segment to the tile and computes its slopes, four edge walkers step it through
+the pixel cells that it crosses, and each crossed cell yields one signed area
+and cover pair. A crossbar sends the pairs to four accumulator banks,
+interleaved by column, where a one-cycle read-modify-write adds them into a
+512x32 SRAM word. When a group ends, its buffer goes to resolve, which
+prefix-sums the cover along each row, applies the fill rule and streams four
+8-bit alpha values per cycle to the compositor. Each bank has two SRAMs, so the
+next group accumulates while the previous one resolves.
+
+The design is one flat level, ``rasterizer``, in sky130hd, with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. Ports, the register map and the
+behaviour seen at the ports are given in the interface specification. This
+document gives the arithmetic, the pipeline, the floorplan and the clocking.
+
+Coordinates and units
+---------------------
+
+All coordinates are integers in units of 1/256 pixel (``u``). The segment word
+carries signed 16.8 values, so an endpoint lies in [-2^23, 2^23) u. The tile
+covers x in [0, 16384) u (columns 0 to 63) and y in [0, 8192) u (rows 0 to 31).
+Cell (cx, cy) is the half-open square [256 cx, 256 cx + 256) x
+[256 cy, 256 cy + 256). A position inside a cell is given as (fx, fy), measured
+from the cell's lower-left corner, with 0 <= fx, fy <= 256.
+
+``floor`` rounds toward minus infinity, ``>>>`` is an arithmetic shift (a
+floor division by a power of two), and ``clamp(v, lo, hi)`` is
+``min(max(v, lo), hi)``.
+
+Arithmetic
+----------
+
+The rules below are bit-exact. The reference model follows them step by step,
+and the RTL must give the same contributions and the same beats.
+
+Orientation and trivial rejection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let the segment run from (X0, Y0) to (X1, Y1).
+
+1. If Y0 = Y1, the segment adds nothing.
+2. If Y0 < Y1, the sign is s = 0 and (Px, Py, Qx, Qy) = (X0, Y0, X1, Y1).
+   Otherwise s = 1 (a downward edge, whose cover is negative) and
+   (Px, Py, Qx, Qy) = (X1, Y1, X0, Y0). From here on Py < Qy.
+3. If Qy <= 0 or Py >= 8192, the segment lies wholly above or below the tile
+   and adds nothing.
+4. dx = Qx - Px and dy = Qy - Py, so 0 < dy < 2^24 and |dx| < 2^24.
+
+Slopes
+~~~~~~
+
+Two slopes with 16 fractional bits are computed from the unclipped segment::
+
+    m = clamp(floor(dx * 65536 / dy), -2^30, 2^30 - 1)          x per unit of y, signed
+    n = 2^30 - 1                                  if dx = 0
+    n = clamp(floor(dy * 65536 / |dx|), 0, 2^30 - 1)  otherwise  y per unit of x
+
+The saturation is harmless. A slope at its limit moves more than a tile width
+within one unit of the other coordinate, and every decision that uses it comes
+out the same as with the exact value.
+
+Intersections
+~~~~~~~~~~~~~
+
+Every intersection is measured from P of the unclipped segment::
+
+    xat(yc) = Px + ((yc - Py) * m) >>> 16                          for yc >= Py
+    yat(xc) = Py + (|xc - Px| * n) >> 16                           for xc between Px and Qx
+
+The error of ``xat`` is below (yc - Py) / 65536 + 1 u, so an endpoint within
+one tile height of the tile gives the crossing to within one unit, and an
+endpoint 1,000 pixels away to within five. The error of ``yat`` is bounded the
+same way. The interface specification states this accuracy.
+
+Clipping to the rows
+~~~~~~~~~~~~~~~~~~~~
+
+The piece inside rows 0 to 31 runs from A to B::
+
+    (Ax, Ay) = (clamp(xat(0), min(Px, Qx), max(Px, Qx)), 0)        if Py < 0,    else (Px, Py)
+    (Bx, By) = (clamp(xat(8192), min(Px, Qx), max(Px, Qx)), 8192)  if Qy > 8192, else (Qx, Qy)
+
+Ay < By always holds.
+
+Splitting at the tile's left and right edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part with x < 0 is the backdrop piece. It never reaches a walker, and only
+its y range matters. The part with x > 16384 adds nothing to the tile. The part
+in between is the walker piece. Where A and B lie on opposite sides of x = 0 or
+of x = 16384, the crossing height is::
+
+    y0s  = clamp(yat(0), Ay, By)
+    y64s = clamp(yat(16384), Ay, By)
+
+For dx > 0 (A is the left end):
+
+* backdrop piece: present if Ax < 0, from Ay to (By if Bx < 0, else y0s);
+* walker piece: present unless Bx < 0 or Ax > 16384, from
+  S = (0, y0s) if Ax < 0, else A, to E = (16384, y64s) if Bx > 16384, else B.
+
+For dx < 0 (A is the right end):
+
+* backdrop piece: present if Bx < 0, from (Ay if Ax < 0, else y0s) to By;
+* walker piece: present unless Ax < 0 or Bx > 16384, from
+  S = (16384, y64s) if Ax > 16384, else A, to E = (0, y0s) if Bx < 0, else B.
+
+For dx = 0 the whole piece is the backdrop piece if Px < 0, nothing if
+Px >= 16384, and the walker piece otherwise.
+
+A backdrop piece of zero height is dropped. A walker piece is dropped if
+Sy = Ey, or if Sx = Ex = 16384 (it lies in column 64). The walker direction is
+dir = sign(Ex - Sx), which is the sign of dx or 0. A walker piece that is
+vertical after clipping has dir = 0 whatever its slope, so it is never put in
+column -1 or 64.
+
+Walker start values
+~~~~~~~~~~~~~~~~~~~
+
+Setup gives each walker piece its start cell and two running intersections in
+16 fractional bits::
+
+    cy  = Sy >> 8
+    cx  = (Sx >> 8) - 1       if dir < 0 and Sx mod 256 = 0
+    cx  = Sx >> 8             otherwise
+    AX  = Sx * 65536 + (256 (cy + 1) - Sy) * m                 x at the next row line
+    CL  = 256 (cx + 1)        if dir > 0
+    CL  = 256 cx              if dir <= 0
+    AY  = Sy * 65536 + |CL - Sx| * n                           y at the next column line
+
+AX fits in 41 signed bits and AY in 40 unsigned bits, and neither overflows
+over a walk when kept to 46 bits.
+
+Walking
+~~~~~~~
+
+The walker holds the current point (px, py), the cell (cx, cy), the end E, AX
+and AY. Each step it finds where the segment leaves the cell::
+
+    RL = 256 (cy + 1)                                          row line above
+    CL = 256 (cx + 1) if dir > 0, else 256 cx                  column line ahead
+    end_here = Ey <= RL and (dir = 0 or (dir > 0 and Ex <= CL) or (dir < 0 and Ex >= CL))
+    can_row  = Ey > RL
+    can_col  = (dir > 0 and Ex > CL) or (dir < 0 and Ex < CL)
+    xr       = AX >>> 16
+    row_first = can_row and (not can_col or (dir > 0 and xr < CL) or (dir < 0 and xr > CL))
+
+* If end_here, the exit is E and the walk ends after this cell.
+* Otherwise, if row_first, the exit is (xe, RL) with
+  xe = clamp(xr, px, min(CL, Ex)) for dir > 0,
+  xe = clamp(xr, max(CL, Ex), px) for dir < 0 and xe = px for dir = 0.
+  The next cell is (cx, cy + 1) and AX grows by 256 m.
+* Otherwise the exit is (CL, ye) with ye = clamp(AY >> 16, py, min(RL, Ey)).
+  The next cell is (cx + 1, cy) or (cx - 1, cy), and AY grows by 256 n.
+
+The exit of one cell is exactly the entry of the next, and the last exit is
+exactly E, so every row receives exactly the height of the segment inside it.
+The walk visits at most 96 cells.
+
+Contributions
+~~~~~~~~~~~~~
+
+For each cell, with entry (fx0, fy0) and exit (fx1, fy1) relative to the
+cell::
+
+    h     = fy1 - fy0                                          0 to 256
+    cover = -h if s = 1, else h
+    area  = (cover * (fx0 + fx1 - 256)) >>> 1                  -32768 to 32768
+
+A cell with h = 0 adds nothing and sends no contribution. Otherwise the walker
+sends (cx, cy, area, cover), and cx and cy always lie in the tile.
+
+The backdrop piece from height ylo to yhi (ylo < yhi) adds to row r, for every
+r from 0 to 31::
+
+    b(r) = clamp(yhi, 256 r, 256 r + 256) - clamp(ylo, 256 r, 256 r + 256)
+
+negated when s = 1.
+
+Accumulation
+~~~~~~~~~~~~
+
+Pixel (x, y) lives in bank x mod 4 at word address {y[4:0], x[5:2]}. The word
+is {area[17:0], cover[13:0]} in two's complement, and each contribution is
+added with both fields wrapping. The backdrop of a row is 16 bits and wraps.
+
+Resolve
+~~~~~~~
+
+For each row y, resolve keeps a running cover C of 20 bits (wrapping), starting
+from the row's backdrop, and for x from 0 to 63::
+
+    cv = cover[x] sign-extended,  ar = area[x] sign-extended
+    ar = +131072                     if ar = -131072 and cv < 0
+    C  = C + cv
+    c  = 256 C - 128 cv - ar         exact, 30 bits
+
+Non-zero gives alpha = min(|c|, 65535) >> 8. Even-odd takes v = c mod 131072
+(0 to 131071), replaces v by 131072 - v where v > 65536, and gives
+alpha = min(v, 65535) >> 8. The fill rule is that of the group's last segment.
+
+A contribution's area lies between -128 |cover| and +128 |cover|, open at the
+end where the piece would lie on the cell's right line. For same-direction
+edges through one pixel the sum therefore lies in [-131072, 131072) when the
+cover is positive and in (-131072, 131072] when it is negative. The code
+-131072 is read as +131072 for a negative cover, so four coincident
+same-direction edges, such as four pixel-aligned boxes stacked on one column
+line, stay exact under both rules. Even-odd is exact for any input. Non-zero is
+exact while each pixel's accumulated area stays in that range.
+
+Example: a unit box from (10, 5) to (11, 6) pixels. The right edge runs down at
+x = 11 (cell 11, fx = 0, cover -256, area +32768) and the left edge up at
+x = 10 (cell 10, fx = 0, cover +256, area -32768). In row 5, C becomes 256 at
+x = 10, where c = 65536 - 32768 + 32768 = 65536 and alpha is 255. At x = 11, C
+returns to 0 and c = 0 + 32768 - 32768 = 0.
+
+Output order
+~~~~~~~~~~~~
+
+Beat k of a tile (0 to 511) carries row k / 16, columns 4 (k mod 16) to
+4 (k mod 16) + 3, with the leftmost column in bits 7:0. Beat k therefore reads
+word address k in all four banks.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - cycles (no contention)
+   * - port register, skid buffer and 4-entry FIFO
+     - ``segment_input``
+     - 2
+   * - orientation, slopes (two pipelined dividers), clipping, walker start values, group tracking
+     - ``edge_setup``
+     - up to 10
+   * - 8-entry dispatch window, backdrop update
+     - ``walker_dispatch``
+     - 1
+   * - next-segment register, one cell per cycle
+     - ``edge_walker`` (``WALKERS`` copies)
+     - 2 to the first cell
+   * - 8-entry lane queue, same-pixel merge, bank arbitration
+     - ``lane_crossbar``
+     - 2
+   * - registered transport to the bank channel
+     - ``lane_crossbar``
+     - 2
+   * - read, forward and add, write
+     - ``accumulator_buffer``
+     - 3
+   * - segment accepted to first SRAM write sample
+     -
+     - at most 22 (limit 24)
+
+Segment input
+~~~~~~~~~~~~~
+
+``seg_valid`` and ``seg_data`` are registered at the port, and ``seg_ready``
+comes from a flop. A skid buffer and a 4-entry FIFO lie behind the port
+register. The port accepts a segment only when the post-reset clear has
+finished and either the enable is set or a group is open, so clearing the
+enable stops the input at the next group boundary.
+
+Edge setup
+~~~~~~~~~~
+
+Setup applies the arithmetic above at one segment per cycle. The two slope
+divisions run in parallel pipelined dividers. The four intersections ``xat(0)``,
+``xat(8192)``, ``yat(0)`` and ``yat(16384)`` need one multiplier each way. A
+segment that needs two intersections of the same kind (one taller than the
+tile, or one crossing both side edges) may hold the stage for a second cycle.
+
+Setup also tracks groups. A group is the run of segments up to and including
+one with ``last``. When a segment's tag differs from the open group's tag, the
+group is closed before that segment: setup emits an end-of-group record with
+the fill rule of the group's last segment, raises the tag error, and the
+segment opens a new group. A segment that adds nothing still passes as a record
+with no pieces when it ends a group, so every group yields exactly one tile.
+
+Walker dispatch
+~~~~~~~~~~~~~~~
+
+The dispatcher holds a window of up to eight set-up records of the current
+group. Each cycle it hands at most one walker piece to a walker whose
+next-segment register is free, preferring a piece whose first cell lies in a
+bank that no busy walker is using, and otherwise the oldest. Because every add
+is an exact wrapping add, the order of segments within a group is free. A
+backdrop piece is added into the 32-entry backdrop table of the accumulating
+buffer as its record enters the window.
+
+The dispatcher does not take a record of the next group until the current
+group has been handed off. After the end-of-group record, and once every walker
+is idle, it offers ``group_done`` to the buffer control, which accepts it when
+the lane queues, the transport and the accumulator pipelines are empty.
+
+Edge walker
+~~~~~~~~~~~
+
+Each walker holds its current piece and a next-segment register, which the
+dispatcher fills while the current piece is walked. The first cell of the next
+piece follows the last cell of the current one with no idle cycle. A walker
+produces one cell per cycle and stalls only when its lane queue is full.
+
+Lane crossbar
+~~~~~~~~~~~~~
+
+Each walker feeds its own lane, an 8-entry queue. Each cycle every bank takes
+at most one request. A lane offers its oldest entry whose bank is free this
+cycle, not only its head, and entries of different lanes that hit the same
+pixel in the same cycle are summed into one request. A walker stalls only when
+its lane queue is full. Two registered stages then carry each bank's request to
+its channel.
+
+Accumulator buffer
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM has its own ``accumulator_buffer``. Reads use port 1 and writes port
+0. A read is sampled at edge t and its word arrives after the falling edge of
+that cycle. The forward mux and the 18-bit add use the second half of the cycle
+and load the sum register S at edge t+1. S drives ``din0`` directly and is
+sampled at edge t+2. A write sampled at edge t reaches reads sampled from edge
+t+1 on, and the macro's model gives no defined value for a read and a write of
+one address sampled at the same edge. Two writes are therefore pending for each
+read: the one in S and the one sampled at the read's own edge, held in W. The
+9-bit address compares are made a cycle ahead and registered. The loop is S,
+then a 3:1 mux (S before W before the SRAM word), then the add, back to S. It
+is the tightest path in the block and is placed against its macro's read pins.
+
+Buffer handoff
+~~~~~~~~~~~~~~
+
+Groups do not overlap in the banks. The dispatcher holds the next group's first
+record until every walker, queue and buffer pipeline of the current group is
+empty, while setup keeps working on the next group, so the bubble is about ten
+cycles a group. The drained buffer then goes to resolve, and accumulation goes
+on in the other buffer once resolve has finished with it and its last clearing
+write has been sampled.
+
+After ``rst_n`` both buffers of every bank are cleared in 512 cycles, and
+``seg_ready`` stays low until the last clearing write has been sampled, about
+515 cycles after ``rst_n`` rises. The 24-cycle latency limit counts from the
+segment's acceptance.
+
+Resolve
+~~~~~~~
+
+Resolve reads the same address from the four banks each cycle, in beat order,
+and writes zero back through port 0 one cycle after each read. It issues a read
+only against a free slot in its output FIFO, counting every read still in
+flight. A tile takes 512 cycles while ``cov_ready`` stays high. The coverage
+port register and its skid buffer sit in the south-east corner of the block.
+
+Throughput
+----------
+
+Resolve takes 512 cycles a tile, so accumulation rather than resolve limits
+the rate only when a group brings at least 0.6 x WALKERS x (512 + handoff)
+contributions, about 1,260 for four walkers with a handoff of ten cycles. The
+sustained workload therefore has at least 1,600 cell crossings per group. The
+input port takes one segment per cycle, and segments of 1 to 4 pixels cross
+about four cells each. The flattener sends each connected run of a path left of
+the tile as one segment between its end points, which gives the same row covers,
+so a group brings at least 2.4 crossings per accepted segment.
+
+The figure is ``walker_rate``: contributions counted by the block's own
+counter, divided by WALKERS times the cycles from the first segment accepted to
+the last segment accepted. The goal is at least 0.6.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+   * - ``segment_input``
+     - 1,500
+   * - ``edge_setup``
+     - 7,000
+   * - ``walker_dispatch`` and backdrop tables
+     - 3,000
+   * - ``edge_walker`` x 4
+     - 13,000
+   * - ``lane_crossbar``
+     - 4,500
+   * - ``accumulator_buffer`` x 8 and buffer control
+     - 4,500
+   * - ``resolve`` and coverage output
+     - 3,000
+   * - ``axi_registers``
+     - 1,500
+   * - clock gates, resets, scan control
+     - 500
+   * - total
+     - 38,500
+
+Unit boundaries
+---------------
+
+Every unit is clocked by ``clk``, except ``axi_registers``, which is clocked by
+``aclk``. ``rst_sync_n`` is the core reset after its synchronizer, applied
+synchronously. Only the two port handshake flops (``seg_ready`` and
+``cov_valid``) are cleared asynchronously by the raw ``rst_n``. ``scan_en``
+reaches every clock gate's test enable. The records are declared in
+``rasterizer_pkg``. A valid/ready pair transfers in each cycle in which both are
+high. A record is held stable while its valid is high and its ready is low.
+
+.. list-table:: Boundaries between the units
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+     - meaning
+   * - ``segment_input``
+     - ``edge_setup``
+     - ``valid``, ``ready``, ``segment_t``
+     - accepted segments in port order
+   * - ``buffer_control``
+     - ``segment_input``
+     - ``init_done``
+     - high from the cycle after the last post-reset clearing write is sampled
+   * - ``axi_registers``
+     - ``segment_input``
+     - ``enable``
+     - level; a group that has started is always finished
+   * - ``edge_setup``
+     - ``walker_dispatch``
+     - ``valid``, ``ready``, ``setup_t``
+     - one record per segment that adds something or ends a group, plus one
+       end-of-group record for each tag change
+   * - ``edge_setup``
+     - ``core_status``
+     - ``tag_error``
+     - one-cycle pulse per tag change without ``last``
+   * - ``walker_dispatch``
+     - ``edge_walker`` (each)
+     - ``load_valid``, ``load_ready``, ``setup_t``
+     - fills the walker's next-segment register
+   * - ``edge_walker`` (each)
+     - ``walker_dispatch``
+     - ``busy``, ``bank_valid``, ``bank[1:0]``
+     - busy while any piece or output is held; the bank of the cell being walked
+   * - ``walker_dispatch``
+     - ``backdrop_table``
+     - ``update_valid``, ``update_buffer``, ``update_ylo``, ``update_yhi``, ``update_negative``
+     - adds a backdrop piece to every row of one buffer's table in one cycle
+   * - ``resolve``
+     - ``backdrop_table``
+     - ``read_buffer``, ``read_row``, then ``read_value[15:0]`` one cycle later
+     - the backdrop of one row
+   * - ``buffer_control``
+     - ``backdrop_table``
+     - ``clear_valid``, ``clear_buffer``
+     - zeroes one buffer's table at the next edge
+   * - ``buffer_control``
+     - ``walker_dispatch``
+     - ``accum_open``, ``accum_buffer``
+     - a buffer is open for the current group; registered, falls at the edge
+       that completes ``group_done``
+   * - ``walker_dispatch``
+     - ``buffer_control``
+     - ``group_done_valid``, ``group_done_ready``, ``group_done_rule``
+     - the group's records are all walked; accepted once the lanes, transport
+       and accumulator pipelines are empty
+   * - ``edge_walker`` (each)
+     - ``lane_crossbar``
+     - ``valid``, ``ready``, ``contribution_t``
+     - one cell's contribution; ready is low only when the lane queue is full
+   * - ``lane_crossbar``
+     - banks
+     - per bank ``valid``, ``bank_request_t``; ``idle``
+     - merged requests after two transport stages; idle when every queue and
+       stage is empty
+   * - ``buffer_control``
+     - ``resolve``
+     - ``start_valid``, ``start_ready``, ``start_buffer``, ``start_rule``
+     - a drained buffer to resolve
+   * - ``resolve``
+     - ``buffer_control``
+     - ``finished``
+     - one-cycle pulse once the buffer's last clearing write has been sampled
+   * - ``resolve``
+     - ``coverage_output``
+     - ``valid``, ``ready``, ``data[31:0]``
+     - beats in order
+   * - core units
+     - ``core_status``
+     - ``segment_accepted``, ``contributions[2:0]``, ``tile_done``
+     - events for the counters
+
+The dispatcher dispatches only in a cycle in which ``accum_open`` is high and
+it has no ``group_done`` pending. Because ``accum_open`` falls at the edge that
+completes the handshake, nothing of the next group can enter the old buffer.
