@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had no part in it and
+worked concrete cases through it. A second set of cases (S1 to S4) came from a
+later reading of the plan. Each finding below held for the plan, and the plan
+and the specification were fixed as shown. The last column names the test or
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With every port only registered, the output flops cannot know at the
+       next edge whether a beat was taken, so a beat is sent twice or lost when
+       ``cov_ready`` drops; AXI responses fail the same way.
+     - serious
+     - An incoming ready drives the load enable of its output register through
+       one gate; data, valid and outgoing ready come from flops, with a skid
+       buffer behind.
+     - bench ``+test=ready`` (random, alternating and held ``cov_ready``) and
+       ``+test=axi`` (pulsed and held ``bready``/``rready``, protocol checker)
+   * - R2
+     - Asynchronous reset of every flop lets ``aresetn`` clear ``ENABLE`` inside
+       the setup window of core flops, and ``rst_n`` tear a counter read.
+     - serious
+     - Asynchronous assertion only on the port handshake flops; every other
+       flop is reset at a clock edge through its domain's synchronizer.
+     - bench ``+test=reset``; a netlist script that fails where a flop cleared
+       by one reset drives a flop of the other domain
+   * - R3
+     - The post-reset clear ran with ``seg_ready`` high, so a segment taken in
+       the first cycle after reset waited about 515 cycles for its first write.
+     - serious
+     - ``seg_ready`` stays low until the last clearing write is sampled; the
+       24-cycle limit counts from acceptance.
+     - bench ``+test=reset`` (segment offered in the first cycle after
+       ``rst_n``, first write within 24 cycles)
+   * - R4
+     - With no framing on the coverage stream, ``rst_n`` alone after beat 200
+       shifts every later tile by 200 beats.
+     - serious
+     - ``rst_n`` resets the whole core domain with both stream neighbours; the
+       interrupted tile is abandoned and output restarts at beat 0.
+     - bench ``+test=reset`` (``rst_n`` at beat 200 and just after a ``last``)
+   * - R5
+     - A walker idle for a cycle per segment and two more to its first cell
+       gave 0.44 to 0.55 contributions per walker per cycle.
+     - serious
+     - A next-segment register in each walker; setup drops segments that add
+       nothing.
+     - bench ``+test=directed`` (back-to-back short segments, one cell a
+       cycle); ``FIGURE walker_rate``
+   * - R6
+     - A glyph stem cut into four segments puts all walkers on one bank, and
+       head-of-line queues cap the rate near 0.5.
+     - serious
+     - An 8-entry dispatch window preferring a free bank, and lanes that offer
+       their oldest entry whose bank is free.
+     - cycle estimate in runs/; bench ``+test=stem``
+   * - R7
+     - Cover left of the tile sent through the walkers piles into bank 0.
+     - serious
+     - The part left of the tile goes into a 32-row backdrop table per buffer.
+     - workload with paths over two and three tiles; directed steep segment at
+       x = -3 over rows 0 to 5
+   * - R8
+     - Five walkers cannot reach one contribution per walker per cycle into
+       four banks.
+     - serious
+     - ``WALKERS`` is sized within 3 to 4.
+     - bench peak case, one contribution per walker per cycle
+   * - R9
+     - Moving the coverage pins to the south edge in Revision B would move the
+       output flops far from their clock leaf and break the clock slew limit.
+     - serious
+     - The output slice and its clock leaf stand in the south-east corner from
+       the base layout.
+     - trial of the Revision B ECO on the base routed database
+   * - R10
+     - Three rising edges at fx = 230 through one pixel wrapped the uncentred
+       area.
+     - minor
+     - Area is stored centred on the cell.
+     - model tests and bench ``+test=directed`` with three and four contours
+       through one pixel
+   * - R11
+     - A crossing rounded to x = 64.0 wrapped into column 0.
+     - minor
+     - Rounded crossings stay in the current cell; pieces in column 64 or row
+       32 are dropped.
+     - model tests and bench ``+test=directed`` with ends on x = 64 and y = 32
+   * - R12
+     - A one-cycle event is missed between ``aclk`` edges, and a one-``aclk``
+       strobe is seen twice by the core.
+     - minor
+     - Cross-clock events are levels held until acknowledged.
+     - bench ``+test=axi`` (tag change on odd and even cycles, a command acting
+       once)
+   * - R13
+     - Sizing the core at 45% at first placement ends near 46 to 47% after
+       taps, repair and the tree.
+     - minor
+     - The core is sized from the placed cell area plus the expected growth.
+     - the floorplan check on the placed and final layouts
+   * - R14
+     - Insertion delay over a 5 mm strip was estimated at 3.0 to 3.9 ns against
+       the 3.5 ns limit.
+     - risk
+     - A planned trunk rooted at the strip's middle.
+     - the clock script after the first tree
+   * - S1
+     - Four coincident same-direction edges on a column line, as stacked
+       pixel-aligned boxes give, sum to an area of +131072, which wraps to
+       -131072 and leaves the pixel at 0 instead of 255. A model that wraps the
+       same way agrees with the RTL.
+     - serious
+     - Resolve reads the area code -131072 as +131072 where the pixel's cover is
+       negative, which is exact for same-direction edges (see the
+       specification, "Resolve").
+     - model test of stacked boxes; bench ``+test=directed`` with four
+       coincident aligned edges in both directions
+   * - S2
+     - If every connected run left of a tile is sent as its own segments, a
+       path over three tiles needs up to 1,200 segments for one tile, and the
+       one-segment-per-cycle port caps the rate near 0.48.
+     - serious
+     - The flattener sends each connected run left of the tile as one segment
+       between its end points, which gives the same row covers; the workload
+       brings at least 2.4 crossings per accepted segment.
+     - the workload generator and ``FIGURE walker_rate``
+   * - S3
+     - With no skew allowed between ``clk`` and ``aclk`` at the pins, 0.3 ns of
+       chip-level skew breaks hold between the domains although block sign-off
+       passes.
+     - serious
+     - The interface allows at most 0.15 ns between the two at the pins, and
+       the SDC adds it to the setup and hold uncertainty between them.
+     - sign-off timing in ``func``
+   * - S4
+     - The SRAM read path uses the second half of the cycle, but no duty cycle
+       was specified, so a 55% clock would take 0.6 ns from the tightest loop.
+     - serious
+     - The interface allows a high time of 5.4 to 6.6 ns, and the SDC puts the
+       falling edge of ``clk`` at 6.6 ns.
+     - sign-off timing in ``func``
