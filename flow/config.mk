@@ -1,0 +1,54 @@
+# Rasterizer block on sky130hd, ORFS settings from synthesis to detailed placement
+
+export DESIGN_NAME = rasterizer
+export PLATFORM    = sky130hd
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export RASTERIZER_ROOT := $(abspath $(FLOW_DIR)/..)
+KIT_COPIES    = $(WORK_HOME)/kit
+SRAM          = sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export NUM_CORES = 8
+
+# Sources and constraints
+export VERILOG_FILES = $(RASTERIZER_ROOT)/rtl/rasterizer_pkg.sv \
+                       $(filter-out %/rasterizer_pkg.sv,$(sort $(wildcard $(RASTERIZER_ROOT)/rtl/*.sv)))
+export SDC_FILE      = $(FLOW_DIR)/rasterizer.sdc
+export FLOW_SDC      = $(FLOW_DIR)/rasterizer.sdc
+
+# SRAM views: run-time copies, made by mk/flow.mk
+export ADDITIONAL_LEFS = $(KIT_COPIES)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(KIT_COPIES)/$(SRAM)_TT_1p8V_25C.lib
+
+# Corners for timing and repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 1
+export ABC_AREA              = 1
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12000
+
+# Floorplan
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER  = met1
+export MAX_ROUTING_LAYER  = met4
+export IO_PLACER_H        = met3
+export IO_PLACER_V        = met2
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placement_padding.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SKIP_REPORT_METRICS    = 0

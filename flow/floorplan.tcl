@@ -1,0 +1,151 @@
+# Die, core and macro row of the rasterizer strip, from the plan's figures
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.46
+set row_height 2.72
+
+# Core size
+# The plan's first estimate of cells and taps already includes the growth from scan, the tree and repair,
+# so the core holds it with the macros at 45% on the final layout.
+set planned_cell_area 530000.0
+set utilization 0.45
+set strip_height 1240.0
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set sram_width [expr {[$sram_master getHeight] / double($dbu)}]
+set sram_height [expr {[$sram_master getWidth] / double($dbu)}]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $sram_master} {
+        lappend macros $inst
+    }
+}
+set macro_area [expr {[llength $macros] * $sram_width * $sram_height}]
+set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
+
+set margin_x [expr {22 * $site_width}]
+set margin_y [expr {4 * $row_height}]
+set rows [expr {int(floor(($strip_height - 2 * $margin_y) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set aspect [expr {$die_width / $strip_height}]
+
+# Cell area of the netlist as it stands, before scan, taps, tree and repair
+set netlist_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+puts "Floorplan derivation"
+puts [format "  planned cells and taps       %10.0f um2" $planned_cell_area]
+puts [format "  %d SRAMs of %.2f x %.2f um  %10.0f um2" [llength $macros] $sram_width $sram_height $macro_area]
+puts [format "  core at %.0f%% utilization     %10.0f um2" [expr {100 * $utilization}] $core_area]
+puts [format "  strip height %.2f um: %d rows, core height %.2f um" $strip_height $rows $core_height]
+puts [format "  core width %.2f um, die %.2f x %.2f um, aspect ratio %.2f" $core_width $die_width $strip_height $aspect]
+puts [format "  netlist cell area now        %10.0f um2 (before scan, taps, tree and repair)" $netlist_area]
+if {$aspect < 4.0 || $aspect > 5.0} {
+    utl::error FLW 901 "aspect ratio $aspect is outside 4:1 to 5:1"
+}
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set ::env(DIE_AREA) "0 0 $die_width $strip_height"
+set ::env(CORE_AREA) "$core_x0 $core_y0 $core_x1 $core_y1"
+
+# Macro row
+# Each bank's buffer 0 stands west of its channel and buffer 1 east of it. In R270 the LEF's port 1 edge
+# (dout1) faces east and its port 0 edge (din0, dout0) west, with the port 0 controls on top and the read
+# controls at the bottom. MYR90 is its mirror image.
+set west_space 280.0
+set channel 170.0
+set bank_gap 50.0
+set bottom_space 30.0
+set bank_pitch [expr {2 * $sram_width + $channel + $bank_gap}]
+set orientation {0 R270 1 MYR90}
+
+# The top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the pins along it.
+set top_edge [expr {6.9 * ceil(($core_y0 + $bottom_space + $sram_height - 0.8) / 6.9) + 0.8}]
+set macro_y [expr {$top_edge - $sram_height}]
+
+foreach inst $macros {
+    if {![regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer]} {
+        utl::error FLW 902 "SRAM [$inst getName] is not in a bank buffer"
+    }
+    set x [expr {$west_space + $bank * $bank_pitch + $buffer * ($sram_width + $channel)}]
+    set x [expr {$core_x0 + $site_width * round(($x - $core_x0) / $site_width)}]
+    $inst setOrient [dict get $orientation $buffer]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "  %-52s %-6s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] $x $macro_y]
+}
+set east_free [expr {$core_x1 - ($west_space + 4 * $bank_pitch - $bank_gap)}]
+puts [format "  macro row from x = %.2f, bottoms %.2f um above the core, %.2f um free at the east end" \
+    $west_space [expr {$macro_y - $core_y0}] $east_free]
+
+# Keep-outs
+# Port 0 wiring fills the gaps between banks and the read controls the strip below the row, so the placer
+# leaves them to buffers only.
+set blockage_top [expr {round(($top_edge + 5.0) * $dbu)}]
+for {set bank 0} {$bank < 3} {incr bank} {
+    set x0 [expr {$west_space + $bank * $bank_pitch + 2 * $sram_width + $channel}]
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+        [expr {round(($x0 + $bank_gap) * $dbu)}] $blockage_top]
+    $blockage setSoft
+}
+set row_x0 [expr {round($west_space * $dbu)}]
+set row_x1 [expr {round(($west_space + 4 * $bank_pitch - $bank_gap) * $dbu)}]
+set blockage [odb::dbBlockage_create $block $row_x0 [expr {round($core_y0 * $dbu)}] $row_x1 \
+    [expr {round(($macro_y - 5.0) * $dbu)}]]
+$blockage setSoft
+
+# Fences
+# Each accumulator buffer sits in its half of the bank channel, against its SRAM's read pins.
+set fence_y0 [expr {round($core_y0 * $dbu)}]
+set fence_y1 $blockage_top
+foreach inst $macros {
+    regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer
+    set channel_x0 [expr {$west_space + $bank * $bank_pitch + $sram_width}]
+    set x0 [expr {$channel_x0 + $buffer * $channel / 2}]
+    set name "bank${bank}_buffer${buffer}"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] $fence_y0 [expr {round(($x0 + $channel / 2) * $dbu)}] $fence_y1
+    set group [odb::dbGroup_create $region $name]
+    set prefix [string range [$inst getName] 0 [string first "/u_sram/" [$inst getName]]]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[string first $prefix [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    puts "  fence $name: $members cells"
+}
+
+# The coverage output slice keeps the south-east corner, where its pins and clock leaf are.
+set slice_cells {}
+foreach cell [$block getInsts] {
+    if {[string match "*u_coverage_output/*" [$cell getName]]} {
+        lappend slice_cells $cell
+    }
+}
+if {[llength $slice_cells]} {
+    set slice_size 200.0
+    set region [odb::dbRegion_create $block coverage_output]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round(($core_x1 - $slice_size) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+        [expr {round($core_x1 * $dbu)}] [expr {round(($core_y0 + $slice_size) * $dbu)}]
+    set group [odb::dbGroup_create $region coverage_output]
+    foreach cell $slice_cells {
+        $group addInst $cell
+    }
+}
+puts "  fence coverage_output: [llength $slice_cells] cells"
