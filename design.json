@@ -6,6 +6,9 @@
     "rtl/reset_sync.sv",
     "rtl/sram_512x32.sv",
     "rtl/segment_input.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/slope_divider.sv",
+    "rtl/intersection_multiplier.sv",
     "rtl/edge_setup.sv",
     "rtl/walker_dispatch.sv",
     "rtl/backdrop_table.sv",
@@ -22,30 +25,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "aclk", "period_ns": 24.0, "target_ns": 24.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": false}
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rasterizer_tb",
     "files": [
       "tb/rasterizer_tb_pkg.sv",
       "tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv",
+      "tb/axi_lite_master.sv",
+      "tb/axi_lite_checker.sv",
+      "tb/segment_source.sv",
+      "tb/coverage_sink.sv",
       "tb/rasterizer_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rasterizer_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_walker_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_walker_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,43 +1,56 @@
 // Core event counters, the sticky tag error and the core side of the clear
-// handshakes. Events are registered once before they are counted. A clear
+// handshakes. Events are registered once before they are counted, and the
+// contributions of a cycle are the walker handshakes of that cycle. A clear
 // request from the AXI side acts in the cycle it is first seen and is
 // acknowledged until the request falls, so each request acts exactly once.
-module core_status (
-  input  logic        clk,
-  input  logic        rst_sync_n,
+module core_status #(
+  parameter int WALKERS = 4
+) (
+  input  logic               clk,
+  input  logic               rst_sync_n,
 
-  input  logic        segment_accepted,
-  input  logic [2:0]  contributions,
-  input  logic        tile_done,
-  input  logic        tag_error_event,
+  input  logic               segment_accepted,
+  input  logic [WALKERS-1:0] contribution_valid,
+  input  logic [WALKERS-1:0] contribution_ready,
+  input  logic               tile_done,
+  input  logic               tag_error_event,
 
-  input  logic        status_clear_req,
-  output logic        status_clear_ack,
-  input  logic        counter_clear_req,
-  output logic        counter_clear_ack,
+  input  logic               status_clear_req,
+  output logic               status_clear_ack,
+  input  logic               counter_clear_req,
+  output logic               counter_clear_ack,
 
-  output logic        tag_error,
-  output logic [31:0] segment_count,
-  output logic [31:0] tile_count,
-  output logic [31:0] contribution_count
+  output logic               tag_error,
+  output logic [31:0]        segment_count,
+  output logic [31:0]        tile_count,
+  output logic [31:0]        contribution_count
 );
 
-  logic       segment_event;
-  logic [2:0] contribution_event;
-  logic       tile_event;
-  logic       status_clear;
-  logic       counter_clear;
+  logic               segment_event;
+  logic [WALKERS-1:0] contribution_event;
+  logic [2:0]         contribution_total;
+  logic               tile_event;
+  logic               status_clear;
+  logic               counter_clear;
 
   // Event registers
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       segment_event      <= 1'b0;
-      contribution_event <= 3'd0;
+      contribution_event <= '0;
       tile_event         <= 1'b0;
     end else begin
       segment_event      <= segment_accepted;
-      contribution_event <= contributions;
+      contribution_event <= contribution_valid & contribution_ready;
       tile_event         <= tile_done;
+    end
+  end
+
+  // Contributions of the cycle
+  always_comb begin
+    contribution_total = 3'd0;
+    for (int w = 0; w < WALKERS; w++) begin
+      contribution_total = contribution_total + 3'(contribution_event[w]);
     end
   end
 
@@ -81,7 +94,7 @@ module core_status (
     end else begin
       segment_count      <= segment_count + 32'(segment_event);
       tile_count         <= tile_count + 32'(tile_event);
-      contribution_count <= contribution_count + 32'(contribution_event);
+      contribution_count <= contribution_count + 32'(contribution_total);
     end
   end
 
