@@ -315,6 +315,8 @@ def test_right_and_top_lines():
         [(16384 - 3, 0), (16384, 8192), (16384 - 700, 8192 - 5), (16384 - 700, 0)],
         [(px(10), 8192 - 1), (px(50), 8192), (px(50), px(20)), (px(10), px(20))],
         [(px(30), px(25)), (16384, 8192), (16384 + 4000, 8192 + 3000), (px(30), 8192 + 2)],
+        [(16384, 0), (16383, 8192), (px(58), 8192), (px(58), 0)],
+        [(16384, 0), (16384 - 2, 8192 - 1), (16384 + 2, 8192), (16384 + 50, 0)],
     ]
     for shape in shapes:
         for rule in (NONZERO, EVENODD):
@@ -383,6 +385,8 @@ def walk_problems(record, cells):
                 problems.append(f'point {x},{y} outside cell {cx},{cy}')
         if y1 < y0:
             problems.append(f'cell {cx},{cy} runs downward')
+        if (x1 - x0) * record['dir'] < 0 or (record['dir'] == 0 and x1 != x0):
+            problems.append(f'cell {cx},{cy} runs against the walk direction')
         if index:
             before = cells[index - 1]
             if before[4:6] != (x0, y0):
@@ -411,8 +415,9 @@ def random_segment(generator):
         return x0, y0, x0 + generator.randint(-1200, 1200), y0 + generator.randint(-1200, 1200)
     if choice < 0.8:
         return tuple(generator.randint(-20000, 36000) for _ in range(4))
+    # nearly vertical, where the rounded crossings reach the clamps
     x0, y0 = generator.randint(-5, 16390), generator.randint(-5, 8200)
-    return x0, y0, x0 + generator.randint(-3, 3), y0 + generator.randint(-300, 300)
+    return x0, y0, x0 + generator.randint(-3, 3), y0 + generator.randint(-3000, 3000)
 
 
 def test_walk_invariants():
