@@ -2,8 +2,8 @@
 //
 // A segment runs through twelve stages that advance together and hold while
 // the output is stalled. The long slope (the one of magnitude at least 2^16)
-// goes through a 30-bit radix-4 divider, the other through a 17-bit one, and
-// the products for the tile-edge intersections are accumulated from the
+// goes through a 30-bit radix-4 divider and the other through a 17-bit one,
+// while the products for the tile-edge intersections are accumulated from the
 // quotient bits as they come out. Stage 10 finishes the intersections, stage 11
 // clips the segment into its backdrop and walker pieces, and stage 12 forms the
 // walker's running intersections. A tag change without a last segment puts an
@@ -30,7 +30,7 @@ module edge_setup
   localparam int WIDTH  = 42;
 
   typedef struct packed {
-    logic sign;         // s, the segment runs downward
+    logic sign;         // the segment runs downward
     logic dx_negative;
     logic dx_zero;
     logic m_long;       // m is the long quotient, so |dx| >= dy
@@ -41,6 +41,17 @@ module edge_setup
     logic last;
     logic rule;
   } flags_t;
+
+  // Ends of the segment as far as clipping needs them. The x values are
+  // saturated to [-1, 16385], which keeps every comparison that clipping makes.
+  typedef struct packed {
+    logic signed [15:0] px;
+    logic signed [15:0] qx;
+    logic        [13:0] ay;           // max(Py, 0)
+    logic        [13:0] by;           // min(Qy, 8192)
+    logic               start_below;  // Py < 0
+    logic               end_above;    // Qy > 8192
+  } ends_t;
 
   // Pipeline control
   logic [STAGES:1] valid;
@@ -110,16 +121,10 @@ module edge_setup
   end
 
   // Carried through the stages, each stage on its own gated clock
-  flags_t             flags      [1:STAGES-1];
-  flags_t             flags_next [1:STAGES-1];
-  logic signed [23:0] px         [1:10];
-  logic signed [23:0] py         [1:10];
-  logic signed [23:0] qx         [1:10];
-  logic signed [23:0] qy         [1:10];
-  logic signed [23:0] px_next    [1:10];
-  logic signed [23:0] py_next    [1:10];
-  logic signed [23:0] qx_next    [1:10];
-  logic signed [23:0] qy_next    [1:10];
+  flags_t flags      [1:STAGES-1];
+  flags_t flags_next [1:STAGES-1];
+  ends_t  ends       [2:10];
+  ends_t  ends_next  [2:10];
 
   for (genvar k = 1; k < STAGES; k++) begin : entry
     flags_t flags_q;
@@ -134,40 +139,28 @@ module edge_setup
       assign flags_next[k] = flags[k-1];
     end
 
-    if (k <= 10) begin : coordinates
-      logic signed [23:0] px_q;
-      logic signed [23:0] py_q;
-      logic signed [23:0] qx_q;
-      logic signed [23:0] qy_q;
+    if (k >= 2 && k <= 10) begin : clip_ends
+      ends_t ends_q;
 
       always_ff @(posedge stage_clk[k]) begin
-        px_q <= px_next[k];
-        py_q <= py_next[k];
-        qx_q <= qx_next[k];
-        qy_q <= qy_next[k];
+        ends_q <= ends_next[k];
       end
 
-      assign px[k] = px_q;
-      assign py[k] = py_q;
-      assign qx[k] = qx_q;
-      assign qy[k] = qy_q;
+      assign ends[k] = ends_q;
 
-      if (k > 1) begin : pass_coordinates
-        assign px_next[k] = px[k-1];
-        assign py_next[k] = py[k-1];
-        assign qx_next[k] = qx[k-1];
-        assign qy_next[k] = qy[k-1];
+      if (k > 2) begin : pass_ends
+        assign ends_next[k] = ends[k-1];
       end
     end
   end
 
   // Stage 1: orientation and the slope magnitudes
-  logic               y_less;
-  logic               x_less;
-  logic [23:0]        abs_dx;
-  logic [23:0]        abs_dy;
-  logic               m_long;
-  flags_t             first_flags;
+  logic        y_less;
+  logic        x_less;
+  logic [23:0] abs_dx;
+  logic [23:0] abs_dy;
+  logic        m_long;
+  flags_t      first_flags;
 
   assign y_less = in_segment.y0 < in_segment.y1;
   assign x_less = in_segment.x0 < in_segment.x1;
@@ -187,40 +180,71 @@ module edge_setup
     first_flags.rule        = inject ? group_rule : in_segment.rule;
   end
 
-  logic [23:0] larger_delta;
-  logic [23:0] smaller_delta;
-
   assign flags_next[1] = first_flags;
-  assign px_next[1]    = y_less ? in_segment.x0 : in_segment.x1;
-  assign py_next[1]    = y_less ? in_segment.y0 : in_segment.y1;
-  assign qx_next[1]    = y_less ? in_segment.x1 : in_segment.x0;
-  assign qy_next[1]    = y_less ? in_segment.y1 : in_segment.y0;
+
+  logic signed [23:0] px_1;
+  logic signed [23:0] py_1;
+  logic signed [23:0] qx_1;
+  logic signed [23:0] qy_1;
+  logic        [23:0] larger_delta;
+  logic        [23:0] smaller_delta;
 
   always_ff @(posedge stage_clk[1]) begin
+    px_1          <= y_less ? in_segment.x0 : in_segment.x1;
+    py_1          <= y_less ? in_segment.y0 : in_segment.y1;
+    qx_1          <= y_less ? in_segment.x1 : in_segment.x0;
+    qy_1          <= y_less ? in_segment.y1 : in_segment.y0;
     larger_delta  <= m_long ? abs_dx : abs_dy;
     smaller_delta <= m_long ? abs_dy : abs_dx;
   end
 
-  // Stage 2: rejection, saturation and the multiplicands
-  flags_t      second_flags;
-  logic [23:0] row_distance;
-  logic [23:0] column_distance;
-  logic [35:0] m_multiplicand;
-  logic [35:0] n_multiplicand;
+  // Stage 2: rejection, saturation, the clipping ends and the multiplicands
+  flags_t second_flags;
+  ends_t  second_ends;
 
   always_comb begin
     second_flags           = flags[1];
-    second_flags.outside   = flags[1].flat || qy[1] <= 0 || py[1] >= 24'sd8192;
+    second_flags.outside   = flags[1].flat || qy_1 <= 0 || py_1 >= 24'sd8192;
     second_flags.saturated = {14'b0, larger_delta[23:14]} >= smaller_delta;
   end
 
-  // 8192 - Py for xat, and |16384 - Px| or |Px| for yat, whichever lies ahead
-  assign row_distance    = 24'(24'sd8192 - py[1]);
-  assign column_distance = flags[1].dx_negative ? px[1] : 24'(24'sd16384 - px[1]);
+  function automatic logic signed [15:0] saturate_x(logic signed [23:0] x);
+    if (x < -24'sd1) begin
+      return -16'sd1;
+    end else if (x > 24'sd16385) begin
+      return 16'sd16385;
+    end else begin
+      return 16'(x);
+    end
+  endfunction
+
+  always_comb begin
+    second_ends.px          = saturate_x(px_1);
+    second_ends.qx          = saturate_x(qx_1);
+    second_ends.start_below = py_1 < 0;
+    second_ends.end_above   = qy_1 > 24'sd8192;
+    second_ends.ay          = second_ends.start_below ? 14'd0 : py_1[13:0];
+    second_ends.by          = second_ends.end_above ? 14'd8192 : qy_1[13:0];
+  end
 
   assign flags_next[2] = second_flags;
+  assign ends_next[2]  = second_ends;
+
+  // 8192 - Py for xat, and 16384 - Px or Px for yat, whichever edge lies ahead
+  logic [23:0] row_distance;
+  logic [23:0] column_distance;
+
+  assign row_distance    = 24'(24'sd8192 - py_1);
+  assign column_distance = flags[1].dx_negative ? px_1 : 24'(24'sd16384 - px_1);
+
+  logic signed [23:0] px_2;
+  logic signed [23:0] py_2;
+  logic        [35:0] m_multiplicand;
+  logic        [35:0] n_multiplicand;
 
   always_ff @(posedge stage_clk[2]) begin
+    px_2           <= px_1;
+    py_2           <= py_1;
     m_multiplicand <= flags[1].m_long ? {row_distance, 12'b0} : {12'b0, row_distance};
     n_multiplicand <= flags[1].m_long ? {12'b0, column_distance} : {column_distance, 12'b0};
   end
@@ -295,6 +319,14 @@ module edge_setup
     end
   end
 
+  // The x product starts from Px, negated for dx < 0 because the whole sum is
+  // negated at the end, and the y product starts from Py
+  logic [WIDTH-1:0] start_x;
+  logic [WIDTH-1:0] start_y;
+
+  assign start_x = WIDTH'({{(WIDTH - 40){px_2[23]}}, px_2, 16'b0});
+  assign start_y = WIDTH'({{(WIDTH - 40){py_2[23]}}, py_2, 16'b0});
+
   logic [35:0]      m_multiplicand_final;
   logic [35:0]      n_multiplicand_final;
   logic [WIDTH-1:0] m_product_sum;
@@ -308,6 +340,8 @@ module edge_setup
   ) u_m_multiplier (
     .stage_clk        (stage_clk[9:3]),
     .multiplicand     (m_multiplicand),
+    .offset_sum       (flags[2].dx_negative ? ~start_x : start_x),
+    .offset_carry     (WIDTH'(flags[2].dx_negative)),
     .digits           (m_digits),
     .multiplicand_out (m_multiplicand_final),
     .product_sum      (m_product_sum),
@@ -320,6 +354,8 @@ module edge_setup
   ) u_n_multiplier (
     .stage_clk        (stage_clk[9:3]),
     .multiplicand     (n_multiplicand),
+    .offset_sum       (start_y),
+    .offset_carry     ('0),
     .digits           (n_digits),
     .multiplicand_out (n_multiplicand_final),
     .product_sum      (n_product_sum),
@@ -327,15 +363,13 @@ module edge_setup
   );
 
   // Stage 10: slopes and the four intersections
-  logic [29:0]      m_quotient;
-  logic [29:0]      n_quotient;
-  logic [23:0]      row_multiplicand;
-  logic             round_up;
-  logic [3:0]       last_bits;
+  logic [29:0]           m_quotient;
+  logic [29:0]           n_quotient;
+  logic [23:0]           row_multiplicand;
+  logic                  round_up;
+  logic [3:0]            last_bits;
   logic [3:0][WIDTH-1:0] m_last_rows;
   logic [3:0][WIDTH-1:0] n_last_rows;
-  logic [WIDTH-1:0] start_row;
-  logic [WIDTH-1:0] bottom_row;
 
   assign m_quotient       = flags[9].m_long ? long_quotient[7] : {13'b0, short_hold[9].quotient};
   assign n_quotient       = flags[9].m_long ? {13'b0, short_hold[9].quotient} : long_quotient[7];
@@ -345,53 +379,84 @@ module edge_setup
   // m rounds away from zero when dx < 0 and the division was not exact
   assign round_up = flags[9].dx_negative
                  && (flags[9].m_long ? (flags[9].saturated || long_remainder_nonzero)
-                                        : short_hold[9].nonzero);
+                                     : short_hold[9].nonzero);
 
   // Quotient bits 3 to 0 of the long division, at 2^(p - 12) like the other rows
   for (genvar i = 0; i < 4; i++) begin : last_rows
-    assign m_last_rows[i] = flags[9].m_long  && last_bits[i] ? WIDTH'(m_multiplicand_final >> (12 - i)) : '0;
+    assign m_last_rows[i] = flags[9].m_long && last_bits[i] ? WIDTH'(m_multiplicand_final >> (12 - i)) : '0;
     assign n_last_rows[i] = !flags[9].m_long && last_bits[i] ? WIDTH'(n_multiplicand_final >> (12 - i)) : '0;
   end
 
-  assign start_row  = WIDTH'({{(WIDTH - 40){px[9][23]}}, px[9], 16'b0});
-  assign bottom_row = WIDTH'({{(WIDTH - 40){py[9][23]}}, py[9], 16'b0});
+  // x at y = 8192 is Px + ((8192 - Py) m) >>> 16 with m = -(q + round_up) for
+  // dx < 0, so there every row is inverted and the row count added back
+  logic [6:0][WIDTH-1:0] top_terms;
+  logic [7:0][WIDTH-1:0] top_rows;
+  logic [WIDTH-1:0]      invert;
+  logic [WIDTH-1:0]      top_sum;
+  logic [WIDTH-1:0]      top_carry;
 
-  // x at y = 8192 and y = 0: Px + ((8192 - Py) m - {0 or 8192} m) >>> 16, with
-  // m = -(q + round_up) for dx < 0, so every row is inverted then
-  logic [6:0][WIDTH-1:0]  product_rows;
-  logic [8:0][WIDTH-1:0]  top_rows;
-  logic [9:0][WIDTH-1:0]  bottom_rows;
-  logic [WIDTH-1:0]       invert;
+  assign invert    = {WIDTH{flags[9].dx_negative}};
+  assign top_terms = {m_product_sum, m_product_carry, m_last_rows,
+                      (round_up ? WIDTH'(row_multiplicand) : WIDTH'(0))};
+  assign top_rows  = {top_terms ^ {7{invert}}, (flags[9].dx_negative ? WIDTH'(7) : WIDTH'(0))};
 
-  assign invert = {WIDTH{flags[9].dx_negative}};
-  assign product_rows = {m_product_sum, m_product_carry, m_last_rows,
-                         (round_up ? WIDTH'(row_multiplicand) : WIDTH'(0))};
-  assign top_rows = {product_rows ^ {7{invert}}, start_row,
-                     (flags[9].dx_negative ? WIDTH'(7) : WIDTH'(0))};
-  assign bottom_rows = {product_rows ^ {7{invert}}, start_row,
+  carry_save_tree #(
+    .ROWS  (8),
+    .WIDTH (WIDTH)
+  ) u_top_tree (
+    .rows  (top_rows),
+    .sum   (top_sum),
+    .carry (top_carry)
+  );
+
+  // x at y = 0 is 8192 m below that
+  logic [3:0][WIDTH-1:0] bottom_rows;
+  logic [WIDTH-1:0]      bottom_sum;
+  logic [WIDTH-1:0]      bottom_carry;
+
+  assign bottom_rows = {top_sum, top_carry,
                         WIDTH'({m_quotient, 13'b0}) ^ ~invert,
-                        (flags[9].dx_negative ? WIDTH'(7) + WIDTH'({round_up, 13'b0}) : WIDTH'(1))};
+                        (flags[9].dx_negative ? WIDTH'({round_up, 13'b0}) : WIDTH'(1))};
 
-  // y at the column lines: Py + (u n) >> 16 and Py + ((u - 16384) n) >> 16
-  logic [6:0][WIDTH-1:0] near_rows;
-  logic [8:0][WIDTH-1:0] far_rows;
+  carry_save_tree #(
+    .ROWS  (4),
+    .WIDTH (WIDTH)
+  ) u_bottom_tree (
+    .rows  (bottom_rows),
+    .sum   (bottom_sum),
+    .carry (bottom_carry)
+  );
 
-  assign near_rows = {n_product_sum, n_product_carry, n_last_rows, bottom_row};
-  assign far_rows  = {near_rows, ~WIDTH'({n_quotient, 14'b0}), WIDTH'(1)};
+  // y at the column line ahead of P is Py + (u n) >> 16, and the other one
+  // lies 16384 n below it
+  logic [5:0][WIDTH-1:0] near_rows;
+  logic [WIDTH-1:0]      near_sum;
+  logic [WIDTH-1:0]      near_carry;
+  logic [3:0][WIDTH-1:0] far_rows;
+  logic [WIDTH-1:0]      far_sum;
+  logic [WIDTH-1:0]      far_carry;
 
-  logic [WIDTH-1:0] top_sum;
-  logic [WIDTH-1:0] top_carry;
-  logic [WIDTH-1:0] bottom_sum;
-  logic [WIDTH-1:0] bottom_carry;
-  logic [WIDTH-1:0] near_sum;
-  logic [WIDTH-1:0] near_carry;
-  logic [WIDTH-1:0] far_sum;
-  logic [WIDTH-1:0] far_carry;
+  assign near_rows = {n_product_sum, n_product_carry, n_last_rows};
 
-  carry_save_tree #(.ROWS (9),  .WIDTH (WIDTH)) u_top_tree    (.rows (top_rows),    .sum (top_sum),    .carry (top_carry));
-  carry_save_tree #(.ROWS (10), .WIDTH (WIDTH)) u_bottom_tree (.rows (bottom_rows), .sum (bottom_sum), .carry (bottom_carry));
-  carry_save_tree #(.ROWS (7),  .WIDTH (WIDTH)) u_near_tree   (.rows (near_rows),   .sum (near_sum),   .carry (near_carry));
-  carry_save_tree #(.ROWS (9),  .WIDTH (WIDTH)) u_far_tree    (.rows (far_rows),    .sum (far_sum),    .carry (far_carry));
+  carry_save_tree #(
+    .ROWS  (6),
+    .WIDTH (WIDTH)
+  ) u_near_tree (
+    .rows  (near_rows),
+    .sum   (near_sum),
+    .carry (near_carry)
+  );
+
+  assign far_rows = {near_sum, near_carry, ~WIDTH'({n_quotient, 14'b0}), WIDTH'(1)};
+
+  carry_save_tree #(
+    .ROWS  (4),
+    .WIDTH (WIDTH)
+  ) u_far_tree (
+    .rows  (far_rows),
+    .sum   (far_sum),
+    .carry (far_carry)
+  );
 
   logic signed [25:0] x_at_top;
   logic signed [25:0] x_at_bottom;
@@ -406,12 +471,14 @@ module edge_setup
     y_at_near   <= 26'((near_sum + near_carry) >> 16);
     y_at_far    <= 26'((far_sum + far_carry) >> 16);
     m_slope     <= flags[9].dx_negative ? -($signed({1'b0, m_quotient}) + 31'(round_up))
-                                           : $signed({1'b0, m_quotient});
+                                        : $signed({1'b0, m_quotient});
     n_slope     <= n_quotient;
   end
 
   // Stage 11: clipping into the backdrop and walker pieces
   logic               dx_positive;
+  logic signed [25:0] px_wide;
+  logic signed [25:0] qx_wide;
   logic signed [25:0] x_start;
   logic signed [25:0] x_end;
   logic        [13:0] y_start;
@@ -426,26 +493,23 @@ module edge_setup
   logic               end_right;
 
   assign dx_positive = !flags[10].dx_negative && !flags[10].dx_zero;
+  assign px_wide     = 26'(ends[10].px);
+  assign qx_wide     = 26'(ends[10].qx);
+  assign y_start     = ends[10].ay;
+  assign y_end       = ends[10].by;
 
-  // xat never leaves [Px, Qx] for dx > 0, and never exceeds Px for dx < 0
+  // xat never leaves [Px, Qx] for dx > 0 and never exceeds Px for dx < 0, so
+  // only the clamp to Qx for dx < 0 is needed
   always_comb begin
-    logic signed [25:0] px_wide;
-    logic signed [25:0] qx_wide;
-    px_wide = 26'(px[10]);
-    qx_wide = 26'(qx[10]);
-    if (py[10] < 0) begin
+    if (ends[10].start_below) begin
       x_start = (flags[10].dx_negative && x_at_bottom < qx_wide) ? qx_wide : x_at_bottom;
-      y_start = '0;
     end else begin
       x_start = px_wide;
-      y_start = py[10][13:0];
     end
-    if (qy[10] > 24'sd8192) begin
+    if (ends[10].end_above) begin
       x_end = (flags[10].dx_negative && x_at_top < qx_wide) ? qx_wide : x_at_top;
-      y_end = 14'd8192;
     end else begin
       x_end = qx_wide;
-      y_end = qy[10][13:0];
     end
   end
 
@@ -517,19 +581,19 @@ module edge_setup
         ey = y_left;
       end
     end else begin
-      back_present = px[10] < 0;
-      walk_present = px[10] >= 0 && px[10] < 24'sd16384;
+      back_present = ends[10].px < 0;
+      walk_present = ends[10].px >= 0 && ends[10].px < 16'sd16384;
     end
   end
 
-  logic        rejected;
-  logic        backdrop;
-  logic        walk;
-  logic [1:0]  direction;
-  logic [5:0]  cx;
-  logic [4:0]  cy;
-  logic [8:0]  row_step;
-  logic [8:0]  column_step;
+  logic       rejected;
+  logic       backdrop;
+  logic       walk;
+  logic [1:0] direction;
+  logic [5:0] cx;
+  logic [4:0] cy;
+  logic [8:0] row_step;
+  logic [8:0] column_step;
 
   assign rejected  = flags[10].outside || flags[10].marker;
   assign backdrop  = !rejected && back_present && back_low != back_high;
@@ -552,11 +616,7 @@ module edge_setup
     end
   end
 
-  setup_t             record;
-  logic [8:0]         row_step_q;
-  logic [8:0]         column_step_q;
-  logic signed [30:0] m_record;
-  logic        [29:0] n_record;
+  setup_t record;
 
   always_comb begin
     record           = '0;
@@ -578,7 +638,11 @@ module edge_setup
     record.n         = rejected ? '0 : n_slope;
   end
 
-  setup_t clipped;
+  setup_t             clipped;
+  logic [8:0]         row_step_q;
+  logic [8:0]         column_step_q;
+  logic signed [30:0] m_record;
+  logic        [29:0] n_record;
 
   always_ff @(posedge stage_clk[11]) begin
     clipped       <= record;

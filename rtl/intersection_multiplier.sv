@@ -5,13 +5,16 @@
 // as a sum and carry pair. Stage 0 takes quotient bits 29 and 28 of the long
 // division, and stage j the four bits from 31 - 4j down. The multiplicand comes
 // aligned so that bit p of the long quotient weighs 2^(p - 12), which lets the
-// short quotient, twelve places lower, use the same rows.
+// short quotient, twelve places lower, use the same rows. The product starts
+// from an offset given as a sum and carry pair.
 module intersection_multiplier #(
   parameter int STAGES = 7,
   parameter int WIDTH  = 42
 ) (
   input  logic [STAGES-1:0]      stage_clk,
   input  logic [35:0]            multiplicand,
+  input  logic [WIDTH-1:0]       offset_sum,
+  input  logic [WIDTH-1:0]       offset_carry,
   input  logic [STAGES-1:0][3:0] digits,
   output logic [35:0]            multiplicand_out,
   output logic [WIDTH-1:0]       product_sum,
@@ -32,8 +35,8 @@ module intersection_multiplier #(
 
     if (s == 0) begin : first
       assign source         = multiplicand;
-      assign previous_sum   = '0;
-      assign previous_carry = '0;
+      assign previous_sum   = offset_sum;
+      assign previous_carry = offset_carry;
     end else begin : later
       assign source         = stage[s-1].multiplicand_q;
       assign previous_sum   = stage[s-1].sum_q;
