@@ -1,4 +1,5 @@
 # Reference model against exact geometry
+import math
 import random
 import sys
 from fractions import Fraction
@@ -226,7 +227,6 @@ def test_triangle(index, rule):
 
 
 def star(cx, cy, radius, points=5, step=2):
-    import math
     corners = []
     for k in range(points):
         angle = math.pi / 2 + 2 * math.pi * k * step / points
