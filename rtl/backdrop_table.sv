@@ -56,25 +56,35 @@ module backdrop_table (
   assign single_add  = update_negative ? -$signed({1'b0, single_part}) : $signed({1'b0, single_part});
 
   // Row sums, shared by both tables
-  logic [ROWS-1:0][9:0]  row_add;
-  logic [ROWS-1:0][15:0] row_old;
   logic [ROWS-1:0][15:0] row_sum;
 
-  always_comb begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (6'(r) < low_row || 6'(r) > high_row) begin
-        row_add[r] = '0;
-      end else if (6'(r) == low_row) begin
-        row_add[r] = single_row ? single_add : first_add;
-      end else if (6'(r) == high_row) begin
-        row_add[r] = last_add;
-      end else begin
-        row_add[r] = middle_add;
-      end
-      row_old[r] = (table_value[0][r] & {16{!update_buffer && !table_empty[0]}})
-                 | (table_value[1][r] & {16{update_buffer && !table_empty[1]}});
-      row_sum[r] = row_old[r] + {{6{row_add[r][9]}}, row_add[r]};
+  for (genvar r = 0; r < ROWS; r++) begin : row
+    logic [9:0]  add;
+    logic [15:0] old_value;
+
+    logic        outside;
+
+    if (r == 0) begin : bottom
+      assign outside = low_row != 6'd0;
+    end else begin : upper
+      assign outside = (6'(r) < low_row) || (6'(r) > high_row);
     end
+
+    always_comb begin
+      if (outside) begin
+        add = '0;
+      end else if (6'(r) == low_row) begin
+        add = single_row ? single_add : first_add;
+      end else if (6'(r) == high_row) begin
+        add = last_add;
+      end else begin
+        add = middle_add;
+      end
+    end
+
+    assign old_value  = (table_value[0][r] & {16{!update_buffer && !table_empty[0]}})
+                      | (table_value[1][r] & {16{update_buffer && !table_empty[1]}});
+    assign row_sum[r] = old_value + {{6{add[9]}}, add};
   end
 
   // Tables, each on its own gated clock
@@ -112,11 +122,17 @@ module backdrop_table (
   end
 
   // Registered read
+  logic [ROWS-1:0][15:0] read_rows;
+
+  for (genvar r = 0; r < ROWS; r++) begin : read
+    assign read_rows[r] = read_buffer ? table_value[1][r] : table_value[0][r];
+  end
+
   always_ff @(posedge clk) begin
     if (table_empty[read_buffer]) begin
       read_value <= '0;
     end else begin
-      read_value <= table_value[read_buffer][read_row];
+      read_value <= read_rows[read_row];
     end
   end
 

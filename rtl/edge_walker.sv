@@ -127,6 +127,8 @@ module edge_walker
   logic [1:0]         current_dir;
   logic [5:0]         current_cx;
   logic [4:0]         current_cy;
+  logic [6:0]         current_column;
+  logic [5:0]         current_row;
   logic [14:0]        current_px;
   logic [13:0]        current_py;
   logic [14:0]        current_ex;
@@ -137,19 +139,19 @@ module edge_walker
   logic [29:0]        current_n;
 
   // Lines of the current cell
+  // The indices of the column line ahead and the row line above are kept in
+  // their own registers, so no increment sits in front of the compares.
   logic               moving_right;
   logic               moving_left;
   logic               vertical;
-  logic [6:0]         column_index;
   logic [14:0]        column_line;
   logic [13:0]        row_line;
 
   assign moving_right = current_dir == 2'b01;
   assign moving_left  = current_dir == 2'b11;
   assign vertical     = !current_dir[0];
-  assign column_index = moving_right ? {1'b0, current_cx} + 7'd1 : {1'b0, current_cx};
-  assign column_line  = {column_index, 8'd0};
-  assign row_line     = {{1'b0, current_cy} + 6'd1, 8'd0};
+  assign column_line  = {current_column, 8'd0};
+  assign row_line     = {current_row, 8'd0};
 
   // Intersections at the next row line and the next column line
   logic signed [29:0] x_at_row;
@@ -266,27 +268,31 @@ module edge_walker
 
   always_ff @(posedge walker_clk) begin
     if (current_free) begin
-      current_sign <= source_sign;
-      current_dir  <= source_dir;
-      current_cx   <= source_cx;
-      current_cy   <= source_cy;
-      current_px   <= source_sx;
-      current_py   <= source_sy;
-      current_ex   <= source_ex;
-      current_ey   <= source_ey;
-      current_ax   <= {{5{source_ax[40]}}, source_ax};
-      current_ay   <= {6'd0, source_ay};
-      current_m    <= source_m;
-      current_n    <= source_n;
+      current_sign   <= source_sign;
+      current_dir    <= source_dir;
+      current_cx     <= source_cx;
+      current_cy     <= source_cy;
+      current_column <= (source_dir == 2'b01) ? {1'b0, source_cx} + 7'd1 : {1'b0, source_cx};
+      current_row    <= {1'b0, source_cy} + 6'd1;
+      current_px     <= source_sx;
+      current_py     <= source_sy;
+      current_ex     <= source_ex;
+      current_ey     <= source_ey;
+      current_ax     <= {{5{source_ax[40]}}, source_ax};
+      current_ay     <= {6'd0, source_ay};
+      current_m      <= source_m;
+      current_n      <= source_n;
     end else if (step) begin
       current_px <= exit_x;
       current_py <= exit_y;
       if (row_first) begin
-        current_cy <= current_cy + 5'd1;
-        current_ax <= ax_step;
+        current_cy  <= current_cy + 5'd1;
+        current_row <= current_row + 6'd1;
+        current_ax  <= ax_step;
       end else begin
-        current_cx <= moving_right ? current_cx + 6'd1 : current_cx - 6'd1;
-        current_ay <= ay_step;
+        current_cx     <= moving_right ? current_cx + 6'd1 : current_cx - 6'd1;
+        current_column <= moving_right ? current_column + 7'd1 : current_column - 7'd1;
+        current_ay     <= ay_step;
       end
     end
   end

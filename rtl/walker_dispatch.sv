@@ -147,36 +147,31 @@ module walker_dispatch
   // Banks that busy walkers are on
   logic [3:0] bank_in_use;
 
-  always_comb begin
-    bank_in_use = '0;
-    for (int w = 0; w < WALKERS; w++) begin
-      if (walker_busy[w] && walker_bank_valid[w]) begin
-        bank_in_use[walker_bank[w]] = 1'b1;
-      end
+  for (genvar b = 0; b < 4; b++) begin : bank_use
+    logic [WALKERS-1:0] on_bank;
+
+    for (genvar w = 0; w < WALKERS; w++) begin : walker
+      assign on_bank[w] = walker_busy[w] & walker_bank_valid[w] & (walker_bank[w] == 2'(b));
     end
+
+    assign bank_in_use[b] = |on_bank;
   end
 
   // Piece choice
-  logic [SLOTS-1:0] preferred;
-  logic [SLOTS-1:0] candidates;
-
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      preferred[i] = slot_valid[i] & !bank_in_use[slot_piece[i].cx[1:0]];
-    end
-  end
+  logic [SLOTS-1:0]            preferred;
+  logic [SLOTS-1:0]            candidates;
+  logic [SLOTS-1:0][SLOTS-1:0] older_than;
 
   assign candidates = (|preferred) ? preferred : slot_valid;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      slot_chosen[i] = candidates[i];
-      for (int j = 0; j < SLOTS; j++) begin
-        if (candidates[j] && slot_older[j][i]) begin
-          slot_chosen[i] = 1'b0;
-        end
-      end
+  for (genvar i = 0; i < SLOTS; i++) begin : choice
+    assign preferred[i] = slot_valid[i] & !bank_in_use[slot_piece[i].cx[1:0]];
+
+    for (genvar j = 0; j < SLOTS; j++) begin : age
+      assign older_than[i][j] = slot_older[j][i];
     end
+
+    assign slot_chosen[i] = candidates[i] & !(|(candidates & older_than[i]));
   end
 
   // Walker choice: an idle walker first, then any with a free register
@@ -201,31 +196,35 @@ module walker_dispatch
   assign dispatch   = accum_open & !group_done_valid & (|slot_valid) & (|load_ready);
   assign load_valid = dispatch ? walker_chosen : '0;
 
-  piece_t chosen_piece;
+  // One-hot selection of the chosen piece, as a balanced OR tree
+  piece_t [SLOTS-1:0] masked_piece;
+  piece_t             chosen_piece;
 
-  always_comb begin
-    chosen_piece = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      chosen_piece = chosen_piece | (slot_piece[i] & {$bits(piece_t){slot_chosen[i]}});
-    end
+  for (genvar i = 0; i < SLOTS; i++) begin : select
+    assign masked_piece[i] = slot_piece[i] & {$bits(piece_t){slot_chosen[i]}};
   end
 
-  always_comb begin
-    load_record           = '0;
-    load_record.sign      = chosen_piece.sign;
-    load_record.walk      = 1'b1;
-    load_record.dir       = chosen_piece.dir;
-    load_record.cx        = chosen_piece.cx;
-    load_record.cy        = chosen_piece.cy;
-    load_record.sx        = chosen_piece.sx;
-    load_record.sy        = chosen_piece.sy;
-    load_record.ex        = chosen_piece.ex;
-    load_record.ey        = chosen_piece.ey;
-    load_record.ax        = {{5{chosen_piece.ax[40]}}, chosen_piece.ax};
-    load_record.ay        = {6'd0, chosen_piece.ay};
-    load_record.m         = chosen_piece.m;
-    load_record.n         = chosen_piece.n;
-  end
+  assign chosen_piece = ((masked_piece[0] | masked_piece[1]) | (masked_piece[2] | masked_piece[3]))
+                      | ((masked_piece[4] | masked_piece[5]) | (masked_piece[6] | masked_piece[7]));
+
+  assign load_record.group_end = 1'b0;
+  assign load_record.rule      = 1'b0;
+  assign load_record.sign      = chosen_piece.sign;
+  assign load_record.backdrop  = 1'b0;
+  assign load_record.back_ylo  = '0;
+  assign load_record.back_yhi  = '0;
+  assign load_record.walk      = 1'b1;
+  assign load_record.dir       = chosen_piece.dir;
+  assign load_record.cx        = chosen_piece.cx;
+  assign load_record.cy        = chosen_piece.cy;
+  assign load_record.sx        = chosen_piece.sx;
+  assign load_record.sy        = chosen_piece.sy;
+  assign load_record.ex        = chosen_piece.ex;
+  assign load_record.ey        = chosen_piece.ey;
+  assign load_record.ax        = {{5{chosen_piece.ax[40]}}, chosen_piece.ax};
+  assign load_record.ay        = {6'd0, chosen_piece.ay};
+  assign load_record.m         = chosen_piece.m;
+  assign load_record.n         = chosen_piece.n;
 
   // Backdrop update, one cycle after the record is taken
   always_ff @(posedge clk) begin
