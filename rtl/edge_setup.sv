@@ -68,10 +68,10 @@ module edge_setup
 
   assign advance  = !valid[STAGES] || out_ready;
   assign inject   = in_valid && group_open && (in_segment.tag != group_tag);
-  assign in_ready = advance && !inject;
+  assign in_ready = advance && !inject && rst_sync_n;
 
   always_comb begin
-    load[1] = advance && in_valid;
+    load[1] = advance && in_valid && rst_sync_n;
     for (int k = 2; k < STAGES; k++) begin
       load[k] = advance && valid[k-1];
     end
