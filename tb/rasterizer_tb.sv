@@ -1,0 +1,1191 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the rasterizer
+module rasterizer_tb;
+  import rasterizer_tb_pkg::*;
+
+  // Register map
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] STATUS = 8'h04;
+  localparam logic [7:0] COMMAND = 8'h08;
+  localparam logic [7:0] SEGMENTS = 8'h0C;
+  localparam logic [7:0] TILES = 8'h10;
+  localparam logic [7:0] CONTRIBUTIONS = 8'h14;
+  localparam logic [7:0] CONFIG = 8'h18;
+
+  localparam logic [31:0] ENABLE = 32'h1;
+  localparam logic [31:0] IRQ_ENABLE = 32'h2;
+  localparam logic [31:0] TAG_ERROR = 32'h1;
+  localparam logic [31:0] INIT_DONE = 32'h2;
+  localparam logic [31:0] GROUP_OPEN = 32'h4;
+
+  localparam int BEATS = 512;
+  localparam int MACROS = 8;
+  localparam int MAX_WORDS = 1 << 16;
+  localparam int MAX_BEATS = 1 << 18;
+
+  // Post-reset clear: 512 cycles, a two-stage synchronizer and the write pipeline
+  localparam int CLEAR_MIN = 512;
+  localparam int CLEAR_MAX = 540;
+  localparam int FIRST_WRITE_MAX = 24;
+
+  real period_ns = 12.0;
+  string test = "";
+  longint unsigned watchdog_cycles = 200000;
+
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b1;
+  logic aresetn = 1'b1;
+
+  logic         seg_valid;
+  logic         seg_ready;
+  logic [127:0] seg_data;
+  logic         cov_valid;
+  logic         cov_ready;
+  logic [31:0]  cov_data;
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [7:0]   s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  rasterizer dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .seg_valid     (seg_valid),
+    .seg_ready     (seg_ready),
+    .seg_data      (seg_data),
+    .cov_valid     (cov_valid),
+    .cov_ready     (cov_ready),
+    .cov_data      (cov_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  segment_source source (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .seg_valid (seg_valid),
+    .seg_ready (seg_ready),
+    .seg_data  (seg_data)
+  );
+
+  coverage_sink compositor (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cov_valid (cov_valid),
+    .cov_ready (cov_ready),
+    .cov_data  (cov_data)
+  );
+
+  axi_lite_master master (
+    .aclk    (aclk),
+    .aresetn (aresetn),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .awaddr  (s_axi_awaddr),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .bresp   (s_axi_bresp),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .araddr  (s_axi_araddr),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp)
+  );
+
+  axi_lite_checker protocol (
+    .aclk    (aclk),
+    .aresetn (aresetn),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .bresp   (s_axi_bresp),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp),
+    .irq     (irq)
+  );
+
+  // Clocks: aclk rises with every other clk rising edge
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    drive_delay = period_ns / 10.0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      if (!aclk)
+        acycle++;
+      clk = 1'b1;
+      aclk = !aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR at %0.1f ns: watchdog expired after %0d cycles", $realtime, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // SRAM write log, one entry per clk edge with writes
+  bit logging = 0;
+  longint unsigned log_cycle[$];
+  int log_data[$];
+  int log_zero[$];
+  longint unsigned seen_data_writes = 0;
+  longint unsigned seen_zero_writes = 0;
+
+  always @(posedge clk) begin
+    #(drive_delay / 2.0);
+    if (logging && (data_writes != seen_data_writes || zero_writes != seen_zero_writes)) begin
+      log_cycle.push_back(cycle);
+      log_data.push_back(int'(data_writes - seen_data_writes));
+      log_zero.push_back(int'(zero_writes - seen_zero_writes));
+    end
+    seen_data_writes = data_writes;
+    seen_zero_writes = zero_writes;
+  end
+
+  task automatic start_log();
+    log_cycle.delete();
+    log_data.delete();
+    log_zero.delete();
+    logging = 1;
+  endtask
+
+  // Case files
+  logic [127:0] case_words [0:MAX_WORDS-1];
+  logic [31:0]  case_beats [0:MAX_BEATS-1];
+  logic [31:0]  case_counts [0:3];
+  string case_name = "";
+  int case_segments = 0;
+  int case_beat_count = 0;
+  int case_tiles = 0;
+  int case_contributions = 0;
+  int case_tag_errors = 0;
+  int tag_change[$];
+
+  task automatic load_case(input string name);
+    bit open;
+    logic [15:0] tag;
+    case_counts[0] = '1;
+    case_counts[1] = '1;
+    $readmemh({"tests/cases/", name, ".count.hex"}, case_counts);
+    if (case_counts[0] > MAX_WORDS || case_counts[1] > MAX_BEATS || case_counts[1] % BEATS != 0) begin
+      fail($sformatf("case %s: bad counts %0d segments, %0d beats", name, case_counts[0], case_counts[1]));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    case_name = name;
+    case_segments = int'(case_counts[0]);
+    case_beat_count = int'(case_counts[1]);
+    case_tiles = case_beat_count / BEATS;
+    case_contributions = int'(case_counts[2]);
+    case_tag_errors = int'(case_counts[3]);
+    $readmemh({"tests/cases/", name, ".seg.hex"}, case_words, 0, case_segments - 1);
+    $readmemh({"tests/cases/", name, ".cov.hex"}, case_beats, 0, case_beat_count - 1);
+
+    // Segments that close their group by a tag change
+    tag_change.delete();
+    open = 0;
+    tag = '0;
+    for (int i = 0; i < case_segments; i++) begin
+      if (open && tag_of(case_words[i]) != tag)
+        tag_change.push_back(i);
+      open = !last_of(case_words[i]);
+      tag = tag_of(case_words[i]);
+    end
+    $display("case %s: %0d segments, %0d tiles, %0d contributions, %0d tag errors", name, case_segments,
+             case_tiles, case_contributions, case_tag_errors);
+  endtask
+
+  // Tiles that the case closes before its segment index
+  function automatic int tiles_before(input int index);
+    int count = 0;
+    for (int i = 0; i < index; i++)
+      if (last_of(case_words[i]))
+        count++;
+    foreach (tag_change[k])
+      if (tag_change[k] < index)
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_tiles(input longint unsigned count, input int limit);
+    int waited = 0;
+    while (tiles_received < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("tile %0d not received", count));
+        return;
+      end
+    end
+    #(drive_delay * 2.0);
+  endtask
+
+  task automatic enqueue_words(input int first, input int last);
+    for (int i = first; i <= last; i++)
+      segment_queue.push_back(case_words[i]);
+  endtask
+
+  task automatic enqueue_beats();
+    for (int i = 0; i < case_beat_count; i++)
+      beat_queue.push_back(case_beats[i]);
+  endtask
+
+  task automatic enqueue_case();
+    enqueue_beats();
+    enqueue_words(0, case_segments - 1);
+  endtask
+
+  // Waits
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #(drive_delay * 2.0);
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int count = 0;
+    while (segment_queue.size() != 0 || beat_queue.size() != 0) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("case %s stalled: %0d segments and %0d beats outstanding", case_name,
+                       segment_queue.size(), beat_queue.size()));
+        segment_queue.delete();
+        beat_queue.delete();
+      end
+    end
+    #(drive_delay * 2.0);
+  endtask
+
+  task automatic wait_accepted(input longint unsigned count, input int limit);
+    int waited = 0;
+    while (segments_accepted < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("segment %0d not accepted", count));
+        return;
+      end
+    end
+    #(drive_delay * 2.0);
+  endtask
+
+  // Register access
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    master.read(address, value);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    master.read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic wait_init_done(input int limit);
+    logic [31:0] value;
+    int start = int'(cycle);
+    do begin
+      master.read(STATUS, value);
+      if (int'(cycle) - start > limit) begin
+        fail("INIT_DONE never set");
+        return;
+      end
+    end while (!value[1]);
+  endtask
+
+  task automatic read_counters(output logic [31:0] segments, output logic [31:0] tiles,
+                               output logic [31:0] contributions);
+    master.read(SEGMENTS, segments);
+    master.read(TILES, tiles);
+    master.read(CONTRIBUTIONS, contributions);
+  endtask
+
+  task automatic expect_counters(input logic [31:0] segments, input logic [31:0] tiles,
+                                 input logic [31:0] contributions, input string what);
+    logic [31:0] value [3];
+    read_counters(value[0], value[1], value[2]);
+    if (value[0] !== segments || value[1] !== tiles || value[2] !== contributions)
+      fail($sformatf("%s: counters %0d segments, %0d tiles, %0d contributions, expected %0d, %0d, %0d", what,
+                     value[0], value[1], value[2], segments, tiles, contributions));
+  endtask
+
+  // Resets. A phase is a time after an aclk rising edge, so both clk cycles of an aclk period can be met.
+  task automatic core_reset_low(input realtime phase);
+    @(posedge aclk);
+    #(phase);
+    rst_n = 1'b0;
+    segment_queue.delete();
+    beat_queue.delete();
+  endtask
+
+  task automatic core_reset(input realtime phase, input int length, input realtime extra);
+    core_reset_low(phase);
+    #(length * period_ns + extra);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_low(input realtime phase);
+    @(posedge aclk);
+    #(phase);
+    aresetn = 1'b0;
+  endtask
+
+  task automatic axi_reset(input realtime phase, input int length, input realtime extra);
+    axi_reset_low(phase);
+    #(length * 2.0 * period_ns + extra);
+    aresetn = 1'b1;
+  endtask
+
+  // Both resets from the first instant, so that the asynchronous clears act from a random start
+  task automatic start(input int core_length, input int axi_length);
+    #(0.5);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    fork
+      begin
+        repeat (core_length) @(posedge clk);
+        #(drive_delay * 3.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (axi_length) @(posedge aclk);
+        #(drive_delay * 3.0);
+        aresetn = 1'b1;
+      end
+    join
+    if (macro_count != MACROS)
+      fail($sformatf("%0d SRAM models in the design, expected %0d", macro_count, MACROS));
+  endtask
+
+  int walkers = 0;
+
+  task automatic read_config();
+    logic [31:0] value;
+    master.read(CONFIG, value);
+    walkers = int'(value[3:0]);
+    if (walkers < 3 || walkers > 4)
+      fail($sformatf("CONFIG reads %08h, expected 3 or 4 walkers", value));
+  endtask
+
+  // A whole case from an idle block, checking beats, counters and the tag error
+  task automatic run_case(input string name, input int limit);
+    logic [31:0] earlier [3];
+    logic [31:0] later [3];
+    logic [31:0] status;
+    load_case(name);
+    master.write(STATUS, TAG_ERROR);
+    read_counters(earlier[0], earlier[1], earlier[2]);
+    enqueue_case();
+    wait_drained(limit);
+    wait_cycles(16);
+    read_counters(later[0], later[1], later[2]);
+    if (later[0] - earlier[0] != case_segments || later[1] - earlier[1] != case_tiles
+        || later[2] - earlier[2] != case_contributions)
+      fail($sformatf("case %s: counters rose by %0d segments, %0d tiles, %0d contributions, expected %0d, %0d, %0d",
+                     name, later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2], case_segments,
+                     case_tiles, case_contributions));
+    master.read(STATUS, status);
+    if (status[0] != (case_tag_errors != 0))
+      fail($sformatf("case %s: TAG_ERROR reads %0d after %0d tag errors", name, status[0], case_tag_errors));
+  endtask
+
+  // Span of the logged data writes: cycles from the first to the last, and how many cycles saw exactly count
+  function automatic longint unsigned log_span();
+    if (log_cycle.size() == 0)
+      return 0;
+    return log_cycle[log_cycle.size() - 1] - log_cycle[0] + 1;
+  endfunction
+
+  function automatic int log_total();
+    int total = 0;
+    foreach (log_data[i])
+      total += log_data[i];
+    return total;
+  endfunction
+
+  function automatic int log_cycles_with(input int count);
+    int total = 0;
+    foreach (log_data[i])
+      if (log_data[i] == count)
+        total++;
+    return total;
+  endfunction
+
+  function automatic longint first_data_write_after(input longint from);
+    foreach (log_cycle[i])
+      if (longint'(log_cycle[i]) >= from && log_data[i] != 0)
+        return longint'(log_cycle[i]);
+    return -1;
+  endfunction
+
+  // Writes logged in a window, data only
+  task automatic keep_data_writes();
+    longint unsigned cycles[$];
+    int counts[$];
+    foreach (log_cycle[i])
+      if (log_data[i] != 0) begin
+        cycles.push_back(log_cycle[i]);
+        counts.push_back(log_data[i]);
+      end
+    log_cycle = cycles;
+    log_data = counts;
+  endtask
+
+  // Common start: both resets, CONFIG, the post-reset clear and ENABLE
+  task automatic bring_up(input int core_length, input int axi_length);
+    start(core_length, axi_length);
+    read_config();
+    expect_register(CONTROL, 32'h3, 32'h0, "CONTROL after reset");
+    wait_init_done(2000);
+    master.write(CONTROL, ENABLE);
+  endtask
+
+  // Sustained workload with cov_ready high
+  task automatic test_workload();
+    logic [31:0] contributions;
+    real rate;
+    watchdog_cycles = 500000;
+    bring_up(16, 8);
+    run_case("workload", 400000);
+    master.read(CONTRIBUTIONS, contributions);
+    if (contributions != case_contributions)
+      fail($sformatf("CONTRIBUTIONS reads %0d, the model counts %0d", contributions, case_contributions));
+    if (tile_cycles_checked < case_tiles)
+      fail($sformatf("only %0d of %0d tiles ran with cov_ready high throughout", tile_cycles_checked, case_tiles));
+    if (last_accept_cycle <= first_accept_cycle || walkers == 0)
+      fail("no segment span to measure the walker rate over");
+    else begin
+      rate = real'(contributions) / (real'(walkers) * real'(last_accept_cycle - first_accept_cycle));
+      $display("%0d contributions, %0d walkers, %0d cycles from first to last segment accepted", contributions,
+               walkers, last_accept_cycle - first_accept_cycle);
+      $display("FIGURE walker_rate %0.4f", rate);
+    end
+  endtask
+
+  // Directed cases with random gaps and reserved bits
+  task automatic test_directed();
+    string names[6] = '{"basic", "backdrop", "overlap", "edge", "tag", "traffic"};
+    watchdog_cycles = 60000;
+    bring_up(16, 8);
+    source_noise = 1;
+    source_gap_percent = 10;
+    foreach (names[i])
+      run_case(names[i], 20000);
+  endtask
+
+  // First write latency after reset, peak rate, back-to-back short segments and a stem
+  task automatic test_rate();
+    longint release_cycle;
+    longint accepted;
+    longint written;
+    int zeros;
+    bit late_zero;
+    watchdog_cycles = 30000;
+    bring_up(16, 8);
+
+    // A segment offered in the first cycle after rst_n ends
+    load_case("first");
+    start_log();
+    core_reset_low(0.5);
+    #(16.0 * period_ns);
+    rst_n = 1'b1;
+    release_cycle = longint'(cycle) + 1;
+    enqueue_case();
+    wait_drained(3000);
+    logging = 0;
+    accepted = first_accept_cycle;
+    if (accepted - release_cycle < CLEAR_MIN || accepted - release_cycle > CLEAR_MAX)
+      fail($sformatf("first segment after rst_n accepted %0d cycles after the release, expected %0d to %0d",
+                     accepted - release_cycle, CLEAR_MIN, CLEAR_MAX));
+    written = first_data_write_after(accepted);
+    zeros = 0;
+    late_zero = 0;
+    foreach (log_cycle[i]) begin
+      if (log_cycle[i] >= release_cycle && log_cycle[i] < accepted)
+        zeros += log_zero[i];
+      if (log_cycle[i] >= accepted && (written < 0 || log_cycle[i] <= written) && log_zero[i] != 0)
+        late_zero = 1;
+    end
+    if (zeros < MACROS * BEATS)
+      fail($sformatf("%0d clearing writes before the first segment was accepted, expected %0d", zeros,
+                     MACROS * BEATS));
+    if (late_zero)
+      fail("clearing writes went on after the first segment was accepted");
+    if (written < 0)
+      fail("no SRAM write after the first segment was accepted");
+    else if (written - accepted > FIRST_WRITE_MAX)
+      fail($sformatf("first SRAM write %0d cycles after acceptance, limit %0d", written - accepted,
+                     FIRST_WRITE_MAX));
+    else
+      $display("first segment accepted %0d cycles after rst_n, first SRAM write %0d cycles later",
+               accepted - release_cycle, written - accepted);
+
+    // Peak: each walker on a vertical segment in its own bank
+    start_log();
+    run_case("peak", 3000);
+    logging = 0;
+    keep_data_writes();
+    if (log_total() != case_contributions)
+      fail($sformatf("peak: %0d accumulator writes, expected %0d", log_total(), case_contributions));
+    if (log_cycles_with(walkers) < 24)
+      fail($sformatf("peak: %0d cycles with one write per walker, expected at least 24", log_cycles_with(walkers)));
+    $display("peak: %0d writes over %0d cycles, %0d cycles with %0d writes", log_total(), log_span(),
+             log_cycles_with(walkers), walkers);
+
+    // Back-to-back segments of two cells, one a cycle
+    start_log();
+    run_case("short", 3000);
+    logging = 0;
+    keep_data_writes();
+    if (log_total() != case_contributions)
+      fail($sformatf("short: %0d accumulator writes, expected %0d", log_total(), case_contributions));
+    if (log_span() > longint'(case_segments) + 12)
+      fail($sformatf("short: %0d segments took %0d cycles of writes, limit %0d", case_segments, log_span(),
+                     case_segments + 12));
+    $display("short: %0d writes over %0d cycles", log_total(), log_span());
+
+    // A stem cut into 4 px segments, all in one bank, with its right edge in another
+    start_log();
+    run_case("stem", 3000);
+    logging = 0;
+    keep_data_writes();
+    if (log_total() != case_contributions)
+      fail($sformatf("stem: %0d accumulator writes, expected %0d", log_total(), case_contributions));
+    if (log_span() > 44)
+      fail($sformatf("stem: %0d writes took %0d cycles, limit 44", log_total(), log_span()));
+    $display("stem: %0d writes over %0d cycles", log_total(), log_span());
+  endtask
+
+  // Counter reads during traffic: never above the segments accepted, never far below
+  bit polling = 0;
+
+  task automatic poll_segments();
+    logic [31:0] value;
+    longint unsigned floor_count;
+    while (polling) begin
+      floor_count = segments_accepted;
+      master.read(SEGMENTS, value);
+      if (value > segments_accepted || longint'(value) + 8 < longint'(floor_count))
+        fail($sformatf("SEGMENTS reads %0d with %0d to %0d segments accepted", value, floor_count,
+                       segments_accepted));
+    end
+  endtask
+
+  // Coverage ready random, alternating, held high and held low, with AXI response ready pulsed
+  task automatic test_ready();
+    longint unsigned checked;
+    watchdog_cycles = 60000;
+    axi_ready_mode = 1;
+    bring_up(16, 8);
+    source_noise = 1;
+    polling = 1;
+    fork
+      poll_segments();
+    join_none
+
+    ready_mode = 1;
+    run_case("traffic", 12000);
+    ready_mode = 2;
+    run_case("traffic", 12000);
+    ready_mode = 0;
+    checked = tile_cycles_checked;
+    run_case("traffic", 12000);
+    if (tile_cycles_checked - checked != case_tiles)
+      fail($sformatf("%0d of %0d tiles checked for 512 cycles", tile_cycles_checked - checked, case_tiles));
+
+    // A long stall fills the output path, then everything must still arrive
+    ready_mode = 3;
+    enqueue_case();
+    wait_cycles(3000);
+    ready_mode = 1;
+    wait_drained(12000);
+    polling = 0;
+    axi_ready_mode = 0;
+    wait_cycles(40);
+  endtask
+
+  // Register map, strobes, ENABLE, tag errors, commands, same-edge accesses and accesses during core reset
+  task automatic test_axi();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] counters [3];
+    logic [7:0] unmapped [5] = '{8'h1C, 8'h20, 8'h40, 8'h80, 8'hFC};
+    int same_edge;
+    int group_end;
+    longint unsigned tile_base;
+    int position;
+    longint unsigned base;
+    bit done;
+    watchdog_cycles = 60000;
+    axi_ready_mode = 1;
+    start(16, 8);
+    read_config();
+
+    // Reset values and the map
+    expect_register(CONTROL, 32'h3, 32'h0, "CONTROL reset value");
+    expect_register(STATUS, TAG_ERROR | GROUP_OPEN, 32'h0, "STATUS reset value");
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND read");
+    expect_counters(0, 0, 0, "counters after reset");
+    foreach (unmapped[i])
+      expect_register(unmapped[i], 32'hFFFFFFFF, 32'h0, "unmapped address");
+    wait_init_done(2000);
+
+    // Byte strobes and ignored address bits
+    master.write(CONTROL, 32'hFFFFFFFF, 4'b0000);
+    expect_register(CONTROL, 32'h3, 32'h0, "CONTROL after a write without strobes");
+    master.write(CONTROL, 32'hFFFFFFFF, 4'b1110);
+    expect_register(CONTROL, 32'h3, 32'h0, "CONTROL after a write without byte 0");
+    master.write(8'h03, 32'h2, 4'b0001);
+    expect_register(CONTROL, 32'h3, 32'h2, "CONTROL written at offset 3");
+    expect_register(8'h02, 32'h3, 32'h2, "CONTROL read at offset 2");
+    foreach (unmapped[i])
+      master.write(unmapped[i], 32'hFFFFFFFF);
+    expect_register(CONTROL, 32'h3, 32'h2, "CONTROL after writes outside the map");
+    expect_register(STATUS, TAG_ERROR, 32'h0, "STATUS after writes outside the map");
+    expect_counters(0, 0, 0, "counters after writes outside the map");
+    master.write(CONTROL, 32'h0);
+
+    // Nothing is taken while ENABLE is clear, and clearing it inside a group finishes the group
+    load_case("traffic");
+    enqueue_beats();
+    group_end = 0;
+    while (!last_of(case_words[group_end]))
+      group_end++;
+    forbid_group_start = 1;
+    enqueue_words(0, 2);
+    wait_cycles(200);
+    if (segments_accepted != 0)
+      fail("segments taken while ENABLE is clear");
+    forbid_group_start = 0;
+    master.write_lead(CONTROL, ENABLE, 4'hF, 2, done);
+    wait_accepted(3, 1000);
+    wait_cycles(30);
+    expect_register(STATUS, GROUP_OPEN, GROUP_OPEN, "GROUP_OPEN inside a group");
+    master.write_lead(CONTROL, 32'h0, 4'hF, -2, done);
+    wait_cycles(8);
+    forbid_group_start = 1;
+    enqueue_words(3, case_segments - 1);
+    wait_cycles(300);
+    if (segments_accepted != longint'(group_end + 1))
+      fail($sformatf("%0d segments accepted after ENABLE was cleared inside a group of %0d", segments_accepted,
+                     group_end + 1));
+    expect_register(STATUS, GROUP_OPEN, 32'h0, "GROUP_OPEN after the group");
+    forbid_group_start = 0;
+    master.write(CONTROL, ENABLE);
+    wait_drained(10000);
+    wait_cycles(16);
+    expect_counters(case_segments, case_tiles, case_contributions, "counters after traffic");
+
+    // A write and a read of CONTROL offered in one cycle
+    same_edge = 0;
+    for (int i = 0; i < 8; i++) begin
+      axi_ready_mode = i % 2;
+      master.read(CONTROL, old_value);
+      new_value = old_value ^ IRQ_ENABLE;
+      fork
+        master.write(CONTROL, new_value);
+        master.read(CONTROL, value);
+      join
+      if (axi_read_edge == axi_write_edge) begin
+        same_edge++;
+        if (value[1:0] !== old_value[1:0])
+          fail($sformatf("read taken with a write returned %0h, the old value is %0h", value[1:0], old_value[1:0]));
+      end
+      else if (axi_read_edge < axi_write_edge && value[1:0] !== old_value[1:0])
+        fail("read taken before a write did not return the old value");
+      else if (axi_read_edge > axi_write_edge + 1 && value[1:0] !== new_value[1:0])
+        fail("read taken after a write did not return the new value");
+    end
+    if (same_edge == 0)
+      fail("a write and a read offered together were never taken at one edge");
+    master.write(CONTROL, ENABLE | IRQ_ENABLE);
+
+    // Tag changes accepted on even and odd clk cycles set TAG_ERROR and irq
+    // The block is left empty before each tag change, so the error follows the change by a fixed latency.
+    load_case("tag");
+    master.write(STATUS, TAG_ERROR);
+    enqueue_beats();
+    base = segments_accepted;
+    tile_base = tiles_received;
+    position = 0;
+    foreach (tag_change[k]) begin
+      enqueue_words(position, tag_change[k] - 1);
+      wait_accepted(base + longint'(tag_change[k]), 1000);
+      wait_tiles(tile_base + longint'(tiles_before(tag_change[k])), 3000);
+      wait_cycles(40);
+      expect_register(STATUS, TAG_ERROR, 32'h0, "TAG_ERROR before a tag change");
+      if (irq !== 1'b0)
+        fail("irq high before a tag change");
+      source_parity = k % 2;
+      enqueue_words(tag_change[k], tag_change[k]);
+      wait_accepted(base + longint'(tag_change[k]) + 1, 1000);
+      if (last_accept_cycle % 2 != k % 2)
+        fail("tag change not taken on the intended cycle");
+      source_parity = -1;
+      wait_cycles(40);
+      expect_register(STATUS, TAG_ERROR, TAG_ERROR, $sformatf("TAG_ERROR after a tag change on cycle parity %0d", k % 2));
+      if (irq !== 1'b1)
+        fail("irq low after a tag change with IRQ_ENABLE set");
+      master.write(CONTROL, ENABLE);
+      wait_cycles(4);
+      if (irq !== 1'b0)
+        fail("irq high with IRQ_ENABLE clear");
+      master.write(CONTROL, ENABLE | IRQ_ENABLE);
+      wait_cycles(4);
+      if (irq !== 1'b1)
+        fail("irq low with TAG_ERROR and IRQ_ENABLE set");
+      master.write(STATUS, TAG_ERROR, 4'b1110);
+      master.write(STATUS, 32'h0);
+      wait_cycles(16);
+      expect_register(STATUS, TAG_ERROR, TAG_ERROR, "TAG_ERROR after writes that do not clear it");
+      master.write(STATUS, TAG_ERROR);
+      wait_cycles(16);
+      expect_register(STATUS, TAG_ERROR, 32'h0, "TAG_ERROR after write 1 to clear");
+      if (irq !== 1'b0)
+        fail("irq high after TAG_ERROR was cleared");
+      position = tag_change[k] + 1;
+    end
+    enqueue_words(position, case_segments - 1);
+    wait_drained(10000);
+    master.write(CONTROL, ENABLE);
+
+    // CLEAR_COUNTERS acts once, and only with its strobe and bit set
+    wait_cycles(16);
+    read_counters(counters[0], counters[1], counters[2]);
+    master.write(COMMAND, 32'h1, 4'b0000);
+    master.write(COMMAND, 32'h0);
+    wait_cycles(32);
+    expect_counters(counters[0], counters[1], counters[2], "counters after commands that do not clear");
+    master.write(COMMAND, 32'h1);
+    wait_cycles(32);
+    expect_counters(0, 0, 0, "counters after CLEAR_COUNTERS");
+    expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND read");
+    run_case("first", 3000);
+    expect_counters(case_segments, case_tiles, case_contributions, "counters counting again after CLEAR_COUNTERS");
+
+    // Accesses while the core is in reset
+    axi_ready_mode = 0;
+    core_reset_low(5.0);
+    wait_cycles(8);
+    expect_register(STATUS, INIT_DONE, 32'h0, "INIT_DONE during core reset");
+    expect_counters(0, 0, 0, "counters during core reset");
+    master.write(CONTROL, ENABLE | IRQ_ENABLE);
+    master.write(COMMAND, 32'h1);
+    master.write(STATUS, TAG_ERROR);
+    wait_cycles(4);
+    rst_n = 1'b1;
+    expect_register(CONTROL, 32'h3, ENABLE | IRQ_ENABLE, "CONTROL written during core reset");
+    wait_init_done(2000);
+    expect_counters(0, 0, 0, "counters after core reset");
+    run_case("first", 3000);
+    expect_counters(case_segments, case_tiles, case_contributions, "counters after a command during reset");
+  endtask
+
+  // Each reset alone in mid-traffic, at beat 200, after a last, during a counter read and an enable change
+  realtime phases[6] = '{0.5, 6.0, 11.7, 12.5, 18.0, 23.7};
+
+  task automatic replay_after_core_reset(input string what);
+    enqueue_case();
+    wait_drained(12000);
+    wait_cycles(16);
+    expect_counters(case_segments, case_tiles, case_contributions, what);
+  endtask
+
+  // aresetn alone: the core goes on, the open group ends, and no group starts until ENABLE is written again
+  task automatic axi_reset_in_traffic(input realtime phase, input int length, input realtime delay_ns);
+    fork
+      axi_reset(phase, length, 0.0);
+      begin
+        @(negedge aresetn);
+        #(8.0 * period_ns);
+        forbid_group_start = 1;
+      end
+    join
+    wait_cycles(2);
+    expect_register(CONTROL, 32'h3, 32'h0, "CONTROL after aresetn");
+    if (irq !== 1'b0)
+      fail("irq high after aresetn");
+    #(delay_ns);
+    forbid_group_start = 0;
+    master.write(CONTROL, ENABLE);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] earlier [3];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    realtime offsets[4] = '{3.0, 27.0, 51.0, 75.0};
+    bit done;
+    watchdog_cycles = 150000;
+    bring_up(16, 8);
+    source_noise = 1;
+    load_case("traffic");
+
+    // rst_n at beat 200 of a tile
+    enqueue_case();
+    while (!(tiles_received == 0 && beat_in_tile == 200))
+      @(posedge clk);
+    #(drive_delay * 2.0);
+    rst_n = 1'b0;
+    segment_queue.delete();
+    beat_queue.delete();
+    #(10.0 * period_ns);
+    rst_n = 1'b1;
+    replay_after_core_reset("counters after rst_n at beat 200");
+
+    // rst_n just after a last is accepted
+    enqueue_case();
+    wait_accepted(2, 1000);
+    while (!last_accepted_was_last)
+      @(posedge clk);
+    #(drive_delay * 2.0);
+    rst_n = 1'b0;
+    segment_queue.delete();
+    beat_queue.delete();
+    #(10.0 * period_ns);
+    rst_n = 1'b1;
+    replay_after_core_reset("counters after rst_n following a last");
+
+    // rst_n alone in mid-traffic at every phase
+    foreach (phases[i]) begin
+      enqueue_case();
+      wait_cycles(100 + 300 * i);
+      core_reset(phases[i], 8 + i, phases[(i + 3) % 6]);
+      replay_after_core_reset($sformatf("counters after rst_n at phase %0.1f ns", phases[i]));
+    end
+
+    // aresetn alone in mid-traffic at every phase
+    foreach (phases[i]) begin
+      read_counters(earlier[0], earlier[1], earlier[2]);
+      enqueue_case();
+      wait_cycles(100 + 300 * i);
+      axi_reset_in_traffic(phases[i], 4 + i, 20.0 * period_ns);
+      wait_drained(12000);
+      wait_cycles(16);
+      expect_counters(earlier[0] + case_segments, earlier[1] + case_tiles, earlier[2] + case_contributions,
+                      $sformatf("counters after aresetn at phase %0.1f ns", phases[i]));
+    end
+
+    // rst_n during a counter read: the old value or the reset value
+    foreach (offsets[i]) begin
+      master.read(CONTRIBUTIONS, old_value);
+      fork
+        master.read(CONTRIBUTIONS, value);
+        begin
+          @(posedge aclk);
+          #(offsets[i]);
+          rst_n = 1'b0;
+          segment_queue.delete();
+          beat_queue.delete();
+        end
+      join
+      if (value !== old_value && value !== 32'h0)
+        fail($sformatf("CONTRIBUTIONS read during rst_n returned %08h, neither %08h nor 0", value, old_value));
+      wait_cycles(8);
+      rst_n = 1'b1;
+      replay_after_core_reset("counters after rst_n during a counter read");
+    end
+
+    // aresetn during a counter read: the read is lost and the counter kept
+    foreach (offsets[i]) begin
+      master.read(CONTRIBUTIONS, old_value);
+      fork
+        master.read_done(CONTRIBUTIONS, value, done);
+        axi_reset(offsets[i], 4, 0.0);
+      join
+      if (done && value !== old_value)
+        fail($sformatf("CONTRIBUTIONS read during aresetn returned %08h, expected %08h", value, old_value));
+      expect_register(CONTRIBUTIONS, 32'hFFFFFFFF, old_value, "CONTRIBUTIONS after aresetn");
+      master.write(CONTROL, ENABLE);
+    end
+
+    // rst_n while ENABLE is being set
+    foreach (offsets[i]) begin
+      master.write(CONTROL, 32'h0);
+      fork
+        master.write(CONTROL, ENABLE);
+        begin
+          @(posedge aclk);
+          #(offsets[i]);
+          rst_n = 1'b0;
+          segment_queue.delete();
+          beat_queue.delete();
+          #(8.0 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      expect_register(CONTROL, 32'h3, ENABLE, "CONTROL after rst_n during its write");
+      replay_after_core_reset("counters after rst_n during an enable change");
+    end
+
+    // aresetn while ENABLE is being cleared in mid-traffic
+    foreach (offsets[i]) begin
+      read_counters(earlier[0], earlier[1], earlier[2]);
+      enqueue_case();
+      wait_cycles(200 + 100 * i);
+      fork
+        master.write(CONTROL, 32'h0);
+        axi_reset_in_traffic(offsets[i], 4, 10.0 * period_ns);
+      join
+      wait_drained(12000);
+      wait_cycles(16);
+      expect_counters(earlier[0] + case_segments, earlier[1] + case_tiles, earlier[2] + case_contributions,
+                      "counters after aresetn during an enable change");
+    end
+  endtask
+
+  // Minimum reset lengths from a random start, alone and together, in each cycle of a transfer between the clocks
+  task automatic expect_first_segment(input longint release_cycle, input string what);
+    longint accepted;
+    wait_drained(4000);
+    accepted = first_accept_cycle;
+    if (accepted - release_cycle < CLEAR_MIN || accepted - release_cycle > CLEAR_MAX)
+      fail($sformatf("%s: segment offered at the release accepted after %0d cycles", what, accepted - release_cycle));
+    wait_cycles(16);
+    expect_counters(case_segments, case_tiles, case_contributions, what);
+  endtask
+
+  // An AXI read offered in the first aclk cycle after a reset ends is taken within three cycles
+  task automatic first_read(input logic [7:0] address, output logic [31:0] value);
+    longint unsigned released;
+    released = acycle;
+    master.read(address, value);
+    if (axi_read_edge - released > 4)
+      fail($sformatf("read offered after aresetn taken %0d aclk edges after the release", axi_read_edge - released));
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] value;
+    logic [31:0] counters [3];
+    longint release_cycle;
+    longint unsigned base;
+    longint unsigned tile_base;
+    bit done;
+    watchdog_cycles = 80000;
+    source_noise = 1;
+
+    // Both resets at their minimum from a random start, with an access in the first cycle after each
+    load_case("first");
+    #(0.5);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    #(8.0 * period_ns);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    release_cycle = longint'(cycle) + 1;
+    enqueue_case();
+    first_read(CONTROL, value);
+    if (value[1:0] !== 2'b00)
+      fail("CONTROL not cleared by aresetn");
+    if (macro_count != MACROS)
+      fail($sformatf("%0d SRAM models in the design, expected %0d", macro_count, MACROS));
+    read_config();
+    master.write(CONTROL, ENABLE);
+    expect_first_segment(release_cycle, "both resets at minimum length");
+
+    // rst_n alone at its minimum, in both clk cycles of an aclk period
+    for (int i = 0; i < 2; i++) begin
+      core_reset(0.5 + 12.0 * i, 8, 0.0);
+      release_cycle = longint'(cycle) + 1;
+      enqueue_case();
+      first_read(STATUS, value);
+      expect_first_segment(release_cycle, "rst_n alone at minimum length");
+    end
+
+    // aresetn alone at its minimum
+    for (int i = 0; i < 2; i++) begin
+      axi_reset(0.5 + 12.0 * i, 4, 0.0);
+      first_read(CONTROL, value);
+      if (value[1:0] !== 2'b00)
+        fail("CONTROL not cleared by aresetn alone");
+      master.write(CONTROL, ENABLE);
+      run_case("first", 3000);
+    end
+
+    // Both together, released in either order
+    for (int i = 0; i < 3; i++) begin
+      fork
+        core_reset(0.5, 8, i == 1 ? 2.0 * period_ns : 0.0);
+        axi_reset(0.5, 4, i == 2 ? 2.0 * period_ns : 0.0);
+      join
+      release_cycle = longint'(cycle) + 1;
+      enqueue_case();
+      master.write(CONTROL, ENABLE);
+      expect_first_segment(release_cycle - (i == 2 ? 2 : 0), "both resets together");
+    end
+
+    // rst_n in each cycle of a command crossing to the core
+    for (int k = 0; k < 8; k++) begin
+      fork
+        master.write(COMMAND, 32'h1);
+        core_reset(3.0 + k * period_ns, 8, 0.0);
+      join
+      release_cycle = longint'(cycle) + 1;
+      enqueue_case();
+      expect_first_segment(release_cycle, $sformatf("rst_n %0d cycles into CLEAR_COUNTERS", k));
+    end
+
+    // aresetn in each cycle of a command crossing to the core: it acts on every counter or on none
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] later [3];
+      read_counters(counters[0], counters[1], counters[2]);
+      fork
+        master.write_lead(COMMAND, 32'h1, 4'hF, 0, done);
+        axi_reset(3.0 + k * period_ns, 4, 0.0);
+      join
+      first_read(SEGMENTS, value);
+      wait_cycles(16);
+      read_counters(later[0], later[1], later[2]);
+      if (!((later[0] == 0 && later[1] == 0 && later[2] == 0)
+            || (later[0] == counters[0] && later[1] == counters[1] && later[2] == counters[2])))
+        fail($sformatf("aresetn %0d cycles into CLEAR_COUNTERS took %0d, %0d, %0d to %0d, %0d, %0d", k,
+                       counters[0], counters[1], counters[2], later[0], later[1], later[2]));
+      master.write(CONTROL, ENABLE);
+      run_case("first", 3000);
+    end
+
+    // Both resets in each cycle of a command crossing
+    for (int k = 0; k < 4; k++) begin
+      fork
+        master.write_lead(COMMAND, 32'h1, 4'hF, 0, done);
+        core_reset(3.0 + 2 * k * period_ns, 8, 0.0);
+        axi_reset(3.0 + 2 * k * period_ns, 4, 0.0);
+      join
+      release_cycle = longint'(cycle) + 1;
+      enqueue_case();
+      first_read(STATUS, value);
+      master.write(CONTROL, ENABLE);
+      expect_first_segment(release_cycle, $sformatf("both resets %0d cycles into CLEAR_COUNTERS", 2 * k));
+    end
+
+    // aresetn in each cycle of a tag error crossing to the AXI side: TAG_ERROR survives it
+    load_case("tag");
+    for (int k = 0; k < 8; k++) begin
+      int change;
+      change = tag_change[k % 2];
+      if (k % 2 == 0) begin
+        master.write(STATUS, TAG_ERROR);
+        enqueue_beats();
+        base = segments_accepted;
+        tile_base = tiles_received;
+        enqueue_words(0, change);
+      end
+      else begin
+        enqueue_words(tag_change[0] + 1, change - 1);
+        wait_tiles(tile_base + longint'(tiles_before(change)), 3000);
+        enqueue_words(change, change);
+      end
+      wait_accepted(base + longint'(change) + 1, 2000);
+      #(k * period_ns);
+      axi_reset(3.0, 4, 0.0);
+      first_read(STATUS, value);
+      wait_cycles(40);
+      expect_register(STATUS, TAG_ERROR, TAG_ERROR, $sformatf("TAG_ERROR after aresetn %0d cycles after a tag change", k));
+      if (irq !== 1'b0)
+        fail("irq high after aresetn");
+      master.write(STATUS, TAG_ERROR);
+      master.write(CONTROL, ENABLE);
+      if (k % 2 == 1) begin
+        enqueue_words(change + 1, case_segments - 1);
+        wait_drained(8000);
+      end
+    end
+
+    // rst_n in each cycle of a tag error crossing: TAG_ERROR is cleared
+    for (int k = 0; k < 8; k++) begin
+      enqueue_case();
+      wait_accepted(longint'(tag_change[0]) + 1, 2000);
+      #(k * period_ns);
+      core_reset(3.0, 8, 0.0);
+      wait_init_done(2000);
+      expect_register(STATUS, TAG_ERROR, 32'h0, $sformatf("TAG_ERROR after rst_n %0d cycles after a tag change", k));
+    end
+  endtask
+
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s, clk period %0.2f ns", test, period_ns);
+    case (test)
+      "workload": test_workload();
+      "directed": test_directed();
+      "rate": test_rate();
+      "ready": test_ready();
+      "axi": test_axi();
+      "reset": test_reset();
+      "reset_min": test_reset_min();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(4);
+    if (axi_writes_open != 0 || axi_reads_open != 0)
+      fail($sformatf("%0d writes and %0d reads without a response", axi_writes_open, axi_reads_open));
+    $display("%0d cycles, %0d beats, %0d AXI responses", cycle, beats_received, axi_responses);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
