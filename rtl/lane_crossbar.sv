@@ -3,26 +3,27 @@
 // heads claim their banks first: on each bank the head of the highest-priority
 // lane wins, together with every head of the same pixel ahead of any other
 // pixel. A lane whose head lost then offers its oldest entry in a bank that no
-// head claimed, under the same rule. Lane priority rotates every cycle, so a
-// head always leaves within WALKERS cycles. Granted entries of one bank are
-// summed into the first of two transport stages.
+// head claimed, and the highest-priority offer of each such bank wins. Lane
+// priority rotates every cycle, so a head always leaves within WALKERS cycles.
+// The grant stage holds only the granted slot; its entry is read in the next
+// cycle and summed per bank into the first of two transport stages.
 module lane_crossbar
   import rasterizer_pkg::*;
 #(
   parameter int WALKERS = 4
 ) (
-  input  logic                              clk,
-  input  logic                              rst_sync_n,
-  input  logic                              scan_en,
+  input  logic                        clk,
+  input  logic                        rst_sync_n,
+  input  logic                        scan_en,
 
-  input  logic          [WALKERS-1:0]       in_valid,
-  output logic          [WALKERS-1:0]       in_ready,
-  input  contribution_t [WALKERS-1:0]       in_contribution,
+  input  logic          [WALKERS-1:0] in_valid,
+  output logic          [WALKERS-1:0] in_ready,
+  input  contribution_t [WALKERS-1:0] in_contribution,
 
-  output logic          [3:0]               request_valid,
-  output bank_request_t [3:0]               request,
+  output logic          [3:0]         request_valid,
+  output bank_request_t [3:0]         request,
 
-  output logic                              idle
+  output logic                        idle
 );
 
   localparam int DEPTH = 8;
@@ -54,22 +55,17 @@ module lane_crossbar
     return result;
   endfunction
 
-  function automatic logic [3:0] bank_decode(logic [1:0] bank);
-    return 4'b0001 << bank;
-  endfunction
-
   // Lane selection
   logic               lane_busy [WALKERS];
   logic               has_head [WALKERS];
   logic               has_alternate [WALKERS];
-  logic [3:0]         head_bank [WALKERS];
-  logic [3:0]         alternate_bank [WALKERS];
   logic [10:0]        head_pixel [WALKERS];
-  logic [10:0]        alternate_pixel [WALKERS];
+  logic [1:0]         alternate_bank [WALKERS];
+  logic               head_conflict [WALKERS][WALKERS];
   logic               head_grant [WALKERS];
-  logic               alternate_grant [WALKERS];
   logic               competing [WALKERS];
-  contribution_t      taken_entry [WALKERS];
+  logic               alternate_grant [WALKERS];
+  logic [1:0]         taken_bank [WALKERS];
   logic [3:0]         claimed;
 
   // Rotating priority
@@ -80,11 +76,12 @@ module lane_crossbar
   logic               stage_gated_clk;
   logic               stage_enable;
   logic               granted_valid [WALKERS];
+  logic [1:0]         granted_bank [WALKERS];
   contribution_t      granted [WALKERS];
-  logic [3:0]         near_valid;
-  bank_request_t      near_request [4];
   logic [3:0]         merge_valid;
   bank_request_t      merge_request [4];
+  logic [3:0]         near_valid;
+  bank_request_t      near_request [4];
   logic               lanes_empty;
   logic               granted_empty;
 
@@ -101,6 +98,7 @@ module lane_crossbar
     logic [DEPTH-1:0] alternate_candidates;
     logic [DEPTH-1:0] alternate_select;
     logic [DEPTH-1:0] take;
+    logic [DEPTH-1:0] granted_slot;
 
     assign lane_busy[i] = |slot_valid;
     assign lane_enable  = !rst_sync_n || in_valid[i] || lane_busy[i];
@@ -160,11 +158,9 @@ module lane_crossbar
     assign has_head[i] = |slot_valid;
 
     always_comb begin
-      head_bank[i]  = '0;
       head_pixel[i] = '0;
       for (int s = 0; s < DEPTH; s++) begin
         if (head_select[s]) begin
-          head_bank[i]  = head_bank[i] | bank_decode(slot_entry[s].x[1:0]);
           head_pixel[i] = head_pixel[i] | {slot_entry[s].y, slot_entry[s].x};
         end
       end
@@ -181,12 +177,10 @@ module lane_crossbar
     assign has_alternate[i] = |alternate_candidates;
 
     always_comb begin
-      alternate_bank[i]  = '0;
-      alternate_pixel[i] = '0;
+      alternate_bank[i] = '0;
       for (int s = 0; s < DEPTH; s++) begin
         if (alternate_select[s]) begin
-          alternate_bank[i]  = alternate_bank[i] | bank_decode(slot_entry[s].x[1:0]);
-          alternate_pixel[i] = alternate_pixel[i] | {slot_entry[s].y, slot_entry[s].x};
+          alternate_bank[i] = alternate_bank[i] | slot_entry[s].x[1:0];
         end
       end
     end
@@ -194,19 +188,29 @@ module lane_crossbar
     // Dequeue
     always_comb begin
       if (head_grant[i]) begin
-        take = head_select;
+        take          = head_select;
+        taken_bank[i] = head_pixel[i][1:0];
       end else if (alternate_grant[i]) begin
-        take = alternate_select;
+        take          = alternate_select;
+        taken_bank[i] = alternate_bank[i];
       end else begin
-        take = '0;
+        take          = '0;
+        taken_bank[i] = alternate_bank[i];
       end
     end
 
+    always_ff @(posedge lane_gated_clk) begin
+      granted_slot <= take;
+    end
+
+    // Granted entry
+    // A slot freed at the grant edge is rewritten at the earliest at the next
+    // edge, so its entry is still there for the merge cycle.
     always_comb begin
-      taken_entry[i] = '0;
+      granted[i] = '0;
       for (int s = 0; s < DEPTH; s++) begin
-        if (take[s]) begin
-          taken_entry[i] = taken_entry[i] | slot_entry[s];
+        if (granted_slot[s]) begin
+          granted[i] = granted[i] | slot_entry[s];
         end
       end
     end
@@ -217,7 +221,7 @@ module lane_crossbar
     claimed = '0;
     for (int i = 0; i < WALKERS; i++) begin
       if (has_head[i]) begin
-        claimed = claimed | head_bank[i];
+        claimed[head_pixel[i][1:0]] = 1'b1;
       end
     end
   end
@@ -238,13 +242,29 @@ module lane_crossbar
     end
   end
 
+  // Head conflicts: the same bank with another pixel, whose low bits are the bank
+  always_comb begin
+    for (int i = 0; i < WALKERS; i++) begin
+      for (int j = 0; j < WALKERS; j++) begin
+        if (j > i) begin
+          head_conflict[i][j] = head_pixel[i][1:0] == head_pixel[j][1:0] && head_pixel[i][10:2] != head_pixel[j][10:2];
+        end else if (j < i) begin
+          head_conflict[i][j] = head_conflict[j][i];
+        end else begin
+          head_conflict[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Grants
-  // A lane loses only to a higher lane on its bank with another pixel.
+  // A head loses only to a higher head on its bank with another pixel, and an
+  // alternate entry to any higher alternate entry on its bank.
   always_comb begin
     for (int i = 0; i < WALKERS; i++) begin
       head_grant[i] = has_head[i];
       for (int j = 0; j < WALKERS; j++) begin
-        if (j != i && higher[j][i] && has_head[j] && head_bank[j] == head_bank[i] && head_pixel[j] != head_pixel[i]) begin
+        if (higher[j][i] && has_head[j] && head_conflict[i][j]) begin
           head_grant[i] = 1'b0;
         end
       end
@@ -258,7 +278,7 @@ module lane_crossbar
     for (int i = 0; i < WALKERS; i++) begin
       alternate_grant[i] = competing[i];
       for (int j = 0; j < WALKERS; j++) begin
-        if (j != i && higher[j][i] && competing[j] && alternate_bank[j] == alternate_bank[i] && alternate_pixel[j] != alternate_pixel[i]) begin
+        if (higher[j][i] && competing[j] && alternate_bank[j] == alternate_bank[i]) begin
           alternate_grant[i] = 1'b0;
         end
       end
@@ -307,7 +327,7 @@ module lane_crossbar
 
   always_ff @(posedge stage_gated_clk) begin
     for (int i = 0; i < WALKERS; i++) begin
-      granted[i] <= taken_entry[i];
+      granted_bank[i] <= taken_bank[i];
     end
   end
 
@@ -319,7 +339,7 @@ module lane_crossbar
       merge_valid[b]   = 1'b0;
       merge_request[b] = '0;
       for (int i = 0; i < WALKERS; i++) begin
-        if (granted_valid[i] && granted[i].x[1:0] == 2'(b)) begin
+        if (granted_valid[i] && granted_bank[i] == 2'(b)) begin
           merge_valid[b]           = 1'b1;
           merge_request[b].address = merge_request[b].address | {granted[i].y, granted[i].x[5:2]};
           merge_request[b].area    = merge_request[b].area + granted[i].area;
