@@ -1,6 +1,6 @@
 // AXI4-Lite slave and register map on aclk. A request is registered at the
 // edge where its valid is first seen, the ready rises for one cycle, and the
-// transfer acts at the next edge, so no port drives logic beyond its flops.
+// transfer acts at the next edge, so address and data go straight into flops.
 // Status clears and commands reach the core as levels held until the core
 // acknowledges them. Core values are sampled directly, since aclk is clk
 // divided by two with aligned rising edges.
