@@ -77,21 +77,30 @@ module edge_walker
     end
   end
 
-  always_ff @(posedge walker_clk) begin
-    if (load_fire) begin
-      next_sign <= load_record.sign;
-      next_dir  <= load_record.dir;
-      next_cx   <= load_record.cx;
-      next_cy   <= load_record.cy;
-      next_sx   <= load_record.sx;
-      next_sy   <= load_record.sy;
-      next_ex   <= load_record.ex;
-      next_ey   <= load_record.ey;
-      next_ax   <= load_record.ax[40:0];
-      next_ay   <= load_record.ay[39:0];
-      next_m    <= load_record.m;
-      next_n    <= load_record.n;
-    end
+  // The register has a gate of its own, so the load handshake, which comes
+  // late from the dispatcher, drives a gate enable instead of 214 flop enables.
+  logic next_clk;
+
+  clock_gate u_next_clock_gate (
+    .clk         (clk),
+    .enable      (load_fire),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_sign <= load_record.sign;
+    next_dir  <= load_record.dir;
+    next_cx   <= load_record.cx;
+    next_cy   <= load_record.cy;
+    next_sx   <= load_record.sx;
+    next_sy   <= load_record.sy;
+    next_ex   <= load_record.ex;
+    next_ey   <= load_record.ey;
+    next_ax   <= load_record.ax[40:0];
+    next_ay   <= load_record.ay[39:0];
+    next_m    <= load_record.m;
+    next_n    <= load_record.n;
   end
 
   // Piece entering the walk registers
