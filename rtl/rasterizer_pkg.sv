@@ -41,14 +41,14 @@ package rasterizer_pkg;
     logic [5:0]         x;
     logic [4:0]         y;
     logic signed [17:0] area;
-    logic signed [13:0] cover;
+    logic signed [13:0] cover_value;
   } contribution_t;
 
   // One request from the crossbar to a bank
   typedef struct packed {
     logic [8:0]         address;     // {y[4:0], x[5:2]}
     logic signed [17:0] area;
-    logic signed [13:0] cover;
+    logic signed [13:0] cover_value;
   } bank_request_t;
 
 endpackage
