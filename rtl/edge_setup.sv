@@ -186,21 +186,27 @@ module edge_setup
   logic signed [23:0] py_1;
   logic signed [23:0] qx_1;
   logic signed [23:0] qy_1;
-  logic        [23:0] larger_delta;
-  logic        [23:0] smaller_delta;
+  logic        [23:0] abs_dx_1;
+  logic        [23:0] abs_dy_1;
 
   always_ff @(posedge stage_clk[1]) begin
-    px_1          <= y_less ? in_segment.x0 : in_segment.x1;
-    py_1          <= y_less ? in_segment.y0 : in_segment.y1;
-    qx_1          <= y_less ? in_segment.x1 : in_segment.x0;
-    qy_1          <= y_less ? in_segment.y1 : in_segment.y0;
-    larger_delta  <= m_long ? abs_dx : abs_dy;
-    smaller_delta <= m_long ? abs_dy : abs_dx;
+    px_1     <= y_less ? in_segment.x0 : in_segment.x1;
+    py_1     <= y_less ? in_segment.y0 : in_segment.y1;
+    qx_1     <= y_less ? in_segment.x1 : in_segment.x0;
+    qy_1     <= y_less ? in_segment.y1 : in_segment.y0;
+    abs_dx_1 <= abs_dx;
+    abs_dy_1 <= abs_dy;
   end
 
-  // Stage 2: rejection, saturation, the clipping ends and the multiplicands
-  flags_t second_flags;
-  ends_t  second_ends;
+  // Stage 2: rejection, saturation, the clipping ends and the multiplicands.
+  // The long division divides the larger magnitude by the smaller.
+  flags_t      second_flags;
+  ends_t       second_ends;
+  logic [23:0] larger_delta;
+  logic [23:0] smaller_delta;
+
+  assign larger_delta  = flags[1].m_long ? abs_dx_1 : abs_dy_1;
+  assign smaller_delta = flags[1].m_long ? abs_dy_1 : abs_dx_1;
 
   always_comb begin
     second_flags           = flags[1];
@@ -590,31 +596,18 @@ module edge_setup
   logic       backdrop;
   logic       walk;
   logic [1:0] direction;
-  logic [5:0] cx;
-  logic [4:0] cy;
   logic [8:0] row_step;
-  logic [8:0] column_step;
+  logic [8:0] right_step;
 
   assign rejected  = flags[10].outside || flags[10].marker;
   assign backdrop  = !rejected && back_present && back_low != back_high;
   assign walk      = !rejected && walk_present && sy != ey && !(sx == 15'd16384 && ex == 15'd16384);
   assign direction = (sx == ex) ? 2'b00 : (flags[10].dx_negative ? 2'b11 : 2'b01);
-  assign cy        = sy[12:8];
-  assign cx        = (direction == 2'b11 && sx[7:0] == 8'd0) ? 6'(sx[14:8] - 7'd1) : sx[13:8];
   assign present   = walk || backdrop || flags[10].last || flags[10].marker;
 
-  // Distances to the next row line and to the next column line
-  assign row_step = 9'd256 - {1'b0, sy[7:0]};
-
-  always_comb begin
-    if (direction == 2'b01) begin
-      column_step = 9'd256 - {1'b0, sx[7:0]};
-    end else if (direction == 2'b11 && sx[7:0] == 8'd0) begin
-      column_step = 9'd256;
-    end else begin
-      column_step = {1'b0, sx[7:0]};
-    end
-  end
+  // Distances to the next row line, and to the next column line when moving right
+  assign row_step   = 9'd256 - {1'b0, sy[7:0]};
+  assign right_step = 9'd256 - {1'b0, sx[7:0]};
 
   setup_t record;
 
@@ -627,9 +620,6 @@ module edge_setup
     record.back_ylo  = backdrop ? back_low : '0;
     record.back_yhi  = backdrop ? back_high : '0;
     record.walk      = walk;
-    record.dir       = walk ? direction : '0;
-    record.cx        = walk ? cx : '0;
-    record.cy        = walk ? cy : '0;
     record.sx        = walk ? sx : '0;
     record.sy        = walk ? sy : '0;
     record.ex        = walk ? ex : '0;
@@ -639,31 +629,57 @@ module edge_setup
   end
 
   setup_t             clipped;
+  logic [1:0]         direction_q;
   logic [8:0]         row_step_q;
-  logic [8:0]         column_step_q;
+  logic [8:0]         right_step_q;
   logic signed [30:0] m_record;
   logic        [29:0] n_record;
 
   always_ff @(posedge stage_clk[11]) begin
-    clipped       <= record;
-    present_q     <= present;
-    row_step_q    <= row_step;
-    column_step_q <= column_step;
-    m_record      <= m_slope;
-    n_record      <= n_slope;
+    clipped      <= record;
+    present_q    <= present;
+    direction_q  <= direction;
+    row_step_q   <= row_step;
+    right_step_q <= right_step;
+    m_record     <= m_slope;
+    n_record     <= n_slope;
   end
 
-  // Stage 12: running intersections for the walker
+  // Stage 12: start cell, distance to the next column line and the running intersections
+  logic       on_column_line;
+  logic [8:0] column_step;
+  logic [5:0] cx;
+  logic [4:0] cy;
+
+  // Going left from a column line, the start cell is the one to the left
+  assign on_column_line = clipped.sx[7:0] == 8'd0;
+  assign cy             = clipped.sy[12:8];
+  assign cx             = (direction_q == 2'b11 && on_column_line) ? 6'(clipped.sx[14:8] - 7'd1)
+                                                                    : clipped.sx[13:8];
+
+  always_comb begin
+    if (direction_q == 2'b01) begin
+      column_step = right_step_q;
+    end else if (direction_q == 2'b11 && on_column_line) begin
+      column_step = 9'd256;
+    end else begin
+      column_step = {1'b0, clipped.sx[7:0]};
+    end
+  end
+
   logic signed [45:0] ax;
   logic        [45:0] ay;
 
   assign ax = 46'($signed({1'b0, clipped.sx, 16'b0})) + $signed({1'b0, row_step_q}) * 46'(m_record);
-  assign ay = {15'b0, clipped.sy, 16'b0} + 46'(column_step_q) * 46'(n_record);
+  assign ay = {15'b0, clipped.sy, 16'b0} + 46'(column_step) * 46'(n_record);
 
   always_ff @(posedge stage_clk[STAGES]) begin
-    out_setup    <= clipped;
-    out_setup.ax <= clipped.walk ? ax : '0;
-    out_setup.ay <= clipped.walk ? ay : '0;
+    out_setup     <= clipped;
+    out_setup.dir <= clipped.walk ? direction_q : '0;
+    out_setup.cx  <= clipped.walk ? cx : '0;
+    out_setup.cy  <= clipped.walk ? cy : '0;
+    out_setup.ax  <= clipped.walk ? ax : '0;
+    out_setup.ay  <= clipped.walk ? ay : '0;
   end
 
   assign out_valid = valid[STAGES];
