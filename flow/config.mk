@@ -39,7 +39,7 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
-export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER  = met1
 export MAX_ROUTING_LAYER  = met4
 export IO_PLACER_H        = met3
@@ -49,6 +49,17 @@ export IO_PLACER_V        = met2
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placement_padding.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_REPORT_METRICS    = 0
+
+# The hooks are inputs of their stages
+FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(FLOW_RESULTS_DIR)/1_synth.odb: $(FLOW_SDC) $(RASTERIZER_ROOT)/constraints/func.sdc
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl
+$(FLOW_RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
+$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/pins.tcl
+$(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl

@@ -75,6 +75,7 @@ set orientation {0 R270 1 MYR90}
 set top_edge [expr {6.9 * ceil(($core_y0 + $bottom_space + $sram_height - 0.8) / 6.9) + 0.8}]
 set macro_y [expr {$top_edge - $sram_height}]
 
+set sram_at {}
 foreach inst $macros {
     if {![regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer]} {
         utl::error FLW 902 "SRAM [$inst getName] is not in a bank buffer"
@@ -84,68 +85,26 @@ foreach inst $macros {
     $inst setOrient [dict get $orientation $buffer]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
+    dict set sram_at $bank $buffer $inst
     puts [format "  %-52s %-6s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] $x $macro_y]
 }
-set east_free [expr {$core_x1 - ($west_space + 4 * $bank_pitch - $bank_gap)}]
+set east_free [expr {$core_x1 - [[[dict get $sram_at 3 1] getBBox] xMax] / double($dbu)}]
 puts [format "  macro row from x = %.2f, bottoms %.2f um above the core, %.2f um free at the east end" \
     $west_space [expr {$macro_y - $core_y0}] $east_free]
 
 # Keep-outs
-# Port 0 wiring fills the gaps between banks and the read controls the strip below the row, so the placer
-# leaves them to buffers only.
-set blockage_top [expr {round(($top_edge + 5.0) * $dbu)}]
+# Port 0 wiring fills the gaps between banks and the read controls run below the SRAMs, so the placer
+# leaves those to buffers.
+set blockage_y0 [expr {round($core_y0 * $dbu)}]
+set blockage_y1 [expr {round(($top_edge + 5.0) * $dbu)}]
 for {set bank 0} {$bank < 3} {incr bank} {
-    set x0 [expr {$west_space + $bank * $bank_pitch + 2 * $sram_width + $channel}]
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-        [expr {round(($x0 + $bank_gap) * $dbu)}] $blockage_top]
+    set x0 [[[dict get $sram_at $bank 1] getBBox] xMax]
+    set x1 [[[dict get $sram_at [expr {$bank + 1}] 0] getBBox] xMin]
+    set blockage [odb::dbBlockage_create $block $x0 $blockage_y0 $x1 $blockage_y1]
     $blockage setSoft
 }
-set row_x0 [expr {round($west_space * $dbu)}]
-set row_x1 [expr {round(($west_space + 4 * $bank_pitch - $bank_gap) * $dbu)}]
-set blockage [odb::dbBlockage_create $block $row_x0 [expr {round($core_y0 * $dbu)}] $row_x1 \
-    [expr {round(($macro_y - 5.0) * $dbu)}]]
-$blockage setSoft
-
-# Fences
-# Each accumulator buffer sits in its half of the bank channel, against its SRAM's read pins.
-set fence_y0 [expr {round($core_y0 * $dbu)}]
-set fence_y1 $blockage_top
 foreach inst $macros {
-    regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer
-    set channel_x0 [expr {$west_space + $bank * $bank_pitch + $sram_width}]
-    set x0 [expr {$channel_x0 + $buffer * $channel / 2}]
-    set name "bank${bank}_buffer${buffer}"
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] $fence_y0 [expr {round(($x0 + $channel / 2) * $dbu)}] $fence_y1
-    set group [odb::dbGroup_create $region $name]
-    set prefix [string range [$inst getName] 0 [string first "/u_sram/" [$inst getName]]]
-    set members 0
-    foreach cell [$block getInsts] {
-        if {[string first $prefix [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
-            $group addInst $cell
-            incr members
-        }
-    }
-    puts "  fence $name: $members cells"
+    set box [$inst getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] $blockage_y0 [$box xMax] [$box yMin]]
+    $blockage setSoft
 }
-
-# The coverage output slice keeps the south-east corner, where its pins and clock leaf are.
-set slice_cells {}
-foreach cell [$block getInsts] {
-    if {[string match "*u_coverage_output/*" [$cell getName]]} {
-        lappend slice_cells $cell
-    }
-}
-if {[llength $slice_cells]} {
-    set slice_size 200.0
-    set region [odb::dbRegion_create $block coverage_output]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round(($core_x1 - $slice_size) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
-        [expr {round($core_x1 * $dbu)}] [expr {round(($core_y0 + $slice_size) * $dbu)}]
-    set group [odb::dbGroup_create $region coverage_output]
-    foreach cell $slice_cells {
-        $group addInst $cell
-    }
-}
-puts "  fence coverage_output: [llength $slice_cells] cells"

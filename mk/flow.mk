@@ -43,9 +43,15 @@ place-global: flow-kit
 place: flow-kit
 	$(ORFS) place
 
-# CI: synthesis through global placement, then the constraint, macro and supply checks
+# CI: synthesis through global placement, then the constraint, macro and supply checks in every mode
+CI_SDCS := constraints/func.sdc constraints/shift.sdc flow/rasterizer.sdc
+
 ci-place: place-global
-	$(OPENROAD_RUN) flow/ci_checks.tcl
+	for sdc in $(CI_SDCS); do \
+	    CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$$sdc \
+	    CHECK_SRAM_LIB=$(FLOW_WORK)/kit/$(SRAM)_TT_1p8V_25C.lib \
+	    $(OPENROAD_RUN) flow/ci_checks.tcl || exit 1; \
+	done
 
 FLOORPLAN_CHECK_ODB ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 FLOORPLAN_CHECK_CONFIG ?= flow/config.mk

@@ -1,0 +1,231 @@
+# Holds a placed rasterizer and the flow's settings to the floorplan and scan targets.
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB and CHECK_CONFIG set; exits non-zero on a miss.
+
+set misses 0
+
+proc check {passed figure} {
+    global misses
+    if {$passed} {
+        puts "pass  $figure"
+    } else {
+        puts "MISS  $figure"
+        incr misses
+    }
+}
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+
+# Flow settings
+set settings {}
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $config
+foreach {name wanted} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 IO_PLACER_H met3 IO_PLACER_V met2
+                       SYNTH_HIERARCHICAL 1 NUM_CORES 8} {
+    set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
+    check [expr {$value eq $wanted}] "setting $name = $value (target $wanted)"
+}
+
+# Utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set taps 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *tapvpwrvgnd* [$master getName]]} {
+            incr taps
+        } else {
+            incr cells
+        }
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "      die %.2f x %.2f um, core %.0f um2, %d cells and %d taps of %.0f um2, macros %.0f um2" \
+    $die_width $die_height $core_area $cells $taps $cell_area $macro_area]
+check [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
+    [format "utilization %.1f%% (40%% to 45%% placed, so 45%% after the tree and repair)" $utilization]
+set aspect [expr {$die_width / $die_height}]
+check [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
+
+# Macro row
+set sram_at {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8"
+        && [regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer]} {
+        dict set sram_at $bank $buffer $inst
+    }
+}
+set srams 0
+dict for {bank pair} $sram_at {
+    incr srams [dict size $pair]
+}
+check [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
+set row_y {}
+set previous_x 0
+dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
+    foreach buffer {0 1} {
+        set inst [dict get $pair $buffer]
+        set box [$inst getBBox]
+        lappend row_y [$box yMin]
+        # the read port faces the bank channel and the write port faces away from it
+        set read_x [[[$inst findITerm dout1\[0\]] getBBox] xCenter]
+        set write_x [[[$inst findITerm din0\[0\]] getBBox] xCenter]
+        set write_clock_y [[[$inst findITerm clk0] getBBox] yCenter]
+        set inward [expr {$buffer == 0 ? $read_x > $write_x : $read_x < $write_x}]
+        set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        check [expr {$inward && $write_clock_y > $middle_y && [$box getDX] < [$box getDY]}] \
+            "bank $bank buffer $buffer: [$inst getOrient], read port toward the channel, write controls on top"
+        check [expr {[$box xMin] > $previous_x}] "bank $bank buffer $buffer in order from the west"
+        set previous_x [$box xMin]
+    }
+    set channel [expr {([[[dict get $pair 1] getBBox] xMin] - [[[dict get $pair 0] getBBox] xMax]) / double($dbu)}]
+    check [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
+    if {$bank > 0} {
+        set gap [expr {([[[dict get $pair 0] getBBox] xMin] - $last_x) / double($dbu)}]
+        check [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
+    }
+    set last_x [[[dict get $pair 1] getBBox] xMax]
+}
+check [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in one row"
+set bottom [expr {([lindex $row_y 0] - [$core yMin]) / double($dbu)}]
+check [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
+set west [expr {[[[dict get $sram_at 0 0] getBBox] xMin] / double($dbu)}]
+check [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
+set east [expr {([$core xMax] - $last_x) / double($dbu)}]
+check [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
+
+# Keep-outs
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+check [expr {$soft >= 11}] "$soft soft blockages (3 bank gaps and 8 strips below the SRAMs)"
+set row_clashes 0
+dict for {bank pair} $sram_at {
+    foreach inst [dict values $pair] {
+        set box [$inst getBBox]
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            if {[$r xMin] < [$box xMax] && [$box xMin] < [$r xMax] && [$r yMin] < [$box yMax] && [$box yMin] < [$r yMax]} {
+                incr row_clashes
+            }
+        }
+    }
+}
+check [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
+
+# The coverage output slice in the south-east corner
+set sum_x 0.0
+set sum_y 0.0
+set slice 0
+foreach inst [$block getInsts] {
+    if {[string match "*u_coverage_output/*" [$inst getName]]} {
+        set sum_x [expr {$sum_x + [[$inst getBBox] xMin]}]
+        set sum_y [expr {$sum_y + [[$inst getBBox] yMin]}]
+        incr slice
+    }
+}
+if {$slice} {
+    set slice_x [expr {([$core xMax] - $sum_x / $slice) / $dbu}]
+    set slice_y [expr {($sum_y / $slice - [$core yMin]) / $dbu}]
+    check [expr {$slice_x <= 600.0 && $slice_y <= 500.0}] \
+        [format "coverage output slice, %d cells, %.0f um from the east edge and %.0f um up" $slice $slice_x $slice_y]
+} else {
+    check 0 "coverage output slice: no cells found"
+}
+
+# Pins by interface
+set sides {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    set y [expr {[$box yCenter] / double($dbu)}]
+    if {[$box yMax] == [$die yMax]} {
+        set side north
+    } elseif {[$box yMin] == [$die yMin]} {
+        set side south
+    } elseif {[$box xMin] == [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set side east
+    } else {
+        set side inside
+    }
+    switch -glob $name {
+        seg_* {set ok [expr {$side eq "north" && $x >= 300.0 && $x <= 2400.0}]; set group segment}
+        clk {set ok [expr {$side eq "north" && abs($x - $die_width / 2) <= 100.0}]; set group clock}
+        cov_* {set ok [expr {$side eq "east" && $y <= $die_height / 2}]; set group coverage}
+        s_axi_* - aclk - rst_n - aresetn - irq - scan_* - test_mode {set ok [expr {$side eq "west"}]; set group control}
+        default {set ok 0; set group unknown}
+    }
+    set layer_ok [expr {$side in {north south} ? $layer eq "met2" : $layer eq "met3"}]
+    dict lappend sides "$group [expr {$ok && $layer_ok ? "in place" : "MISPLACED"}]" "$name ($side $layer [format %.1f,%.1f $x $y])"
+}
+dict for {key names} $sides {
+    check [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
+}
+
+# Supply grid on met1, met4 and met5 only, vias and their landing pads aside
+set layers {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && max([$wire getDX], [$wire getDY]) > 10 * $dbu} {
+                dict incr layers [[$wire getTechLayer] getName]
+            }
+        }
+    }
+}
+check [expr {[lsort [dict keys $layers]] eq {met1 met4 met5}}] "grid layers [lsort [dict keys $layers]] (met1 met4 met5)"
+
+# Scan: every flop a scan flop, every clock gate the kit's test-enabled cell, no other latch
+set flops 0
+set plain {}
+set gates 0
+set latches {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__(s?)e?df} $master -> scan]} {
+        incr flops
+        if {$scan ne "s"} {
+            lappend plain "[$inst getName] ($master)"
+        }
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
+        incr gates
+    } elseif {[regexp {^sky130_fd_sc_hd__(dlx|dlr|dlclkp)} $master]} {
+        lappend latches "[$inst getName] ($master)"
+    }
+}
+check [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
+check [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
+check [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
+
+if {$misses} {
+    puts "FLOORPLAN CHECK: $misses misses"
+    exit 1
+}
+puts "FLOORPLAN CHECK: all targets met"
