@@ -54,28 +54,40 @@ Let the segment run from (X0, Y0) to (X1, Y1).
 Slopes
 ~~~~~~
 
-Two slopes with 16 fractional bits are computed from the unclipped segment::
+Two slopes with 16 fractional bits are computed from the unclipped segment,
+through a division of 16-bit mantissas. For v >= 1, let e(v) = bitlen(v) - 16
+(from -15 to 8) and mant(v) = v >> e(v), or v << -e(v) where e(v) is negative,
+so that 2^15 <= mant(v) < 2^16. With a = |dx| and b = dy::
 
-    m = clamp(floor(dx * 65536 / dy), -2^30, 2^30 - 1)          x per unit of y, signed
-    n = 2^30 - 1                                  if dx = 0
-    n = clamp(floor(dy * 65536 / |dx|), 0, 2^30 - 1)  otherwise  y per unit of x
+    if dx = 0:   m = 0,  n = 2^30 - 1
+    otherwise:
+      qm = floor(mant(a) * 2^17 / mant(b))                        2^16 <= qm < 2^18
+      qn = floor(mant(b) * 2^17 / mant(a))
+      m  = sign(dx) * min(scale(qm, e(a) - e(b) - 1), 2^30 - 1)   x per unit of y
+      n  = min(scale(qn, e(b) - e(a) - 1), 2^30 - 1)              y per unit of x
 
-The saturation is harmless. A slope at its limit moves more than a tile width
-within one unit of the other coordinate, and every decision that uses it comes
-out the same as with the exact value.
+where scale(q, k) is q << k for k >= 0 and q >> -k for k < 0. Both slopes
+are exact to 17 significant bits where |dx| and dy are below 2^16 (256
+pixels), so that each needs one 18-bit quotient. m is negated as a magnitude,
+so a mirrored segment gets exactly the mirrored slope. The saturation is
+harmless. A slope at its limit moves more than a tile width within one unit of
+the other coordinate, and every decision that uses it comes out the same as
+with the exact value. m and n each have at most 18 significant bits, so every
+product below needs a multiplier no wider than 18 bits on the slope's side.
 
 Intersections
 ~~~~~~~~~~~~~
 
-Every intersection is measured from P of the unclipped segment::
+Every intersection is measured from P of the unclipped segment and rounded to
+the nearest unit::
 
-    xat(yc) = Px + ((yc - Py) * m) >>> 16                          for yc >= Py
-    yat(xc) = Py + (|xc - Px| * n) >> 16                           for xc between Px and Qx
+    xat(yc) = Px + ((yc - Py) * m + 32768) >>> 16                  for yc >= Py
+    yat(xc) = Py + ((|xc - Px| * n + 32768) >> 16)                 for xc between Px and Qx
 
-The error of ``xat`` is below (yc - Py) / 65536 + 1 u, so an endpoint within
-one tile height of the tile gives the crossing to within one unit, and an
-endpoint 1,000 pixels away to within five. The error of ``yat`` is bounded the
-same way. The interface specification states this accuracy.
+A crossing is within one unit of the exact one when P lies within 256 pixels
+of the line it crosses. Further away the error grows by about one unit for
+every 16,384 units of |xc - Px| or |yc - Py|. The interface specification
+states this accuracy.
 
 Clipping to the rows
 ~~~~~~~~~~~~~~~~~~~~
@@ -123,15 +135,16 @@ Walker start values
 ~~~~~~~~~~~~~~~~~~~
 
 Setup gives each walker piece its start cell and two running intersections in
-16 fractional bits::
+16 fractional bits, with half a unit added so that the walker's crossings
+are rounded to the nearest unit::
 
     cy  = Sy >> 8
     cx  = (Sx >> 8) - 1       if dir < 0 and Sx mod 256 = 0
     cx  = Sx >> 8             otherwise
-    AX  = Sx * 65536 + (256 (cy + 1) - Sy) * m                 x at the next row line
+    AX  = Sx * 65536 + 32768 + (256 (cy + 1) - Sy) * m         x at the next row line
     CL  = 256 (cx + 1)        if dir > 0
     CL  = 256 cx              if dir <= 0
-    AY  = Sy * 65536 + |CL - Sx| * n                           y at the next column line
+    AY  = Sy * 65536 + 32768 + |CL - Sx| * n                   y at the next column line
 
 AX fits in 41 signed bits and AY in 40 unsigned bits, and neither overflows
 over a walk when kept to 46 bits.
@@ -187,13 +200,27 @@ Accumulation
 
 Pixel (x, y) lives in bank x mod 4 at word address {y[4:0], x[5:2]}. The word
 is {area[17:0], cover[13:0]} in two's complement, and each contribution is
-added with both fields wrapping. The backdrop of a row is 16 bits and wraps.
+added with both fields wrapping.
+
+The backdrop table holds the first difference of the backdrop, D(r) =
+b(r) - b(r - 1), in 16 bits that wrap, so that a backdrop piece changes at
+most four rows whatever its height. With j = ylo >> 8, f = ylo mod 256,
+k = yhi >> 8 and g = yhi mod 256, a piece adds::
+
+    D(j)     += 256 - f        D(j + 1) += f
+    D(k)     -= 256 - g        D(k + 1) -= g
+
+all negated when s = 1, where rows past 31 are left out. Resolve rebuilds the
+backdrop of each row as the running sum of D over rows 0 to r, also in 16 bits.
+For example, a piece from ylo = 300 to yhi = 1000 (rows 1 to 3, s = 0) adds
+212 to D(1), 44 to D(2), -24 to D(3) and -232 to D(4), so the backdrop reads
+212, 256 and 232 in rows 1 to 3 and 0 from row 4 on.
 
 Resolve
 ~~~~~~~
 
 For each row y, resolve keeps a running cover C of 20 bits (wrapping), starting
-from the row's backdrop, and for x from 0 to 63::
+from the row's backdrop sign-extended from 16 bits, and for x from 0 to 63::
 
     cv = cover[x] sign-extended,  ar = area[x] sign-extended
     ar = +131072                     if ar = -131072 and cv < 0
@@ -258,7 +285,7 @@ Pipeline
      - 3
    * - segment accepted to first SRAM write sample
      -
-     - at most 22 (limit 24)
+     - at most 23 (limit 24)
 
 Segment input
 ~~~~~~~~~~~~~
@@ -294,7 +321,9 @@ next-segment register is free, preferring a piece whose first cell lies in a
 bank that no busy walker is using, and otherwise the oldest. Because every add
 is an exact wrapping add, the order of segments within a group is free. A
 backdrop piece is added into the 32-entry backdrop table of the accumulating
-buffer as its record enters the window.
+buffer as its record enters the window. The table takes one of the piece's
+four row updates a cycle, so a record with a backdrop piece waits while the
+table is busy with the previous one.
 
 The dispatcher does not take a record of the next group until the current
 group has been handed off. After the end-of-group record, and once every walker
@@ -452,12 +481,12 @@ high. A record is held stable while its valid is high and its ready is low.
      - busy while any piece or output is held; the bank of the cell being walked
    * - ``walker_dispatch``
      - ``backdrop_table``
-     - ``update_valid``, ``update_buffer``, ``update_ylo``, ``update_yhi``, ``update_negative``
-     - adds a backdrop piece to every row of one buffer's table in one cycle
+     - ``update_valid``, ``update_ready``, ``update_buffer``, ``update_ylo``, ``update_yhi``, ``update_negative``
+     - adds a backdrop piece to one buffer's difference entries over four cycles
    * - ``resolve``
      - ``backdrop_table``
      - ``read_buffer``, ``read_row``, then ``read_value[15:0]`` one cycle later
-     - the backdrop of one row
+     - the difference entry D of one row; resolve sums them in row order
    * - ``buffer_control``
      - ``backdrop_table``
      - ``clear_valid``, ``clear_buffer``
