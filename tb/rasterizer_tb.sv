@@ -36,6 +36,7 @@ module rasterizer_tb;
   logic aclk = 1'b0;
   logic rst_n = 1'b1;
   logic aresetn = 1'b1;
+  logic test_mode = 1'b0;
 
   logic         seg_valid;
   logic         seg_ready;
@@ -93,7 +94,7 @@ module rasterizer_tb;
     .s_axi_rresp   (s_axi_rresp),
     .irq           (irq),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out)
   );
@@ -518,12 +519,14 @@ module rasterizer_tb;
       $display("%0d contributions, %0d walkers, %0d cycles from first to last segment accepted", contributions,
                walkers, last_accept_cycle - first_accept_cycle);
       $display("FIGURE walker_rate %0.4f", rate);
+      if (rate < 0.6)
+        fail($sformatf("walker rate %0.4f is below the goal of 0.6", rate));
     end
   endtask
 
   // Directed cases with random gaps and reserved bits
   task automatic test_directed();
-    string names[6] = '{"basic", "backdrop", "overlap", "edge", "tag", "traffic"};
+    string names[7] = '{"basic", "backdrop", "overlap", "edge", "hits", "tag", "traffic"};
     watchdog_cycles = 60000;
     bring_up(16, 8);
     source_noise = 1;
@@ -1011,7 +1014,7 @@ module rasterizer_tb;
     released = acycle;
     master.read(address, value);
     if (axi_read_edge - released > 4)
-      fail($sformatf("read offered after aresetn taken %0d aclk edges after the release", axi_read_edge - released));
+      fail($sformatf("read offered in the first cycle after a reset taken %0d aclk edges after the release", axi_read_edge - released));
   endtask
 
   task automatic test_reset_min();
@@ -1160,6 +1163,20 @@ module rasterizer_tb;
       wait_init_done(2000);
       expect_register(STATUS, TAG_ERROR, 32'h0, $sformatf("TAG_ERROR after rst_n %0d cycles after a tag change", k));
     end
+
+    // Test mode takes both resets straight from their ports
+    load_case("first");
+    test_mode = 1'b1;
+    fork
+      core_reset(0.5, 8, 0.0);
+      axi_reset(0.5, 4, 0.0);
+    join
+    release_cycle = longint'(cycle) + 1;
+    enqueue_case();
+    first_read(CONTROL, value);
+    master.write(CONTROL, ENABLE);
+    expect_first_segment(release_cycle, "both resets in test mode");
+    test_mode = 1'b0;
   endtask
 
 

@@ -185,6 +185,31 @@ def case_first():
     return case
 
 
+def case_hits():
+    case = Case()
+    # one pixel hit by single-cell pieces one after another
+    for k in range(32):
+        case.segment(20.5, 10 + k / 32, 20.5, 10 + (k + 1) / 32, tag=1, last=1 if k == 31 else 0)
+    # the same pixel at gaps of one to six, between pieces in the same bank and in others
+    fillers = [(24.25, 10), (21.75, 10), (20.5, 11), (36.5, 10), (23.5, 3), (20.25, 9)]
+    random = Random(11)
+    pieces = []
+    for gap in range(1, 7):
+        for repeat in range(3):
+            pieces.append(None)
+            for k in range(gap - 1):
+                pieces.append(fillers[random.below(len(fillers))])
+    for i, piece in enumerate(pieces):
+        last = 1 if i == len(pieces) - 1 else 0
+        x, y = piece if piece is not None else (20.5, 10)
+        low = y + (i % 8) / 8
+        if i % 3 == 2:
+            case.segment(x, low + 1 / 8, x, low, tag=2, last=last)
+        else:
+            case.segment(x, low, x + 1 / 16, low + 1 / 8, tag=2, last=last)
+    return case
+
+
 def case_traffic():
     case = Case()
     random = Random(7)
@@ -210,6 +235,7 @@ CASES = {
     'short': case_short,
     'stem': case_stem,
     'first': case_first,
+    'hits': case_hits,
     'traffic': case_traffic,
 }
 
