@@ -171,10 +171,20 @@ with the previous segment's fill rule, the sticky ``TAG_ERROR`` bit is set, and
 the new segment opens the next group. The error is raised only between two
 segments of one group, never for the first segment after a ``last``.
 
-Endpoints may lie anywhere in the 16.8 range. Crossings with the tile's edges
-are computed from the segment's lower endpoint with slopes of 16 fractional
-bits, so a crossing is exact to one unit (1/256 pixel) for an endpoint within
-one tile of the tile, and to five units for an endpoint 1,000 pixels away.
+Endpoints may lie anywhere in the 16.8 range. Every crossing of a segment with
+the tile's edges and with the pixel grid is rounded to the nearest unit (1/256
+pixel), with slopes of 17 significant bits, as the specification's
+"Intersections" section gives. With both endpoints within one tile of the
+tile, a crossing with the tile's edges is within one unit of the exact one,
+and a crossing between pixels lies within 1.4 units of the exact segment
+(within one unit for 99.8% of them, in a sample of 320,000). An endpoint 1,000
+pixels away gives crossings within about six units.
+
+Alpha is within 2 of 255 times the exact coverage, rounded, for every pixel,
+and within 1 for nearly all. Over 300 random polygons with corners up to 12
+pixels outside the tile, 46 of 614,400 pixels were off by 2, and the largest
+difference from 255 times the coverage was 1.88. Edges on pixel lines, and
+areas without an edge, are within 1.
 
 Coverage stream
 ---------------

@@ -9,7 +9,7 @@ WORDS = 512
 BEATS = 512
 
 SLOPE_MAX = (1 << 30) - 1
-SLOPE_MIN = -(1 << 30)
+SLOPE_MIN = -SLOPE_MAX
 
 
 def clamp(value, low, high):
@@ -50,6 +50,30 @@ def decode_segment(word):
 
 # Edge setup
 
+def exponent(value):
+    return value.bit_length() - 16
+
+
+def mantissa(value):
+    shift = exponent(value)
+    return value >> shift if shift >= 0 else value << -shift
+
+
+def scale(quotient, shift):
+    return quotient << shift if shift >= 0 else quotient >> -shift
+
+
+def slopes(dx, dy):
+    if dx == 0:
+        return 0, SLOPE_MAX
+    a, b = abs(dx), dy
+    qm = (mantissa(a) << 17) // mantissa(b)
+    qn = (mantissa(b) << 17) // mantissa(a)
+    m = min(scale(qm, exponent(a) - exponent(b) - 1), SLOPE_MAX)
+    n = min(scale(qn, exponent(b) - exponent(a) - 1), SLOPE_MAX)
+    return (m if dx > 0 else -m), n
+
+
 def empty_record(sign=0, m=0, n=0):
     return {
         'walk': False, 'dir': 0, 'cx': 0, 'cy': 0,
@@ -77,18 +101,15 @@ def setup(word):
     dx = qx - px
     dy = qy - py
 
-    # slopes
-    m = clamp((dx * 65536) // dy, SLOPE_MIN, SLOPE_MAX)
-    if dx == 0:
-        n = SLOPE_MAX
-    else:
-        n = clamp((dy * 65536) // abs(dx), 0, SLOPE_MAX)
+    # slopes, with m negated as a magnitude
+    m, n = slopes(dx, dy)
 
+    # intersections, rounded to the nearest unit
     def xat(yc):
-        return px + (((yc - py) * m) >> 16)
+        return px + (((yc - py) * m + 32768) >> 16)
 
     def yat(xc):
-        return py + ((abs(xc - px) * n) >> 16)
+        return py + ((abs(xc - px) * n + 32768) >> 16)
 
     # clipping to the rows
     xlo = min(px, qx)
@@ -150,9 +171,9 @@ def setup(word):
         cx = (sx >> 8) - 1
     else:
         cx = sx >> 8
-    ax = sx * 65536 + (256 * (cy + 1) - sy) * m
+    ax = sx * 65536 + 32768 + (256 * (cy + 1) - sy) * m
     column_line = 256 * (cx + 1) if direction > 0 else 256 * cx
-    ay = sy * 65536 + abs(column_line - sx) * n
+    ay = sy * 65536 + 32768 + abs(column_line - sx) * n
 
     record.update(walk=True, dir=direction, cx=cx, cy=cy, sx=sx, sy=sy, ex=ex, ey=ey, ax=ax, ay=ay)
     return record
@@ -237,6 +258,24 @@ def backdrop_rows(record):
     return rows
 
 
+def backdrop_differences(record):
+    """The backdrop piece as row differences D(r) = b(r) - b(r - 1), 16 bits signed."""
+    differences = [0] * ROWS
+    if not record['backdrop']:
+        return differences
+    low, high = record['back_ylo'], record['back_yhi']
+    updates = (
+        (low >> 8, 256 - (low & 255)),
+        ((low >> 8) + 1, low & 255),
+        (high >> 8, -(256 - (high & 255))),
+        ((high >> 8) + 1, -(high & 255)),
+    )
+    for row, add in updates:
+        if row < ROWS:
+            differences[row] = sign_extend(differences[row] + (-add if record['sign'] else add), 16)
+    return differences
+
+
 # Accumulation
 
 def bank_of(x):
@@ -318,10 +357,15 @@ class Rasterizer:
 
     def _clear(self):
         self.banks = [[0] * WORDS for _ in range(BANKS)]
-        self.backdrop = [0] * ROWS
+        self.differences = [0] * ROWS
 
     def _close(self):
-        self.tiles.append(resolve_tile(self.banks, self.backdrop, self.rule))
+        backdrop = []
+        running = 0
+        for difference in self.differences:
+            running = (running + difference) & 0xFFFF
+            backdrop.append(running)
+        self.tiles.append(resolve_tile(self.banks, backdrop, self.rule))
         self._clear()
         self.group_open = False
 
@@ -340,8 +384,8 @@ class Rasterizer:
             address = address_of(x, y)
             self.banks[bank][address] = add_word(self.banks[bank][address], area, cover)
             self.contributions += 1
-        for row, add in enumerate(backdrop_rows(record)):
-            self.backdrop[row] = (self.backdrop[row] + add) & 0xFFFF
+        for row, add in enumerate(backdrop_differences(record)):
+            self.differences[row] = (self.differences[row] + add) & 0xFFFF
 
         self.rule = segment['rule']
         if segment['last']:

@@ -46,8 +46,8 @@ Loads
    * - workload (text and icon paths, ``model/workload.py``)
      - 10
      - 5,356
-     - 17,449
-     - 1,621 to 1,913
+     - 17,453
+     - 1,619 to 1,914
    * - stem-heavy tiles: 31 full-height stems a tile, each edge cut into 4 px segments (R6)
      - 8
      - 3,968
@@ -67,6 +67,11 @@ from the walkers.
 Results
 -------
 
+The figures are from a run of the estimate on the specification's rounded
+crossings and normalized slopes. Against the earlier floor arithmetic the
+workload gains four contributions and its rates move by at most 0.006. The
+stem-heavy and peak loads use vertical edges only and did not change.
+
 Workload, rate (walk in parentheses):
 
 .. list-table::
@@ -79,33 +84,33 @@ Workload, rate (walk in parentheses):
      - queue 16
    * - 3
      - 4
-     - 0.895 (0.908)
-     - 0.917 (0.934)
+     - 0.895 (0.909)
+     - 0.917 (0.935)
      - 0.918 (0.937)
    * - 3
      - 8
-     - 0.892 (0.905)
-     - 0.917 (0.936)
+     - 0.898 (0.910)
+     - 0.919 (0.937)
      - 0.920 (0.938)
    * - 3
      - 16
-     - 0.898 (0.909)
-     - 0.920 (0.937)
+     - 0.898 (0.910)
+     - 0.919 (0.935)
      - 0.922 (0.939)
    * - 4
      - 4
-     - 0.757 (0.771)
+     - 0.759 (0.772)
      - 0.764 (0.785)
      - 0.764 (0.788)
    * - 4
      - 8
-     - 0.759 (0.772)
+     - 0.758 (0.772)
      - 0.764 (0.785)
-     - 0.763 (0.788)
+     - 0.763 (0.789)
    * - 4
      - 16
      - 0.759 (0.772)
-     - 0.764 (0.785)
+     - 0.764 (0.786)
      - 0.763 (0.789)
 
 Stem-heavy tiles and peak, rate (walk):
@@ -155,7 +160,7 @@ column shows the walkers at one contribution a cycle.
 
 As a check against the design review, the stem-heavy tiles with head-of-line
 lanes and oldest-first dispatch, as in the plan before R6, give 0.489 at four
-walkers, where the review found 0.48 to 0.52. The same policies give 0.641 on
+walkers, where the review found 0.48 to 0.52. The same policies give 0.640 on
 the workload.
 
 .. list-table:: Policies at window 8 and queue 8, rate
@@ -172,11 +177,11 @@ the workload.
    * - workload
      - 4
      - 0.764
-     - 0.661
+     - 0.663
      - 0.764
-     - 0.641
+     - 0.640
      - 0.763
-     - 0.763
+     - 0.764
    * - stems
      - 4
      - 0.810

@@ -78,18 +78,6 @@ def exact_fill(winding, rule):
     return min(abs(winding), 1)
 
 
-def exact_floor(winding, rule):
-    """Alpha that the resolve formula gives for an exact accumulation."""
-    c = 65536 * winding
-    if rule == EVENODD:
-        v = c % 131072
-        if v > 65536:
-            v = 131072 - v
-    else:
-        v = abs(c)
-    return min(int(v), 65535) >> 8
-
-
 # Model runs
 
 def polygon_words(polygons, rule, origin=(0, 0), tag=1, last=True):
@@ -109,48 +97,23 @@ def render_alpha(polygons, rule, origin=(0, 0)):
     return rm.beats_to_alpha(tiles[0])
 
 
-def visited_cells(polygons, origin=(0, 0)):
-    counts = [[0] * rm.COLUMNS for _ in range(rm.ROWS)]
-    for word in polygon_words(polygons, NONZERO, origin):
-        for cell in rm.walk_cells(rm.setup(word)):
-            counts[cell[1]][cell[0]] += 1
-    return counts
-
-
-def coverage_errors(alpha, winding, rule, pieces=None):
-    """Pixels whose alpha misses the exact coverage.
-
-    An alpha passes when it is within 1 of round(255 * coverage) or of the exact floor.
-    With pieces given, the bound widens by 2 for every walker cell in the pixel, which is
-    what the one-unit accuracy of the rounded crossings allows.
-    """
+def coverage_errors(alpha, winding, rule):
+    """Pixels whose alpha is more than 1 from round(255 * coverage)."""
     errors = []
     for row in range(rm.ROWS):
         for column in range(rm.COLUMNS):
             value = alpha[row][column]
-            w = winding[row][column]
-            rounded = round(255 * exact_fill(w, rule))
-            floored = exact_floor(w, rule)
-            slack = 1 if pieces is None else 1 + 2 * pieces[row][column]
-            if min(abs(value - rounded), abs(value - floored)) > slack:
-                errors.append((column, row, value, rounded, floored))
+            rounded = round(255 * exact_fill(winding[row][column], rule))
+            if abs(value - rounded) > 1:
+                errors.append((column, row, value, rounded))
     return errors
 
 
-def check_exact(polygons, rule, origin=(0, 0)):
+def check_coverage(polygons, rule, origin=(0, 0)):
     alpha = render_alpha(polygons, rule, origin)
     errors = coverage_errors(alpha, exact_winding(polygons, origin), rule)
     assert not errors, errors[:8]
     return alpha
-
-
-def check_within_accuracy(polygons, rule, origin=(0, 0)):
-    alpha = render_alpha(polygons, rule, origin)
-    winding = exact_winding(polygons, origin)
-    errors = coverage_errors(alpha, winding, rule, visited_cells(polygons, origin))
-    assert not errors, errors[:8]
-    strict = coverage_errors(alpha, winding, rule)
-    return alpha, strict
 
 
 def box(x0, y0, x1, y1):
@@ -207,7 +170,7 @@ BOXES = [
 @pytest.mark.parametrize('rule', [NONZERO, EVENODD])
 @pytest.mark.parametrize('index', range(len(BOXES)))
 def test_box(index, rule):
-    check_exact([BOXES[index]], rule)
+    check_coverage([BOXES[index]], rule)
 
 
 TRIANGLES = [
@@ -223,7 +186,7 @@ TRIANGLES = [
 @pytest.mark.parametrize('rule', [NONZERO, EVENODD])
 @pytest.mark.parametrize('index', range(len(TRIANGLES)))
 def test_triangle(index, rule):
-    check_within_accuracy([TRIANGLES[index]], rule)
+    check_coverage([TRIANGLES[index]], rule)
 
 
 def star(cx, cy, radius, points=5, step=2):
@@ -245,7 +208,7 @@ STARS = [
 @pytest.mark.parametrize('rule', [NONZERO, EVENODD])
 @pytest.mark.parametrize('index', range(len(STARS)))
 def test_star(index, rule):
-    alpha, _ = check_within_accuracy(STARS[index], rule)
+    alpha = check_coverage(STARS[index], rule)
     if index == 0:
         # centre has winding 2: filled for non-zero, a hole for even-odd
         assert alpha[16][16] == (255 if rule == NONZERO else 0)
@@ -253,17 +216,12 @@ def test_star(index, rule):
 
 def test_random_polygons():
     generator = random.Random(20240611)
-    strict = 0
-    total = 0
     for _ in range(24):
         polygons = []
         for _ in range(generator.randint(1, 3)):
             corners = generator.randint(3, 6)
             polygons.append([(generator.randint(-3000, 19500), generator.randint(-2000, 10200)) for _ in range(corners)])
-        _, misses = check_within_accuracy(polygons, generator.randint(0, 1))
-        strict += len(misses)
-        total += rm.ROWS * rm.COLUMNS
-    assert strict < total // 100
+        check_coverage(polygons, generator.randint(0, 1))
 
 
 # Tiles, backdrop and the right and top lines
@@ -278,7 +236,7 @@ WIDE_PATH = [
 @pytest.mark.parametrize('rule', [NONZERO, EVENODD])
 @pytest.mark.parametrize('tile', range(3))
 def test_path_spanning_tiles(tile, rule):
-    check_within_accuracy(WIDE_PATH, rule, origin=(tile * 16384, 0))
+    check_coverage(WIDE_PATH, rule, origin=(tile * 16384, 0))
 
 
 def test_left_of_tile_backdrop():
@@ -287,15 +245,15 @@ def test_left_of_tile_backdrop():
     record = rm.setup(rm.encode_segment(px(-3), px(0), px(-2.9), px(5.5), 1, 0, 0))
     assert not record['walk'] and record['backdrop']
     assert rm.backdrop_rows(record) == [256] * 5 + [128] + [0] * 26
-    alpha = check_exact([polygon], NONZERO)
+    alpha = check_coverage([polygon], NONZERO)
     assert alpha[0][0] == 255 and alpha[5][0] == 128 and alpha[6][0] == 0
-    check_exact([polygon], EVENODD)
+    check_coverage([polygon], EVENODD)
 
 
 def test_backdrop_split_at_left_line():
     polygon = [(px(-6), px(2)), (px(6), px(26)), (px(9), px(26)), (px(9), px(2))]
-    check_within_accuracy([polygon], NONZERO)
-    check_within_accuracy([polygon], EVENODD)
+    check_coverage([polygon], NONZERO)
+    check_coverage([polygon], EVENODD)
     record = rm.setup(rm.encode_segment(px(-6), px(2), px(6), px(26), 1, 0, 0))
     assert record['backdrop'] and record['walk'] and record['back_yhi'] == record['sy']
 
@@ -305,7 +263,7 @@ def test_right_and_top_lines():
     record = rm.setup(rm.encode_segment(16383, 0, 16384, 8192, 1, 0, 0))
     assert record['walk'] and {cell[0] for cell in rm.walk(record)} == {63}
     sliver = [(16383, 0), (16384, 8192), (16384 - 512, 8192), (16384 - 512, 0)]
-    alpha = check_exact([sliver], NONZERO)
+    alpha = check_coverage([sliver], NONZERO)
     assert all(alpha[row][0] == 0 for row in range(rm.ROWS))
     assert all(alpha[row][63] >= 254 for row in range(rm.ROWS))
 
@@ -320,8 +278,7 @@ def test_right_and_top_lines():
     ]
     for shape in shapes:
         for rule in (NONZERO, EVENODD):
-            alpha, misses = check_within_accuracy([shape], rule)
-            assert not misses, misses
+            alpha = check_coverage([shape], rule)
             assert all(alpha[row][0] == 0 for row in range(rm.ROWS))
 
 
@@ -332,7 +289,7 @@ def test_three_and_four_coincident_edges():
     for copies, expected in ((3, 78), (4, 104)):
         shapes = [box(edge, px(5), px(14), px(6))] * copies
         for rule in (NONZERO, EVENODD):
-            alpha = check_exact(shapes, rule)
+            alpha = check_coverage(shapes, rule)
             assert alpha[5][10] == expected
             assert alpha[5][12] == (255 if rule == NONZERO or copies % 2 else 0)
             assert alpha[5][14] == 0
@@ -342,10 +299,10 @@ def test_four_stacked_boxes_on_one_column_line():
     same = [box(px(10), px(5), px(11), px(6))] * 4
     nested = [box(px(7 + k), px(5), px(11), px(6)) for k in range(4)]
     for rule in (NONZERO, EVENODD):
-        alpha = check_exact(same, rule)
+        alpha = check_coverage(same, rule)
         assert alpha[5][10] == (255 if rule == NONZERO else 0)
         assert alpha[5][11] == 0
-        alpha = check_exact(nested, rule)
+        alpha = check_coverage(nested, rule)
         if rule == NONZERO:
             assert alpha[5][7:12] == [255, 255, 255, 255, 0]
         else:
@@ -359,6 +316,103 @@ def test_area_code_for_negative_cover():
     words[10] = ((-131072 & 0x3FFFF) << 14) | 1024
     assert rm.resolve_row(words, 0, NONZERO)[10:12] == [255, 0]
     assert rm.resolve_row(words, 0, EVENODD)[10:12] == [0, 0]
+
+
+# Slopes and backdrop differences
+
+def slope_problems(dx, dy, m, n):
+    """Below 2^16 each way a slope is the exact floor cut to 17 significant bits, then saturated."""
+    def cut(top, bottom):
+        shift = max(top.bit_length() - bottom.bit_length() - 1, 0)
+        return min(((top << 16) // bottom) >> shift << shift, rm.SLOPE_MAX)
+
+    if dx == 0:
+        expected = (0, rm.SLOPE_MAX)
+    else:
+        expected = (cut(abs(dx), dy) * (1 if dx > 0 else -1), cut(dy, abs(dx)))
+    return [] if (m, n) == expected else [f'slopes {m}, {n}, expected {expected[0]}, {expected[1]}']
+
+
+def test_slopes():
+    generator = random.Random(16)
+    for _ in range(4000):
+        dx = generator.randint(-65535, 65535)
+        dy = generator.randint(1, 65535)
+        if generator.random() < 0.3:
+            dx = generator.choice((-1, 1)) * generator.randint(0, 40)
+        m, n = rm.slopes(dx, dy)
+        assert not slope_problems(dx, dy, m, n), (dx, dy, slope_problems(dx, dy, m, n))
+        assert rm.slopes(-dx, dy) == (-m, n)
+
+    # every quotient is 18 bits wide, every slope 18 significant bits at most
+    for _ in range(4000):
+        a = generator.randint(1, (1 << 24) - 1)
+        b = generator.randint(1, (1 << 24) - 1)
+        assert (1 << 15) <= rm.mantissa(a) < (1 << 16) and (1 << 15) <= rm.mantissa(b) < (1 << 16)
+        qm = (rm.mantissa(a) << 17) // rm.mantissa(b)
+        assert (1 << 16) <= qm < (1 << 18)
+        m, n = rm.slopes(a, b)
+        for value in (m, n):
+            assert value == rm.SLOPE_MAX or value >> max(value.bit_length() - 18, 0) << max(value.bit_length() - 18, 0) == value
+
+
+def test_intersections_round_to_nearest():
+    # first exits of short pieces from (1024, 0), exact crossings 2.5, -2.5, 1.75 and y = 1.75
+    for dx, dy, exit in ((5, 512, (1027, 256)), (-5, 512, (1022, 256)), (7, 1024, (1026, 256)), (1024, 7, (1280, 2))):
+        cells = rm.walk_cells(rm.setup(rm.encode_segment(1024, 0, 1024 + dx, dy, 1, 0, 0)))
+        assert cells[0][4:6] == exit, (dx, dy, cells[0])
+    # pieces clipped at y = 0, exact crossings 1000.5 and 1000.75
+    for x1, y1 in ((1001, 1), (1003, 3)):
+        record = rm.setup(rm.encode_segment(1000, -1, x1, y1, 1, 0, 0))
+        assert (record['sx'], record['sy']) == (1001, 0)
+
+
+def difference_problems(record, differences):
+    problems = []
+    if len(differences) != rm.ROWS or any(not -32768 <= value < 32768 for value in differences):
+        return ['differences are not 32 signed 16-bit values']
+    if sum(1 for value in differences if value) > 4:
+        problems.append('more than four rows changed')
+    running = 0
+    for row, (difference, backdrop) in enumerate(zip(differences, rm.backdrop_rows(record))):
+        running = (running + difference) & 0xFFFF
+        if running != backdrop & 0xFFFF:
+            problems.append(f'row {row}: running sum {running}, backdrop {backdrop & 0xFFFF}')
+    return problems
+
+
+def backdrop_record(low, high, sign=0):
+    record = rm.empty_record(sign)
+    record.update(backdrop=True, back_ylo=low, back_yhi=high)
+    return record
+
+
+def test_backdrop_differences():
+    record = backdrop_record(300, 1000)
+    assert rm.backdrop_differences(record) == [0, 212, 44, -24, -232] + [0] * 27
+    assert rm.backdrop_rows(record)[:5] == [0, 212, 256, 232, 0]
+    assert rm.backdrop_differences(backdrop_record(300, 1000, 1))[:5] == [0, -212, -44, 24, 232]
+    assert rm.backdrop_differences(rm.empty_record()) == [0] * 32
+
+    generator = random.Random(32)
+    pieces = [(0, 8192), (0, 1), (8191, 8192), (256, 512), (7936, 8192), (5, 5 + 256 * 31)]
+    for _ in range(2000):
+        pieces.append(tuple(sorted(generator.sample(range(8193), 2))))
+    for low, high in pieces:
+        for sign in (0, 1):
+            record = backdrop_record(low, high, sign)
+            differences = rm.backdrop_differences(record)
+            assert not difference_problems(record, differences), (low, high, sign)
+
+    # segments left of the tile, through setup
+    checked = 0
+    for _ in range(2000):
+        x0, y0 = generator.randint(-30000, 2000), generator.randint(-3000, 11000)
+        x1, y1 = generator.randint(-30000, 20000), generator.randint(-3000, 11000)
+        record = rm.setup(rm.encode_segment(x0, y0, x1, y1, 1, 0, 0))
+        assert not difference_problems(record, rm.backdrop_differences(record)), (x0, y0, x1, y1)
+        checked += record['backdrop']
+    assert checked > 500
 
 
 # Walker invariants
@@ -486,8 +540,24 @@ def test_fill_rule_of_last_segment():
 def test_checks_reject_bad_input():
     polygons = [box(px(2.25), px(3.5), px(9.75), px(7.125))]
     alpha = render_alpha(polygons, NONZERO)
+    winding = exact_winding(polygons)
     alpha[4][5] -= 2
-    assert coverage_errors(alpha, exact_winding(polygons), NONZERO) == [(5, 4, 253, 255, 255)]
+    assert coverage_errors(alpha, winding, NONZERO) == [(5, 4, 253, 255)]
+    # row 7 is an eighth covered, 31.875 of 255: 30 and 34 fail, 31 and 33 pass
+    for value, failing in ((30, True), (31, False), (33, False), (34, True)):
+        alpha[7][5] = value
+        assert bool([error for error in coverage_errors(alpha, winding, NONZERO) if error[1] == 7]) == failing
+
+    assert slope_problems(3, 7, *rm.slopes(3, 7)) == []
+    assert slope_problems(3, 7, 28087, rm.slopes(3, 7)[1])
+    assert slope_problems(40000, 3, (40000 << 16) // 3, rm.slopes(40000, 3)[1])
+    assert slope_problems(-3, 7, 28086, rm.slopes(-3, 7)[1])
+
+    record = backdrop_record(300, 1000)
+    dropped = rm.backdrop_differences(record)
+    dropped[4] = 0
+    assert difference_problems(record, dropped) == [f'row {row}: running sum 232, backdrop 0' for row in range(4, 32)]
+    assert 'more than four rows changed' in difference_problems(backdrop_record(0, 8192), rm.backdrop_rows(backdrop_record(0, 8192)))
 
     record = rm.setup(rm.encode_segment(100, 100, 3000, 2000, 1, 0, 0))
     cells = rm.walk_cells(record)
