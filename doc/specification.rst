@@ -84,9 +84,9 @@ the nearest unit::
     xat(yc) = Px + ((yc - Py) * m + 32768) >>> 16                  for yc >= Py
     yat(xc) = Py + ((|xc - Px| * n + 32768) >> 16)                 for xc between Px and Qx
 
-A crossing is within one unit of the exact one when P lies within 256 pixels
-of the line it crosses. Further away the error grows by about one unit for
-every 16,384 units of |xc - Px| or |yc - Py|. The interface specification
+A crossing is within one unit of the exact one when the segment spans less
+than 256 pixels each way. A longer segment loses mantissa bits, and its error
+grows by about one unit for every 16,384 units of |xc - Px| or |yc - Py|. The interface specification
 states this accuracy.
 
 Clipping to the rows
