@@ -143,6 +143,89 @@ module axi_lite_master (
     write_lead(address, data, strobe, 0, done);
   endtask
 
+  // Two writes, the second offered as soon as the first is taken, then both responses
+  task automatic write_pair(input logic [7:0] first_address, input logic [31:0] first_data,
+                            input logic [7:0] second_address, input logic [31:0] second_data);
+    int ticket;
+    int responses;
+    int count;
+    ticket = write_ticket++;
+    wait (write_serving == ticket);
+    responses = 0;
+    count = 0;
+    @(posedge aclk);
+    #(drive_delay);
+    fork
+      begin
+        for (int i = 0; i < 2; i++) begin
+          awvalid = 1'b1;
+          awaddr = i == 0 ? first_address : second_address;
+          wvalid = 1'b1;
+          wdata = i == 0 ? first_data : second_data;
+          wstrb = 4'hF;
+          do
+            @(posedge aclk);
+          while (!(awready && wready) && aresetn);
+          #(drive_delay);
+          awvalid = 1'b0;
+          wvalid = 1'b0;
+        end
+      end
+      while (responses < 2 && count < TIMEOUT && aresetn) begin
+        @(posedge aclk);
+        count++;
+        if (bvalid && bready)
+          responses++;
+      end
+    join
+    if (responses != 2)
+      fail($sformatf("%0d responses to two writes", responses));
+    write_serving++;
+  endtask
+
+  // Two reads, the second offered as soon as the first is taken
+  task automatic read_pair(input logic [7:0] first_address, input logic [7:0] second_address,
+                           output logic [31:0] first_data, output logic [31:0] second_data);
+    int ticket;
+    int responses;
+    int count;
+    ticket = read_ticket++;
+    wait (read_serving == ticket);
+    responses = 0;
+    count = 0;
+    first_data = '0;
+    second_data = '0;
+    @(posedge aclk);
+    #(drive_delay);
+    fork
+      begin
+        for (int i = 0; i < 2; i++) begin
+          arvalid = 1'b1;
+          araddr = i == 0 ? first_address : second_address;
+          do
+            @(posedge aclk);
+          while (!arready && aresetn);
+          #(drive_delay);
+          arvalid = 1'b0;
+        end
+      end
+      while (responses < 2 && count < TIMEOUT && aresetn) begin
+        @(posedge aclk);
+        count++;
+        if (rvalid && rready) begin
+          if (responses == 0)
+            first_data = rdata;
+          else
+            second_data = rdata;
+          responses++;
+        end
+      end
+    join
+    if (responses != 2)
+      fail($sformatf("%0d responses to two reads", responses));
+    read_serving++;
+  endtask
+
   task automatic read_done(input logic [7:0] address, output logic [31:0] data, output bit done);
     int ticket;
     ticket = read_ticket++;

@@ -761,6 +761,17 @@ module rasterizer_tb;
     end
     if (same_edge == 0)
       fail("a write and a read offered together were never taken at one edge");
+
+    // A second request offered while the first response waits
+    for (int i = 0; i < 4; i++) begin
+      axi_ready_mode = 1;
+      master.write_pair(CONTROL, ENABLE, CONTROL, ENABLE | IRQ_ENABLE);
+      master.read_pair(CONFIG, CONTROL, old_value, value);
+      if (old_value[3:0] != walkers[3:0] || value[1:0] != 2'b11)
+        fail($sformatf("reads in a row returned %08h and %08h", old_value, value));
+      master.write_pair(CONTROL, IRQ_ENABLE, 8'h40, 32'h1);
+      expect_register(CONTROL, 32'h3, IRQ_ENABLE, "CONTROL after two writes in a row");
+    end
     master.write(CONTROL, ENABLE | IRQ_ENABLE);
 
     // Tag changes accepted on even and odd clk cycles set TAG_ERROR and irq
