@@ -70,8 +70,8 @@ module axi_lite_checker (
         responses++;
         axi_responses++;
       end
-      if (bvalid && bresp != 2'b00)
-        fail("write response is not OKAY");
+      if (bresp != 2'b00)
+        fail("s_axi_bresp is not OKAY");
       if (arvalid && arready)
         reads++;
       if (rvalid && rready) begin
@@ -80,8 +80,10 @@ module axi_lite_checker (
         read_responses++;
         axi_responses++;
       end
-      if (rvalid && (rresp != 2'b00 || $isunknown(rdata)))
-        fail("read response is not OKAY or its data is unknown");
+      if (rresp != 2'b00)
+        fail("s_axi_rresp is not OKAY");
+      if (rvalid && $isunknown(rdata))
+        fail("read data unknown");
 
       write_held = bvalid && !bready;
       held_bresp = bresp;
