@@ -1,126 +1,136 @@
-// Pipelined restoring divider for one slope, floor(dividend * 2^16 / divisor)
+// Pipelined radix-4 divider of two normalized mantissas, floor(dividend * 2^17 / divisor)
 //
-// The quotient is produced from its top bit down. The first stage takes
-// FIRST_BITS radix-2 steps while it forms three times the divisor, and every
-// later stage takes two radix-4 digits, each chosen by comparing against one,
-// two and three times the divisor in parallel. The caller guarantees that the
-// quotient fits in QUOTIENT_BITS, or else asserts saturate, which forces the
-// quotient to all ones.
+// Both operands have their leading one at bit 15, so the quotient has 18 bits.
+// The first stage takes the top digit, comparing twice the dividend with one,
+// two and three times the divisor, and forms the divisor's triple for the later
+// stages. Every later stage takes two digits from a remainder shifted in with
+// zeros. Each stage has its own gated clock.
 module slope_divider #(
-  parameter int QUOTIENT_BITS = 30,
-  parameter int FIRST_BITS    = 2,
-  parameter int STAGES        = 8
+  parameter int STAGES = 5
 ) (
-  input  logic [STAGES-1:0]                    stage_clk,
-  input  logic [23:0]                          dividend,
-  input  logic [23:0]                          divisor,
-  input  logic                                 saturate,
-  output logic [STAGES-1:0][QUOTIENT_BITS-1:0] quotient,
-  output logic                                 remainder_nonzero
+  input  logic [STAGES-1:0]       stage_clk,
+  input  logic [15:0] dividend,
+  input  logic [15:0] divisor,
+  output logic        leading,    // bit 17, after the first stage
+  output logic [13:0] upper,      // bits 17 to 4, after the last stage but one
+  output logic [3:0]  lower       // bits 3 to 0, after the last stage
 );
 
-  if (QUOTIENT_BITS - FIRST_BITS != 4 * (STAGES - 1) || QUOTIENT_BITS < 17) begin : schedule_check
-    $error("slope_divider needs four quotient bits in every stage after the first");
+  if (2 + 4 * (STAGES - 1) != 18) begin : schedule_check
+    $error("slope_divider needs one digit in the first stage and two in every later one");
   end
 
-  // Each stage has its own gated clock
   for (genvar s = 0; s < STAGES; s++) begin : stage
-    logic [23:0]              remainder;
-    logic                     saturated;
-    logic [QUOTIENT_BITS-1:0] raw_quotient;
+    logic [15:0] next_remainder;
+    // The last stage keeps only its own four bits
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] next_partial;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [23:0]              next_remainder;
-    logic [QUOTIENT_BITS-1:0] next_quotient;
-
-    // Divisor, its triple and the dividend for the stages that follow
+    // Quotient so far, remainder, divisor and its triple for the stages that follow
     if (s < STAGES - 1) begin : operands
-      logic [23:0] divisor_copy;
-      logic [25:0] triple;
-      logic [23:0] dividend_copy;
+      logic [17:0] partial;
+      logic [15:0] remainder;
+      logic [15:0] divisor_copy;
+      logic [17:0] triple;
     end
 
-    if (s == 0) begin : radix_2
+    if (s == 0) begin : top_digit
+      logic [17:0] trial;
+      // The differences that are kept are below the divisor, so bits 17 and 16 go unused
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [18:0] less_one;
+      logic [18:0] less_two;
+      logic [18:0] less_three;
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      // The triple is folded into one three-input subtraction so that it does
+      // not wait for a separate adder after the normalizing shift
+      assign trial      = {1'b0, dividend, 1'b0};
+      assign less_one   = {1'b0, trial} - {3'b0, divisor};
+      assign less_two   = {1'b0, trial} - {2'b0, divisor, 1'b0};
+      assign less_three = {1'b0, trial} - {3'b0, divisor} - {2'b0, divisor, 1'b0};
+
       always_comb begin
-        logic [24:0] trial;
-        next_remainder = 24'(dividend >> (QUOTIENT_BITS - 16));
-        next_quotient  = '0;
-        for (int i = 0; i < FIRST_BITS; i++) begin
-          trial = {next_remainder, dividend[QUOTIENT_BITS - 17 - i]};
-          if (trial >= {1'b0, divisor}) begin
-            next_remainder = 24'(trial - {1'b0, divisor});
-            next_quotient[QUOTIENT_BITS - 1 - i] = 1'b1;
-          end else begin
-            next_remainder = trial[23:0];
-          end
+        next_partial = '0;
+        if (!less_three[18]) begin
+          next_remainder     = less_three[15:0];
+          next_partial[17:16] = 2'd3;
+        end else if (!less_two[18]) begin
+          next_remainder     = less_two[15:0];
+          next_partial[17:16] = 2'd2;
+        end else if (!less_one[18]) begin
+          next_remainder     = less_one[15:0];
+          next_partial[17:16] = 2'd1;
+        end else begin
+          next_remainder     = trial[15:0];
         end
       end
 
       always_ff @(posedge stage_clk[s]) begin
-        remainder    <= next_remainder;
-        saturated    <= saturate;
-        raw_quotient <= next_quotient;
-      end
-
-      always_ff @(posedge stage_clk[s]) begin
+        operands.remainder     <= next_remainder;
+        operands.partial       <= next_partial;
         operands.divisor_copy  <= divisor;
         operands.triple        <= {2'b0, divisor} + {1'b0, divisor, 1'b0};
-        operands.dividend_copy <= dividend;
       end
-    end else begin : radix_4
-      localparam int TOP = QUOTIENT_BITS - FIRST_BITS - 4 * (s - 1) - 1;
+    end else begin : two_digits
+      localparam int TOP = 15 - 4 * (s - 1);
 
-      logic [23:0] divisor_in;
-      logic [25:0] triple_in;
+      logic [15:0] divisor_in;
+      logic [17:0] triple_in;
 
       assign divisor_in = stage[s-1].operands.divisor_copy;
       assign triple_in  = stage[s-1].operands.triple;
 
       always_comb begin
-        logic [25:0] trial;
-        logic [1:0]  pair;
-        next_remainder = stage[s-1].remainder;
-        next_quotient  = stage[s-1].raw_quotient;
+        logic [17:0] trial;
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic [18:0] less_one;
+        logic [18:0] less_two;
+        logic [18:0] less_three;
+        /* verilator lint_on UNUSEDSIGNAL */
+        next_remainder = stage[s-1].operands.remainder;
+        next_partial   = stage[s-1].operands.partial;
         for (int d = 0; d < 2; d++) begin
-          // Dividend bits below position 16 are zero
-          if (TOP - 2 * d >= 16) begin
-            pair = stage[s-1].operands.dividend_copy[TOP - 2 * d - 16 -: 2];
+          trial      = {next_remainder, 2'b00};
+          less_one   = {1'b0, trial} - {3'b0, divisor_in};
+          less_two   = {1'b0, trial} - {2'b0, divisor_in, 1'b0};
+          less_three = {1'b0, trial} - {1'b0, triple_in};
+          if (!less_three[18]) begin
+            next_remainder = less_three[15:0];
+            next_partial[TOP - 2 * d -: 2] = 2'd3;
+          end else if (!less_two[18]) begin
+            next_remainder = less_two[15:0];
+            next_partial[TOP - 2 * d -: 2] = 2'd2;
+          end else if (!less_one[18]) begin
+            next_remainder = less_one[15:0];
+            next_partial[TOP - 2 * d -: 2] = 2'd1;
           end else begin
-            pair = 2'b00;
-          end
-          trial = {next_remainder, pair};
-          if (trial >= triple_in) begin
-            next_remainder = 24'(trial - triple_in);
-            next_quotient[TOP - 2 * d -: 2] = 2'd3;
-          end else if (trial >= {1'b0, divisor_in, 1'b0}) begin
-            next_remainder = 24'(trial - {1'b0, divisor_in, 1'b0});
-            next_quotient[TOP - 2 * d -: 2] = 2'd2;
-          end else if (trial >= {2'b0, divisor_in}) begin
-            next_remainder = 24'(trial - {2'b0, divisor_in});
-            next_quotient[TOP - 2 * d -: 2] = 2'd1;
-          end else begin
-            next_remainder = trial[23:0];
+            next_remainder = trial[15:0];
           end
         end
       end
 
-      always_ff @(posedge stage_clk[s]) begin
-        remainder    <= next_remainder;
-        saturated    <= stage[s-1].saturated;
-        raw_quotient <= next_quotient;
-      end
-
+      // The last stage keeps only its own quotient bits
       if (s < STAGES - 1) begin : pass_operands
         always_ff @(posedge stage_clk[s]) begin
-          operands.divisor_copy  <= divisor_in;
-          operands.triple        <= triple_in;
-          operands.dividend_copy <= stage[s-1].operands.dividend_copy;
+          operands.partial      <= next_partial;
+          operands.remainder    <= next_remainder;
+          operands.divisor_copy <= divisor_in;
+          operands.triple       <= triple_in;
+        end
+      end else begin : last_bits
+        logic [3:0] bits;
+
+        always_ff @(posedge stage_clk[s]) begin
+          bits <= next_partial[3:0];
         end
       end
     end
-
-    assign quotient[s] = raw_quotient | {QUOTIENT_BITS{saturated}};
   end
 
-  assign remainder_nonzero = |stage[STAGES-1].remainder;
+  assign leading = stage[0].operands.partial[17];
+  assign upper   = stage[STAGES-2].operands.partial[17:4];
+  assign lower   = stage[STAGES-1].two_digits.last_bits.bits;
 
 endmodule
