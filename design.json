@@ -8,7 +8,8 @@
     "rtl/segment_input.sv",
     "rtl/carry_save_tree.sv",
     "rtl/slope_divider.sv",
-    "rtl/intersection_multiplier.sv",
+    "rtl/crossing_product.sv",
+    "rtl/start_product.sv",
     "rtl/edge_setup.sv",
     "rtl/walker_dispatch.sv",
     "rtl/backdrop_table.sv",
