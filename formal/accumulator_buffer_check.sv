@@ -1,14 +1,21 @@
 // Formal harness: one accumulator buffer against an ideal memory. We follow one
 // word, at an address chosen by the solver, through an abstract SRAM that has
 // the kit model's write timing, and require that it always holds the sum of
-// every request to it. Reads of other words return arbitrary data.
+// every request to it since its last zero write. Requests, zero writes and
+// resolve reads come in any order, one of each kind at most per cycle and
+// never a request with a zero write or a read. Reads of other words return
+// arbitrary data.
 module accumulator_buffer_check
   import rasterizer_pkg::*;
 (
   input logic          global_clock,
   input logic          next_reset_n,
   input logic          next_valid,
-  input bank_request_t next_request
+  input bank_request_t next_request,
+  input logic          next_clear,
+  input logic [8:0]    next_clear_address,
+  input logic          next_read,
+  input logic [8:0]    next_read_address
 );
 
   // The script turns this flop into one that toggles at every solver step
@@ -22,11 +29,23 @@ module accumulator_buffer_check
   logic          rst_sync_n;
   logic          request_valid;
   bank_request_t request;
+  logic          clear_valid;
+  logic [8:0]    clear_address;
+  logic          read_valid;
+  logic [8:0]    read_address;
 
   always_ff @(posedge clk) begin
     rst_sync_n    <= next_reset_n;
     request_valid <= next_valid;
     request       <= next_request;
+    clear_valid   <= next_clear;
+    clear_address <= next_clear_address;
+    read_valid    <= next_read;
+    read_address  <= next_read_address;
+  end
+
+  always_comb begin
+    assume (!(next_valid && (next_clear || next_read)));
   end
 
   accumulator_buffer u_buffer (
@@ -35,11 +54,11 @@ module accumulator_buffer_check
     .scan_en       (1'b0),
     .request_valid (request_valid),
     .request       (request),
-    .read_valid    (1'b0),
-    .read_address  (9'd0),
+    .read_valid    (read_valid),
+    .read_address  (read_address),
     .read_data     (),
-    .clear_valid   (1'b0),
-    .clear_address (9'd0),
+    .clear_valid   (clear_valid),
+    .clear_address (clear_address),
     .busy          ()
   );
 
@@ -81,13 +100,15 @@ module accumulator_buffer_check
     end else begin
       if (request_valid && request.address == tracked) begin
         ideal <= {ideal[31:14] + request.area, ideal[13:0] + request[13:0]};
+      end else if (clear_valid && clear_address == tracked) begin
+        ideal <= 32'd0;
       end
       ideal_previous <= ideal;
       ideal_before   <= ideal_previous;
     end
   end
 
-  // A write sampled at edge t carries the sum of the request read at t-2
+  // A write sampled at edge t carries the sum of the access taken at t-2
   logic write_tracked;
 
   assign write_tracked = !u_buffer.u_sram.u_macro.csb0 && u_buffer.u_sram.u_macro.addr0 == tracked;
@@ -114,6 +135,7 @@ module accumulator_buffer_check
 
   always_comb begin
     if (checking) begin
+      cover (clear_valid && clear_address == tracked && hit_history[0]);
       cover (hit_history == 3'b011);
       cover (hit_history == 3'b101);
       cover (hit_history == 3'b111);

@@ -3,6 +3,8 @@
 // write in S and the write sampled at the read's own edge (kept in W) are not
 // yet in the array, so we forward from them. The address compares are made a
 // cycle ahead, which leaves only a mux and the adds behind the late SRAM word.
+// A zero write takes the same path with a zero operand and increment, so the
+// forward covers it and the loop needs no clear.
 module accumulator_buffer
   import rasterizer_pkg::*;
 (
@@ -36,6 +38,7 @@ module accumulator_buffer
   logic signed [13:0] stage_cover;
   logic               forward;
   logic               forward_sum;
+  logic               stage_zero;
 
   logic               sum_valid;
   logic [8:0]         sum_address;
@@ -85,44 +88,60 @@ module accumulator_buffer
     if (!rst_sync_n) begin
       stage_valid <= 1'b0;
     end else begin
-      stage_valid <= request_valid;
+      stage_valid <= request_valid || clear_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    stage_address <= request.address;
-    stage_area    <= request.area;
-    stage_cover   <= request[13:0];
-    forward       <= hit_stage || hit_sum;
-    forward_sum   <= hit_stage;
+    if (request_valid) begin
+      stage_address <= request.address;
+      stage_area    <= request.area;
+      stage_cover   <= request[13:0];
+    end else begin
+      stage_address <= clear_address;
+      stage_area    <= 18'd0;
+      stage_cover   <= 14'd0;
+    end
+    stage_zero  <= !request_valid;
+    forward     <= hit_stage || hit_sum || !request_valid;
+    forward_sum <= hit_stage;
   end
 
   // Forward mux and adds
-  assign forward_word = forward_sum ? sum : written;
+  assign forward_word = stage_zero ? 32'd0 : (forward_sum ? sum : written);
   assign operand      = forward ? forward_word : memory_word;
-  assign area_total   = operand[31:14] + stage_area;
-  assign cover_total  = operand[13:0] + stage_cover;
+
+  prefix_adder #(
+    .WIDTH (18)
+  ) u_area_adder (
+    .a        (operand[31:14]),
+    .b        (stage_area),
+    .carry_in (1'b0),
+    .sum      (area_total)
+  );
+
+  prefix_adder #(
+    .WIDTH (14)
+  ) u_cover_adder (
+    .a        (operand[13:0]),
+    .b        (stage_cover),
+    .carry_in (1'b0),
+    .sum      (cover_total)
+  );
 
   // Sum and write stage
-  // A zero write (clear or resolve) is loaded only while the read stage is
-  // empty; the controls never overlap the two.
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= stage_valid || clear_valid;
+      sum_valid <= stage_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage_valid) begin
-      sum         <= {area_total, cover_total};
-      sum_address <= stage_address;
-    end else begin
-      sum         <= 32'd0;
-      sum_address <= clear_address;
-    end
-    written <= sum;
+    sum         <= {area_total, cover_total};
+    sum_address <= stage_address;
+    written     <= sum;
   end
 
   assign busy = stage_valid || sum_valid;

@@ -30,20 +30,20 @@ module buffer_control (
   output logic       clear_buffer
 );
 
-  logic       init_last;
+  logic [1:0] init_last;
   logic [1:0] free;
   logic       finishing_buffer;
   logic       open;
   logic       group_done;
 
   // Post-reset clear
-  // init_done rises one edge after the last clearing write is sampled, which
-  // is two edges after its address is presented.
+  // The last clearing write is sampled three edges after its address is
+  // presented, and init_done rises at that edge.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       init_valid   <= 1'b1;
       init_address <= 9'd0;
-      init_last    <= 1'b0;
+      init_last    <= 2'b00;
       init_done    <= 1'b0;
     end else begin
       if (init_valid) begin
@@ -52,8 +52,8 @@ module buffer_control (
       if (init_valid && init_address == 9'd511) begin
         init_valid <= 1'b0;
       end
-      init_last <= init_valid && init_address == 9'd511;
-      if (init_last) begin
+      init_last <= {init_last[0], init_valid && init_address == 9'd511};
+      if (init_last[1]) begin
         init_done <= 1'b1;
       end
     end
@@ -82,7 +82,7 @@ module buffer_control (
       free             <= 2'b00;
       finishing_buffer <= 1'b0;
     end else begin
-      if (init_last) begin
+      if (init_last[1]) begin
         free <= 2'b11;
       end
       if (open) begin

@@ -79,7 +79,9 @@ module lane_crossbar
   logic [1:0]         granted_bank [WALKERS];
   contribution_t      granted [WALKERS];
   logic [3:0]         merge_valid;
-  bank_request_t      merge_request [4];
+  logic [8:0]         merge_address [4];
+  logic [17:0]        merge_area [4];
+  logic [13:0]        merge_cover [4];
   logic [3:0]         near_valid;
   bank_request_t      near_request [4];
   logic               lanes_empty;
@@ -334,19 +336,64 @@ module lane_crossbar
   // Same-pixel merge
   // All granted entries of one bank share their pixel, so the address is an OR.
   // The cover field is taken by position because its name is a keyword.
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      merge_valid[b]   = 1'b0;
-      merge_request[b] = '0;
+  for (genvar b = 0; b < 4; b++) begin : g_merge
+    logic [WALKERS-1:0]       member;
+    logic [WALKERS-1:0][17:0] area_rows;
+    logic [WALKERS-1:0][13:0] cover_rows;
+    logic [17:0]              area_sum;
+    logic [17:0]              area_carry;
+    logic [13:0]              cover_sum;
+    logic [13:0]              cover_carry;
+
+    always_comb begin
+      merge_address[b] = '0;
       for (int i = 0; i < WALKERS; i++) begin
-        if (granted_valid[i] && granted_bank[i] == 2'(b)) begin
-          merge_valid[b]           = 1'b1;
-          merge_request[b].address = merge_request[b].address | {granted[i].y, granted[i].x[5:2]};
-          merge_request[b].area    = merge_request[b].area + granted[i].area;
-          merge_request[b][13:0]   = merge_request[b][13:0] + granted[i][13:0];
+        member[i]     = granted_valid[i] && granted_bank[i] == 2'(b);
+        area_rows[i]  = member[i] ? granted[i].area : '0;
+        cover_rows[i] = member[i] ? granted[i][13:0] : '0;
+        if (member[i]) begin
+          merge_address[b] = merge_address[b] | {granted[i].y, granted[i].x[5:2]};
         end
       end
     end
+
+    assign merge_valid[b] = |member;
+
+    carry_save_tree #(
+      .ROWS  (WALKERS),
+      .WIDTH (18)
+    ) u_area_tree (
+      .rows  (area_rows),
+      .sum   (area_sum),
+      .carry (area_carry)
+    );
+
+    prefix_adder #(
+      .WIDTH (18)
+    ) u_area_adder (
+      .a        (area_sum),
+      .b        (area_carry),
+      .carry_in (1'b0),
+      .sum      (merge_area[b])
+    );
+
+    carry_save_tree #(
+      .ROWS  (WALKERS),
+      .WIDTH (14)
+    ) u_cover_tree (
+      .rows  (cover_rows),
+      .sum   (cover_sum),
+      .carry (cover_carry)
+    );
+
+    prefix_adder #(
+      .WIDTH (14)
+    ) u_cover_adder (
+      .a        (cover_sum),
+      .b        (cover_carry),
+      .carry_in (1'b0),
+      .sum      (merge_cover[b])
+    );
   end
 
   // Transport stages
@@ -362,7 +409,7 @@ module lane_crossbar
 
   always_ff @(posedge stage_gated_clk) begin
     for (int b = 0; b < 4; b++) begin
-      near_request[b] <= merge_request[b];
+      near_request[b] <= {merge_address[b], merge_area[b], merge_cover[b]};
       request[b]      <= near_request[b];
     end
   end

@@ -1,9 +1,10 @@
 // Resolve of one buffer into coverage beats. Beat k reads word k of the four
-// banks, and each read is followed by a zero write in the bank. The running
-// cover of a row starts from its backdrop, and each beat adds the prefix sums
-// of its four covers, so the only loop is one 20-bit add per beat. A read is
-// issued only against a credit of the output FIFO, which counts both the reads
-// in flight and the beats held, so the pipeline never stalls.
+// banks, and the bank writes zero behind each read. The backdrop of a row is
+// the running sum of the table's row differences, and the running cover of a
+// row starts from it; each beat adds the prefix sums of its four covers, so the
+// only loop is one add per beat. A read is issued only against a credit of the
+// output FIFO, which counts both the reads in flight and the beats held, so the
+// pipeline never stalls.
 module resolve (
   input  logic              clk,
   input  logic              rst_sync_n,
@@ -50,41 +51,56 @@ module resolve (
 
   // Pipeline valids, clocked every cycle
   logic       read_valid;
+  logic       pending_valid;
   logic       sample_valid;
   logic       capture_valid;
-  logic       word_valid;
   logic       prefix_valid;
   logic       cover_valid;
   logic       coverage_valid;
 
-  // Pipeline contents
-  tag_t               read_tag;
-  tag_t               sample_tag;
-  tag_t               capture_tag;
-  tag_t               word_tag;
+  // Tags
+  tag_t       read_tag;
+  tag_t       pending_tag;
+  tag_t       sample_tag;
+  logic       capture_rule;
+  logic [8:0] capture_beat;
+
+  // Capture cycle: the words arrive from the banks
+  logic signed [13:0] cover_in [4];
+  logic signed [18:0] area_in [4];
+  logic signed [14:0] pair_low;
+  logic signed [14:0] pair_high;
+  logic [15:0]        backdrop_sum;
+  logic [15:0]        row_backdrop;
+  logic [15:0]        running_backdrop;
+
+  // Prefix stage
   logic               prefix_rule;
   logic               prefix_row_start;
+  logic signed [13:0] prefix_cover [4];
+  logic signed [18:0] prefix_area [4];
+  logic signed [14:0] prefix_low;
+  logic signed [14:0] prefix_high;
+  logic [15:0]        prefix_backdrop;
+  logic signed [19:0] row_base;
+  logic [19:0]        cover_next [4];
+  logic [14:0]        offset_high [4];
+
+  // Cover stage
   logic               cover_rule;
-  logic [3:0][31:0]   word;
-  logic signed [15:0] prefix [4];
-  logic signed [21:0] offset [4];
   logic signed [19:0] running_cover;
   logic signed [19:0] column_cover [4];
   logic signed [21:0] column_offset [4];
-  logic signed [29:0] coverage [4];
+  logic [21:0]        coverage_high [4];
 
-  // Combinational values
-  logic signed [13:0] cover_in [4];
-  logic signed [18:0] area_in [4];
-  logic signed [15:0] pair_low;
-  logic signed [15:0] pair_high;
-  logic signed [19:0] row_base;
-  logic signed [19:0] cover_next [4];
-  logic signed [29:0] coverage_next [4];
-  logic [29:0]        magnitude [4];
-  logic [16:0]        folded [4];
-  logic [7:0]         alpha [4];
+  // Coverage stage
   logic               coverage_rule;
+  logic [8:0]         coverage_byte [4];
+  logic               coverage_round [4];
+  logic               coverage_negative [4];
+  logic               coverage_large [4];
+  logic [7:0]         negated_high [4];
+  logic [7:0]         alpha [4];
 
   // Output FIFO
   logic [31:0] fifo_data [FIFO_DEPTH];
@@ -93,9 +109,9 @@ module resolve (
 
   // Clock gates
   logic issue_clk;
+  logic pending_clk;
   logic sample_clk;
   logic capture_clk;
-  logic word_clk;
   logic prefix_clk;
   logic cover_clk;
   logic coverage_clk;
@@ -108,9 +124,16 @@ module resolve (
     .gated_clk   (issue_clk)
   );
 
-  clock_gate u_sample_gate (
+  clock_gate u_pending_gate (
     .clk         (clk),
     .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (pending_valid),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
@@ -122,16 +145,9 @@ module resolve (
     .gated_clk   (capture_clk)
   );
 
-  clock_gate u_word_gate (
-    .clk         (clk),
-    .enable      (capture_valid),
-    .test_enable (scan_en),
-    .gated_clk   (word_clk)
-  );
-
   clock_gate u_prefix_gate (
     .clk         (clk),
-    .enable      (word_valid),
+    .enable      (capture_valid),
     .test_enable (scan_en),
     .gated_clk   (prefix_clk)
   );
@@ -199,80 +215,161 @@ module resolve (
   assign bank_read_address = read_tag.beat;
 
   // Valid chain
-  // A read is sampled by the SRAM at the end of the read cycle, its zero write
-  // one edge later, and the bank registers the word one edge after that.
+  // The bank holds a read for one cycle and the SRAM samples it at the end of
+  // the sample cycle. The zero write and the bank's word register follow at
+  // the next edge, so the words are in bank_data during the capture cycle.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       read_valid     <= 1'b0;
+      pending_valid  <= 1'b0;
       sample_valid   <= 1'b0;
       capture_valid  <= 1'b0;
-      word_valid     <= 1'b0;
       prefix_valid   <= 1'b0;
       cover_valid    <= 1'b0;
       coverage_valid <= 1'b0;
     end else begin
       read_valid     <= issue;
-      sample_valid   <= read_valid;
+      pending_valid  <= read_valid;
+      sample_valid   <= pending_valid;
       capture_valid  <= sample_valid;
-      word_valid     <= capture_valid;
-      prefix_valid   <= word_valid;
+      prefix_valid   <= capture_valid;
       cover_valid    <= prefix_valid;
       coverage_valid <= cover_valid;
     end
   end
 
-  // The last zero write of a tile is sampled at the edge that ends the sample cycle
-  assign finished = capture_valid && capture_tag.beat == 9'd511;
+  assign finished = capture_valid && capture_beat == 9'd511;
+
+  always_ff @(posedge pending_clk) begin
+    pending_tag <= read_tag;
+  end
 
   always_ff @(posedge sample_clk) begin
-    sample_tag <= read_tag;
+    sample_tag <= pending_tag;
   end
 
   always_ff @(posedge capture_clk) begin
-    capture_tag <= sample_tag;
+    capture_rule <= sample_tag.rule;
+    capture_beat <= sample_tag.beat;
   end
 
-  // Bank words
-  always_ff @(posedge word_clk) begin
-    word_tag <= capture_tag;
-    word     <= bank_data;
-  end
+  // Row difference of the backdrop, read so that it arrives with the words
+  assign backdrop_buffer = sample_tag.buffer;
+  assign backdrop_row    = sample_tag.beat[8:4];
 
-  // Backdrop of the row, read one cycle ahead of the running cover
-  assign backdrop_buffer = word_tag.buffer;
-  assign backdrop_row    = word_tag.beat[8:4];
+  // Backdrop of the row
+  prefix_adder #(
+    .WIDTH (16)
+  ) u_backdrop_adder (
+    .a        (running_backdrop),
+    .b        (backdrop_value),
+    .carry_in (1'b0),
+    .sum      (backdrop_sum)
+  );
 
-  // Area correction, prefix covers and offsets
+  assign row_backdrop = (capture_beat[8:4] == 5'd0) ? backdrop_value : backdrop_sum;
+
+  // Area correction and cover pairs
   // An area code of -131072 with a negative cover stands for +131072.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      cover_in[j] = word[j][13:0];
-      area_in[j]  = {word[j][31] && !(word[j][31:14] == 18'h20000 && word[j][13]), word[j][31:14]};
+      cover_in[j] = bank_data[j][13:0];
+      area_in[j]  = {bank_data[j][31] && !(bank_data[j][31:14] == 18'h20000 && bank_data[j][13]), bank_data[j][31:14]};
     end
   end
 
-  assign pair_low  = 16'(cover_in[0]) + 16'(cover_in[1]);
-  assign pair_high = 16'(cover_in[2]) + 16'(cover_in[3]);
+  prefix_adder #(
+    .WIDTH (15)
+  ) u_low_pair_adder (
+    .a        (15'(cover_in[0])),
+    .b        (15'(cover_in[1])),
+    .carry_in (1'b0),
+    .sum      (pair_low)
+  );
+
+  prefix_adder #(
+    .WIDTH (15)
+  ) u_high_pair_adder (
+    .a        (15'(cover_in[2])),
+    .b        (15'(cover_in[3])),
+    .carry_in (1'b0),
+    .sum      (pair_high)
+  );
 
   always_ff @(posedge prefix_clk) begin
-    prefix_rule      <= word_tag.rule;
-    prefix_row_start <= word_tag.beat[3:0] == 4'd0;
-    prefix[0]  <= 16'(cover_in[0]);
-    prefix[1]  <= pair_low;
-    prefix[2]  <= pair_low + 16'(cover_in[2]);
-    prefix[3]  <= pair_low + pair_high;
+    prefix_rule      <= capture_rule;
+    prefix_row_start <= capture_beat[3:0] == 4'd0;
+    prefix_low       <= pair_low;
+    prefix_high      <= pair_high;
+    prefix_backdrop  <= row_backdrop;
     for (int j = 0; j < 4; j++) begin
-      offset[j] <= 22'(cover_in[j]) * 22'sd128 + 22'(area_in[j]);
+      prefix_cover[j] <= cover_in[j];
+      prefix_area[j]  <= area_in[j];
+    end
+    if (capture_beat[3:0] == 4'd0) begin
+      running_backdrop <= row_backdrop;
     end
   end
 
-  // Running cover
-  assign row_base = prefix_row_start ? 20'(signed'(backdrop_value)) : running_cover;
+  // Running cover of the four columns
+  assign row_base = prefix_row_start ? 20'(signed'(prefix_backdrop)) : running_cover;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      cover_next[j] = row_base + 20'(prefix[j]);
-    end
+  prefix_adder #(
+    .WIDTH (20)
+  ) u_column0_adder (
+    .a        (row_base),
+    .b        (20'(prefix_cover[0])),
+    .carry_in (1'b0),
+    .sum      (cover_next[0])
+  );
+
+  prefix_adder #(
+    .WIDTH (20)
+  ) u_column1_adder (
+    .a        (row_base),
+    .b        (20'(prefix_low)),
+    .carry_in (1'b0),
+    .sum      (cover_next[1])
+  );
+
+  for (genvar j = 2; j < 4; j++) begin : g_upper_column
+    logic [2:0][19:0] rows;
+    logic [19:0]      partial_sum;
+    logic [19:0]      partial_carry;
+
+    assign rows[0] = row_base;
+    assign rows[1] = 20'(prefix_low);
+    assign rows[2] = (j == 2) ? 20'(prefix_cover[2]) : 20'(prefix_high);
+
+    carry_save_tree #(
+      .ROWS  (3),
+      .WIDTH (20)
+    ) u_tree (
+      .rows  (rows),
+      .sum   (partial_sum),
+      .carry (partial_carry)
+    );
+
+    prefix_adder #(
+      .WIDTH (20)
+    ) u_adder (
+      .a        (partial_sum),
+      .b        (partial_carry),
+      .carry_in (1'b0),
+      .sum      (cover_next[j])
+    );
+  end
+
+  // Offsets 128 cv + ar, whose low seven bits are those of ar
+  for (genvar j = 0; j < 4; j++) begin : g_offset
+    prefix_adder #(
+      .WIDTH (15)
+    ) u_adder (
+      .a        (15'(prefix_cover[j])),
+      .b        (15'(signed'(prefix_area[j][18:7]))),
+      .carry_in (1'b0),
+      .sum      (offset_high[j])
+    );
   end
 
   always_ff @(posedge cover_clk) begin
@@ -280,39 +377,59 @@ module resolve (
     running_cover <= cover_next[3];
     for (int j = 0; j < 4; j++) begin
       column_cover[j]  <= cover_next[j];
-      column_offset[j] <= offset[j];
+      column_offset[j] <= {offset_high[j], prefix_area[j][6:0]};
     end
   end
 
-  // Coverage, one full pixel being 65536
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      coverage_next[j] = 30'(column_cover[j]) * 30'sd256 - 30'(column_offset[j]);
-    end
+  // Coverage c = 256 C - offset, one full pixel being 65536
+  // Bits 7:0 of c are those of -offset and matter only as a zero test, so the
+  // add covers bits 29:8, with the borrow of the low byte as its carry.
+  for (genvar j = 0; j < 4; j++) begin : g_coverage
+    prefix_adder #(
+      .WIDTH (22)
+    ) u_adder (
+      .a        ({{2{column_cover[j][19]}}, column_cover[j]}),
+      .b        (~{{8{column_offset[j][21]}}, column_offset[j][21:8]}),
+      .carry_in (column_offset[j][7:0] == 8'd0),
+      .sum      (coverage_high[j])
+    );
   end
 
-  always_ff @(posedge coverage_clk) begin
-    for (int j = 0; j < 4; j++) begin
-      coverage[j] <= coverage_next[j];
-    end
-  end
-
+  // Only bits 16:8, whether bits 7:0 are zero and whether |c| reaches 65536
+  // are needed after this.
   always_ff @(posedge coverage_clk) begin
     coverage_rule <= cover_rule;
+    for (int j = 0; j < 4; j++) begin
+      coverage_byte[j]     <= coverage_high[j][8:0];
+      coverage_round[j]    <= column_offset[j][7:0] == 8'd0;
+      coverage_negative[j] <= coverage_high[j][21];
+      if (coverage_high[j][21]) begin
+        coverage_large[j] <= coverage_high[j][21:8] != 14'h3fff;
+      end else begin
+        coverage_large[j] <= coverage_high[j][21:8] != 14'h0000;
+      end
+    end
   end
 
   // Fill rule
+  // Both rules need at most the high byte of -c mod 65536.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      magnitude[j] = coverage[j][29] ? 30'(-coverage[j]) : 30'(coverage[j]);
-      folded[j]    = coverage[j][16:0];
-      if (folded[j] > 17'd65536) begin
-        folded[j] = 17'd0 - folded[j];
-      end
+      negated_high[j] = ~coverage_byte[j][7:0] + 8'(coverage_round[j]);
       if (coverage_rule) begin
-        alpha[j] = folded[j][16] ? 8'hff : folded[j][15:8];
+        if (!coverage_byte[j][8]) begin
+          alpha[j] = coverage_byte[j][7:0];
+        end else if (coverage_byte[j][7:0] == 8'd0 && coverage_round[j]) begin
+          alpha[j] = 8'hff;
+        end else begin
+          alpha[j] = negated_high[j];
+        end
       end else begin
-        alpha[j] = (|magnitude[j][29:16]) ? 8'hff : magnitude[j][15:8];
+        if (coverage_negative[j]) begin
+          alpha[j] = (coverage_large[j] || (coverage_byte[j][7:0] == 8'd0 && coverage_round[j])) ? 8'hff : negated_high[j];
+        end else begin
+          alpha[j] = coverage_large[j] ? 8'hff : coverage_byte[j][7:0];
+        end
       end
     end
   end
