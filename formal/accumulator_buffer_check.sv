@@ -99,7 +99,7 @@ module accumulator_buffer_check
       ideal_before   <= tracked_word;
     end else begin
       if (request_valid && request.address == tracked) begin
-        ideal <= {ideal[31:14] + request.area, ideal[13:0] + request[13:0]};
+        ideal <= {ideal[31:14] + request.area, ideal[13:0] + request.cover_value};
       end else if (clear_valid && clear_address == tracked) begin
         ideal <= 32'd0;
       end

@@ -83,7 +83,6 @@ module accumulator_buffer
   assign hit_sum   = sum_valid && (sum_address == request.address);
 
   // Read stage
-  // The cover field is taken by position because its name is a keyword.
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
       stage_valid <= 1'b0;
@@ -96,7 +95,7 @@ module accumulator_buffer
     if (request_valid) begin
       stage_address <= request.address;
       stage_area    <= request.area;
-      stage_cover   <= request[13:0];
+      stage_cover   <= request.cover_value;
     end else begin
       stage_address <= clear_address;
       stage_area    <= 18'd0;

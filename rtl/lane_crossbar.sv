@@ -335,7 +335,6 @@ module lane_crossbar
 
   // Same-pixel merge
   // All granted entries of one bank share their pixel, so the address is an OR.
-  // The cover field is taken by position because its name is a keyword.
   for (genvar b = 0; b < 4; b++) begin : g_merge
     logic [WALKERS-1:0]       member;
     logic [WALKERS-1:0][17:0] area_rows;
@@ -350,7 +349,7 @@ module lane_crossbar
       for (int i = 0; i < WALKERS; i++) begin
         member[i]     = granted_valid[i] && granted_bank[i] == 2'(b);
         area_rows[i]  = member[i] ? granted[i].area : '0;
-        cover_rows[i] = member[i] ? granted[i][13:0] : '0;
+        cover_rows[i] = member[i] ? granted[i].cover_value : '0;
         if (member[i]) begin
           merge_address[b] = merge_address[b] | {granted[i].y, granted[i].x[5:2]};
         end
