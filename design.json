@@ -4,6 +4,7 @@
     "rtl/rasterizer_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/prefix_adder.sv",
     "rtl/sram_512x32.sv",
     "rtl/segment_input.sv",
     "rtl/carry_save_tree.sv",
