@@ -97,6 +97,10 @@ module lane_crossbar
     logic [DEPTH-1:0] free_slot;
     logic [DEPTH-1:0] enqueue;
     logic [DEPTH-1:0] head_select;
+    logic [DEPTH-1:0] second_select;
+    logic             has_second;
+    logic [10:0]      second_pixel;
+    logic [10:0]      head_entry_pixel;
     logic [DEPTH-1:0] alternate_candidates;
     logic [DEPTH-1:0] alternate_select;
     logic [DEPTH-1:0] take;
@@ -156,17 +160,45 @@ module lane_crossbar
     end
 
     // Head
-    assign head_select = oldest(slot_valid, slot_age);
-    assign has_head[i] = |slot_valid;
+    // The head and its pixel are registered. The next head is the head itself
+    // unless it leaves, then the second oldest entry, which is found from
+    // flops, and in an empty lane the entry that arrives.
+    assign has_head[i]   = |slot_valid;
+    assign second_select = oldest(slot_valid & ~head_select, slot_age);
+    assign has_second    = |(slot_valid & ~head_select);
 
     always_comb begin
-      head_pixel[i] = '0;
+      second_pixel = '0;
       for (int s = 0; s < DEPTH; s++) begin
-        if (head_select[s]) begin
-          head_pixel[i] = head_pixel[i] | {slot_entry[s].y, slot_entry[s].x};
+        if (second_select[s]) begin
+          second_pixel = second_pixel | {slot_entry[s].y, slot_entry[s].x};
         end
       end
     end
+
+    always_ff @(posedge lane_gated_clk) begin
+      if (!rst_sync_n) begin
+        head_select <= '0;
+      end else if (has_head[i] && !head_grant[i]) begin
+        head_select <= head_select;
+      end else if (has_head[i] && has_second) begin
+        head_select <= second_select;
+      end else begin
+        head_select <= enqueue;
+      end
+    end
+
+    always_ff @(posedge lane_gated_clk) begin
+      if (has_head[i] && !head_grant[i]) begin
+        head_entry_pixel <= head_entry_pixel;
+      end else if (has_head[i] && has_second) begin
+        head_entry_pixel <= second_pixel;
+      end else begin
+        head_entry_pixel <= {in_contribution[i].y, in_contribution[i].x};
+      end
+    end
+
+    assign head_pixel[i] = head_entry_pixel;
 
     // Oldest entry in a bank that no head claimed
     always_comb begin
