@@ -1,10 +1,12 @@
 // Walker dispatch. Set-up records of the current group enter an eight-entry
 // window, and each cycle at most one walker piece leaves it for a walker whose
 // next-segment register is free, first a piece whose first cell lies in a bank
-// that no busy walker is using, otherwise the oldest. A backdrop piece is
-// added to the open buffer's table when its record enters. Once the group's
-// last record is in and every piece has been walked, the group is offered to
-// buffer control, and records of the next group wait until it is taken.
+// that no busy walker is using, otherwise the oldest. A record's backdrop
+// piece goes into a one-entry update register for the open buffer's table, so
+// a record with a backdrop piece waits while that register is still held.
+// Once the group's last record is in, every piece has been walked and the
+// table has taken and finished every update, the group is offered to buffer
+// control, and records of the next group wait until it is taken.
 module walker_dispatch
   import rasterizer_pkg::*;
 #(
@@ -32,6 +34,7 @@ module walker_dispatch
   output logic                    group_done_rule,
 
   output logic                    update_valid,
+  input  logic                    update_ready,
   output logic                    update_buffer,
   output logic [13:0]             update_ylo,
   output logic [13:0]             update_yhi,
@@ -67,12 +70,14 @@ module walker_dispatch
   logic group_rule;
   logic in_fire;
   logic dispatch;
+  logic update_free;
 
   // Record intake
   // The window takes records only while a buffer is open and the group has
   // not ended, so a backdrop update always lands in the group's own buffer.
-  assign in_ready = accum_open & !group_end_seen & !(&slot_valid);
-  assign in_fire  = in_valid & in_ready;
+  assign update_free = !update_valid | update_ready;
+  assign in_ready    = accum_open & !group_end_seen & !(&slot_valid) & (update_free | !in_record.backdrop);
+  assign in_fire     = in_valid & in_ready;
 
   always_comb begin
     slot_write = '0;
@@ -226,12 +231,14 @@ module walker_dispatch
   assign load_record.m         = chosen_piece.m;
   assign load_record.n         = chosen_piece.n;
 
-  // Backdrop update, one cycle after the record is taken
+  // Backdrop update, held until the table takes it
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       update_valid <= 1'b0;
-    end else begin
-      update_valid <= in_fire & in_record.backdrop;
+    end else if (in_fire && in_record.backdrop) begin
+      update_valid <= 1'b1;
+    end else if (update_ready) begin
+      update_valid <= 1'b0;
     end
   end
 
@@ -257,7 +264,9 @@ module walker_dispatch
     end
   end
 
-  assign group_done_valid = group_end_seen & !(|slot_valid) & !(|walker_busy) & !update_valid;
+  // The table raises update_ready only once its last write is in, so a
+  // handed-off buffer's table is complete.
+  assign group_done_valid = group_end_seen & !(|slot_valid) & !(|walker_busy) & !update_valid & update_ready;
   assign group_done_rule  = group_rule;
 
 endmodule
