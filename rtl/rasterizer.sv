@@ -77,6 +77,7 @@ module rasterizer
 
   // Backdrop
   logic        backdrop_update_valid;
+  logic        backdrop_update_ready;
   logic        backdrop_update_buffer;
   logic [13:0] backdrop_update_ylo;
   logic [13:0] backdrop_update_yhi;
@@ -197,6 +198,7 @@ module rasterizer
     .group_done_ready  (group_done_ready),
     .group_done_rule   (group_done_rule),
     .update_valid      (backdrop_update_valid),
+    .update_ready      (backdrop_update_ready),
     .update_buffer     (backdrop_update_buffer),
     .update_ylo        (backdrop_update_ylo),
     .update_yhi        (backdrop_update_yhi),
@@ -208,6 +210,7 @@ module rasterizer
     .rst_sync_n      (rst_sync_n),
     .scan_en         (scan_en),
     .update_valid    (backdrop_update_valid),
+    .update_ready    (backdrop_update_ready),
     .update_buffer   (backdrop_update_buffer),
     .update_ylo      (backdrop_update_ylo),
     .update_yhi      (backdrop_update_yhi),
