@@ -23,7 +23,7 @@ module rasterizer_tb;
   localparam int MAX_WORDS = 1 << 16;
   localparam int MAX_BEATS = 1 << 18;
 
-  // Post-reset clear: 512 cycles, a two-stage synchronizer and the write pipeline
+  // Post-reset clear window: 512 cycles plus the reset synchronizer and the write pipeline
   localparam int CLEAR_MIN = 512;
   localparam int CLEAR_MAX = 540;
   localparam int FIRST_WRITE_MAX = 24;
@@ -156,7 +156,7 @@ module rasterizer_tb;
     .irq     (irq)
   );
 
-  // Clocks: aclk rises with every other clk rising edge
+  // Clocks, aclk rising with every other clk edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     drive_delay = period_ns / 10.0;
@@ -239,7 +239,7 @@ module rasterizer_tb;
     $readmemh({"tests/cases/", name, ".seg.hex"}, case_words, 0, case_segments - 1);
     $readmemh({"tests/cases/", name, ".cov.hex"}, case_beats, 0, case_beat_count - 1);
 
-    // Segments that close their group by a tag change
+    // Tag changes inside a group
     tag_change.delete();
     open = 0;
     tag = '0;
@@ -369,7 +369,8 @@ module rasterizer_tb;
                      value[0], value[1], value[2], segments, tiles, contributions));
   endtask
 
-  // Resets. A phase is a time after an aclk rising edge, so both clk cycles of an aclk period can be met.
+  // Resets
+  // A phase is counted from an aclk rising edge, so it can fall in either clk cycle of the aclk period.
   task automatic core_reset_low(input realtime phase);
     @(posedge aclk);
     #(phase);
@@ -427,7 +428,7 @@ module rasterizer_tb;
       fail($sformatf("CONFIG reads %08h, expected 3 or 4 walkers", value));
   endtask
 
-  // A whole case from an idle block, checking beats, counters and the tag error
+  // One case from idle, with counters and tag error
   task automatic run_case(input string name, input int limit);
     logic [31:0] earlier [3];
     logic [31:0] later [3];
@@ -449,7 +450,7 @@ module rasterizer_tb;
       fail($sformatf("case %s: TAG_ERROR reads %0d after %0d tag errors", name, status[0], case_tag_errors));
   endtask
 
-  // Span of the logged data writes: cycles from the first to the last, and how many cycles saw exactly count
+  // Write log figures
   function automatic longint unsigned log_span();
     if (log_cycle.size() == 0)
       return 0;
@@ -478,7 +479,7 @@ module rasterizer_tb;
     return -1;
   endfunction
 
-  // Writes logged in a window, data only
+  // Clearing writes out of the log
   task automatic keep_data_writes();
     longint unsigned cycles[$];
     int counts[$];
@@ -491,7 +492,7 @@ module rasterizer_tb;
     log_data = counts;
   endtask
 
-  // Common start: both resets, CONFIG, the post-reset clear and ENABLE
+  // Resets, CONFIG, clear and ENABLE
   task automatic bring_up(input int core_length, input int axi_length);
     start(core_length, axi_length);
     read_config();
@@ -500,7 +501,7 @@ module rasterizer_tb;
     master.write(CONTROL, ENABLE);
   endtask
 
-  // Sustained workload with cov_ready high
+  // Sustained workload
   task automatic test_workload();
     logic [31:0] contributions;
     real rate;
@@ -524,7 +525,7 @@ module rasterizer_tb;
     end
   endtask
 
-  // Directed cases with random gaps and reserved bits
+  // Directed cases
   task automatic test_directed();
     string names[7] = '{"basic", "backdrop", "overlap", "edge", "hits", "tag", "traffic"};
     watchdog_cycles = 60000;
@@ -535,7 +536,7 @@ module rasterizer_tb;
       run_case(names[i], 20000);
   endtask
 
-  // First write latency after reset, peak rate, back-to-back short segments and a stem
+  // Latency and write rates
   task automatic test_rate();
     longint release_cycle;
     longint accepted;
@@ -545,7 +546,7 @@ module rasterizer_tb;
     watchdog_cycles = 30000;
     bring_up(16, 8);
 
-    // A segment offered in the first cycle after rst_n ends
+    // Segment offered as rst_n ends
     load_case("first");
     start_log();
     core_reset_low(0.5);
@@ -582,7 +583,7 @@ module rasterizer_tb;
       $display("first segment accepted %0d cycles after rst_n, first SRAM write %0d cycles later",
                accepted - release_cycle, written - accepted);
 
-    // Peak: each walker on a vertical segment in its own bank
+    // Peak, one vertical per bank
     start_log();
     run_case("peak", 3000);
     logging = 0;
@@ -594,7 +595,7 @@ module rasterizer_tb;
     $display("peak: %0d writes over %0d cycles, %0d cycles with %0d writes", log_total(), log_span(),
              log_cycles_with(walkers), walkers);
 
-    // Back-to-back segments of two cells, one a cycle
+    // Back-to-back two-cell segments
     start_log();
     run_case("short", 3000);
     logging = 0;
@@ -606,7 +607,7 @@ module rasterizer_tb;
                      case_segments + 12));
     $display("short: %0d writes over %0d cycles", log_total(), log_span());
 
-    // A stem cut into 4 px segments, all in one bank, with its right edge in another
+    // Stem in 4 px segments
     start_log();
     run_case("stem", 3000);
     logging = 0;
@@ -618,7 +619,7 @@ module rasterizer_tb;
     $display("stem: %0d writes over %0d cycles", log_total(), log_span());
   endtask
 
-  // Counter reads during traffic: never above the segments accepted, never far below
+  // Counter reads during traffic
   bit polling = 0;
 
   task automatic poll_segments();
@@ -633,7 +634,7 @@ module rasterizer_tb;
     end
   endtask
 
-  // Coverage ready random, alternating, held high and held low, with AXI response ready pulsed
+  // Coverage and AXI ready patterns
   task automatic test_ready();
     longint unsigned checked;
     watchdog_cycles = 60000;
@@ -655,7 +656,7 @@ module rasterizer_tb;
     if (tile_cycles_checked - checked != case_tiles)
       fail($sformatf("%0d of %0d tiles checked for 512 cycles", tile_cycles_checked - checked, case_tiles));
 
-    // A long stall fills the output path, then everything must still arrive
+    // Long output stall
     ready_mode = 3;
     enqueue_case();
     wait_cycles(3000);
@@ -666,7 +667,7 @@ module rasterizer_tb;
     wait_cycles(40);
   endtask
 
-  // Register map, strobes, ENABLE, tag errors, commands, same-edge accesses and accesses during core reset
+  // Registers and AXI
   task automatic test_axi();
     logic [31:0] value;
     logic [31:0] old_value;
@@ -684,7 +685,7 @@ module rasterizer_tb;
     start(16, 8);
     read_config();
 
-    // Reset values and the map
+    // Reset values
     expect_register(CONTROL, 32'h3, 32'h0, "CONTROL reset value");
     expect_register(STATUS, TAG_ERROR | GROUP_OPEN, 32'h0, "STATUS reset value");
     expect_register(COMMAND, 32'hFFFFFFFF, 32'h0, "COMMAND read");
@@ -708,7 +709,7 @@ module rasterizer_tb;
     expect_counters(0, 0, 0, "counters after writes outside the map");
     master.write(CONTROL, 32'h0);
 
-    // Nothing is taken while ENABLE is clear, and clearing it inside a group finishes the group
+    // ENABLE and group boundaries
     load_case("traffic");
     enqueue_beats();
     group_end = 0;
@@ -739,7 +740,7 @@ module rasterizer_tb;
     wait_cycles(16);
     expect_counters(case_segments, case_tiles, case_contributions, "counters after traffic");
 
-    // A write and a read of CONTROL offered in one cycle
+    // Write and read in one cycle
     same_edge = 0;
     for (int i = 0; i < 8; i++) begin
       axi_ready_mode = i % 2;
@@ -762,7 +763,7 @@ module rasterizer_tb;
     if (same_edge == 0)
       fail("a write and a read offered together were never taken at one edge");
 
-    // A second request offered while the first response waits
+    // Requests behind a pending response
     for (int i = 0; i < 4; i++) begin
       axi_ready_mode = 1;
       master.write_pair(CONTROL, ENABLE, CONTROL, ENABLE | IRQ_ENABLE);
@@ -774,8 +775,8 @@ module rasterizer_tb;
     end
     master.write(CONTROL, ENABLE | IRQ_ENABLE);
 
-    // Tag changes accepted on even and odd clk cycles set TAG_ERROR and irq
-    // The block is left empty before each tag change, so the error follows the change by a fixed latency.
+    // Tag changes on even and odd clk cycles
+    // The block is left empty before each change, so the error follows it by a fixed latency.
     load_case("tag");
     master.write(STATUS, TAG_ERROR);
     enqueue_beats();
@@ -823,7 +824,7 @@ module rasterizer_tb;
     wait_drained(10000);
     master.write(CONTROL, ENABLE);
 
-    // CLEAR_COUNTERS acts once, and only with its strobe and bit set
+    // CLEAR_COUNTERS
     wait_cycles(16);
     read_counters(counters[0], counters[1], counters[2]);
     master.write(COMMAND, 32'h1, 4'b0000);
@@ -837,7 +838,7 @@ module rasterizer_tb;
     run_case("first", 3000);
     expect_counters(case_segments, case_tiles, case_contributions, "counters counting again after CLEAR_COUNTERS");
 
-    // Accesses while the core is in reset
+    // Accesses during core reset
     axi_ready_mode = 0;
     core_reset_low(5.0);
     wait_cycles(8);
@@ -855,7 +856,7 @@ module rasterizer_tb;
     expect_counters(case_segments, case_tiles, case_contributions, "counters after a command during reset");
   endtask
 
-  // Each reset alone in mid-traffic, at beat 200, after a last, during a counter read and an enable change
+  // Resets in mid-traffic
   realtime phases[6] = '{0.5, 6.0, 11.7, 12.5, 18.0, 23.7};
 
   task automatic replay_after_core_reset(input string what);
@@ -865,7 +866,7 @@ module rasterizer_tb;
     expect_counters(case_segments, case_tiles, case_contributions, what);
   endtask
 
-  // aresetn alone: the core goes on, the open group ends, and no group starts until ENABLE is written again
+  // aresetn alone: the open group ends, and no group starts until ENABLE is written again
   task automatic axi_reset_in_traffic(input realtime phase, input int length, input realtime delay_ns);
     fork
       axi_reset(phase, length, 0.0);
@@ -1008,7 +1009,7 @@ module rasterizer_tb;
     end
   endtask
 
-  // Minimum reset lengths from a random start, alone and together, in each cycle of a transfer between the clocks
+  // Minimum-length resets
   task automatic expect_first_segment(input longint release_cycle, input string what);
     longint accepted;
     wait_drained(4000);
@@ -1019,7 +1020,7 @@ module rasterizer_tb;
     expect_counters(case_segments, case_tiles, case_contributions, what);
   endtask
 
-  // An AXI read offered in the first aclk cycle after a reset ends is taken within three cycles
+  // First access after a reset
   task automatic first_read(input logic [7:0] address, output logic [31:0] value);
     longint unsigned released;
     released = acycle;
@@ -1038,7 +1039,7 @@ module rasterizer_tb;
     watchdog_cycles = 80000;
     source_noise = 1;
 
-    // Both resets at their minimum from a random start, with an access in the first cycle after each
+    // Both resets from a random start
     load_case("first");
     #(0.5);
     rst_n = 1'b0;
@@ -1057,7 +1058,7 @@ module rasterizer_tb;
     master.write(CONTROL, ENABLE);
     expect_first_segment(release_cycle, "both resets at minimum length");
 
-    // rst_n alone at its minimum, in both clk cycles of an aclk period
+    // rst_n alone, both clk phases
     for (int i = 0; i < 2; i++) begin
       core_reset(0.5 + 12.0 * i, 8, 0.0);
       release_cycle = longint'(cycle) + 1;
@@ -1066,7 +1067,7 @@ module rasterizer_tb;
       expect_first_segment(release_cycle, "rst_n alone at minimum length");
     end
 
-    // aresetn alone at its minimum
+    // aresetn alone
     for (int i = 0; i < 2; i++) begin
       axi_reset(0.5 + 12.0 * i, 4, 0.0);
       first_read(CONTROL, value);
@@ -1076,7 +1077,7 @@ module rasterizer_tb;
       run_case("first", 3000);
     end
 
-    // Both together, released in either order
+    // Both, released in either order
     for (int i = 0; i < 3; i++) begin
       fork
         core_reset(0.5, 8, i == 1 ? 2.0 * period_ns : 0.0);
@@ -1088,7 +1089,7 @@ module rasterizer_tb;
       expect_first_segment(release_cycle - (i == 2 ? 2 : 0), "both resets together");
     end
 
-    // rst_n in each cycle of a command crossing to the core
+    // rst_n across a command crossing
     for (int k = 0; k < 8; k++) begin
       fork
         master.write(COMMAND, 32'h1);
@@ -1099,7 +1100,7 @@ module rasterizer_tb;
       expect_first_segment(release_cycle, $sformatf("rst_n %0d cycles into CLEAR_COUNTERS", k));
     end
 
-    // aresetn in each cycle of a command crossing to the core: it acts on every counter or on none
+    // aresetn across a command crossing
     for (int k = 0; k < 8; k++) begin
       logic [31:0] later [3];
       read_counters(counters[0], counters[1], counters[2]);
@@ -1118,7 +1119,7 @@ module rasterizer_tb;
       run_case("first", 3000);
     end
 
-    // Both resets in each cycle of a command crossing
+    // Both across a command crossing
     for (int k = 0; k < 4; k++) begin
       fork
         master.write_lead(COMMAND, 32'h1, 4'hF, 0, done);
@@ -1132,7 +1133,7 @@ module rasterizer_tb;
       expect_first_segment(release_cycle, $sformatf("both resets %0d cycles into CLEAR_COUNTERS", 2 * k));
     end
 
-    // aresetn in each cycle of a tag error crossing to the AXI side: TAG_ERROR survives it
+    // aresetn across a tag error crossing
     load_case("tag");
     for (int k = 0; k < 8; k++) begin
       int change;
@@ -1165,7 +1166,7 @@ module rasterizer_tb;
       end
     end
 
-    // rst_n in each cycle of a tag error crossing: TAG_ERROR is cleared
+    // rst_n across a tag error crossing
     for (int k = 0; k < 8; k++) begin
       enqueue_case();
       wait_accepted(longint'(tag_change[0]) + 1, 2000);
@@ -1175,7 +1176,7 @@ module rasterizer_tb;
       expect_register(STATUS, TAG_ERROR, 32'h0, $sformatf("TAG_ERROR after rst_n %0d cycles after a tag change", k));
     end
 
-    // Test mode takes both resets straight from their ports
+    // Both resets in test mode
     load_case("first");
     test_mode = 1'b1;
     fork
@@ -1208,7 +1209,8 @@ module rasterizer_tb;
     wait_cycles(4);
     if (axi_writes_open != 0 || axi_reads_open != 0)
       fail($sformatf("%0d writes and %0d reads without a response", axi_writes_open, axi_reads_open));
-    $display("%0d cycles, %0d beats, %0d AXI responses", cycle, beats_received, axi_responses);
+    $display("%0d cycles, %0d beats, %0d AXI responses, %0d same-address SRAM read and write pairs", cycle,
+             beats_received, axi_responses, same_address_collisions);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -3,8 +3,8 @@
 package rasterizer_tb_pkg;
 
   // Run control
+  localparam int ERROR_LIMIT = 20;
   int unsigned errors = 0;
-  int unsigned error_limit = 20;
   realtime drive_delay = 1.0;
   longint unsigned cycle = 0;
   longint unsigned acycle = 0;
@@ -13,8 +13,7 @@ package rasterizer_tb_pkg;
   logic [127:0] segment_queue[$];
   int unsigned source_gap_percent = 0;
   bit source_noise = 0;
-  bit source_hold = 0;
-  int source_parity = -1;
+  int source_parity = -1;               // offer only for acceptance on this clk cycle parity
   bit forbid_group_start = 0;
   longint unsigned segments_accepted = 0;
   longint first_accept_cycle = -1;
@@ -24,14 +23,14 @@ package rasterizer_tb_pkg;
 
   // Compositor
   logic [31:0] beat_queue[$];
-  int unsigned ready_mode = 0;
+  int unsigned ready_mode = 0;          // cov_ready: 0 high, 1 random, 2 alternating, 3 low
   longint unsigned tiles_received = 0;
   longint unsigned beats_received = 0;
   int unsigned beat_in_tile = 0;
   longint unsigned tile_cycles_checked = 0;
 
   // AXI master
-  int unsigned axi_ready_mode = 0;
+  int unsigned axi_ready_mode = 0;      // bready and rready: 0 high, 1 single-cycle pulses
   longint unsigned axi_write_edge = 0;
   longint unsigned axi_read_edge = 0;
   int axi_writes_open = 0;
@@ -47,7 +46,7 @@ package rasterizer_tb_pkg;
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.1f ns: %s", $realtime, message);
-    if (errors >= error_limit) begin
+    if (errors >= ERROR_LIMIT) begin
       $display("too many errors, stopping");
       $display("BENCH FAIL");
       $finish;

@@ -67,7 +67,7 @@ module segment_source (
       seg_data = noise_word();
     end
     else if (!offering) begin
-      if (segment_queue.size() != 0 && !source_hold
+      if (segment_queue.size() != 0
           && $urandom_range(0, 99) >= source_gap_percent
           && (source_parity < 0 || (seg_ready && int'((cycle + 1) % 2) == source_parity))) begin
         offering = 1;
