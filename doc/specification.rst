@@ -300,10 +300,10 @@ Edge setup
 ~~~~~~~~~~
 
 Setup applies the arithmetic above at one segment per cycle. The two slope
-divisions run in parallel pipelined dividers. The four intersections ``xat(0)``,
-``xat(8192)``, ``yat(0)`` and ``yat(16384)`` need one multiplier each way. A
-segment that needs two intersections of the same kind (one taller than the
-tile, or one crossing both side edges) may hold the stage for a second cycle.
+divisions run in parallel pipelined radix-4 dividers. The crossings at y = 0
+and y = 8192 come from one product of the slope operand, and those at x = 0
+and x = 16384 from another, one operand step apart, so setup never holds a
+segment for a second cycle.
 
 Setup also tracks groups. A group is the run of segments up to and including
 one with ``last``. When a segment's tag differs from the open group's tag, the
@@ -526,6 +526,13 @@ high. A record is held stable while its valid is high and its ready is low.
      - ``core_status``
      - ``segment_accepted``, ``contributions[2:0]``, ``tile_done``
      - events for the counters
+
+The backdrop table takes a piece only while ``update_ready`` is high, which is
+when every piece taken is in the table, so pieces are taken at most once every
+six cycles. While a piece is being added to a table, a read of that table
+returns no defined value, and reads of the other table are exact. Resolve reads
+a table only after its group has been handed off. A clear empties its table at
+the next edge and drops any piece being added to it.
 
 The dispatcher dispatches only in a cycle in which ``accum_open`` is high and
 it has no ``group_done`` pending. Because ``accum_open`` falls at the edge that
