@@ -290,7 +290,7 @@ Resets
      - the whole core: open group, walkers, queues, the tile in progress,
        counters, ``TAG_ERROR``; both buffers are cleared again in 512 cycles
      - ``CONTROL``
-     - ``seg_ready`` rises about 515 cycles after ``rst_n`` rises;
+     - ``seg_ready`` rises about 516 cycles after ``rst_n`` rises;
        ``cov_valid`` stays low until the next group's tile
    * - ``aresetn``
      - 4 ``aclk`` cycles

@@ -343,8 +343,9 @@ Lane crossbar
 
 Each walker feeds its own lane, an 8-entry queue. Each cycle every bank takes
 at most one request. A lane offers its oldest entry whose bank is free this
-cycle, not only its head, and entries of different lanes that hit the same
-pixel in the same cycle are summed into one request. A walker stalls only when
+cycle, not only its head. Lane heads that hit the same pixel in the same
+cycle are summed into one request, and the priority among lanes rotates every
+cycle, so no lane starves. A walker stalls only when
 its lane queue is full. Two registered stages then carry each bank's request to
 its channel.
 
@@ -375,7 +376,7 @@ write has been sampled.
 
 After ``rst_n`` both buffers of every bank are cleared in 512 cycles, and
 ``seg_ready`` stays low until the last clearing write has been sampled, about
-515 cycles after ``rst_n`` rises. The 24-cycle latency limit counts from the
+516 cycles after ``rst_n`` rises. The 24-cycle latency limit counts from the
 segment's acceptance.
 
 Resolve
