@@ -198,7 +198,9 @@ module resolve (
       tile_rule   <= start_rule;
     end
     if (issue) begin
-      read_tag <= '{buffer: tile_buffer, rule: tile_rule, beat: next_beat};
+      read_tag.buffer <= tile_buffer;
+      read_tag.rule   <= tile_rule;
+      read_tag.beat   <= next_beat;
     end
   end
 
