@@ -75,7 +75,8 @@ module coverage_sink (
       0: cov_ready = 1'b1;
       1: cov_ready = 1'($urandom_range(0, 1));
       2: cov_ready = !cov_ready;
-      default: cov_ready = 1'b0;
+      3: cov_ready = 1'b0;
+      default: cov_ready = beat_in_tile != BEATS - 1;
     endcase
   end
 

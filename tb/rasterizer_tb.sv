@@ -662,6 +662,18 @@ module rasterizer_tb;
     wait_cycles(3000);
     ready_mode = 1;
     wait_drained(12000);
+
+    // TILES counts a tile once its last beat is taken
+    ready_mode = 4;
+    enqueue_case();
+    while (beat_in_tile != BEATS - 1)
+      @(posedge clk);
+    wait_cycles(20);
+    expect_register(TILES, 32'hFFFFFFFF, 32'(tiles_received), "TILES with the last beat of a tile held back");
+    ready_mode = 0;
+    wait_cycles(20);
+    expect_register(TILES, 32'hFFFFFFFF, 32'(tiles_received), "TILES after the last beat of a tile");
+    wait_drained(12000);
     polling = 0;
     axi_ready_mode = 0;
     wait_cycles(40);
@@ -1010,10 +1022,14 @@ module rasterizer_tb;
   endtask
 
   // Minimum-length resets
+  longint first_segment_delay = 0;
+  longint first_read_delay = 0;
+
   task automatic expect_first_segment(input longint release_cycle, input string what);
     longint accepted;
     wait_drained(4000);
     accepted = first_accept_cycle;
+    first_segment_delay = accepted - release_cycle;
     if (accepted - release_cycle < CLEAR_MIN || accepted - release_cycle > CLEAR_MAX)
       fail($sformatf("%s: segment offered at the release accepted after %0d cycles", what, accepted - release_cycle));
     wait_cycles(16);
@@ -1025,6 +1041,7 @@ module rasterizer_tb;
     longint unsigned released;
     released = acycle;
     master.read(address, value);
+    first_read_delay = longint'(axi_read_edge - released);
     if (axi_read_edge - released > 4)
       fail($sformatf("read offered in the first cycle after a reset taken %0d aclk edges after the release", axi_read_edge - released));
   endtask
@@ -1035,6 +1052,8 @@ module rasterizer_tb;
     longint release_cycle;
     longint unsigned base;
     longint unsigned tile_base;
+    longint segment_delay;
+    longint read_delay;
     bit done;
     watchdog_cycles = 80000;
     source_noise = 1;
@@ -1085,8 +1104,13 @@ module rasterizer_tb;
       join
       release_cycle = longint'(cycle) + 1;
       enqueue_case();
+      first_read(CONTROL, value);
+      if (i == 0)
+        read_delay = first_read_delay;
       master.write(CONTROL, ENABLE);
       expect_first_segment(release_cycle - (i == 2 ? 2 : 0), "both resets together");
+      if (i == 0)
+        segment_delay = first_segment_delay;
     end
 
     // rst_n across a command crossing
@@ -1189,6 +1213,15 @@ module rasterizer_tb;
     master.write(CONTROL, ENABLE);
     expect_first_segment(release_cycle, "both resets in test mode");
     test_mode = 1'b0;
+
+    // Without the two synchronizer stages, both domains leave reset two of their cycles earlier. The read is
+    // offered only in the cycle after the release, so it can show one of those cycles, not both.
+    if (first_segment_delay != segment_delay - 2)
+      fail($sformatf("segment taken %0d cycles after the release in test mode, %0d in functional mode",
+                     first_segment_delay, segment_delay));
+    if (first_read_delay >= read_delay)
+      fail($sformatf("read taken %0d aclk edges after the release in test mode, %0d in functional mode",
+                     first_read_delay, read_delay));
   endtask
 
 

@@ -23,7 +23,7 @@ package rasterizer_tb_pkg;
 
   // Compositor
   logic [31:0] beat_queue[$];
-  int unsigned ready_mode = 0;          // cov_ready: 0 high, 1 random, 2 alternating, 3 low
+  int unsigned ready_mode = 0;          // cov_ready: 0 high, 1 random, 2 alternating, 3 low, 4 low before a tile's last beat
   longint unsigned tiles_received = 0;
   longint unsigned beats_received = 0;
   int unsigned beat_in_tile = 0;
