@@ -67,7 +67,14 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=rate",
+      "+test=ready",
+      "+test=axi",
+      "+test=reset",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_min +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -170,6 +170,8 @@ the previous segment, as if that segment had ``last`` set. The tile is emitted
 with the previous segment's fill rule, the sticky ``TAG_ERROR`` bit is set, and
 the new segment opens the next group. The error is raised only between two
 segments of one group, never for the first segment after a ``last``.
+``TAG_ERROR`` is set when the segment that changes the tag enters edge setup,
+which can wait until a buffer is free.
 
 Endpoints may lie anywhere in the 16.8 range. Every crossing of a segment with
 the tile's edges and with the pixel grid is rounded to the nearest unit (1/256
@@ -218,7 +220,10 @@ and ignores writes. Byte strobes apply to ``CONTROL``; ``STATUS`` and ``COMMAND`
 act on bits whose byte strobe is set.
 
 When a read and a write of the same register are taken at the same ``aclk``
-edge, the read returns the value from before the write.
+edge, the read returns the value from before the write. A read taken one edge
+after the write may return either value, and a read taken two or more edges
+after it returns the new one. Bits of a register that the map does not name
+read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -268,11 +273,15 @@ edge, the read returns the value from before the write.
 ``irq`` is ``TAG_ERROR`` and ``IRQ_ENABLE``, registered on ``aclk``.
 
 A counter read returns the count at the ``aclk`` edge that takes the read
-address. A ``STATUS`` clear or a ``COMMAND`` is held as a level until the core
+address. A counter trails the event at the port by at most 8 ``clk`` cycles.
+A ``CLEAR_COUNTERS`` drops the events that fall in the cycle in which it acts,
+and a tag error in the cycle in which a ``STATUS`` clear acts leaves
+``TAG_ERROR`` set. A ``STATUS`` clear or a ``COMMAND`` is held as a level until the core
 acknowledges it, so it acts exactly once. The write response does not wait for
 it. While the core is in reset, the request waits and acts after the reset;
 both actions only clear, so an action repeated by a reset in mid-handshake
-changes nothing.
+changes nothing. Each acts within 32 ``clk`` cycles of its write response when
+the core is out of reset.
 
 Resets
 ------
@@ -297,7 +306,8 @@ Resets
      - ``CONTROL`` (so ``ENABLE`` and ``IRQ_ENABLE`` are 0), pending AXI
        transfers and ``irq``
      - the core, its counters and ``TAG_ERROR``
-     - the AXI ready outputs rise within 3 ``aclk`` cycles of the release
+     - an access offered in the first ``aclk`` cycle after the release is
+       taken within four ``aclk`` edges
 
 ``rst_n`` clears ``seg_ready`` and ``cov_valid`` asynchronously, so neither port
 transfers from the moment it falls. Every other core flop is reset through the
