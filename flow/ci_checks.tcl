@@ -22,13 +22,20 @@ read_liberty -corner fast $sram_lib
 read_db $odb
 
 # Constraints that match nothing
-# Each object query of the SDC is wrapped, so an empty result is reported with its arguments.
+# Each object query of the SDC is wrapped, so that every pattern that finds nothing is reported.
 set empty_queries {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename ::$query ::ci_$query
     proc ::$query {args} [string map [list QUERY $query] {
         set found [ci_QUERY {*}$args]
-        if {![llength $found]} {
+        set patterns [lindex $args end]
+        if {"-of_objects" ni $args && ![string match -* $patterns]} {
+            foreach pattern $patterns {
+                if {![llength [ci_QUERY -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+                    lappend ::empty_queries "QUERY $pattern"
+                }
+            }
+        } elseif {![llength $found]} {
             lappend ::empty_queries "QUERY $args"
         }
         return $found

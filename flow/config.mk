@@ -33,6 +33,9 @@ export ABC_AREA              = 1
 export ADDER_MAP_FILE        =
 export SYNTH_ARGS            = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12000
+# Enable flops would become sedfxtp after scan, whose setup is about 1.2 ns at the slow corner, so enables
+# are mapped to a mux in front of a plain flop.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
@@ -47,19 +50,25 @@ export IO_PLACER_V        = met2
 
 # Placement
 export PLACE_DENSITY          = 0.55
+# The port buffers default to the kit's delay buffer (clkdlybuf4s15), which costs half a nanosecond.
+export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/connect_supplies.tcl
-export POST_RESIZE_TCL        = $(FLOW_DIR)/connect_supplies.tcl
+# Buffers from the early timing-driven pass sit on nets that later shrink, so only the late pass keeps its own.
+export GPL_KEEP_OVERFLOW      = 0.3
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/placement_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placement_padding.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_REPORT_METRICS    = 0
 
-# The hooks are inputs of their stages
+# The settings and hooks are inputs of their stages
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+$(FLOW_RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/config.mk
 $(FLOW_RESULTS_DIR)/1_synth.odb: $(FLOW_SDC) $(RASTERIZER_ROOT)/constraints/func.sdc
-$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/pins.tcl
 $(FLOW_RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
-$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/pins.tcl
+$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/scan_enable_tree.tcl
+$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_DIR)/placement_repair.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl

@@ -40,7 +40,7 @@ proc spread {pins edge from to} {
 }
 
 # Segment input: the flattener's port along the west half of the north edge, above segment_input
-spread [concat seg_valid seg_ready [bus seg_data 128]] north 300.0 2400.0
+spread [concat seg_valid seg_ready [bus seg_data 128]] north 300.5 2399.5
 
 # Core clock: north edge at the middle, where the tree's trunk starts
 spread clk north [expr {$die_width / 2}] [expr {$die_width / 2}]

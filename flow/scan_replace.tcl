@@ -1,10 +1,10 @@
-# Full scan: every flop becomes its kit's scan twin, with the scan enable on scan_en
+# Full scan: every flop becomes its kit's scan twin
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
-# Until the chains are stitched, each scan data input takes its own flop's D net, which adds no timing path.
+# Until the chains are stitched, each scan data input takes its own flop's output, a path that always meets timing.
+# The scan enables are joined to scan_en through their own tree once the flops are placed.
 set replaced 0
 set kept {}
 foreach inst [$block getInsts] {
@@ -25,14 +25,13 @@ foreach inst [$block getInsts] {
             [$scan_inst findITerm [[$iterm getMTerm] getName]] connect $net
         }
     }
-    [$scan_inst findITerm SCE] connect $scan_enable
-    [$scan_inst findITerm SCD] connect [[$inst findITerm D] getNet]
-    set group [$inst getGroup]
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+        set output [[$inst findITerm D] getNet]
+    }
+    [$scan_inst findITerm SCD] connect $output
     odb::dbInst_destroy $inst
     $scan_inst rename $name
-    if {$group ne "NULL"} {
-        $group addInst $scan_inst
-    }
     incr replaced
 }
 puts "Scan replacement: $replaced flops replaced, [llength $kept] without a scan twin"

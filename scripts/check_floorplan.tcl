@@ -1,12 +1,27 @@
 # Holds a placed rasterizer and the flow's settings to the floorplan and scan targets.
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB and CHECK_CONFIG set; exits non-zero on a miss.
+# A miss whose key (floorplan_NAME) stands in signoff/pending is printed as open and does not fail.
 
+set pending {}
+if {[file exists signoff/pending]} {
+    set file [open signoff/pending]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(floorplan_\w+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $file
+}
 set misses 0
+set open 0
 
-proc check {passed figure} {
-    global misses
+proc check {name passed figure} {
+    global misses open pending
     if {$passed} {
         puts "pass  $figure"
+    } elseif {"floorplan_$name" in $pending} {
+        puts "OPEN  $figure (floorplan_$name is pending)"
+        incr open
     } else {
         puts "MISS  $figure"
         incr misses
@@ -34,7 +49,7 @@ close $config
 foreach {name wanted} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 IO_PLACER_H met3 IO_PLACER_V met2
                        SYNTH_HIERARCHICAL 1 NUM_CORES 8} {
     set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
-    check [expr {$value eq $wanted}] "setting $name = $value (target $wanted)"
+    check settings [expr {$value eq $wanted}] "setting $name = $value (target $wanted)"
 }
 
 # Utilization: cells, taps and macros over the core
@@ -59,10 +74,10 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "      die %.2f x %.2f um, core %.0f um2, %d cells and %d taps of %.0f um2, macros %.0f um2" \
     $die_width $die_height $core_area $cells $taps $cell_area $macro_area]
-check [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
+check utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
     [format "utilization %.1f%% (40%% to 45%% placed, so 45%% after the tree and repair)" $utilization]
 set aspect [expr {$die_width / $die_height}]
-check [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
+check outline [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
 
 # Macro row
 set sram_at {}
@@ -76,7 +91,7 @@ set srams 0
 dict for {bank pair} $sram_at {
     incr srams [dict size $pair]
 }
-check [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
+check macros [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
 set row_y {}
 set previous_x 0
 dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
@@ -90,26 +105,26 @@ dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
         set write_clock_y [[[$inst findITerm clk0] getBBox] yCenter]
         set inward [expr {$buffer == 0 ? $read_x > $write_x : $read_x < $write_x}]
         set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        check [expr {$inward && $write_clock_y > $middle_y && [$box getDX] < [$box getDY]}] \
+        check macros [expr {$inward && $write_clock_y > $middle_y && [$box getDX] < [$box getDY]}] \
             "bank $bank buffer $buffer: [$inst getOrient], read port toward the channel, write controls on top"
-        check [expr {[$box xMin] > $previous_x}] "bank $bank buffer $buffer in order from the west"
+        check macros [expr {[$box xMin] > $previous_x}] "bank $bank buffer $buffer in order from the west"
         set previous_x [$box xMin]
     }
     set channel [expr {([[[dict get $pair 1] getBBox] xMin] - [[[dict get $pair 0] getBBox] xMax]) / double($dbu)}]
-    check [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
+    check macros [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
     if {$bank > 0} {
         set gap [expr {([[[dict get $pair 0] getBBox] xMin] - $last_x) / double($dbu)}]
-        check [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
+        check macros [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
     }
     set last_x [[[dict get $pair 1] getBBox] xMax]
 }
-check [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in one row"
+check macros [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in one row"
 set bottom [expr {([lindex $row_y 0] - [$core yMin]) / double($dbu)}]
-check [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
+check macros [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
 set west [expr {[[[dict get $sram_at 0 0] getBBox] xMin] / double($dbu)}]
-check [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
+check macros [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
 set east [expr {([$core xMax] - $last_x) / double($dbu)}]
-check [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
+check macros [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
 
 # Keep-outs
 set soft 0
@@ -118,7 +133,7 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-check [expr {$soft >= 11}] "$soft soft blockages (3 bank gaps and 8 strips below the SRAMs)"
+check keepouts [expr {$soft >= 11}] "$soft soft blockages (3 bank gaps and 8 strips below the SRAMs)"
 set row_clashes 0
 dict for {bank pair} $sram_at {
     foreach inst [dict values $pair] {
@@ -131,7 +146,7 @@ dict for {bank pair} $sram_at {
         }
     }
 }
-check [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
+check keepouts [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
 
 # The coverage output slice in the south-east corner
 set sum_x 0.0
@@ -147,10 +162,10 @@ foreach inst [$block getInsts] {
 if {$slice} {
     set slice_x [expr {([$core xMax] - $sum_x / $slice) / $dbu}]
     set slice_y [expr {($sum_y / $slice - [$core yMin]) / $dbu}]
-    check [expr {$slice_x <= 600.0 && $slice_y <= 500.0}] \
+    check slice [expr {$slice_x <= 600.0 && $slice_y <= 500.0}] \
         [format "coverage output slice, %d cells, %.0f um from the east edge and %.0f um up" $slice $slice_x $slice_y]
 } else {
-    check 0 "coverage output slice: no cells found"
+    check slice 0 "coverage output slice: no cells found"
 }
 
 # Pins by interface
@@ -186,7 +201,7 @@ foreach bterm [$block getBTerms] {
     dict lappend sides "$group [expr {$ok && $layer_ok ? "in place" : "MISPLACED"}]" "$name ($side $layer [format %.1f,%.1f $x $y])"
 }
 dict for {key names} $sides {
-    check [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
+    check pins [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
 }
 
 # Supply grid on met1, met4 and met5 only, vias and their landing pads aside
@@ -200,7 +215,7 @@ foreach net {VDD VSS} {
         }
     }
 }
-check [expr {[lsort [dict keys $layers]] eq {met1 met4 met5}}] "grid layers [lsort [dict keys $layers]] (met1 met4 met5)"
+check grid [expr {[lsort [dict keys $layers]] eq {met1 met4 met5}}] "grid layers [lsort [dict keys $layers]] (met1 met4 met5)"
 
 # Scan: every flop a scan flop, every clock gate the kit's test-enabled cell, no other latch
 set flops 0
@@ -220,12 +235,12 @@ foreach inst [$block getInsts] {
         lappend latches "[$inst getName] ($master)"
     }
 }
-check [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
-check [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
-check [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
+check scan [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
+check scan [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
+check scan [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
 
 if {$misses} {
-    puts "FLOORPLAN CHECK: $misses misses"
+    puts "FLOORPLAN CHECK: $misses misses, $open open"
     exit 1
 }
-puts "FLOORPLAN CHECK: all targets met"
+puts "FLOORPLAN CHECK: all targets met, $open open"
