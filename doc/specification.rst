@@ -4,7 +4,7 @@ Coverage rasterizer specification
 The rasterizer turns line segments into exact per-pixel coverage for one
 64x32 tile at a time. Segments arrive from the path flattener grouped by path
 and tile, with endpoints relative to the tile origin. Edge setup clips each
-segment to the tile and computes its slopes, four edge walkers step it through
+segment to the tile and computes its slopes, three edge walkers step it through
 the pixel cells that it crosses, and each crossed cell yields one signed area
 and cover pair. A crossbar sends the pairs to four accumulator banks,
 interleaved by column, where a one-cycle read-modify-write adds them into a
@@ -393,7 +393,8 @@ Throughput
 
 Resolve takes 512 cycles a tile, so accumulation rather than resolve limits
 the rate only when a group brings at least 0.6 x WALKERS x (512 + handoff)
-contributions, about 1,260 for four walkers with a handoff of ten cycles. The
+contributions, about 940 for three walkers and 1,260 for four, with a handoff
+of ten cycles. The
 sustained workload therefore has at least 1,600 cell crossings per group. The
 input port takes one segment per cycle, and segments of 1 to 4 pixels cross
 about four cells each. The flattener sends each connected run of a path left of

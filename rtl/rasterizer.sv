@@ -2,7 +2,7 @@
 module rasterizer
   import rasterizer_pkg::*;
 #(
-  parameter int WALKERS = 4
+  parameter int WALKERS = 3
 ) (
   input  logic         clk,
   input  logic         aclk,

@@ -3,7 +3,7 @@
 The block renders path segments into exact per-pixel coverage for an HMI
 display controller. Segments arrive on a 128-bit valid/ready stream in groups,
 one group per 64x32 tile. Edge setup clips each segment and computes its
-slopes, four edge walkers emit one signed area and cover pair per pixel cell
+slopes, three edge walkers emit one signed area and cover pair per pixel cell
 crossed, a crossbar adds the pairs into four column-interleaved banks of
 512x32 SRAM by a one-cycle read-modify-write, and resolve prefix-sums each row
 and streams four 8-bit alpha values per cycle. Two SRAMs per bank let one tile
