@@ -19,3 +19,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan chains are stitched in the netlist; the RTL declares the ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode at 0"
