@@ -40,6 +40,7 @@ module coverage_sink (
       if (cov_valid && cov_ready) begin
         if (beat_in_tile == 0) begin
           tile_start = cycle;
+          first_beat_cycle.push_back(cycle);
           ready_throughout = 1;
         end
         if (beat_queue.size() == 0)

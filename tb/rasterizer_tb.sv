@@ -28,6 +28,14 @@ module rasterizer_tb;
   localparam int CLEAR_MAX = 540;
   localparam int FIRST_WRITE_MAX = 24;
 
+  // A backdrop piece inside one row takes the table for five cycles
+  localparam int ROW_PIECE_CYCLES = 5;
+  localparam int ROWS_FROM = 40;
+  localparam int ROWS_TO = 90;
+
+  // Group's last accumulator write to its tile's first beat, with resolve idle and cov_ready high
+  localparam int HANDOFF_CYCLES = 12;
+
   real period_ns = 12.0;
   string test = "";
   longint unsigned watchdog_cycles = 200000;
@@ -428,26 +436,63 @@ module rasterizer_tb;
       fail($sformatf("CONFIG reads %08h, expected 3 or 4 walkers", value));
   endtask
 
+  // Counters and TAG_ERROR against the case
+  task automatic check_case(input logic [31:0] earlier [3]);
+    logic [31:0] later [3];
+    logic [31:0] status;
+    read_counters(later[0], later[1], later[2]);
+    if (later[0] - earlier[0] != case_segments || later[1] - earlier[1] != case_tiles
+        || later[2] - earlier[2] != case_contributions)
+      fail($sformatf("case %s: counters rose by %0d segments, %0d tiles, %0d contributions, expected %0d, %0d, %0d",
+                     case_name, later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2], case_segments,
+                     case_tiles, case_contributions));
+    master.read(STATUS, status);
+    if (status[0] != (case_tag_errors != 0))
+      fail($sformatf("case %s: TAG_ERROR reads %0d after %0d tag errors", case_name, status[0], case_tag_errors));
+  endtask
+
   // One case from idle, with counters and tag error
   task automatic run_case(input string name, input int limit);
     logic [31:0] earlier [3];
-    logic [31:0] later [3];
-    logic [31:0] status;
     load_case(name);
     master.write(STATUS, TAG_ERROR);
     read_counters(earlier[0], earlier[1], earlier[2]);
     enqueue_case();
     wait_drained(limit);
     wait_cycles(16);
-    read_counters(later[0], later[1], later[2]);
-    if (later[0] - earlier[0] != case_segments || later[1] - earlier[1] != case_tiles
-        || later[2] - earlier[2] != case_contributions)
-      fail($sformatf("case %s: counters rose by %0d segments, %0d tiles, %0d contributions, expected %0d, %0d, %0d",
-                     name, later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2], case_segments,
-                     case_tiles, case_contributions));
-    master.read(STATUS, status);
-    if (status[0] != (case_tag_errors != 0))
-      fail($sformatf("case %s: TAG_ERROR reads %0d after %0d tag errors", name, status[0], case_tag_errors));
+    check_case(earlier);
+  endtask
+
+  // One case with each group's last segment held back until the rest of the group is accepted and then for
+  // hold[g] more cycles, so that the group's end reaches setup at a chosen moment
+  task automatic run_case_held(input string name, input int hold[$], input int limit);
+    logic [31:0] earlier [3];
+    longint unsigned base;
+    int first;
+    int group;
+    load_case(name);
+    master.write(STATUS, TAG_ERROR);
+    read_counters(earlier[0], earlier[1], earlier[2]);
+    base = segments_accepted;
+    enqueue_beats();
+    first = 0;
+    group = 0;
+    for (int i = 0; i < case_segments; i++) begin
+      if (last_of(case_words[i])) begin
+        if (i > first)
+          enqueue_words(first, i - 1);
+        wait_accepted(base + longint'(i), limit);
+        wait_cycles(hold[group % hold.size()]);
+        enqueue_words(i, i);
+        first = i + 1;
+        group++;
+      end
+    end
+    if (first < case_segments)
+      enqueue_words(first, case_segments - 1);
+    wait_drained(limit);
+    wait_cycles(16);
+    check_case(earlier);
   endtask
 
   // Write log figures
@@ -527,13 +572,17 @@ module rasterizer_tb;
 
   // Directed cases
   task automatic test_directed();
-    string names[7] = '{"basic", "backdrop", "overlap", "edge", "hits", "tag", "traffic"};
-    watchdog_cycles = 60000;
+    string names[8] = '{"basic", "backdrop", "overlap", "edge", "hits", "tag", "traffic", "span"};
+    int holds[$] = '{0, 700, 2, 700, 5, 700};
+    watchdog_cycles = 80000;
     bring_up(16, 8);
     source_noise = 1;
     source_gap_percent = 10;
     foreach (names[i])
       run_case(names[i], 20000);
+
+    // Alternating fill rules, each group ending at another moment, some long after its last contribution
+    run_case_held("rules", holds, 20000);
   endtask
 
   // Latency and write rates
@@ -543,6 +592,11 @@ module rasterizer_tb;
     longint written;
     int zeros;
     bit late_zero;
+    longint unsigned base;
+    longint unsigned tile_base;
+    longint from;
+    longint beat;
+    int drain_holds[$] = '{600};
     watchdog_cycles = 30000;
     bring_up(16, 8);
 
@@ -617,6 +671,45 @@ module rasterizer_tb;
     if (log_span() > 44)
       fail($sformatf("stem: %0d writes took %0d cycles, limit 44", log_total(), log_span()));
     $display("stem: %0d writes over %0d cycles", log_total(), log_span());
+
+    // One-row backdrop pieces, paced by the backdrop table once the input has filled
+    base = segments_accepted;
+    fork
+      run_case("rows", 3000);
+      begin
+        wait_accepted(base + ROWS_FROM, 3000);
+        from = longint'(cycle);
+        wait_accepted(base + ROWS_TO, 3000);
+        if (longint'(cycle) - from > ROW_PIECE_CYCLES * (ROWS_TO - ROWS_FROM))
+          fail($sformatf("rows: %0d one-row backdrop pieces took %0d cycles, limit %0d", ROWS_TO - ROWS_FROM,
+                         longint'(cycle) - from, ROW_PIECE_CYCLES * (ROWS_TO - ROWS_FROM)));
+        $display("rows: %0d one-row backdrop pieces accepted in %0d cycles", ROWS_TO - ROWS_FROM,
+                 longint'(cycle) - from);
+      end
+    join
+
+    // Handoff, with the last write of each group in another bank and resolve idle
+    start_log();
+    tile_base = tiles_received;
+    run_case_held("drain", drain_holds, 6000);
+    logging = 0;
+    keep_data_writes();
+    for (int t = 0; t < case_tiles; t++) begin
+      beat = first_beat_cycle[first_beat_cycle.size() - case_tiles + t];
+      written = -1;
+      foreach (log_cycle[i])
+        if (longint'(log_cycle[i]) < beat)
+          written = longint'(log_cycle[i]);
+      if (written < 0)
+        fail($sformatf("drain: no accumulator write before tile %0d", t));
+      else if (beat - written != HANDOFF_CYCLES)
+        fail($sformatf("drain: tile %0d began %0d cycles after its last accumulator write, expected %0d", t,
+                       beat - written, HANDOFF_CYCLES));
+      else
+        $display("drain: tile %0d began %0d cycles after its last accumulator write", t, beat - written);
+    end
+    if (tiles_received - tile_base != case_tiles)
+      fail($sformatf("drain: %0d tiles received, expected %0d", tiles_received - tile_base, case_tiles));
   endtask
 
   // Counter reads during traffic

@@ -28,6 +28,7 @@ package rasterizer_tb_pkg;
   longint unsigned beats_received = 0;
   int unsigned beat_in_tile = 0;
   longint unsigned tile_cycles_checked = 0;
+  longint unsigned first_beat_cycle[$];  // cycle of each tile's beat 0
 
   // AXI master
   int unsigned axi_ready_mode = 0;      // bready and rready: 0 high, 1 single-cycle pulses

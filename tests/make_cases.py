@@ -225,6 +225,65 @@ def case_traffic():
     return case
 
 
+def case_span():
+    case = Case()
+    # |dx| with its leading one at every bit, so segments past 256 px reach their far endpoints
+    for bit in range(24):
+        size = (1 << bit) | (0x5A5A5A & ((1 << bit) - 1))
+        tag = bit + 1
+        if bit < 8:
+            # under a pixel wide, across a column line
+            x = 256 * (20 + bit) + 128 - size // 2
+            case.raw(x, 300, x + size, 7800, tag=tag)
+            case.raw(x + 2560 + size, 400, x + 2560, 7700, tag=tag, last=1)
+        elif bit < 14:
+            x = 8192 - size // 2
+            case.raw(x, 4096 - size // 4 - 600, x + size, 4096 + size // 4 + 600, tag=tag)
+            case.raw(x + size + 1500, 4096 - size // 2 - 900, x + 1500, 4096 + size // 2 + 900, tag=tag, last=1)
+        else:
+            half = min(size // 2, (1 << 23) - 16384)
+            rise = min(size // 8, (1 << 22))
+            case.raw(8192 - half, 4096 - rise, 8192 - half + size, 4096 + rise, tag=tag)
+            case.raw(8192 + half, 5000 - 2 * rise, 8192 + half - size, 5000 + 2 * rise, tag=tag, last=1)
+    return case
+
+
+def case_rules():
+    case = Case()
+    # two same-direction boxes, so the overlap reads 255 under non-zero and 0 under even-odd
+    for group in range(6):
+        tag = 30 + group
+        rule = 1 - group % 2
+        x = 6 + 7 * group
+        case.contour(box(x, 4, x + 12, 14), tag=tag, rule=rule)
+        case.contour(box(x + 4.5, 8.25, x + 16, 20.5), tag=tag, rule=rule)
+        case.end_group(tag=tag, rule=rule)
+    return case
+
+
+def case_rows():
+    case = Case()
+    # left of the tile, each inside one row
+    for k in range(96):
+        row = (7 * k) % 32
+        low = row + (k % 5) / 16
+        high = low + 0.125 + (k % 3) / 4
+        if k % 2:
+            case.segment(-3.25, high, -2.5 - (k % 4) / 8, low, last=1 if k == 95 else 0)
+        else:
+            case.segment(-2.5 - (k % 4) / 8, low, -3.25, high, last=1 if k == 95 else 0)
+    return case
+
+
+def case_drain():
+    case = Case()
+    # one vertical a group, each in another bank
+    for bank in range(4):
+        column = 8 + 5 * bank
+        case.segment(column + 0.5, 2 + bank, column + 0.5, 9 + bank, tag=40 + bank, last=1)
+    return case
+
+
 CASES = {
     'basic': case_basic,
     'backdrop': case_backdrop,
@@ -237,6 +296,10 @@ CASES = {
     'first': case_first,
     'hits': case_hits,
     'traffic': case_traffic,
+    'span': case_span,
+    'rules': case_rules,
+    'rows': case_rows,
+    'drain': case_drain,
 }
 
 
