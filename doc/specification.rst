@@ -372,7 +372,9 @@ record until every walker, queue and buffer pipeline of the current group is
 empty, while setup keeps working on the next group, so the bubble is about ten
 cycles a group. The drained buffer then goes to resolve, and accumulation goes
 on in the other buffer once resolve has finished with it and its last clearing
-write has been sampled.
+write has been sampled. With resolve idle and ``cov_ready`` high, the first beat
+of a tile leaves 12 cycles after the last accumulator write of its group is
+sampled.
 
 After ``rst_n`` both buffers of every bank are cleared in 512 cycles, and
 ``seg_ready`` stays low until the last clearing write has been sampled, about
@@ -526,15 +528,16 @@ high. A record is held stable while its valid is high and its ready is low.
      - beats in order
    * - core units
      - ``core_status``
-     - ``segment_accepted``, ``contributions[2:0]``, ``tile_done``
-     - events for the counters
+     - ``segment_accepted``, each walker's ``valid`` and ``ready``, ``tile_done``
+     - events for the counters; a contribution counts at its walker handshake
 
 The backdrop table takes a piece only while ``update_ready`` is high, which is
-when every piece taken is in the table, so pieces are taken at most once every
-six cycles. While a piece is being added to a table, a read of that table
-returns no defined value, and reads of the other table are exact. Resolve reads
-a table only after its group has been handed off. A clear empties its table at
-the next edge and drops any piece being added to it.
+when every piece taken is in the table. A piece that lies within one row is
+taken five cycles after the previous one, and any other piece six cycles after
+it. While a piece is being added to a table, a read of that table returns no
+defined value, and reads of the other table are exact. Resolve reads a table
+only after its group has been handed off. A clear empties its table at the next
+edge and drops any piece being added to it.
 
 The dispatcher dispatches only in a cycle in which ``accum_open`` is high and
 it has no ``group_done`` pending. Because ``accum_open`` falls at the edge that
