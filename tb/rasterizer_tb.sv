@@ -33,6 +33,9 @@ module rasterizer_tb;
   localparam int ROWS_FROM = 40;
   localparam int ROWS_TO = 90;
 
+  // Pieces of the spread case, dispatched one a cycle and then walked side by side at one cell a cycle
+  localparam int SPREAD_PIECES = 3;
+
   // Group's last accumulator write to its tile's first beat, with resolve idle and cov_ready high
   localparam int HANDOFF_CYCLES = 12;
 
@@ -597,6 +600,7 @@ module rasterizer_tb;
     longint from;
     longint beat;
     int drain_holds[$] = '{600};
+    int spread_limit;
     watchdog_cycles = 30000;
     bring_up(16, 8);
 
@@ -648,6 +652,18 @@ module rasterizer_tb;
       fail($sformatf("peak: %0d cycles with one write per walker, expected at least 24", log_cycles_with(walkers)));
     $display("peak: %0d writes over %0d cycles, %0d cycles with %0d writes", log_total(), log_span(),
              log_cycles_with(walkers), walkers);
+
+    // Three full-height verticals, which must not share a walker while another is idle
+    start_log();
+    run_case("spread", 3000);
+    logging = 0;
+    keep_data_writes();
+    spread_limit = case_contributions / SPREAD_PIECES + SPREAD_PIECES - 1;
+    if (log_total() != case_contributions)
+      fail($sformatf("spread: %0d accumulator writes, expected %0d", log_total(), case_contributions));
+    if (log_span() > longint'(spread_limit))
+      fail($sformatf("spread: %0d writes took %0d cycles, limit %0d", log_total(), log_span(), spread_limit));
+    $display("spread: %0d writes over %0d cycles", log_total(), log_span());
 
     // Back-to-back two-cell segments
     start_log();

@@ -161,6 +161,15 @@ def case_peak():
     return case
 
 
+def case_spread():
+    case = Case()
+    # fewer pieces than walkers, so each piece needs an idle walker of its own
+    columns = (8, 13, 18)
+    for i, column in enumerate(columns):
+        case.segment(column + 0.5, 0, column + 0.5, 32, last=1 if i == len(columns) - 1 else 0)
+    return case
+
+
 def case_short():
     case = Case()
     for row in range(4):
@@ -291,6 +300,7 @@ CASES = {
     'edge': case_edge,
     'tag': case_tag,
     'peak': case_peak,
+    'spread': case_spread,
     'short': case_short,
     'stem': case_stem,
     'first': case_first,
