@@ -75,7 +75,9 @@ run that covers it.
        four banks.
      - serious
      - ``WALKERS`` is sized within 3 to 4.
-     - bench peak case, one contribution per walker per cycle
+     - bench ``+test=rate``: peak case, one contribution per walker per
+       cycle, and three full-height verticals in three banks written within
+       34 cycles
    * - R9
      - Moving the coverage pins to the south edge in Revision B would move the
        output flops far from their clock leaf and break the clock slew limit.

@@ -317,7 +317,7 @@ Walker dispatch
 
 The dispatcher holds a window of up to eight set-up records of the current
 group. Each cycle it hands at most one walker piece to a walker whose
-next-segment register is free, preferring a piece whose first cell lies in a
+next-segment register is free, an idle walker before a busy one, preferring a piece whose first cell lies in a
 bank that no busy walker is using, and otherwise the oldest. Because every add
 is an exact wrapping add, the order of segments within a group is free. A
 backdrop piece is added into the 32-entry backdrop table of the accumulating
