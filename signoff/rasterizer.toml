@@ -20,6 +20,33 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Port budgets beyond the locked functional entries. In shift the functional ports keep their functional
+# budgets against the 40 ns test clock; scan ports have half the test period in shift and the core budget in func.
+[[timing.port]]
+name = ["seg_*", "cov_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 10.8]
+output_ns = [0.0, 10.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+optional = true
+
 # Scan chains are stitched in the netlist; the RTL declares the ports with scan_out tied low
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
