@@ -1,14 +1,19 @@
 # Rasterizer block: RTL checks, bench, flow and sign-off
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/rasterizer.toml
-JOBS ?= 8
+JOBS ?= 4
 
-.PHONY: all test ci model-test cases formal bench mutants coverage early signoff clean
+.PHONY: all test ci function-checks flow-checks model-test cases formal bench mutants coverage early signoff clean
 
 all: test
 
-# CI entry point, named in the README
-test ci: model-test bench ci-place early floorplan-check
+# CI entry point, named in the README; the function checks and the flow can run side by side (make -j2)
+test ci: model-test function-checks flow-checks
+
+function-checks: bench
+
+flow-checks: ci-place
+	$(MAKE) early floorplan-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -21,7 +26,7 @@ formal:
 	sby -f -d build/formal/accumulator_buffer formal/accumulator_buffer.sby
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only mutants --out build/signoff-mutants
@@ -29,7 +34,7 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only coverage --out build/signoff-coverage
 
-early: place-global
+early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
 signoff:
