@@ -56,7 +56,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Buffers from the early timing-driven pass sit on nets that later shrink, so only the late pass keeps its own.
 export GPL_KEEP_OVERFLOW      = 0.3
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_done.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/placement_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placement_padding.tcl
 export HOLD_SLACK_MARGIN      = 0.05
@@ -69,6 +69,6 @@ $(FLOW_RESULTS_DIR)/1_synth.odb: $(FLOW_SDC) $(RASTERIZER_ROOT)/constraints/func
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/pins.tcl
 $(FLOW_RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
-$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/scan_enable_tree.tcl
+$(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/global_place_done.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_DIR)/placement_repair.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl
