@@ -1,0 +1,6 @@
+run,record,stage,wns_ss_ns,tns_ss_ns,hold_ff_ns,overflow,drc,cell_area_um2,utilization_pct,note
+place-1,flow_first_placement.rst,3_5 detailed placement,-1.99,-219.0,0.057,,,1017745,52.8,first full placement; scan_en fanout stalled global placement until the scan enable tree
+place-2,flow_placement_settings.rst,3_5 detailed placement,-1.63,-14.1,0.049,32373,,1017650,52.8,test controls multicycle in the flow SDC; no sedfxtp; setup repair at placement; global-route trial at 0.45/0.35/0.2/0.1
+place-3,flow_bank_channels.rst,3_5 detailed placement,-3.88,-62.2,0.051,,,879510,50.6,accumulator buffers clamped to the channel edges; legalization moved cells up to 214 um
+place-4,flow_bank_channels.rst,3_5 detailed placement,-0.602,-3.1,0.050,78,,881171,50.6,buffers mapped into the channels keeping their order; global-route overflow in a trial at 0.45/0.35/0.2/0.1
+place-5,flow_bank_channels.rst,3_5 detailed placement,0.036,0.0,0.050,0,,878225,50.6,placer buffer chains on moved nets taken out; global-route trial at 0.2 on met1 to met4
