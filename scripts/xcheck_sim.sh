@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Four-state simulation of a rasterizer netlist after reset, in Icarus Verilog
+set -euo pipefail
+
+netlist=${1:-build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v}
+work=${XCHECK_WORK:-build/xcheck}
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+if [[ ! -f $netlist ]]; then
+  echo "XCHECK FAIL: no netlist at $netlist"
+  exit 1
+fi
+mkdir -p "$work"
+
+# Functional cell models with zero delay, so every flop samples before any output changes
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s xcheck_tb -o "$work/xcheck.vvp" \
+  "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
+  tb/rasterizer_tb_pkg.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+  tests/xcheck/xcheck_tb.sv "$netlist"
+
+echo "netlist: $netlist"
+status=0
+vvp -n "$work/xcheck.vvp" | tee "$work/xcheck.log" || status=$?
+if [[ $status -ne 0 ]] || ! grep -q '^XCHECK PASS' "$work/xcheck.log"; then
+  exit 1
+fi
