@@ -37,7 +37,7 @@ coverage:
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-signoff:
+signoff: xcheck reset-domains
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 
 clean:

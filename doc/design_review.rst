@@ -32,8 +32,9 @@ run that covers it.
      - serious
      - Asynchronous assertion only on the port handshake flops; every other
        flop is reset at a clock edge through its domain's synchronizer.
-     - bench ``+test=reset``; a netlist script that fails where a flop cleared
-       by one reset drives a flop of the other domain
+     - bench ``+test=reset`` and ``+test=reset_min``; ``make reset-domains``,
+       which fails where a flop cleared by one reset reaches a flop of the
+       other clock
    * - R3
      - The post-reset clear ran with ``seg_ready`` high, so a segment taken in
        the first cycle after reset waited about 515 cycles for its first write.
