@@ -49,7 +49,7 @@ CI_SDCS := constraints/func.sdc constraints/shift.sdc flow/rasterizer.sdc
 ci-place: place-global
 	for sdc in $(CI_SDCS); do \
 	    CHECK_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb CHECK_SDC=$$sdc \
-	    CHECK_SRAM_LIB=$(FLOW_WORK)/kit/$(SRAM)_TT_1p8V_25C.lib \
+	    CHECK_SRAM_LIB=$(FLOW_WORK)/kit/$(SRAM)_TT_1p8V_25C.lib RASTERIZER_ROOT=$(CURDIR) \
 	    $(OPENROAD_RUN) flow/ci_checks.tcl || exit 1; \
 	done
 
