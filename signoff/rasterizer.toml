@@ -8,9 +8,15 @@ synth = "build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/rasterizer/base/6_final.odb"
 gds = "build/flow/results/sky130hd/rasterizer/base/6_final.gds"
 
+# The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+
+[[timing.macro_pin]]
+name = ["*u_sram/u_macro/addr0", "*u_sram/u_macro/addr1", "*u_sram/u_macro/wmask0"]
+reason = "the SRAM's Liberty limits these inputs to 0.04 ns, which no kit cell meets at the slow corner; the SDC holds them to 1.0 ns"
 
 [[mode]]
 name = "func"
