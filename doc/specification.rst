@@ -407,34 +407,177 @@ The figure is ``walker_rate``: contributions counted by the block's own
 counter, divided by WALKERS times the cycles from the first segment accepted to
 the last segment accepted. The goal is at least 0.6.
 
+Floorplan
+---------
+
+The block is a strip between the path flattener to the north and the
+compositor to the south. Its height is 1,240 um, and its length follows from
+the area.
+
+.. list-table:: Core and die
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - cells and taps, first placement
+     - 878,225 um2
+     - run place-5 in runs/, with scan flops
+   * - growth for the clock tree and hold repair
+     - 8%
+     - 948,483 um2 of cells and taps on the final layout
+   * - eight SRAMs
+     - 2,276,308 um2
+     - 416.54 x 683.10 um each, rotated
+   * - core
+     - 7,166,202 um2
+     - (cells and taps + SRAMs) / 0.45
+   * - core height
+     - 1,215.84 um
+     - 447 rows of 2.72 um inside the 1,240 um strip
+   * - core width
+     - 5,894.44 um
+     - core area / core height, in whole sites
+   * - die
+     - 5,914.68 x 1,240 um
+     - aspect ratio 4.77, inside 4:1 to 5:1
+
+The script ``flow/floorplan.tcl`` makes this derivation, prints it and stops
+if the aspect ratio falls outside 4:1 to 5:1.
+
+The eight macros stand in one row along the south side, rotated so that each
+is 416.54 um wide and 683.10 um tall. The row starts 280 um from the west edge,
+which leaves room for the AXI registers, the reset synchronizers and the scan
+control. Each bank's two macros face each other across a 170 um channel with
+their read ports (``dout1``), buffer 0 west of the channel in R270 and buffer 1
+east of it in MYR90. Their write ports face outward into 50 um gaps between
+banks. The bottoms of the macros lie 31.3 um above the core edge, so the rows
+below them get taps and the pins along the bottom can be reached, and the top
+edges lie 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+along them. East of the last bank, about 1,460 um of the core is free of
+macros.
+
+Both accumulator buffers of a bank are placed in its channel, against the read
+pins of their macros, because the read, forward and add loop is the tightest
+path in the block. The global placer cannot take them as a fence, so
+``flow/channels.tcl`` moves them into the channel after global placement,
+keeping their order, and removes the placer's buffers on the nets that moved.
+The coverage output slice and its skid buffer are moved into the south-east
+corner the same way, beside the coverage pins, where Revision B moves the pins
+to the south edge without moving a flop. Edge setup, dispatch, the walkers and
+the crossbar fill the band north of the macros.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - group
+     - edge
+     - place
+   * - ``seg_*``
+     - north
+     - between x = 300 and 2,400 um, the west half
+   * - ``clk``
+     - north
+     - the middle of the strip
+   * - ``s_axi_*``, ``irq``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_*``, ``test_mode``
+     - west
+     - spread along the edge
+   * - ``cov_*``
+     - east
+     - the lower part, beside the output slice
+
+Pins are on met3 on the north edge and met2 on the west and east edges.
+Signals route on met1 to met4. The grid has met1 rails, met4 straps every
+27.14 um and met5 straps about every 13.5 um, fed at both ends. Rotated, each
+SRAM shows its met4 ring as horizontal bars along its top and bottom edges, and
+a pair of met5 straps lies exactly over each pair of bars, which joins every
+macro to the grid. The static drop is held to 3% per rail with 4 mW in each
+SRAM.
+
+Clocking
+--------
+
+``clk`` is the core clock, 12.0 ns, with its falling edge taken at 6.6 ns, the
+latest that the interface's duty cycle allows, because SRAM read data follows
+the falling edge. ``aclk`` is created on its own port at 24.0 ns with rising
+edges aligned to ``clk``, and the two are timed as related clocks. Setup
+uncertainty is 0.36 ns and hold uncertainty 0.05 ns, and 0.15 ns is added both
+ways between ``clk`` and ``aclk`` for the skew between their pins. Every
+register and SRAM clock pin on ``clk`` hangs on one tree rooted at the ``clk``
+pin in the middle of the north edge, with insertion delay at most 3.5 ns at
+the slow corner and skew at most 0.6 ns at every corner. The ``aclk`` tree is
+balanced to the same mean latency within 0.6 ns. Port budgets count from the
+mean clock arrival at the registers.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp_1`` behind the ``clock_gate``
+wrapper, with ``scan_en`` on their test enable, so every gate passes the clock
+in shift. Each walker, lane queue, accumulator buffer pipeline, resolve stage,
+setup stage, window slot, backdrop row and register bank has its own gate.
+
+In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
+25 MHz test clock, every flop is a scan flop, and the flops form eight chains
+of under 1,000 flops each: chains 0 to 6 on ``clk`` and chain 7 on ``aclk``.
+``scan_en`` reaches the flops through a tree of buffers built after global
+placement, each driving at most 64 neighbouring flops.
+
 Sizes
 -----
+
+The plan set the block at about 37,000 cells with four walkers. The first
+synthesis in the flow (commit ``69d9d0e``, three walkers, before scan, taps and
+repair) gave 108,963 cells and 677,798 um2. The flow maps adders to parallel
+prefix trees and keeps them from re-mapping, which meets 12.0 ns but costs
+about 1.7 times the cells of an area mapping (runs/). Edge setup, whose two
+18-bit dividers and two crossing products run at one segment a cycle, is half
+of the cells. The planned size is therefore corrected to the placed design.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - planned cells
+     - first synthesis, cells
+     - first synthesis, um2
    * - ``segment_input``
      - 1,500
+     - 1,295
+     - 15,226
    * - ``edge_setup``
      - 7,000
-   * - ``walker_dispatch`` and backdrop tables
+     - 54,810
+     - 284,793
+   * - ``walker_dispatch`` and ``backdrop_table``
      - 3,000
-   * - ``edge_walker`` x 4
+     - 10,623
+     - 95,386
+   * - ``edge_walker`` (4 planned, 3 built)
      - 13,000
+     - 14,460
+     - 92,361
    * - ``lane_crossbar``
      - 4,500
-   * - ``accumulator_buffer`` x 8 and buffer control
+     - 10,743
+     - 76,144
+   * - eight ``accumulator_buffer`` in four banks, ``buffer_control``
      - 4,500
-   * - ``resolve`` and coverage output
+     - 8,700
+     - 56,898
+   * - ``resolve`` and ``coverage_output``
      - 3,000
-   * - ``axi_registers``
+     - 7,069
+     - 48,710
+   * - ``axi_registers`` and ``core_status``
      - 1,500
+     - 1,240
+     - 8,077
    * - clock gates, resets, scan control
      - 500
+     - 23
+     - 202
    * - total
      - 38,500
+     - 108,963
+     - 677,798
 
 Unit boundaries
 ---------------
