@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Scan shift simulation of a stitched rasterizer netlist through every chain, in Icarus Verilog
+set -euo pipefail
+
+design=${1:-build/flow/results/sky130hd/rasterizer/base/3_place.odb}
+chains=${2:-$(dirname "$design")/scan_chains.txt}
+work=${SCAN_WORK:-build/scan/sim}
+kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+for file in "$design" "$chains"; do
+  if [[ ! -f $file ]]; then
+    echo "SCAN FAIL: no file at $file"
+    exit 1
+  fi
+done
+mkdir -p "$work"
+
+# A database is written out as a netlist first
+netlist=$design
+if [[ $design == *.odb ]]; then
+  netlist=$work/$(basename "$design" .odb).v
+  echo "read_db $design
+write_verilog $netlist" | openroad -no_init -no_splash -threads 2 -exit >"$work/write_verilog.log" 2>&1 || {
+    echo "SCAN FAIL: cannot write a netlist from $design"
+    exit 1
+  }
+fi
+
+# Functional cell models with zero delay, so every flop samples before any output changes
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s scan_shift_tb -o "$work/scan_shift.vvp" \
+  "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
+  tb/rasterizer_tb_pkg.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
+  tests/scan/scan_shift_tb.sv "$netlist"
+
+echo "netlist: $netlist"
+echo "chains: $chains"
+status=0
+vvp -n "$work/scan_shift.vvp" "+chains=$chains" | tee "$work/scan_shift.log" || status=$?
+if [[ $status -ne 0 ]] || ! grep -q '^SCAN PASS' "$work/scan_shift.log"; then
+  exit 1
+fi
