@@ -420,30 +420,32 @@ the area.
    * - quantity
      - value
      - derivation
-   * - cells and taps, first placement
-     - 878,225 um2
-     - run place-5 in runs/, with scan flops
-   * - growth for the clock tree and hold repair
-     - 8%
-     - 948,483 um2 of cells and taps on the final layout
+   * - cells and taps, planned
+     - 530,000 um2
+     - the plan's first estimate, growth included
    * - eight SRAMs
      - 2,276,308 um2
      - 416.54 x 683.10 um each, rotated
    * - core
-     - 7,166,202 um2
+     - 6,236,240 um2
      - (cells and taps + SRAMs) / 0.45
    * - core height
      - 1,215.84 um
      - 447 rows of 2.72 um inside the 1,240 um strip
    * - core width
-     - 5,894.44 um
+     - 5,129.46 um
      - core area / core height, in whole sites
    * - die
-     - 5,914.68 x 1,240 um
-     - aspect ratio 4.77, inside 4:1 to 5:1
+     - 5,149.70 x 1,240 um
+     - aspect ratio 4.15, inside 4:1 to 5:1
 
 The script ``flow/floorplan.tcl`` makes this derivation, prints it and stops
-if the aspect ratio falls outside 4:1 to 5:1.
+if the aspect ratio falls outside 4:1 to 5:1. The placed design is larger than
+planned (878,225 um2 of cells and taps, run place-5), so utilization on this
+core is 50.6% at placement. A core sized from the placed area plus 8% growth
+(5,914.68 x 1,240 um, aspect 4.77) lost 2.5 ns of setup slack at placement
+(run place-6), so the planned core stands until the cell area comes down, and
+utilization is an open item.
 
 The eight macros stand in one row along the south side, rotated so that each
 is 416.54 um wide and 683.10 um tall. The row starts 280 um from the west edge,
@@ -454,7 +456,7 @@ east of it in MYR90. Their write ports face outward into 50 um gaps between
 banks. The bottoms of the macros lie 31.3 um above the core edge, so the rows
 below them get taps and the pins along the bottom can be reached, and the top
 edges lie 0.8 um above a multiple of 6.9 um, where the router reaches the pins
-along them. East of the last bank, about 1,460 um of the core is free of
+along them. East of the last bank, about 697 um of the core is free of
 macros.
 
 Both accumulator buffers of a bank are placed in its channel, against the read
