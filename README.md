@@ -11,20 +11,32 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![placed layout](runs/layout_placed.png)
+![placed layout, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel](runs/placement.png)
 
-**Status: not signed off.** The design is placed on its floorplan; routing,
+**Status: not signed off.** The full design is placed on its floorplan with
+timing met at the slow corner before the clock tree. The clock tree, routing,
 GDS and the whole sign-off come next. Open items stand in `signoff/pending`.
 
 ## Targets
 
-| target | specification | measured | run |
+Figures name the run that made them. Runs are recorded in `runs/`. Timing at
+placement uses ideal clocks and the placer's parasitic estimate, and every
+figure that involves the SRAMs rests on their typical-only Liberty, so it is an
+estimate.
+
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 12.0 ns at ss, 1.60 V, 100 C | see runs/ | |
-| walker rate on the dense UI workload | at least 0.6 | see runs/ | |
-| standard cells as placed | about 37,000 | see runs/ | |
-| utilization (cells, taps, macros over core) | 45% | see runs/ | |
-| aspect ratio | 4:1 to 5:1 | see runs/ | |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.036 ns, TNS 0 at placement | place-5, f24a968 |
+| hold at ff | 0.05 ns uncertainty | WNS +0.050 ns at placement | place-5, f24a968 |
+| walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, d013fcc |
+| segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
+| standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
+| utilization | 45% | 50.6% (open) | place-5, f24a968 |
+| aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-5, f24a968 |
+| routing layers | signals met1 to met4, grid met4 and met5 | set in the flow | not routed yet |
+| skew, insertion delay | 0.6 ns, 3.5 ns | not measured yet | no clock tree yet |
+| static IR drop | 3% per rail | not measured yet | not routed yet |
+| port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints checked by `signoff --early` | place-5 |
 
 ## Documents
 
