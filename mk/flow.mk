@@ -8,7 +8,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/rasterizer/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/rasterizer/base
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 OPENROAD_RUN := openroad -no_init -no_splash -threads 8 -exit
 
