@@ -72,3 +72,19 @@ $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/global_place_done.tcl $(FLOW_DIR)/channels.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_DIR)/placement_repair.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl
+
+# Clock tree
+# The tree is rooted at the middle of the strip, with trunk buffers every 800 um. Clock gates count as sinks of the
+# top tree, eight to a cluster at most. Their branches are balanced after the tree by the post-tree hook, because
+# the builder's own delay buffers left 3 ns of skew and added 1 ns of mean latency in trials. Flop clusters are
+# left to the builder: clusters of 40 cut the mean latency by 0.9 ns but put 3,000 clock pins over 150 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
+                  -distance_between_buffers 800 -no_insertion_delay
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+# The post-tree hook puts the SRAM clock pins on the register tree, balances the gated branches and aclk to clk,
+# reads the SDC again with the tree built, then repairs setup and hold at both corners.
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/post_cts.tcl

@@ -9,6 +9,25 @@ xcheck:
 reset-domains:
 	scripts/check_reset_domains.tcl $(CHECK_NETLIST)
 
+# Clock tree: arrival, skew and slew at every sink, each corner and mode
+CHECK_ODB ?= build/flow/results/sky130hd/rasterizer/base/4_cts.odb
+CLOCK_CORNERS ?= slow fast typical
+CLOCK_MODES ?= func shift
+
+.PHONY: clock-check
+
+clock-check:
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(CLOCK_MODES); do \
+	        CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc RASTERIZER_ROOT=$(CURDIR) \
+	        PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	        openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl || status=1; \
+	    done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CLOCK CHECK FAIL"; else echo "CLOCK CHECK PASS"; fi; \
+	exit $$status
+
 # The chain lengths come from the stitching, beside the database
 SCAN_DESIGN ?= build/flow/results/sky130hd/rasterizer/base/3_place.odb
 

@@ -43,6 +43,11 @@ place-global: flow-kit
 place: flow-kit
 	$(ORFS) place
 
+.PHONY: cts
+
+cts: flow-kit
+	$(ORFS) cts
+
 # CI: synthesis through global placement, then the constraint, macro and supply checks in every mode
 CI_SDCS := constraints/func.sdc constraints/shift.sdc flow/rasterizer.sdc
 

@@ -1,0 +1,250 @@
+# Clock arrival, skew and slew at every sink of a built tree, for one corner and one mode.
+# openroad -exit scripts/check_clocks.tcl, with CHECK_ODB, CHECK_CORNER (slow, fast or typical) and CHECK_SDC set;
+# exits non-zero on a miss or when the database can't be timed.
+
+set corner $::env(CHECK_CORNER)
+set sdc $::env(CHECK_SDC)
+set mode [file rootname [file tail $sdc]]
+set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
+set gap_limit [expr {[info exists ::env(CLOCK_GAP_LIMIT)] ? $::env(CLOCK_GAP_LIMIT) : 0.6}]
+set misses 0
+
+proc verdict {passed text} {
+  global misses
+  if {$passed} {
+    puts "pass  $text"
+  } else {
+    puts "MISS  $text"
+    incr misses
+  }
+}
+
+# Views of the corner
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set corner_libs {slow ss_100C_1v60 fast ff_n40C_1v95 typical tt_025C_1v80}
+if {![dict exists $corner_libs $corner]} {
+  puts "CLOCKS FAIL: no corner named $corner"
+  exit 1
+}
+suppress_message STA 1212
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__[dict get $corner_libs $corner].lib
+# The SRAM has only a typical view, so its clock pins' loads are the same at every corner.
+read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_db $::env(CHECK_ODB)
+
+# Parasitics, then the mode's constraints with the tree built
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+read_sdc $sdc
+set block [ord::get_db_block]
+
+# Tree walk from each clock's port
+# A cell with one input and one output is a tree buffer or inverter, a kit clock gate is a sink that passes the
+# clock on, and any other clock pin is a sink.
+proc walk {net clock} {
+  global sinks tree_pins other_loads
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      lappend tree_pins($clock) $pin
+      continue
+    }
+    set inputs {}
+    set outputs {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$mterm getIoType] eq "INPUT"} {
+        lappend inputs $mterm
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
+        lappend outputs $mterm
+      }
+    }
+    if {[$master isBlock]} {
+      dict lappend sinks($clock) sram $pin
+    } elseif {[regexp {__s?dlclkp_} [$master getName]]} {
+      dict lappend sinks($clock) gate $pin
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} {
+        walk $gated $clock
+      }
+    } elseif {[llength $inputs] == 1 && [llength $outputs] == 1} {
+      lappend tree_pins($clock) $pin
+      set next [[$inst getITerm [lindex $outputs 0]] getNet]
+      if {$next ne "NULL"} {
+        walk $next $clock
+      }
+    } elseif {[get_property $pin is_register_clock]} {
+      dict lappend sinks($clock) flop $pin
+    } else {
+      lappend other_loads($clock) $pin
+    }
+  }
+}
+
+set clocks {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set sources [get_property $clock sources]
+  if {![llength $sources]} {
+    continue
+  }
+  lappend clocks $name
+  set sinks($name) {}
+  set tree_pins($name) {}
+  set other_loads($name) {}
+  foreach port $sources {
+    walk [[$block findBTerm [get_name $port]] getNet] $name
+  }
+}
+
+# Register and SRAM clock pins that no tree reaches
+set reached {}
+foreach name $clocks {
+  dict for {kind pins} $sinks($name) {
+    foreach pin $pins {
+      dict set reached [get_full_name $pin] 1
+    }
+  }
+}
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $reached [get_full_name $pin]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+
+# Arrival of the rising edge at every sink, late, with the SDC's derates
+puts "Clock arrival, $corner corner, $mode mode, from [file tail $::env(CHECK_ODB)]"
+puts [format "%-6s %-5s %6s %8s %8s %8s %8s" clock sinks count "min ns" "mean ns" "max ns" "spread"]
+foreach name $clocks {
+  set all_times {}
+  set latest ""
+  set earliest ""
+  dict for {kind pins} $sinks($name) {
+    set times {}
+    foreach pin $pins {
+      set time [get_property $pin arrival_max_rise]
+      lappend times $time
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+        set latest_pin [get_full_name $pin]
+      }
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+    set all_times [concat $all_times $times]
+    set kind_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-6s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name $kind [llength $pins] $low $kind_mean $high \
+      [expr {$high - $low}]]
+  }
+  if {![llength $all_times]} {
+    verdict 0 "$name reaches no sink"
+    continue
+  }
+  set mean($name) [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+  set insertion($name) [tcl::mathfunc::max {*}$all_times]
+  set skew($name) [expr {$insertion($name) - [tcl::mathfunc::min {*}$all_times]}]
+  puts [format "%-6s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name all [llength $all_times] \
+    [tcl::mathfunc::min {*}$all_times] $mean($name) $insertion($name) $skew($name)]
+  puts "       earliest $earliest_pin, latest $latest_pin"
+  if {[llength $other_loads($name)]} {
+    puts "       [llength $other_loads($name)] pins other than clock pins on the tree, first [get_full_name [lindex $other_loads($name) 0]]"
+  }
+}
+puts ""
+
+# Limits
+verdict [expr {![llength $unclocked]}] [format "%d register clock pins off every clock tree%s" [llength $unclocked] \
+  [expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]]
+foreach name $clocks {
+  if {![info exists skew($name)]} {
+    continue
+  }
+  verdict [expr {$skew($name) <= $skew_limit}] [format "%s skew %.3f ns (limit %.2f)" $name $skew($name) $skew_limit]
+  if {$corner eq "slow"} {
+    verdict [expr {$insertion($name) <= $insertion_limit}] \
+      [format "%s insertion delay %.3f ns (limit %.2f at the slow corner)" $name $insertion($name) $insertion_limit]
+  }
+}
+if {[info exists mean(clk)] && [info exists mean(aclk)]} {
+  set gap [expr {abs($mean(clk) - $mean(aclk))}]
+  verdict [expr {$gap <= $gap_limit}] [format "clk and aclk mean latencies %.3f and %.3f ns, %.3f apart (limit %.2f)" \
+    $mean(clk) $mean(aclk) $gap $gap_limit]
+} else {
+  verdict 0 "clk and aclk are not both clocks in the $mode mode"
+}
+
+# Slew on the tree
+# Only where the SDC limits clock paths; the worst sink and tree pin are printed in any case.
+set written [file tempfile sdc_name .sdc]
+close $written
+write_sdc $sdc_name
+set limits {}
+set file [open $sdc_name]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_max_transition\s+(?:-clock_path\s+)?(?:-rise\s+|-fall\s+)*([\d.eE+-]+)\s+(?:-clock_path\s+)?.*get_clocks\s+\{?([^\]\}]+)} \
+         $line -> value names] && [string match *-clock_path* $line]} {
+    foreach name $names {
+      dict set limits $name [expr {[dict exists $limits $name] ? min($value, [dict get $limits $name]) : $value}]
+    }
+  }
+}
+close $file
+file delete $sdc_name
+foreach name $clocks {
+  set worst_sink 0.0
+  set worst_sink_pin ""
+  set slow_sinks 0
+  dict for {kind pins} $sinks($name) {
+    foreach pin $pins {
+      set slew [get_property $pin slew_max]
+      if {$slew > 0.15} {
+        incr slow_sinks
+      }
+      if {$slew > $worst_sink} {
+        set worst_sink $slew
+        set worst_sink_pin [get_full_name $pin]
+      }
+    }
+  }
+  set worst_tree 0.0
+  set over 0
+  set first_over ""
+  set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
+  foreach pin [concat $tree_pins($name) {*}[dict values $sinks($name)]] {
+    set slew [get_property $pin slew_max]
+    set worst_tree [expr {max($worst_tree, $slew)}]
+    if {$limit ne "" && $slew > $limit} {
+      incr over
+      if {$first_over eq ""} {
+        set first_over [get_full_name $pin]
+      }
+    }
+  }
+  puts [format "%s slew: worst clock pin %.0f ps (%s), %d clock pins over 150 ps, worst of %d tree pins %.0f ps" \
+    $name [expr {$worst_sink * 1000}] $worst_sink_pin $slow_sinks [llength $tree_pins($name)] [expr {$worst_tree * 1000}]]
+  if {$limit ne ""} {
+    verdict [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
+      [expr {$over ? ", first $first_over" : ""}]]
+  }
+}
+
+if {$misses} {
+  puts "CLOCKS FAIL: $misses misses at the $corner corner in the $mode mode"
+  exit 1
+}
+puts "CLOCKS PASS at the $corner corner in the $mode mode"
