@@ -488,7 +488,7 @@ the crossbar fill the band north of the macros.
      - east
      - the lower part, beside the output slice
 
-Pins are on met3 on the north edge and met2 on the west and east edges.
+Pins are on met2 on the north edge and met3 on the west and east edges.
 Signals route on met1 to met4. The grid has met1 rails, met4 straps every
 27.14 um and met5 straps about every 13.5 um, fed at both ends. Rotated, each
 SRAM shows its met4 ring as horizontal bars along its top and bottom edges, and

@@ -59,3 +59,17 @@ off, since global routing of place-5 had no overflow), then judge the result
 at global placement before detailed placement. Until then the plan's core
 stands and utilization is listed as open. Not checked: whether the inflation
 alone explains all of the loss.
+
+Repeat on the plan's core (run place-7)
+---------------------------------------
+
+With the plan's core restored, ``make place`` at eight threads repeated
+place-5 exactly: global placement inflated the cells by 28.44%, and an STA of
+``3_place.odb`` with ``constraints/func.sdc`` (ideal clocks, placement
+parasitics) reads::
+
+    corner slow: setup WNS 0.036 TNS 0.0 hold WNS 0.294 TNS 0.00
+    corner fast: setup WNS 3.084 TNS 0.0 hold WNS 0.050 TNS 0.00
+
+The worst setup path is the bank 0 buffer 1 read, forward and add loop, from
+the SRAM's falling-edge read data to ``sum[25]``.
