@@ -167,7 +167,6 @@ proc leaf_units {net units_name} {
 
 # Chains of clock buffers in front of each unit, in passes, up to the target
 proc pad_units {units target} {
-  global padded
   set block [ord::get_db_block]
   set pad_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
   # The buffer that drives a leaf's flops keeps the tree's leaf size, to hold the clock-pin slew.
@@ -200,10 +199,10 @@ proc pad_units {units target} {
       set load_cell [expr {[llength $head] > 1 ? $leaf_cell : $pad_cell}]
       for {set step 0} {$step < $count} {incr step} {
         set master [expr {$step == $count - 1 ? $load_cell : $pad_cell}]
-        set buffer [odb::dbInst_create $block $master clock_pad_$padded]
+        set buffer [odb::dbInst_create $block $master clock_pad_$::padded]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_pad_$padded]
+        set net [odb::dbNet_create $block clock_pad_$::padded]
         $net setSigType CLOCK
         [$buffer findITerm A] connect [[lindex $head 0] getNet]
         foreach iterm $head {
@@ -211,7 +210,7 @@ proc pad_units {units target} {
           $iterm connect $net
         }
         [$buffer findITerm X] connect $net
-        incr padded
+        incr ::padded
         incr inserted
       }
     }
@@ -226,7 +225,8 @@ set units {}
 foreach port {clk aclk} {
   balance_units [[$block findBTerm $port] getNet] units
 }
-set padded 0
+# The flow sources this file inside a procedure, so the count is global.
+set ::padded 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set target 0.0
@@ -242,7 +242,7 @@ foreach port {clk aclk} {
 }
 pad_units $units [expr {$target - 0.15}]
 global_connect
-puts "Clock padding buffers: $padded"
+puts "Clock padding buffers: $::padded"
 
 # Port budgets and propagated clocks from the built tree
 set ::clock_tree_built 1

@@ -9,7 +9,7 @@ xcheck:
 reset-domains:
 	scripts/check_reset_domains.tcl $(CHECK_NETLIST)
 
-# Clock tree: arrival, skew and slew at every sink, each corner and mode
+# Clock tree: arrival, skew and slew at every sink, each corner and mode; a run that ends without a pass fails
 CHECK_ODB ?= build/flow/results/sky130hd/rasterizer/base/4_cts.odb
 CLOCK_CORNERS ?= slow fast typical
 CLOCK_MODES ?= func shift
@@ -20,9 +20,11 @@ clock-check:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
-	        CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc RASTERIZER_ROOT=$(CURDIR) \
-	        PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	        openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl || status=1; \
+	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
+	               RASTERIZER_ROOT=$(CURDIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	               openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl 2>&1); \
+	        echo "$$out" | grep -v '^\[WARNING STA-1'; \
+	        echo "$$out" | tail -1 | grep -q '^CLOCKS PASS' || status=1; \
 	    done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "CLOCK CHECK FAIL"; else echo "CLOCK CHECK PASS"; fi; \

@@ -1,6 +1,6 @@
 # Clock arrival, skew and slew at every sink of a built tree, for one corner and one mode.
 # openroad -exit scripts/check_clocks.tcl, with CHECK_ODB, CHECK_CORNER (slow, fast or typical) and CHECK_SDC set;
-# exits non-zero on a miss or when the database can't be timed.
+# the last line is CLOCKS PASS only when every limit is met.
 
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
@@ -35,8 +35,9 @@ read_db $::env(CHECK_ODB)
 
 # Parasitics, then the mode's constraints with the tree built
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-  read_spef $::env(CHECK_SPEF)
+# A routed database is read with extracted parasitics, one SPEF a corner (CHECK_SPEF_DIR/CORNER.spef).
+if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
+  read_spef $::env(CHECK_SPEF_DIR)/$corner.spef
 } else {
   estimate_parasitics -placement
 }
