@@ -236,6 +236,7 @@ dict for {head sinks} $units {
 pad_units $units $target
 
 # Then the early leaves inside the branches
+# Leaves within 0.15 ns of the target are left as they are, which keeps the buffer count down.
 set units {}
 foreach port {clk aclk} {
   leaf_units [[$block findBTerm $port] getNet] units
