@@ -507,7 +507,9 @@ uncertainty is 0.36 ns and hold uncertainty 0.05 ns, and 0.15 ns is added both
 ways between ``clk`` and ``aclk`` for the skew between their pins. Every
 register and SRAM clock pin on ``clk`` hangs on one tree rooted at the ``clk``
 pin in the middle of the north edge, with insertion delay at most 3.5 ns at
-the slow corner and skew at most 0.6 ns at every corner. The ``aclk`` tree is
+the slow corner and skew at most 0.6 ns at every corner. Skew is taken over
+the register and SRAM clock pins, since a clock gate's own clock pin arrives
+ahead of its flops by its branch's latency. The ``aclk`` tree is
 balanced to the same mean latency within 0.6 ns. Port budgets count from the
 mean clock arrival at the registers.
 
