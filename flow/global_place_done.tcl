@@ -1,3 +1,4 @@
-# After global placement: accumulator buffers into their channels, then the scan enable tree
+# After global placement: accumulator buffers into their channels, then the scan enable tree and the scan chains
 source $::env(RASTERIZER_ROOT)/flow/channels.tcl
 source $::env(RASTERIZER_ROOT)/flow/scan_enable_tree.tcl
+source $::env(RASTERIZER_ROOT)/flow/scan_chains.tcl
