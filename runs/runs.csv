@@ -7,3 +7,4 @@ place-5,flow_bank_channels.rst,3_5 detailed placement,0.036,0.0,0.050,0,,878225,
 place-6,flow_core_resize.rst,3_4 resize (stopped),,,,,,,45 (planned),core sized from the placed area plus 8%; routability inflation +214%; setup repair stuck at -2.506 ns (flow SDC) with 1252 endpoints
 place-7,flow_core_resize.rst,3_5 detailed placement,0.036,0.0,0.050,,,878225,50.6,plan's core again after place-6; repeats place-5 exactly at 8 threads
 cts-1,flow_clock_tree.rst,4 clock tree,-0.23,-2.80,-0.02,,,955414,51.8,builder without delay buffers; gated branches and aclk balanced by 2770 padding buffers; insertion 8.26 ns at ss against 3.5; clk skew 4.43 ns (flops 1.72)
+place-8,flow_scan_chains.rst,3_5 detailed placement,0.026,0.0,0.050,,,878810,50.6,scan chains stitched after global placement; seven clk chains of 1593 to 1594 flops and one aclk chain of 60; shift simulation passes
