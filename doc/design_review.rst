@@ -116,8 +116,11 @@ run that covers it.
      - Insertion delay over a 5 mm strip was estimated at 3.0 to 3.9 ns against
        the 3.5 ns limit.
      - risk
-     - A planned trunk rooted at the strip's middle.
-     - the clock script after the first tree
+     - A planned trunk rooted at the strip's middle. The first tree, built
+       by the tree builder with trunk buffers every 800 um but no trunk of our
+       own, gave 8.26 ns at ss, so the risk stands until the trunk is built.
+     - the clock script after the first tree (``make clock-check``, run
+       cts-1)
    * - S1
      - Four coincident same-direction edges on a column line, as stacked
        pixel-aligned boxes give, sum to an area of +131072, which wraps to

@@ -519,8 +519,14 @@ in shift. Each walker, lane queue, accumulator buffer pipeline, resolve stage,
 setup stage, window slot, backdrop row and register bank has its own gate.
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
-25 MHz test clock, every flop is a scan flop, and the flops form eight chains
-of under 1,000 flops each: chains 0 to 6 on ``clk`` and chain 7 on ``aclk``.
+25 MHz test clock, every flop is a scan flop, and the 11,215 flops form eight
+chains, each within one clock domain. Chains 0 to 6 hold the 11,155 flops on
+``clk``, 1,593 or 1,594 each, and chain 7 holds the 60 flops on ``aclk``.
+Because the ports fix the count at eight and chain 7 serves only ``aclk``, a
+chain holds up to 1,594 flops rather than the planned 1,000, and a full shift
+takes 1,594 test clock cycles (63.8 us). The chains are stitched by location
+after global placement, each running east along the north half of its band
+and back west, so both ends lie near the scan pins.
 ``scan_en`` reaches the flops through a tree of buffers built after global
 placement, each driving at most 64 neighbouring flops.
 

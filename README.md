@@ -14,8 +14,10 @@ accumulate while the previous one resolves. The block is one flat level,
 ![placed layout, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel](runs/placement.png)
 
 **Status: not signed off.** The full design is placed on its floorplan with
-timing met at the slow corner before the clock tree. The clock tree, routing,
-GDS and the whole sign-off come next. Open items stand in `signoff/pending`.
+its scan chains stitched and timing met at the slow corner before the clock
+tree. A first clock tree has been built and misses its insertion and skew
+targets. Routing, GDS and the whole sign-off come next. Open items stand in
+`signoff/pending`.
 
 ## Targets
 
@@ -26,17 +28,19 @@ estimate.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.036 ns, TNS 0 at placement | place-5, f24a968 |
-| hold at ff | 0.05 ns uncertainty | WNS +0.050 ns at placement | place-5, f24a968 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.026 ns, TNS 0 at placement | place-8, 0f14a87 |
+| hold at ff | 0.05 ns uncertainty | WNS +0.050 ns at placement | place-8, 0f14a87 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, d013fcc |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
-| utilization | 45% | 50.6% (open) | place-5, f24a968 |
-| aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-5, f24a968 |
+| utilization | 45% | 50.6% (open) | place-8, 0f14a87 |
+| aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-8, 0f14a87 |
+| clock insertion delay at ss | at most 3.5 ns | 8.26 ns (open) | cts-1, a2002b6 |
+| clock skew | at most 0.6 ns | 4.43 ns at ss (open) | cts-1, a2002b6 |
+| scan chains | eight, each in one domain, under about 1,000 flops | eight, longest 1,594 (open) | place-8, 0f14a87 |
 | routing layers | signals met1 to met4, grid met4 and met5 | set in the flow | not routed yet |
-| skew, insertion delay | 0.6 ns, 3.5 ns | not measured yet | no clock tree yet |
 | static IR drop | 3% per rail | not measured yet | not routed yet |
-| port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints checked by `signoff --early` | place-5 |
+| port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
 
 ## Documents
 
@@ -67,4 +71,7 @@ database, and the floorplan and scan check.
 
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
-`make floorplan`, `make place`, `make mutants`, `make signoff`.
+`make floorplan`, `make place`, `make cts`, `make mutants`, and the project's
+own checks `make xcheck` (four-state simulation), `make reset-domains`,
+`make scan-sim` and `make clock-check`. `make signoff` will run the whole
+sign-off once the flow reaches GDS.
