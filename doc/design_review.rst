@@ -64,7 +64,7 @@ run that covers it.
      - serious
      - An 8-entry dispatch window preferring a free bank, and lanes that offer
        their oldest entry whose bank is free.
-     - cycle estimate in runs/; bench ``+test=stem``
+     - the cycle estimate run; bench ``+test=stem``
    * - R7
      - Cover left of the tile sent through the walkers piles into bank 0.
      - serious

@@ -537,7 +537,7 @@ The plan set the block at about 37,000 cells with four walkers. The first
 synthesis in the flow (commit ``69d9d0e``, three walkers, before scan, taps and
 repair) gave 108,963 cells and 677,798 um2. The flow maps adders to parallel
 prefix trees and keeps them from re-mapping, which meets 12.0 ns but costs
-about 1.7 times the cells of an area mapping (runs/). Edge setup, whose two
+about 1.7 times the cells of an area mapping. Edge setup, whose two
 18-bit dividers and two crossing products run at one segment a cycle, is half
 of the cells. The planned size is therefore corrected to the placed design.
 

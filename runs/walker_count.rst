@@ -51,7 +51,7 @@ signoff/rasterizer.toml --only lock,design,bench``):
 
    * - walkers
      - ``FIGURE walker_rate``
-     - cycle estimate (runs/model_estimate.rst)
+     - cycle estimate (record "Throughput estimate before RTL")
    * - 4
      - 0.739
      - 0.764
@@ -62,5 +62,5 @@ signoff/rasterizer.toml --only lock,design,bench``):
 Both reach the goal of 0.6. The design is still about 40% over the planned
 37,000 cells, mostly in edge setup, whose two 18-bit dividers and two
 crossing products run at one segment a cycle. The planned size is therefore
-corrected to the placed count of the first placement (runs/), with no cut in
+corrected to the placed count of the first placement (run place-5), with no cut in
 function.
