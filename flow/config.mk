@@ -26,16 +26,8 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
-# Synthesis
-export SYNTH_HDL_FRONTEND    = slang
-export SYNTH_HIERARCHICAL    = 1
-export ABC_AREA              = 1
-export ADDER_MAP_FILE        =
-export SYNTH_ARGS            = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 12000
-# Enable flops would become sedfxtp after scan, whose setup is about 1.2 ns at the slow corner, so enables
-# are mapped to a mux in front of a plain flop.
-export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+# Synthesis settings are in synth.mk, so that only an edit there re-runs synthesis
+include $(FLOW_DIR)/synth.mk
 
 # Floorplan
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
@@ -64,7 +56,7 @@ export SKIP_REPORT_METRICS    = 0
 
 # The settings and hooks are inputs of their stages
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(FLOW_RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/config.mk
+$(FLOW_RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.mk
 $(FLOW_RESULTS_DIR)/1_synth.odb: $(FLOW_SDC) $(RASTERIZER_ROOT)/constraints/func.sdc
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl $(FLOW_DIR)/pins.tcl
 $(FLOW_RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
@@ -74,17 +66,28 @@ $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_DIR)/placement_repair.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl
 
 # Clock tree
-# The tree is rooted at the middle of the strip, with trunk buffers every 800 um. Clock gates count as sinks of the
-# top tree, eight to a cluster at most. Their branches are balanced after the tree by the post-tree hook, because
-# the builder's own delay buffers left 3 ns of skew and added 1 ns of mean latency in trials. Flop clusters are
-# left to the builder: clusters of 40 cut the mean latency by 0.9 ns but put 3,000 clock pins over 150 ps.
+# Clock gates are copied next to their loads and clk gets a trunk of its own before the tree (clock_tree.tcl), so
+# the builder works below the six taps and on aclk only. Its own delay buffers are off: the post-tree hook
+# balances the gates and the ungated leaves of both clocks to one mean arrival instead.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
-                  -distance_between_buffers 800 -no_insertion_delay
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 300 -no_insertion_delay \
+                  -clk_nets "clock_tap_west_0 clock_tap_west_1 clock_tap_west_2 clock_tap_east_0 clock_tap_east_1 clock_tap_east_2 aclk"
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
-# The post-tree hook puts the SRAM clock pins on the register tree, balances the gated branches and aclk to clk,
-# reads the SDC again with the tree built, then repairs setup and hold at both corners.
+# The post-tree hook merges each tap with the builder's first buffer, balances the gates and aclk to clk, reads
+# the SDC again with the tree built, then repairs setup and hold at both corners.
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/post_cts.tcl
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_gate_clones.tcl \
+                                  $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/post_cts.tcl
+
+# Routing
+# Global routing keeps the platform's layer adjustment (0.2 on met1 to met4). The flow's own antenna repair is
+# replaced by the post-route hook's, which repairs with a ratio margin of 30% because the SRAM pins' antenna data
+# is an estimate (the run-time LEF copy gives each input 0.06 um2 of gate).
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/placement_padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/placement_padding.tcl
+
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/antennas.tcl

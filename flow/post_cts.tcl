@@ -1,82 +1,24 @@
-# After the tree: SRAM pins onto the register tree, branches balanced, then timing repair at both corners
+# After the tree: taps merged with the builder's roots, branches balanced, then timing repair at both corners
 
-# Nets below a clock net that drive sinks rather than only tree buffers
-proc clock_leaf_nets {net} {
-  set leaves {}
-  set drives_sink 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set output [[$iterm getInst] findITerm X]
-    if {$output eq "NULL"} {
-      set drives_sink 1
-    } elseif {[$output getNet] ne "NULL"} {
-      lappend leaves {*}[clock_leaf_nets [$output getNet]]
-    }
-  }
-  if {$drives_sink} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-proc net_driver_xy {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [lrange [$iterm getAvgXY] 1 2]
-    }
-  }
-  return {}
-}
-
-# SRAM clock pins onto the register tree
-# Each pin gets a leaf buffer of its own beside it, fed from the net that feeds the nearest leaf of its gated net,
-# so that it sits at the flops' depth without a long wire on their leaf.
-set sram_leaf 0
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
-  set best ""
-  foreach leaf [clock_leaf_nets $root] {
-    lassign [net_driver_xy $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set leaf_driver [[$best getFirstOutput] getInst]
-  if {[$leaf_driver findITerm A] eq "NULL"} {
-    $iterm connect $best
+# Taps merged with the builder's roots
+# The builder starts each tap's tree with a buffer of its own right beside the tap, so the tap takes over that
+# buffer's loads and the buffer is removed, which saves a stage.
+set block [ord::get_db_block]
+set tap_nets [lmap net [$block getNets] {if {![string match clock_tap_* [$net getName]]} continue; set net}]
+foreach net $tap_nets {
+  set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  if {[llength $loads] != 1 || [[[$loads getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
     continue
   }
-  set feed [[$leaf_driver findITerm A] getNet]
-
-  # Just outside the macro's edge nearest the pin
-  set box [[$iterm getInst] getBBox]
-  set margin 5000
-  set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
-  switch [lsearch $sides [tcl::mathfunc::min {*}$sides]] {
-    0 { set x [expr {[$box xMin] - $margin - [[$leaf_driver getMaster] getWidth]}] }
-    1 { set x [expr {[$box xMax] + $margin}] }
-    2 { set y [expr {[$box yMin] - $margin - [[$leaf_driver getMaster] getHeight]}] }
-    3 { set y [expr {[$box yMax] + $margin}] }
+  set builder_root [$loads getInst]
+  set below [[$builder_root findITerm X] getNet]
+  foreach iterm [lmap iterm [$below getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] {
+    $iterm disconnect
+    $iterm connect $net
   }
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_leaf_$sram_leaf]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block sram_clock_leaf_$sram_leaf]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  incr sram_leaf
-  puts [format "%s fed from %s beside the leaf %s" $pin_name [$feed getName] [$best getName]]
+  odb::dbInst_destroy $builder_root
+  odb::dbNet_destroy $below
 }
-global_connect
 
 # Balance by padding
 # The tree builder balances the gated branches against each other and against the ungated flops only coarsely.
@@ -253,7 +195,9 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup and hold repair, then legalization of the new cells
+# The gate copies share their original's enable, so those nets now reach up to 150 pins across the strip and
+# are buffered here, ahead of setup and hold repair. Legalization of the new cells follows.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

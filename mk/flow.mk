@@ -8,7 +8,10 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/rasterizer/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/rasterizer/base
-ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow reads a mirror of rtl/, flow/ and constraints/ in which only files that changed in content get new
+# dates, so a stage re-runs when its inputs change, not when the checkout is laid anew.
+FLOW_SRC := $(FLOW_WORK)/src
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_SRC)/flow/config.mk \
         WORK_HOME=$(FLOW_WORK) NUM_CORES=8
 OPENROAD_RUN := openroad -no_init -no_splash -threads 8 -exit
 
@@ -27,9 +30,12 @@ $(FLOW_WORK)/kit/$(SRAM).lef: $(SRAM_KIT)/lef/$(SRAM).lef
 	mkdir -p $(dir $@)
 	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-.PHONY: flow-kit synth floorplan place place-global ci-place floorplan-check flow-clean
+.PHONY: flow-kit flow-src synth floorplan place place-global cts route finish ci-place floorplan-check flow-clean
 
-flow-kit: $(KIT_COPIES)
+flow-src:
+	scripts/mirror_sources.sh $(FLOW_SRC)
+
+flow-kit: $(KIT_COPIES) flow-src
 
 synth: flow-kit
 	$(ORFS) synth
@@ -43,10 +49,15 @@ place-global: flow-kit
 place: flow-kit
 	$(ORFS) place
 
-.PHONY: cts
-
 cts: flow-kit
 	$(ORFS) cts
+
+# Global and detailed routing, fill cells, then the final database, netlist and GDS
+route: flow-kit
+	$(ORFS) route
+
+finish: flow-kit
+	$(ORFS) finish
 
 # CI: synthesis through global placement, then the constraint, macro and supply checks in every mode
 CI_SDCS := constraints/func.sdc constraints/shift.sdc flow/rasterizer.sdc

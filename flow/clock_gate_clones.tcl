@@ -1,0 +1,84 @@
+# Clock gates copied next to their loads, before the tree
+# A gate of the RTL can clock a thousand flops across a millimetre, and the tree builder then reaches its clock pin
+# a whole branch before its flops. Each gate is therefore copied once for every group of at most 24 sinks within
+# 200 um (half perimeter), placed at the group's centre with a clkbuf_16 behind it that drives the group. The
+# gate alone gave 7,300 clock pins over the 150 ps limit at typical. The copies share the enable and test pins of
+# the original, which is upsized to the same drive.
+set clone_limit 24
+set clone_reach [expr {round(200.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
+# Median cuts along the longer side until each group is small and close enough
+proc sink_groups {sinks limit reach} {
+  set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+  set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $dx + $dy <= $reach)} {
+    return [list $sinks]
+  }
+  set keys [expr {$dx >= $dy ? $xs : $ys}]
+  set order [lsort -integer -indices $keys]
+  set groups [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
+  set cut [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
+  set first [lmap i [lrange $order 0 [expr {$cut - 1}]] {lindex $sinks $i}]
+  set second [lmap i [lrange $order $cut end] {lindex $sinks $i}]
+  return [concat [sink_groups $first $limit $reach] [sink_groups $second $limit $reach]]
+}
+
+proc group_centre {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [lrange [$sink getAvgXY] 1 2] sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set gates [lmap inst [$block getInsts] {if {[$inst findITerm GCLK] eq "NULL"} continue; set inst}]
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+  $gate swapMaster $gate_master
+  set groups [sink_groups $sinks $clone_limit $clone_reach]
+
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_clone$index"]
+      $copy setPlacementStatus PLACED
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      incr clones
+    }
+    lassign [group_centre $group] x y
+    $copy setLocation $x $y
+
+    set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf$index"]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm X] connect $leaf_net
+    foreach sink $group {
+      $sink disconnect
+      $sink connect $leaf_net
+    }
+    incr index
+  }
+}
+global_connect
+puts "Clock gates: [llength $gates], copies added: $clones"
