@@ -1,13 +1,13 @@
 # clk trunk before the tree
-# The root buffer stands at the middle of the strip, just above the SRAM row, and drives one buffer for each half.
-# Each of those drives a single wire along its half with three tap buffers on it, at the middles of the sixths of
-# the core. The tree builder then works below the taps only (CTS_ARGS -clk_nets), each tap taking the sinks
-# nearest to it along the strip. A binary trunk of the same reach put two more stages in front of the taps.
+# The root buffer stands at the middle of the strip, just above the SRAM row, and drives six feed buffers beside
+# it. Each feed drives its own wire to one tap buffer, at the middles of the sixths of the core, and the tree
+# builder then works below the taps only (CTS_ARGS -clk_nets), each tap taking the sinks nearest to it along the
+# strip. One wire for each half with three taps on it gave 0.75 ns of slew at the far taps, and a binary trunk of
+# the same reach put two more stages in front of them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set middle [expr {[$core xMin] + [$core dx] / 2}]
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set taps_per_half 3
 
 set macro_top 0
@@ -20,7 +20,7 @@ set trunk_y [expr {$macro_top + round(40.0 * $dbu)}]
 
 proc trunk_buffer {name x y input} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buffer]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $input
@@ -36,10 +36,10 @@ set root [trunk_buffer clock_trunk_root $middle $trunk_y $clk_net]
 
 set taps {}
 foreach side {-1 1} half {west east} {
-  set spine [trunk_buffer clock_trunk_$half [expr {$middle + $side * round(20.0 * $dbu)}] $trunk_y $root]
   for {set index 0} {$index < $taps_per_half} {incr index} {
     set x [expr {$middle + $side * round(($index + 0.5) * [$core dx] / (2.0 * $taps_per_half))}]
-    dict set taps [trunk_buffer clock_tap_${half}_$index $x $trunk_y $spine] $x
+    set feed [trunk_buffer clock_trunk_${half}_$index [expr {$middle + $side * round(20.0 * $dbu)}] $trunk_y $root]
+    dict set taps [trunk_buffer clock_tap_${half}_$index $x $trunk_y $feed] $x
   }
 }
 

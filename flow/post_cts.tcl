@@ -141,7 +141,7 @@ proc pad_units {units target} {
       set load_cell [expr {[llength $head] > 1 ? $leaf_cell : $pad_cell}]
       for {set step 0} {$step < $count} {incr step} {
         set master [expr {$step == $count - 1 ? $load_cell : $pad_cell}]
-        set buffer [odb::dbInst_create $block $master clock_pad_$::padded]
+        set buffer [odb::dbInst_create $block $master clock_pad_buffer_$::padded]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block clock_pad_$::padded]
