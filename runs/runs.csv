@@ -8,3 +8,7 @@ place-6,flow_core_resize.rst,3_4 resize (stopped),,,,,,,45 (planned),core sized 
 place-7,flow_core_resize.rst,3_5 detailed placement,0.036,0.0,0.050,,,878225,50.6,plan's core again after place-6; repeats place-5 exactly at 8 threads
 cts-1,flow_clock_tree.rst,4 clock tree,-0.23,-2.80,-0.02,,,955414,51.8,builder without delay buffers; gated branches and aclk balanced by 2770 padding buffers; insertion 8.26 ns at ss against 3.5; clk skew 4.43 ns (flops 1.72)
 place-8,flow_scan_chains.rst,3_5 detailed placement,0.026,0.0,0.050,,,878810,50.6,scan chains stitched after global placement; seven clk chains of 1593 to 1594 flops and one aclk chain of 60; shift simulation passes
+cts-2,flow_clock_trunk.rst,4 clock tree,-3.41,-740.4,,,,,,comb trunk; gate copies drive their flops; insertion 4.66 ns; skew 0.32 ns; 7343 clock pins over 150 ps at typical; gate enables unbuffered
+cts-3,flow_clock_trunk.rst,4 clock tree,-0.05,-0.16,0.02,,,,,comb trunk; a clkbuf_16 behind each gate copy; repair_design on the enables; insertion 4.63 ns; skew 0.30 ns; 6 clock pins over 150 ps
+cts-4,flow_clock_trunk.rst,4 clock tree,-0.13,-0.20,0.04,,,,,a feed buffer for each of six taps; insertion 4.49 ns; skew 0.30 ns; 4203 padding buffers
+cts-5,flow_clock_trunk.rst,4 clock tree,-0.08,-0.18,0.04,,,,,cts-4 with each tap padded first; balance target 4.60 ns against 4.35; dropped
