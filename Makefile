@@ -37,8 +37,37 @@ coverage:
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-signoff: xcheck reset-domains
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# Sign-off of the final design: the flow to GDS, the sign-off command on every group and mode, then the
+# project's own checks. Every step runs even where one before it failed, and the target fails if any did.
+# Each check reads the final design here unless its own variable is given (make signoff SCAN_DESIGN=...).
+SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+SIGNOFF_LOGS := build/signoff-checks
+OWN_CHECKS := xcheck reset-domains scan-sim clock-check floorplan-check
+
+signoff: CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
+signoff: SCAN_DESIGN = $(FLOW_RESULTS)/6_final.odb
+signoff: CHECK_ODB = $(FLOW_RESULTS)/6_final.odb
+signoff: CLOCK_SPEF_DIR = build/signoff/rasterizer/parasitics
+signoff: FLOORPLAN_CHECK_ODB = $(FLOW_RESULTS)/6_final.odb
+
+signoff: finish
+	@mkdir -p $(SIGNOFF_LOGS); \
+	rm -f $(SIGNOFF_LOGS)/*.status; \
+	{ $(SIGNOFF_RUN); echo $$? > $(SIGNOFF_LOGS)/signoff.status; } 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	    { $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(CHECK_NETLIST) SCAN_DESIGN=$(SCAN_DESIGN) \
+	          CHECK_ODB=$(CHECK_ODB) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) FLOORPLAN_CHECK_ODB=$(FLOORPLAN_CHECK_ODB); \
+	      echo $$? > $(SIGNOFF_LOGS)/$$check.status; } 2>&1 | tee $(SIGNOFF_LOGS)/$$check.log; \
+	done; \
+	status=0; \
+	echo; \
+	for step in signoff $(OWN_CHECKS); do \
+	    code=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null); \
+	    verdict=$$(grep -E '^[A-Z][A-Z ]*[A-Z](:| PASS| OPEN| FAIL| PARTIAL| ERROR)' $(SIGNOFF_LOGS)/$$step.log | tail -1); \
+	    if [ "$$code" = 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+	    printf '%-16s %-4s  %s\n' $$step $$result "$$verdict"; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -11,6 +11,8 @@ reset-domains:
 
 # Clock tree: arrival, skew and slew at every sink, each corner and mode; a run that ends without a pass fails
 CHECK_ODB ?= build/flow/results/sky130hd/rasterizer/base/4_cts.odb
+# A routed database is timed with the sign-off run's parasitics (folder of CORNER.spef); empty means estimated
+CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS ?= slow fast typical
 CLOCK_MODES ?= func shift
 
@@ -20,7 +22,7 @@ clock-check:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
-	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc \
+	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	               RASTERIZER_ROOT=$(CURDIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	               openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl 2>&1); \
 	        echo "$$out" | grep -v '^\[WARNING STA-1'; \

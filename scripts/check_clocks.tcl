@@ -1,6 +1,6 @@
 # Clock arrival, skew and slew at every sink of a built tree, for one corner and one mode.
 # openroad -exit scripts/check_clocks.tcl, with CHECK_ODB, CHECK_CORNER (slow, fast or typical) and CHECK_SDC set;
-# the last line is CLOCKS PASS only when every limit is met.
+# the last line is CLOCKS PASS only when every limit is met or its key (clock_NAME) stands in signoff/pending.
 
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
@@ -9,11 +9,28 @@ set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set gap_limit [expr {[info exists ::env(CLOCK_GAP_LIMIT)] ? $::env(CLOCK_GAP_LIMIT) : 0.6}]
 set misses 0
+set open 0
 
-proc verdict {passed text} {
-  global misses
+# Open items, by the project's own keys
+set pending {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(\w+)(\s|$)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
+proc verdict {key passed text} {
+  global misses open pending
   if {$passed} {
     puts "pass  $text"
+  } elseif {$key in $pending} {
+    puts "OPEN  $text ($key is pending)"
+    incr open
   } else {
     puts "MISS  $text"
     incr misses
@@ -32,28 +49,53 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__[dict get $corner_libs $c
 # The SRAM has only a typical view, so its clock pins' loads are the same at every corner.
 read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
 
 # Parasitics, then the mode's constraints with the tree built
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-# A routed database is read with extracted parasitics, one SPEF a corner (CHECK_SPEF_DIR/CORNER.spef).
-if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
-  read_spef $::env(CHECK_SPEF_DIR)/$corner.spef
+# A routed database is read with the sign-off run's extracted parasitics, which are named by the corner's Liberty
+# (CHECK_SPEF_DIR/ss_100C_1v60.spef for the slow corner).
+set spef_dir [expr {[info exists ::env(CHECK_SPEF_DIR)] ? $::env(CHECK_SPEF_DIR) : ""}]
+if {$spef_dir ne ""} {
+  set spef $spef_dir/[dict get $corner_libs $corner].spef
+  if {![file readable $spef]} {
+    puts "CLOCKS FAIL: no parasitics at $spef"
+    exit 1
+  }
+
+  # The sign-off export turns the slashes that the tree builder escaped into plain ones, and its SPEF then
+  # divides with "|". The same names are made here, in memory, or the tree's nets would go unannotated.
+  set named [concat [$block getInsts] [$block getNets]]
+  if {[lsearch -regexp [lmap one $named {$one getName}] {[^\\]/}] >= 0} {
+    foreach one $named {
+      if {[regsub -all {\\/} [$one getName] / plain]} {
+        $one rename $plain
+      }
+    }
+  }
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
+  read_spef $spef
+  sta::set_path_divider /
 } else {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
 read_sdc $sdc
-set block [ord::get_db_block]
 
 # Tree walk from each clock's port
 # A cell with one input and one output is a tree buffer or inverter, a kit clock gate is a sink that passes the
 # clock on, and any other clock pin is a sink.
 proc walk {net clock} {
-  global sinks tree_pins other_loads
+  global sinks tree_pins tree_nets other_loads
+  lappend tree_nets($clock) $net
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      puts "CLOCKS FAIL: the timer has no pin [$inst getName]/[[$iterm getMTerm] getName]"
+      exit 1
+    }
     if {[$iterm isOutputSignal]} {
       lappend tree_pins($clock) $pin
       continue
@@ -102,10 +144,47 @@ foreach clock [all_clocks] {
   lappend clocks $name
   set sinks($name) {}
   set tree_pins($name) {}
+  set tree_nets($name) {}
   set other_loads($name) {}
   foreach port $sources {
     walk [[$block findBTerm [get_name $port]] getNet] $name
   }
+}
+
+# Every net of the trees annotated, where parasitics were read
+if {$spef_dir ne ""} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  foreach line [lrange [split [sta::redirect_string_end] "\n"] 1 end] {
+    if {[regexp {^\s+(\S+)$} $line -> driver]} {
+      dict set unannotated $driver 1
+    }
+  }
+  set bare {}
+  foreach name $clocks {
+    foreach net $tree_nets($name) {
+      set drivers {}
+      foreach port [$net getBTerms] {
+        lappend drivers [$port getName]
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+      }
+      foreach driver $drivers {
+        if {[dict exists $unannotated $driver]} {
+          lappend bare [$net getName]
+        }
+      }
+    }
+  }
+  if {[llength $bare]} {
+    puts "CLOCKS FAIL: [llength $bare] clock nets lack parasitics, wholly or in part, in [file tail $spef], first [lindex $bare 0]"
+    exit 1
+  }
+  puts "Parasitics from $spef on every clock net"
 }
 
 # Register and SRAM clock pins that no tree reaches
@@ -125,10 +204,12 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Arrival of the rising edge at every sink, late, with the SDC's derates
+# Skew, insertion delay and mean latency are taken over register and SRAM clock pins. A clock gate's own clock
+# pin arrives ahead of its flops by its branch's latency, so gates are listed but left out.
 puts "Clock arrival, $corner corner, $mode mode, from [file tail $::env(CHECK_ODB)]"
 puts [format "%-6s %-5s %6s %8s %8s %8s %8s" clock sinks count "min ns" "mean ns" "max ns" "spread"]
 foreach name $clocks {
-  set all_times {}
+  set register_times {}
   set latest ""
   set earliest ""
   dict for {kind pins} $sinks($name) {
@@ -136,6 +217,10 @@ foreach name $clocks {
     foreach pin $pins {
       set time [get_property $pin arrival_max_rise]
       lappend times $time
+      if {$kind eq "gate"} {
+        continue
+      }
+      lappend register_times $time
       if {$latest eq "" || $time > $latest} {
         set latest $time
         set latest_pin [get_full_name $pin]
@@ -145,22 +230,21 @@ foreach name $clocks {
         set earliest_pin [get_full_name $pin]
       }
     }
-    set all_times [concat $all_times $times]
     set kind_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     puts [format "%-6s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name $kind [llength $pins] $low $kind_mean $high \
       [expr {$high - $low}]]
   }
-  if {![llength $all_times]} {
-    verdict 0 "$name reaches no sink"
+  if {![llength $register_times]} {
+    verdict clock_sinks 0 "$name reaches no register or SRAM clock pin"
     continue
   }
-  set mean($name) [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
-  set insertion($name) [tcl::mathfunc::max {*}$all_times]
-  set skew($name) [expr {$insertion($name) - [tcl::mathfunc::min {*}$all_times]}]
-  puts [format "%-6s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name all [llength $all_times] \
-    [tcl::mathfunc::min {*}$all_times] $mean($name) $insertion($name) $skew($name)]
+  set mean($name) [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  set insertion($name) [tcl::mathfunc::max {*}$register_times]
+  set skew($name) [expr {$insertion($name) - [tcl::mathfunc::min {*}$register_times]}]
+  puts [format "%-6s %-5s %6d %8.3f %8.3f %8.3f %8.3f" $name regs [llength $register_times] \
+    [tcl::mathfunc::min {*}$register_times] $mean($name) $insertion($name) $skew($name)]
   puts "       earliest $earliest_pin, latest $latest_pin"
   if {[llength $other_loads($name)]} {
     puts "       [llength $other_loads($name)] pins other than clock pins on the tree, first [get_full_name [lindex $other_loads($name) 0]]"
@@ -169,24 +253,24 @@ foreach name $clocks {
 puts ""
 
 # Limits
-verdict [expr {![llength $unclocked]}] [format "%d register clock pins off every clock tree%s" [llength $unclocked] \
+verdict clock_sinks [expr {![llength $unclocked]}] [format "%d register clock pins off every clock tree%s" [llength $unclocked] \
   [expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]]
 foreach name $clocks {
   if {![info exists skew($name)]} {
     continue
   }
-  verdict [expr {$skew($name) <= $skew_limit}] [format "%s skew %.3f ns (limit %.2f)" $name $skew($name) $skew_limit]
+  verdict clock_skew [expr {$skew($name) <= $skew_limit}] [format "%s skew %.3f ns (limit %.2f)" $name $skew($name) $skew_limit]
   if {$corner eq "slow"} {
-    verdict [expr {$insertion($name) <= $insertion_limit}] \
+    verdict clock_insertion_delay [expr {$insertion($name) <= $insertion_limit}] \
       [format "%s insertion delay %.3f ns (limit %.2f at the slow corner)" $name $insertion($name) $insertion_limit]
   }
 }
 if {[info exists mean(clk)] && [info exists mean(aclk)]} {
   set gap [expr {abs($mean(clk) - $mean(aclk))}]
-  verdict [expr {$gap <= $gap_limit}] [format "clk and aclk mean latencies %.3f and %.3f ns, %.3f apart (limit %.2f)" \
+  verdict clock_balance [expr {$gap <= $gap_limit}] [format "clk and aclk mean latencies %.3f and %.3f ns, %.3f apart (limit %.2f)" \
     $mean(clk) $mean(aclk) $gap $gap_limit]
 } else {
-  verdict 0 "clk and aclk are not both clocks in the $mode mode"
+  verdict clock_balance 0 "clk and aclk are not both clocks in the $mode mode"
 }
 
 # Slew on the tree
@@ -239,13 +323,13 @@ foreach name $clocks {
   puts [format "%s slew: worst clock pin %.0f ps (%s), %d clock pins over 150 ps, worst of %d tree pins %.0f ps" \
     $name [expr {$worst_sink * 1000}] $worst_sink_pin $slow_sinks [llength $tree_pins($name)] [expr {$worst_tree * 1000}]]
   if {$limit ne ""} {
-    verdict [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
+    verdict clock_slew [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
       [expr {$over ? ", first $first_over" : ""}]]
   }
 }
 
 if {$misses} {
-  puts "CLOCKS FAIL: $misses misses at the $corner corner in the $mode mode"
+  puts "CLOCKS FAIL: $misses misses, $open open at the $corner corner in the $mode mode"
   exit 1
 }
-puts "CLOCKS PASS at the $corner corner in the $mode mode"
+puts "CLOCKS PASS at the $corner corner in the $mode mode, $open open"

@@ -1,12 +1,14 @@
-# Holds a placed rasterizer and the flow's settings to the floorplan and scan targets.
+# Holds a placed or routed rasterizer and the flow's settings to the floorplan, size and scan targets.
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB and CHECK_CONFIG set; exits non-zero on a miss.
-# A miss whose key (floorplan_NAME) stands in signoff/pending is printed as open and does not fail.
+# A miss whose key (floorplan_NAME or placed_cells) stands in signoff/pending is printed as open and does not fail.
 
+# Open items, by the project's own keys
 set pending {}
-if {[file exists signoff/pending]} {
-    set file [open signoff/pending]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
     foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*(floorplan_\w+)} $line -> key]} {
+        if {[regexp {^\s*(\w+)(\s|$)} $line -> key]} {
             lappend pending $key
         }
     }
@@ -15,12 +17,12 @@ if {[file exists signoff/pending]} {
 set misses 0
 set open 0
 
-proc check {name passed figure} {
+proc check {key passed figure} {
     global misses open pending
     if {$passed} {
         puts "pass  $figure"
-    } elseif {"floorplan_$name" in $pending} {
-        puts "OPEN  $figure (floorplan_$name is pending)"
+    } elseif {$key in $pending} {
+        puts "OPEN  $figure ($key is pending)"
         incr open
     } else {
         puts "MISS  $figure"
@@ -37,47 +39,86 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
 
-# Flow settings
+# Flow settings, with the files that the configuration includes from its own folder
 set settings {}
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+set configs [list $::env(CHECK_CONFIG)]
+while {[llength $configs]} {
+    set configs [lassign $configs name]
+    set config [open $name]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> setting value]} {
+            dict set settings $setting $value
+        } elseif {[regexp {^\s*-?include\s+\$\(FLOW_DIR\)/(\S+)\s*$} $line -> included]} {
+            lappend configs [file join [file dirname $name] $included]
+        }
     }
+    close $config
 }
-close $config
 foreach {name wanted} {MIN_ROUTING_LAYER met1 MAX_ROUTING_LAYER met4 IO_PLACER_H met3 IO_PLACER_V met2
                        SYNTH_HIERARCHICAL 1 NUM_CORES 8} {
     set value [expr {[dict exists $settings $name] ? [dict get $settings $name] : "unset"}]
-    check settings [expr {$value eq $wanted}] "setting $name = $value (target $wanted)"
+    check floorplan_settings [expr {$value eq $wanted}] "setting $name = $value (target $wanted)"
 }
 
-# Utilization: cells, taps and macros over the core
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-set taps 0
+# Size and utilization
+# Cells are counted as the sign-off command counts them: cells in rows that have a signal pin. Fill and decap
+# have none and are left out, and utilization is cells, taps and macros over the core.
+set kinds {}
+set areas {cell 0.0 tap 0.0 macro 0.0 filler 0.0 other 0.0}
+set counts {cell 0 tap 0 macro 0 filler 0 other 0}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-        if {[string match *tapvpwrvgnd* [$master getName]]} {
-            incr taps
+    if {![dict exists $kinds $master]} {
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ni {VPB VNB}} {
+                incr signals
+            }
+        }
+        set type [$master getType]
+        if {[$master isBlock] && ![string match sky130_ef_sc_hd__* [$master getName]]} {
+            dict set kinds $master macro
+        } elseif {[string match CORE* $type] && $signals} {
+            dict set kinds $master cell
+        } elseif {[string match *WELLTAP* $type]} {
+            dict set kinds $master tap
+        } elseif {[string match CORE* $type]} {
+            dict set kinds $master filler
         } else {
-            incr cells
+            dict set kinds $master other
         }
     }
+    set kind [dict get $kinds $master]
+    dict incr counts $kind
+    dict set areas $kind [expr {[dict get $areas $kind] + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "      die %.2f x %.2f um, core %.0f um2, %d cells and %d taps of %.0f um2, macros %.0f um2" \
-    $die_width $die_height $core_area $cells $taps $cell_area $macro_area]
-check utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
-    [format "utilization %.1f%% (40%% to 45%% placed, so 45%% after the tree and repair)" $utilization]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+puts [format "      die %.2f x %.2f um, core %.0f um2, %d cells of %.0f um2, %d taps of %.0f um2, macros %.0f um2" \
+    $die_width $die_height $core_area [dict get $counts cell] [dict get $areas cell] [dict get $counts tap] \
+    [dict get $areas tap] [dict get $areas macro]]
+puts [format "      %s, %d fill and decap cells of %.0f um2 left out" [expr {$routed ? "routed" : "not routed"}] \
+    [dict get $counts filler] [dict get $areas filler]]
+
+set planned_cells 37000
+set cells [dict get $counts cell]
+check placed_cells [expr {$cells <= 1.1 * $planned_cells}] \
+    [format "%d standard cells as placed (about %d, at most %d)" $cells $planned_cells [expr {round(1.1 * $planned_cells)}]]
+set utilization [expr {100.0 * ([dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]) / $core_area}]
+if {$routed} {
+    check floorplan_utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
+        [format "utilization %.1f%% on the routed layout (40%% to 45%%)" $utilization]
+} else {
+    check floorplan_utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
+        [format "utilization %.1f%% (40%% to 45%% placed, so 45%% after the tree and repair)" $utilization]
+}
 set aspect [expr {$die_width / $die_height}]
-check outline [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
+check floorplan_outline [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
 
 # Macro row
 set sram_at {}
@@ -91,7 +132,7 @@ set srams 0
 dict for {bank pair} $sram_at {
     incr srams [dict size $pair]
 }
-check macros [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
+check floorplan_macros [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
 set row_y {}
 set previous_x 0
 dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
@@ -105,26 +146,26 @@ dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
         set write_clock_y [[[$inst findITerm clk0] getBBox] yCenter]
         set inward [expr {$buffer == 0 ? $read_x > $write_x : $read_x < $write_x}]
         set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        check macros [expr {$inward && $write_clock_y > $middle_y && [$box getDX] < [$box getDY]}] \
+        check floorplan_macros [expr {$inward && $write_clock_y > $middle_y && [$box getDX] < [$box getDY]}] \
             "bank $bank buffer $buffer: [$inst getOrient], read port toward the channel, write controls on top"
-        check macros [expr {[$box xMin] > $previous_x}] "bank $bank buffer $buffer in order from the west"
+        check floorplan_macros [expr {[$box xMin] > $previous_x}] "bank $bank buffer $buffer in order from the west"
         set previous_x [$box xMin]
     }
     set channel [expr {([[[dict get $pair 1] getBBox] xMin] - [[[dict get $pair 0] getBBox] xMax]) / double($dbu)}]
-    check macros [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
+    check floorplan_macros [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
     if {$bank > 0} {
         set gap [expr {([[[dict get $pair 0] getBBox] xMin] - $last_x) / double($dbu)}]
-        check macros [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
+        check floorplan_macros [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
     }
     set last_x [[[dict get $pair 1] getBBox] xMax]
 }
-check macros [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in one row"
+check floorplan_macros [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in one row"
 set bottom [expr {([lindex $row_y 0] - [$core yMin]) / double($dbu)}]
-check macros [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
+check floorplan_macros [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
 set west [expr {[[[dict get $sram_at 0 0] getBBox] xMin] / double($dbu)}]
-check macros [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
+check floorplan_macros [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
 set east [expr {([$core xMax] - $last_x) / double($dbu)}]
-check macros [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
+check floorplan_macros [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
 
 # Keep-outs
 set soft 0
@@ -133,7 +174,7 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-check keepouts [expr {$soft >= 11}] "$soft soft blockages (3 bank gaps and 8 strips below the SRAMs)"
+check floorplan_keepouts [expr {$soft >= 11}] "$soft soft blockages (3 bank gaps and 8 strips below the SRAMs)"
 set row_clashes 0
 dict for {bank pair} $sram_at {
     foreach inst [dict values $pair] {
@@ -146,7 +187,7 @@ dict for {bank pair} $sram_at {
         }
     }
 }
-check keepouts [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
+check floorplan_keepouts [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
 
 # The coverage output slice in the south-east corner
 set sum_x 0.0
@@ -162,33 +203,61 @@ foreach inst [$block getInsts] {
 if {$slice} {
     set slice_x [expr {([$core xMax] - $sum_x / $slice) / $dbu}]
     set slice_y [expr {($sum_y / $slice - [$core yMin]) / $dbu}]
-    check slice [expr {$slice_x <= 600.0 && $slice_y <= 500.0}] \
+    check floorplan_slice [expr {$slice_x <= 600.0 && $slice_y <= 500.0}] \
         [format "coverage output slice, %d cells, %.0f um from the east edge and %.0f um up" $slice $slice_x $slice_y]
 } else {
-    check slice 0 "coverage output slice: no cells found"
+    check floorplan_slice 0 "coverage output slice: no cells found"
 }
 
 # Pins by interface
+# Every port bit of the top module's RTL must have a pin on its side, and no other pin may exist.
+set expected {}
+set rtl [expr {[info exists ::env(CHECK_RTL)] ? $::env(CHECK_RTL) : "rtl/rasterizer.sv"}]
+set file [open $rtl]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(?:input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*,?\s*$} $line -> high low port]} {
+        if {$high eq ""} {
+            dict set expected $port 1
+        } else {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                dict set expected "$port\[$bit\]" 1
+            }
+        }
+    }
+}
+close $file
 set sides {}
+set found {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$bterm getName]
-    set box [$bterm getBBox]
-    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    set x [expr {[$box xCenter] / double($dbu)}]
-    set y [expr {[$box yCenter] / double($dbu)}]
-    if {[$box yMax] == [$die yMax]} {
-        set side north
-    } elseif {[$box yMin] == [$die yMin]} {
-        set side south
-    } elseif {[$box xMin] == [$die xMin]} {
-        set side west
-    } elseif {[$box xMax] == [$die xMax]} {
-        set side east
+    dict set found $name 1
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ni {NONE UNPLACED}} {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+    }
+    if {[llength $boxes]} {
+        set box [$bterm getBBox]
+        set layer [[[lindex $boxes 0] getTechLayer] getName]
+        set x [expr {[$box xCenter] / double($dbu)}]
+        set y [expr {[$box yCenter] / double($dbu)}]
+        if {[$box yMax] == [$die yMax]} {
+            set side north
+        } elseif {[$box yMin] == [$die yMin]} {
+            set side south
+        } elseif {[$box xMin] == [$die xMin]} {
+            set side west
+        } elseif {[$box xMax] == [$die xMax]} {
+            set side east
+        } else {
+            set side inside
+        }
     } else {
-        set side inside
+        lassign {unplaced none 0.0 0.0} side layer x y
     }
     switch -glob $name {
         seg_* {set ok [expr {$side eq "north" && $x >= 300.0 && $x <= 2400.0}]; set group segment}
@@ -197,12 +266,21 @@ foreach bterm [$block getBTerms] {
         s_axi_* - aclk - rst_n - aresetn - irq - scan_* - test_mode {set ok [expr {$side eq "west"}]; set group control}
         default {set ok 0; set group unknown}
     }
+    set ok [expr {$ok && [dict exists $expected $name]}]
     set layer_ok [expr {$side in {north south} ? $layer eq "met2" : $layer eq "met3"}]
     dict lappend sides "$group [expr {$ok && $layer_ok ? "in place" : "MISPLACED"}]" "$name ($side $layer [format %.1f,%.1f $x $y])"
 }
 dict for {key names} $sides {
-    check pins [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
+    check floorplan_pins [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
 }
+set missing {}
+foreach port [lsort [dict keys $expected]] {
+    if {![dict exists $found $port]} {
+        lappend missing $port
+    }
+}
+check floorplan_pins [expr {[dict size $expected] > 0 && ![llength $missing]}] \
+    "[dict size $found] pins for [dict size $expected] port bits of [file tail $rtl], [llength $missing] without a pin[expr {[llength $missing] ? ": [lrange $missing 0 2]" : ""}]"
 
 # Supply grid on met1, met4 and met5 only, vias and their landing pads aside
 set layers {}
@@ -215,7 +293,7 @@ foreach net {VDD VSS} {
         }
     }
 }
-check grid [expr {[lsort [dict keys $layers]] eq {met1 met4 met5}}] "grid layers [lsort [dict keys $layers]] (met1 met4 met5)"
+check floorplan_grid [expr {[lsort [dict keys $layers]] eq {met1 met4 met5}}] "grid layers [lsort [dict keys $layers]] (met1 met4 met5)"
 
 # Scan: every flop a scan flop, every clock gate the kit's test-enabled cell, no other latch
 set flops 0
@@ -235,9 +313,9 @@ foreach inst [$block getInsts] {
         lappend latches "[$inst getName] ($master)"
     }
 }
-check scan [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
-check scan [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
-check scan [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
+check floorplan_scan [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
+check floorplan_scan [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
+check floorplan_scan [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
 
 if {$misses} {
     puts "FLOORPLAN CHECK: $misses misses, $open open"

@@ -26,8 +26,9 @@ write_verilog $netlist" | openroad -no_init -no_splash -threads 2 -exit >"$work/
   }
 fi
 
-# Functional cell models with zero delay, so every flop samples before any output changes
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s scan_shift_tb -o "$work/scan_shift.vvp" \
+# Functional cell models, with gates at no delay and flops and latches at 1 ns, so that every flop samples before
+# any output changes, also behind a clock tree
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -o "$work/scan_shift.vvp" \
   "$kit/primitives.v" "$kit/sky130_fd_sc_hd.v" \
   tb/rasterizer_tb_pkg.sv tb/sky130_sram_2kbyte_1rw1r_32x512_8.sv \
   tests/scan/scan_shift_tb.sv "$netlist"

@@ -71,7 +71,23 @@ database, and the floorplan and scan check.
 
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
-`make floorplan`, `make place`, `make cts`, `make mutants`, and the project's
-own checks `make xcheck` (four-state simulation), `make reset-domains`,
-`make scan-sim` and `make clock-check`. `make signoff` will run the whole
-sign-off once the flow reaches GDS.
+`make floorplan`, `make place`, `make cts`, `make route`, `make finish` and
+`make mutants`.
+
+The project's own checks cover what the sign-off command does not measure.
+`make xcheck` (four-state simulation after reset) and `make reset-domains`
+read a netlist (`CHECK_NETLIST`), `make scan-sim` shifts through every chain
+of a database (`SCAN_DESIGN`), and `make clock-check` measures insertion delay,
+skew and clock slew at every corner and mode (`CHECK_ODB`, with extracted
+parasitics from `CLOCK_SPEF_DIR` on a routed design). `make floorplan-check`
+holds a database (`FLOORPLAN_CHECK_ODB`) to the size and floorplan targets:
+placed cells, utilization without fill and decap, aspect ratio, the macro row,
+keep-outs, and the edge of every port bit. A miss whose key stands in
+`signoff/pending` is printed as open and does not fail.
+
+`make signoff` builds the flow to GDS, runs `signoff run
+signoff/rasterizer.toml -j 4`, and then runs each of these checks on the final
+design (`6_final.v`, `6_final.odb` and the parasitics that the sign-off run
+extracted), unless a check's variable names another input. Every step runs
+even where an earlier one failed, a line for each step ends the output, and
+the target fails if any step failed. It takes hours, so it runs outside CI.
