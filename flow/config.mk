@@ -82,12 +82,11 @@ $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_ga
                                   $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/post_cts.tcl
 
 # Routing
-# Global routing keeps the platform's layer adjustment (0.2 on met1 to met4). The flow's own antenna repair is
-# replaced by the post-route hook's, which repairs with a ratio margin of 30% because the SRAM pins' antenna data
-# is an estimate (the run-time LEF copy gives each input 0.06 um2 of gate).
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/placement_padding.tcl
+# The flow's own antenna repair is replaced by the post-route hook's, which repairs with a ratio margin of 30%
+# because the SRAM pins' antenna data is an estimate (the run-time LEF copy gives each input 0.06 um2 of gate).
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/placement_padding.tcl
 
-$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/antennas.tcl
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/antennas.tcl

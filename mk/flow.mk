@@ -78,3 +78,15 @@ floorplan-check:
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
+
+# ECO on the routed design, against the parasitics that the sign-off run extracted; results in the eco variant,
+# which signoff/rasterizer.toml names once an ECO has been run
+ECO_SPEF_DIR ?= build/signoff/rasterizer/parasitics
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/eco
+
+.PHONY: eco
+eco: flow-kit
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report gds

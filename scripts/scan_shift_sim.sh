@@ -15,6 +15,19 @@ for file in "$design" "$chains"; do
 done
 mkdir -p "$work"
 
+# Longest chain against the plan's 1,000 flops, open while its key stands in the pending list
+limit=${SCAN_CHAIN_LIMIT:-1000}
+pending=${SCAN_PENDING:-signoff/pending}
+longest=$(awk '!/^#/ && NF >= 3 && $3 > max {max = $3} END {print max + 0}' "$chains")
+if (( longest > limit )); then
+  if grep -q '^scan_chain_length[[:space:]]' "$pending" 2>/dev/null; then
+    echo "OPEN  longest chain $longest flops against $limit (scan_chain_length is pending)"
+  else
+    echo "SCAN FAIL: longest chain $longest flops against $limit"
+    exit 1
+  fi
+fi
+
 # A database is written out as a netlist first
 netlist=$design
 if [[ $design == *.odb ]]; then
