@@ -45,7 +45,18 @@ foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
   $gate swapMaster $gate_master
-  set groups [sink_groups $sinks $clone_limit $clone_reach]
+
+  # SRAM clock pins stay behind the RTL's own gate, with a leaf of their own. Behind a copy, sign-off's comparison
+  # with the RTL cannot match the SRAM's clock (run route-3).
+  set macro_pins [lmap iterm $sinks {if {![[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
+  set flop_pins [lmap iterm $sinks {if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
+  set groups {}
+  if {[llength $flop_pins]} {
+    set groups [sink_groups $flop_pins $clone_limit $clone_reach]
+  }
+  if {[llength $macro_pins]} {
+    set groups [linsert $groups 0 $macro_pins]
+  }
 
   set index 0
   foreach group $groups {

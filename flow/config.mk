@@ -82,11 +82,10 @@ $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_ga
                                   $(FLOW_DIR)/clock_trunk.tcl $(FLOW_DIR)/post_cts.tcl
 
 # Routing
-# The flow's own antenna repair is replaced by the post-route hook's, which repairs with a ratio margin of 30%
-# because the SRAM pins' antenna data is an estimate (the run-time LEF copy gives each input 0.06 um2 of gate).
-export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route_setup.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antennas.tcl
-export PRE_DETAIL_ROUTE_TCL         = $(FLOW_DIR)/placement_padding.tcl
+# Antennas are repaired by the flow after global routing and again after detailed routing. A 30% ratio margin
+# after global routing put 3,315 diodes in and stopped incremental routing on congestion (GRT-0232, run route-3).
+# The run-time SRAM LEF gives each input pin 0.06 um2 of gate, so nets into the SRAMs are repaired too.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
 
-$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route_setup.tcl $(FLOW_DIR)/antennas.tcl
+$(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route_setup.tcl

@@ -59,3 +59,52 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode at 0"
+
+# Inputs that the interface names but the block does not read, and responses that are always OKAY
+[[allow]]
+what = "unread_input"
+names = ["seg_data[114]", "seg_data[115]", "seg_data[116]", "seg_data[117]", "seg_data[118]", "seg_data[119]",
+         "seg_data[120]", "seg_data[121]", "seg_data[122]", "seg_data[123]", "seg_data[124]", "seg_data[125]",
+         "seg_data[126]", "seg_data[127]"]
+reason = "bits 127:114 of the segment word are reserved and ignored (interface, Segment word)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite address bits 1:0 are ignored, since every register is a word (interface, AXI4-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[*]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every writable bit of the register map lies in bits 1:0, so only byte strobe 0 and write data bits 1:0 are read (interface, Register map)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "both AXI4-Lite responses are always OKAY (interface, AXI4-Lite)"
+
+# Resets
+# Each raw reset is synchronized by its own two-stage chain. The port handshake flops alone are also cleared
+# by the raw reset, so that the ports stop at once, and are held clear by the synchronized reset, so their D
+# input is 0 when the raw reset is released (specification, Resets; design review R2).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+to = ["u_core_reset.stages", "u_axi_reset.stages"]
+modes = ["func"]
+reason = "two-stage reset synchronizers, asserted asynchronously and released on the clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_segment_input.seg_ready", "u_coverage_output.cov_valid"]
+modes = ["func"]
+reason = "port handshake flops cleared at once by rst_n and held clear by the synchronized core reset until after its release, so D is 0 at the asynchronous release"
+
+[[crossing]]
+scheme = "other"
+from = ["aresetn"]
+to = ["u_axi_registers.s_axi_arready", "u_axi_registers.s_axi_awready", "u_axi_registers.s_axi_bvalid",
+      "u_axi_registers.s_axi_rvalid"]
+modes = ["func"]
+reason = "AXI handshake flops cleared at once by aresetn and held clear by the synchronized AXI reset until after its release, so D is 0 at the asynchronous release"
