@@ -92,7 +92,7 @@ module lane_crossbar
     logic             lane_gated_clk;
     logic             lane_enable;
     logic [DEPTH-1:0] slot_valid;
-    contribution_t    slot_entry [DEPTH];
+    contribution_t [DEPTH-1:0] slot_entry;
     logic [PAIRS-1:0] slot_age;
     logic [DEPTH-1:0] free_slot;
     logic [DEPTH-1:0] enqueue;

@@ -89,7 +89,7 @@ module resolve (
   // Cover stage
   logic               cover_rule;
   logic signed [19:0] running_cover;
-  logic signed [19:0] column_cover [4];
+  logic [3:0][19:0]   column_cover;
   logic signed [21:0] column_offset [4];
   logic [21:0]        coverage_high [4];
 
