@@ -216,6 +216,10 @@ def case_hits():
             case.segment(x, low + 1 / 8, x, low, tag=2, last=last)
         else:
             case.segment(x, low, x + 1 / 16, low + 1 / 8, tag=2, last=last)
+    # Columns 8 and 40 share bank 0 and differ only in x bit 5. Walker 0 wins the bank twice as often, so it
+    # climbs from row 0 until it meets walker 1, which starts at row 10 with entries queued behind its head.
+    case.segment(8.5, 0, 8.5, 32, tag=3)
+    case.segment(40.5, 10, 40.5, 32, tag=3, last=1)
     return case
 
 
