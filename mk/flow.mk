@@ -90,3 +90,16 @@ eco: flow-kit
 	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report gds
+
+# Hand-off views of the routed block: GDS, abstract LEF, a Liberty timing model for each corner, netlist, SPEF
+# and the mode SDCs. Each timing model is written in a session of its own, because with both corners loaded the
+# fast model takes the slow corner's delays.
+VIEWS := build/views
+
+.PHONY: views
+views: finish
+	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+	   $(FLOW_RESULTS)/rasterizer.lef $(FLOW_RESULTS)/rasterizer_slow.lib $(FLOW_RESULTS)/rasterizer_fast.lib \
+	   constraints/func.sdc constraints/shift.sdc $(VIEWS)/

@@ -12,3 +12,7 @@ cts-2,flow_clock_trunk.rst,4 clock tree,-3.41,-740.4,,,,,,comb trunk; gate copie
 cts-3,flow_clock_trunk.rst,4 clock tree,-0.05,-0.16,0.02,,,,,comb trunk; a clkbuf_16 behind each gate copy; repair_design on the enables; insertion 4.63 ns; skew 0.30 ns; 6 clock pins over 150 ps
 cts-4,flow_clock_trunk.rst,4 clock tree,-0.13,-0.20,0.04,,,,,a feed buffer for each of six taps; insertion 4.49 ns; skew 0.30 ns; 4203 padding buffers
 cts-5,flow_clock_trunk.rst,4 clock tree,-0.08,-0.18,0.04,,,,,cts-4 with each tap padded first; balance target 4.60 ns against 4.35; dropped
+route-1,flow_routing.rst,5_1 global route (stopped),,,,,,,,cts-1 tree; stopped in hold repair at global route once the cts-3 tree was ready
+logic-1,rtl_freeze.rst,signoff logic checks on cts-4,,,,,,,,structure: 51 unread inputs and 4 constant outputs unlisted; crossings: 10 reset crossings unlisted; rtl: 706 registers not proved and 8 SRAM clock pins behind gate copies
+route-2,flow_routing.rst,5_1 global route (failed),,,,58,,,,cts-4 tree; GRT-0116 with six gcells over by one track in bank 0's channel at the platform's 20% layer adjustment
+route-3,flow_routing.rst,5_1 global route (failed),-0.133,,0.051,0,,,,15% adjustment on met2 to met4; antenna repair with a 30% ratio margin inserted 3315 diodes and stopped on congestion (GRT-0232)
