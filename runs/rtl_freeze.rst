@@ -8,8 +8,8 @@ of the run that shows it.
 Changes called for by the first full pass
 -----------------------------------------
 
-The first full pass (runs cts-2 to route-4) called for one RTL change. The
-sign-off comparison of the netlist with the RTL pairs registers by name, and
+The sign-off logic checks on the cts-4 database (run logic-1) called for one
+RTL change. The sign-off comparison of the netlist with the RTL pairs registers by name, and
 synthesis had merged the words of two unpacked arrays, so that the netlist's
 ``slot_entry[1]`` held entries 4 to 7 of the RTL's. Both arrays are now packed:
 
@@ -50,8 +50,9 @@ State at the freeze
    * - coverage
      - lines 99.8% (1,081 of 1,083), branches 99.6% (522 of 524)
    * - mutants
-     - both bars pass, one survivor (27, bit 5 of the second pixel in
-       crossbar lane 1)
+     - 30 of 30 and 20 of 20 caught, after survivor 27 (x bit 5 of the
+       second pixel in crossbar lane 1 stuck at 0) got a directed case at
+       commit 11bdfdf
    * - size
      - 109,600 cells after synthesis, within 1.5 times the locked 74,000
 
