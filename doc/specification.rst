@@ -518,6 +518,19 @@ wrapper, with ``scan_en`` on their test enable, so every gate passes the clock
 in shift. Each walker, lane queue, accumulator buffer pipeline, resolve stage,
 setup stage, window slot, backdrop row and register bank has its own gate.
 
+The tree is built in three parts. First, every gate is copied next to its
+loads, once for each group of at most 24 flops within 200 um, and each copy
+drives its group through a ``clkbuf_16`` leaf, so that a gate's clock pin
+sits one leaf ahead of its flops wherever they are placed. The RTL's 121
+gates become about 1,150 ``sdlclkp_4``, and the SRAM clock pins stay behind
+the RTL's own gates. Second, ``clk`` gets a trunk of its own: a root buffer
+at the middle of the strip just above the SRAM row, six feed buffers beside
+it, and one wire from each feed to a tap at the middle of each sixth of the
+core. The tree builder then works below the taps only. Third, every gate and
+every ungated leaf is padded with clock buffers up to the latest mean
+arrival, and ``aclk`` is padded to the same target. The record of runs cts-2
+to cts-5 gives the trials behind these choices.
+
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock, every flop is a scan flop, and the 11,215 flops form eight
 chains, each within one clock domain. Chains 0 to 6 hold the 11,155 flops on
