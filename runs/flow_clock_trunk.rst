@@ -173,3 +173,14 @@ far tap 0.69 to 0.72 ns. A repeater half way along each far feed, and one
 stage fewer below the taps, are the next things to try. The figures use
 placement parasitics and the SRAM's typical-only Liberty at every corner, so
 the SRAM pins' arrivals are estimates.
+
+Padding with delay cells (run cts-6)
+------------------------------------
+
+The padding cells crowd the densest parts of the logic band, where a 50 um
+bin can hold 600 to 880 um2 of clock cells (run route-4). In cts-6 each chain
+first took ``clkdlybuf4s50_1`` delay cells (0.75 ns at ss for 10 um2) for
+nine tenths of its gap and then ``clkbuf_4`` for the rest. That left 3,684
+padding cells against 4,203, because most gaps are under 1 ns, where the delay
+cell is too coarse, and setup at placement moved from -0.13 to -0.09 ns. The
+change was not kept.

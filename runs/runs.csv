@@ -16,3 +16,4 @@ route-1,flow_routing.rst,5_1 global route (stopped),,,,,,,,cts-1 tree; stopped i
 logic-1,rtl_freeze.rst,signoff logic checks on cts-4,,,,,,,,structure: 51 unread inputs and 4 constant outputs unlisted; crossings: 10 reset crossings unlisted; rtl: 706 registers not proved and 8 SRAM clock pins behind gate copies
 route-2,flow_routing.rst,5_1 global route (failed),,,,58,,,,cts-4 tree; GRT-0116 with six gcells over by one track in bank 0's channel at the platform's 20% layer adjustment
 route-3,flow_routing.rst,5_1 global route (failed),-0.133,,0.051,0,,,,15% adjustment on met2 to met4; antenna repair with a 30% ratio margin inserted 3315 diodes and stopped on congestion (GRT-0232)
+cts-6,flow_clock_trunk.rst,4 clock tree,-0.09,,0.04,,,,,cts-4 with clkdlybuf4s50 delay cells for most of each padding chain; 3684 padding cells against 4203; dropped
