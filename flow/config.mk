@@ -87,5 +87,9 @@ $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_ga
 # The run-time SRAM LEF gives each input pin 0.06 um2 of gate, so nets into the SRAMs are repaired too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
+# Detailed routing stops after 8 iterations in this first pass. In run route-4 it went from 110,058 violations to
+# 2,028 in ten iterations, and half of them lay in bank 0's channel, where placed cells fill up to 98% of a
+# 50 um bin. The remaining violations are left to sign-off's routing and drc checks until the channels get room.
+export DETAILED_ROUTE_END_ITERATION = 8
 
 $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route_setup.tcl
