@@ -91,5 +91,8 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
 # 2,028 in ten iterations, and half of them lay in bank 0's channel, where placed cells fill up to 98% of a
 # 50 um bin. The remaining violations are left to sign-off's routing and drc checks until the channels get room.
 export DETAILED_ROUTE_END_ITERATION = 8
+# Each round of antenna repair after detailed routing runs the router again on a layout that still has
+# violations, so the first pass keeps the repair after global routing only.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/global_route_setup.tcl
