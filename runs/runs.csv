@@ -17,3 +17,6 @@ logic-1,rtl_freeze.rst,signoff logic checks on cts-4,,,,,,,,structure: 51 unread
 route-2,flow_routing.rst,5_1 global route (failed),,,,58,,,,cts-4 tree; GRT-0116 with six gcells over by one track in bank 0's channel at the platform's 20% layer adjustment
 route-3,flow_routing.rst,5_1 global route (failed),-0.133,,0.051,0,,,,15% adjustment on met2 to met4; antenna repair with a 30% ratio margin inserted 3315 diodes and stopped on congestion (GRT-0232)
 cts-6,flow_clock_trunk.rst,4 clock tree,-0.09,,0.04,,,,,cts-4 with clkdlybuf4s50 delay cells for most of each padding chain; 3684 padding cells against 4203; dropped
+place-9,flow_frozen_placement.rst,3_3 global placement,,,,44026,,,,frozen RTL with the plan's settings; routability inflation +221%; HPWL 8.74 m against 3.87 m (place-8); global route overflowed on every layer
+place-10,flow_frozen_placement.rst,3_3 global placement,,,,,,,,frozen RTL without routability-driven placement; HPWL 3.35 m; judged at global placement only
+place-11,flow_frozen_placement.rst,3_3 global placement,,,,,,,,frozen RTL with routability inflation bounded at 1.5; inflation +24.8%; HPWL 3.89 m; judged at global placement only
