@@ -13,34 +13,38 @@ accumulate while the previous one resolves. The block is one flat level,
 
 ![placed layout, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel](runs/placement.png)
 
-**Status: not signed off.** The full design is placed on its floorplan with
-its scan chains stitched and timing met at the slow corner before the clock
-tree. A first clock tree has been built and misses its insertion and skew
-targets. Routing, GDS and the whole sign-off come next. Open items stand in
-`signoff/pending`.
+**Status: not signed off.** The RTL is frozen (commit f87c85e, record
+`runs/rtl_freeze.rst`). The trial netlist is placed, has its clock tree with
+a trunk of its own, and is globally routed with no overflow; its first
+detailed routing leaves violations in the bank channels, where the placed
+cells are densest. Open items stand in `signoff/pending`.
 
 ## Targets
 
-Figures name the run that made them. Runs are recorded in `runs/`. Timing at
-placement uses ideal clocks and the placer's parasitic estimate, and every
-figure that involves the SRAMs rests on their typical-only Liberty, so it is an
-estimate.
+Figures name the run that made them. Runs are recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.026 ns, TNS 0 at placement | place-8, 0f14a87 |
-| hold at ff | 0.05 ns uncertainty | WNS +0.050 ns at placement | place-8, 0f14a87 |
-| walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, d013fcc |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.72 ns, TNS -4.22 ns at global route, after 3,126 antenna diodes | route-4, c97df9d |
+| hold at ff | 0.05 ns uncertainty | WNS +0.045 ns at global route | route-4, c97df9d |
+| walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
+| line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
 | standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
 | utilization | 45% | 50.6% (open) | place-8, 0f14a87 |
 | aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-8, 0f14a87 |
-| clock insertion delay at ss | at most 3.5 ns | 8.26 ns (open) | cts-1, a2002b6 |
-| clock skew | at most 0.6 ns | 4.43 ns at ss (open) | cts-1, a2002b6 |
+| clock insertion delay at ss | at most 3.5 ns | 4.49 ns (open) | cts-4, a23d655 |
+| clock skew, registers and SRAMs | at most 0.6 ns | 0.30 ns at ss, 0.21 typical, 0.18 ff | cts-4, a23d655 |
+| `clk` and `aclk` mean latency | within 0.6 ns | 0.13 ns apart at ss | cts-4, a23d655 |
+| clock pin slew at typical | at most 150 ps | 6 pins over, worst 194 ps (open) | cts-4, a23d655 |
 | scan chains | eight, each in one domain, under about 1,000 flops | eight, longest 1,594 (open) | place-8, 0f14a87 |
-| routing layers | signals met1 to met4, grid met4 and met5 | set in the flow | not routed yet |
-| static IR drop | 3% per rail | not measured yet | not routed yet |
+| routing | no overflow, no violation | no overflow; detailed routing not finished | route-4, c97df9d |
+| static IR drop | 3% per rail | not measured yet | |
 | port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
+
+Clock figures come from placement parasitics and global-route figures from
+the router's estimate, and those that involve the SRAMs rest on their
+typical-only Liberty, so they are estimates.
 
 ## Documents
 
@@ -65,14 +69,20 @@ The test command, which CI runs (`.ci/run`):
     make test
 
 It runs the reference model's tests, `signoff run signoff/rasterizer.toml
---only lock,design,bench`, the flow through global placement with its
+--only lock,design,bench,coverage,mutants`, the flow through global placement with its
 constraint, macro and supply checks, `signoff run --early` on the placed
 database, and the floorplan and scan check.
 
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
-`make floorplan`, `make place`, `make cts`, `make route`, `make finish` and
-`make mutants`.
+`make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
+`make eco` (setup and hold repair on the routed design against the sign-off
+run's parasitics), `make views` (GDS, abstract LEF, a Liberty model for each
+corner, netlist, SPEF and SDCs in `build/views`) and `make mutants`. The flow
+reads a mirror of `rtl/`, `flow/` and `constraints/` under `build/flow/src`
+in which only files whose content changed get new dates, so a fresh checkout
+does not run finished stages again. Settings in `flow/config.mk` are not
+tracked that way: after changing one, remove the results of its stage.
 
 The project's own checks cover what the sign-off command does not measure.
 `make xcheck` (four-state simulation after reset) and `make reset-domains`
