@@ -20,6 +20,7 @@ export FLOW_SDC      = $(FLOW_DIR)/rasterizer.sdc
 # SRAM views: run-time copies, made by mk/flow.mk
 export ADDITIONAL_LEFS = $(KIT_COPIES)/$(SRAM).lef
 export ADDITIONAL_LIBS = $(KIT_COPIES)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds
 
 # Corners for timing and repair
 export CORNERS        = slow fast
