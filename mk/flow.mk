@@ -103,3 +103,8 @@ views: finish
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
 	   $(FLOW_RESULTS)/rasterizer.lef $(FLOW_RESULTS)/rasterizer_slow.lib $(FLOW_RESULTS)/rasterizer_fast.lib \
 	   constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+
+# The README's layout picture: the flow's final routing image, scaled down with ImageMagick
+.PHONY: layout-picture
+layout-picture:
+	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 1600x -strip -colors 128 runs/layout.png

@@ -70,3 +70,63 @@ violations and took six rounds::
 
 The 3,126 diodes cost setup: the stage ended at -0.72 ns WNS and -4.22 ns
 TNS on 32 endpoints, with global-route parasitics.
+
+Detailed routing of route-4 did not converge in the time left: it went from
+110,058 violations to 2,028 in ten iterations of 5 to 17 minutes each, and
+half of what was left lay in the channel of bank 0 (x = 700 to 900 um,
+y = 200 to 500 um), with the rest in the channels of banks 2 and 3 and at
+the SRAMs' met4 pins::
+
+    [INFO DRT-0199]   Number of violations = 110058.
+    [INFO DRT-0199]   Number of violations = 79535.
+    [INFO DRT-0199]   Number of violations = 74659.
+    [INFO DRT-0199]   Number of violations = 19916.
+    ...
+    [INFO DRT-0199]   Number of violations = 2028.
+
+Placed cells fill up to 98% of a 50 um bin in those channels. In the bins
+over 80%, the accumulator banks hold 21,500 um2 of cells, the walker dispatch
+4,400 um2, the gate copies and their leaves 2,900 um2 and the padding chains
+1,300 um2. The run was stopped, and run route-4b repeated it from the same
+global route with detailed routing capped at 8 iterations and no antenna
+repair after it, so that the first pass reaches GDS with its violations
+known.
+
+route-4b
+--------
+
+route-4b is the first routed GDS of the full design: RTL of commit c97df9d
+(before the freeze), placement of place-8, the cts-4 tree with the SRAM
+clock pins behind their own gates, global routing of route-4, and the flow
+settings of commit c4e4cf4. The final GDS needed the SRAM's GDS from the
+kit (``ADDITIONAL_GDS``), without which the merge stopped on an empty SRAM
+cell.
+
+.. list-table:: route-4b, the flow's final report (extracted parasitics, flow SDC)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - router violations after 8 iterations
+     - 2,446 (1,284 met1 shorts and spacing, 692 met4 spacing, overlap
+       and shorts, 372 met2, 94 met3, 4 cuts)
+   * - antenna violations
+     - 294 nets, 343 pins
+   * - setup at ss
+     - WNS -0.866 ns, TNS -14.85 ns, 83 endpoints
+   * - hold at ff
+     - WNS -0.018 ns, 3 endpoints
+   * - slew and capacitance
+     - 1,010 slew and 5 capacitance violations (worst slew 0.98 ns over)
+   * - wire length, vias
+     - 5.18 m, 866,275
+   * - standard cells, utilization
+     - 126,270 cells of 940,925 um2 without fill, decap and taps; 52.6%
+       with taps and SRAMs (``make floorplan-check``)
+   * - die
+     - 5,149.70 x 1,240 um, aspect 4.15
+
+The project's own checks on this design pass: the four-state simulation of
+``6_final.v``, the reset-domain script, the scan shift through all eight
+chains of ``6_final.odb``, and the floorplan check with placed cells,
+utilization and chain length open.

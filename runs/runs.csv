@@ -20,3 +20,5 @@ cts-6,flow_clock_trunk.rst,4 clock tree,-0.09,,0.04,,,,,cts-4 with clkdlybuf4s50
 place-9,flow_frozen_placement.rst,3_3 global placement,,,,44026,,,,frozen RTL with the plan's settings; routability inflation +221%; HPWL 8.74 m against 3.87 m (place-8); global route overflowed on every layer
 place-10,flow_frozen_placement.rst,3_3 global placement,,,,,,,,frozen RTL without routability-driven placement; HPWL 3.35 m; judged at global placement only
 place-11,flow_frozen_placement.rst,3_3 global placement,,,,,,,,frozen RTL with routability inflation bounded at 1.5; inflation +24.8%; HPWL 3.89 m; judged at global placement only
+route-4,flow_routing.rst,5_2 detailed route (stopped),-0.72,-4.22,0.045,0,2028,,,cts-4 tree with SRAM pins behind their own gates; 3126 diodes; detailed routing at 2028 violations after ten iterations; stopped
+route-4b,flow_routing.rst,6 final,-0.866,-14.85,-0.018,0,2446,940925,52.6,route-4 with detailed routing capped at 8 iterations; first routed GDS; 294 antenna nets

@@ -11,13 +11,14 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![placed layout, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel](runs/placement.png)
+![routed layout of run route-4b, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel; white crosses are router violations](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen (commit f87c85e, record
-`runs/rtl_freeze.rst`). The trial netlist is placed, has its clock tree with
-a trunk of its own, and is globally routed with no overflow; its first
-detailed routing leaves violations in the bank channels, where the placed
-cells are densest. Open items stand in `signoff/pending`.
+`runs/rtl_freeze.rst`). The trial netlist, one commit before the freeze, is
+routed to GDS (run route-4b) with its clock trunk, no global-route overflow
+and detailed routing capped at 8 iterations, which leaves 2,446 router
+violations in the bank channels, where placed cells are densest. Open items
+stand in `signoff/pending`.
 
 ## Targets
 
@@ -25,25 +26,24 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.72 ns, TNS -4.22 ns at global route, after 3,126 antenna diodes | route-4, c97df9d |
-| hold at ff | 0.05 ns uncertainty | WNS +0.045 ns at global route | route-4, c97df9d |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.866 ns, TNS -14.85 ns, 83 endpoints (flow's final report) | route-4b, c4e4cf4 |
+| hold at ff | 0.05 ns uncertainty | WNS -0.018 ns, 3 endpoints (flow's final report) | route-4b, c4e4cf4 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
 | standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
-| utilization | 45% | 50.6% (open) | place-8, 0f14a87 |
+| utilization | 45% | 50.6% placed, 52.6% routed (open) | place-8, route-4b |
 | aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-8, 0f14a87 |
 | clock insertion delay at ss | at most 3.5 ns | 4.49 ns (open) | cts-4, a23d655 |
 | clock skew, registers and SRAMs | at most 0.6 ns | 0.30 ns at ss, 0.21 typical, 0.18 ff | cts-4, a23d655 |
 | `clk` and `aclk` mean latency | within 0.6 ns | 0.13 ns apart at ss | cts-4, a23d655 |
 | clock pin slew at typical | at most 150 ps | 6 pins over, worst 194 ps (open) | cts-4, a23d655 |
 | scan chains | eight, each in one domain, under about 1,000 flops | eight, longest 1,594 (open) | place-8, 0f14a87 |
-| routing | no overflow, no violation | no overflow; detailed routing not finished | route-4, c97df9d |
+| routing | no overflow, no violation | no overflow; 2,446 router violations and 294 antenna nets after 8 iterations (open) | route-4b, c4e4cf4 |
 | static IR drop | 3% per rail | not measured yet | |
 | port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
 
-Clock figures come from placement parasitics and global-route figures from
-the router's estimate, and those that involve the SRAMs rest on their
+Clock figures come from placement parasitics, and those that involve the SRAMs rest on their
 typical-only Liberty, so they are estimates.
 
 ## Documents
@@ -58,7 +58,7 @@ typical-only Liberty, so they are estimates.
 
 The project needs the tools installed on the `chip` machine: Verilator, Yosys
 with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), SymbiYosys
-with Z3, KLayout, Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`. The
+with Z3, KLayout, ImageMagick (`make layout-picture`), Python 3 with pytest, and the sky130A kit in `$PDK_ROOT`. The
 sign-off is the machine's `signoff` command; only its `SIGNOFF PASS` counts as
 signed off.
 
