@@ -17,8 +17,9 @@ accumulate while the previous one resolves. The block is one flat level,
 `runs/rtl_freeze.rst`). The trial netlist, one commit before the freeze, is
 routed to GDS (run route-4b) with its clock trunk, no global-route overflow
 and detailed routing capped at 8 iterations, which leaves 2,446 router
-violations in the bank channels, where placed cells are densest. Open items
-stand in `signoff/pending`.
+violations in the bank channels, where placed cells are densest. The whole
+sign-off has judged it (run signoff-1), and every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
@@ -26,24 +27,26 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.866 ns, TNS -14.85 ns, 83 endpoints (flow's final report) | route-4b, c4e4cf4 |
-| hold at ff | 0.05 ns uncertainty | WNS -0.018 ns, 3 endpoints (flow's final report) | route-4b, c4e4cf4 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -1.03 ns, 87 of 24,000 endpoints (open) | signoff-1 on route-4b |
+| hold at ff | 0.05 ns uncertainty | WNS -0.025 ns, 3 endpoints (open) | signoff-1 on route-4b |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
 | standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
 | utilization | 45% | 50.6% placed, 52.6% routed (open) | place-8, route-4b |
 | aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-8, 0f14a87 |
-| clock insertion delay at ss | at most 3.5 ns | 4.49 ns (open) | cts-4, a23d655 |
-| clock skew, registers and SRAMs | at most 0.6 ns | 0.30 ns at ss, 0.21 typical, 0.18 ff | cts-4, a23d655 |
+| clock insertion delay at ss | at most 3.5 ns | 4.70 ns extracted (open) | signoff-1 on route-4b |
+| clock skew, registers and SRAMs | at most 0.6 ns | 0.674 ns at ss (open), 0.21 typical, 0.28 ff, extracted | signoff-1 on route-4b |
 | `clk` and `aclk` mean latency | within 0.6 ns | 0.13 ns apart at ss | cts-4, a23d655 |
-| clock pin slew at typical | at most 150 ps | 6 pins over, worst 194 ps (open) | cts-4, a23d655 |
+| clock pin slew at typical | at most 150 ps | 5 register pins over, worst 158.7 ps (open) | signoff-1 on route-4b |
 | scan chains | eight, each in one domain, under about 1,000 flops | eight, longest 1,594 (open) | place-8, 0f14a87 |
-| routing | no overflow, no violation | no overflow; 2,446 router violations and 294 antenna nets after 8 iterations (open) | route-4b, c4e4cf4 |
-| static IR drop | 3% per rail | not measured yet | |
+| routing | no overflow, no violation | no overflow; 2,446 router violations, 490 shorts and 294 antenna nets after 8 iterations (open) | signoff-1 on route-4b |
+| static IR drop | 3% per rail | 1.54% VDD, 1.56% VSS | signoff-1 on route-4b |
 | port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
 
-Clock figures come from placement parasitics, and those that involve the SRAMs rest on their
+Run signoff-1 is the whole `signoff run` on run route-4b (record
+`runs/signoff_route4b.rst`). Clock figures of run cts-4 come from placement
+parasitics. Figures that involve the SRAMs rest on their
 typical-only Liberty, so they are estimates.
 
 ## Documents
