@@ -3,8 +3,10 @@ First sign-off of the routed design (run signoff-1)
 
 ``signoff run signoff/rasterizer.toml -j 8 --record`` judged run route-4b,
 the first routed GDS of the full design, in both modes at every corner. It
-took DRC_MINUTES minutes on the machine's 15 cores. Each failing item stands in
-``signoff/pending`` with its figure and cause.
+took 35 minutes, of which the drc deck took the last 17, and its verdict was
+SIGNOFF FAIL, because the pending rows were written from its results. Each
+failing item now stands in ``signoff/pending`` with its figure and cause,
+and the run was repeated with them (run signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,11 @@ took DRC_MINUTES minutes on the machine's 15 cores. Each failing item stands in
      - routing: 2,446 router violations and 490 shorts; antenna: 294 nets
    * - decks
      -
-     - lvs: 67 shorts; drc not ended
+     - lvs: 67 shorts; drc: 997 markers in nine rules (m4.1 590, m1.2 211,
+       m2.2 94, m4.2 71, m1.7 12, m3.2 10, m1.1 5, ct.2 2, via.1a_b 2)
+   * - project
+     - lock, goals; ``--record`` wrote 14 figures to ``runs/signoff.csv``
+     -
    * - timing
      - corners, parasitics, sdc, constrained, exceptions
      - slack: setup -1.03 ns at ss (87 endpoints), hold -0.025 ns at ff

@@ -45,7 +45,8 @@ Figures name the run that made them. Runs are recorded in `runs/`.
 | port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
 
 Run signoff-1 is the whole `signoff run` on run route-4b (record
-`runs/signoff_route4b.rst`). Clock figures of run cts-4 come from placement
+`runs/signoff_route4b.rst`); `runs/signoff.csv` holds its main figures, as
+written by `signoff run --record`. Clock figures of run cts-4 come from placement
 parasitics. Figures that involve the SRAMs rest on their
 typical-only Liberty, so they are estimates.
 
