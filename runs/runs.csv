@@ -23,3 +23,4 @@ place-11,flow_frozen_placement.rst,3_3 global placement,,,,,,,,frozen RTL with r
 route-4,flow_routing.rst,5_2 detailed route (stopped),-0.72,-4.22,0.045,0,2028,,,cts-4 tree with SRAM pins behind their own gates; 3126 diodes; detailed routing at 2028 violations after ten iterations; stopped
 route-4b,flow_routing.rst,6 final,-0.866,-14.85,-0.018,0,2446,940925,52.6,route-4 with detailed routing capped at 8 iterations; first routed GDS; 294 antenna nets
 signoff-1,signoff_route4b.rst,signoff run on route-4b,-1.0325,,-0.02456,0,2446,940925,52.6,whole sign-off in both modes; fails routing lvs antenna slack electrical clocks rtl; IR drop 1.54% VDD 1.56% VSS; clock check skew 0.674 ns at ss
+signoff-2,signoff_route4b.rst,signoff run on route-4b,-1.0325,,-0.02456,0,2446,940925,52.6,signoff-1 repeated with its misses in the pending list; SIGNOFF OPEN; record passes against runs/signoff.csv

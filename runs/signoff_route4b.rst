@@ -78,3 +78,10 @@ Antenna diodes sit on 86 clock-tree pins.
 Not run here: the ECO stage, which would repair setup, hold and slew against
 these parasitics, and the hand-off views. Both wait for a routing of the
 frozen RTL without the iteration cap.
+
+Run signoff-2 repeated the whole run with the pending rows in place, in 35
+minutes, and ended::
+
+    SIGNOFF OPEN rasterizer (not signed off): 22 passed; open: rtl, routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Its record check passed against ``runs/signoff.csv`` (16 of 16 figures).

@@ -18,8 +18,8 @@ accumulate while the previous one resolves. The block is one flat level,
 routed to GDS (run route-4b) with its clock trunk, no global-route overflow
 and detailed routing capped at 8 iterations, which leaves 2,446 router
 violations in the bank channels, where placed cells are densest. The whole
-sign-off has judged it (run signoff-1), and every miss stands in
-`signoff/pending` with its figure and cause.
+sign-off has judged it (runs signoff-1 and signoff-2, SIGNOFF OPEN), and
+every miss stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
