@@ -80,3 +80,12 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_walker_rate"
 min = 0.6
+
+# Outline at the specification's 45% utilization, fixed at RTL freeze. The first routed design holds
+# 3.279 mm2 of standard cells, taps and SRAMs (940,925 + 61,673 + 2,276,308 um2); at 45% that needs a
+# 7.29 mm2 core, and with the 1,240 um height set by the neighbors' outlines and a 10 um to 12 um
+# core margin the die is 6,013 x 1,240 um (aspect 4.85). The bound leaves 0.6% for closure's growth.
+
+[[goal]]
+figure = "die_area_um2"
+max = 7500000
