@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviews that had no part in it and
 worked concrete cases through it. A second set of cases (S1 to S4) came from a
-later reading of the plan. Each finding below held for the plan, and the plan
+later reading of the plan, and a third (F1 to F9) from a review of the
+floorplan derived for 45% utilization. Each finding below held for the plan, and the plan
 and the specification were fixed as shown. The last column names the test or
 run that covers it.
 
@@ -156,3 +157,68 @@ run that covers it.
      - The interface allows a high time of 5.4 to 6.6 ns, and the SDC puts the
        falling edge of ``clk`` at 6.6 ns.
      - sign-off timing in ``func``
+   * - F1
+     - The channel count took the met4 straps every 27.14 um, but the grid
+       alternates supplies every 13.57 um and leaves met2 pads under every
+       strap, so 2.76 vertical tracks per um remain, not 3.2. The stated 270
+       wires would then need 245 um against a 220 um channel. The count also
+       took the shared crossbar request and read address twice and left out
+       16 read-control wires.
+     - moderate
+     - Recounted to 230 wires at 2.76 tracks per um, 167 um, or 209 um with the
+       quarter added, so 220 um stands with 11 um to spare.
+     - global and detailed routing of the 45% floorplan (runs route-5 and later)
+   * - F2
+     - Nothing stopped a die over the 7,500,000 um2 goal. At the 5:1 bound the
+       die would be 7,688,000 um2, and the margin at 4.85 is 2% of synthesized
+       area.
+     - moderate
+     - ``flow/floorplan.tcl`` stops on a die over 7,500,000 um2, and the
+       floorplan check holds the goal.
+     - ``make floorplan-check``, seen failing on a die widened to 6,100 um
+   * - F3
+     - Taps were held at the first layout's 61,673 um2, but taps grow with the
+       core, to about 78,000 um2, so the layout lands near 45.2%.
+     - minor
+     - None. The floorplan check holds the final layout to 44% to 46%, which
+       covers it (78,448 um2 of taps on run place-13).
+     - ``make floorplan-check`` on the final layout
+   * - F4
+     - The pin table left out ``addr1[8:7]`` on the gap side, 67 um above the
+       macro's bottom, and counted ten top-edge pins into the gap.
+     - minor
+     - The table and the gap count are corrected to 80 wires, 58 um.
+     - global and detailed routing of the 45% floorplan
+   * - F5
+     - The top edge at 0.8 um above a multiple of 6.9 um puts the pin centres
+       0.11 um off the met3 tracks.
+     - minor
+     - None. Every pin along the top edge was reached at that rule in run
+       route-4b, and routing of the new floorplan checks it again.
+     - detailed routing and the routing check of sign-off
+   * - F6
+     - "A tap at the middle of each sixth", taken at mid-height, would fall on
+       a macro.
+     - minor
+     - The specification places the taps in the band above the macros, 40 um
+       over their top edges.
+     - the clock trunk script, which places them there
+   * - F7
+     - The specification and ``flow/channels.tcl`` described different boxes
+       for a buffer's cells, and a box centred on the placer's median can leave
+       part of the read pins beside no cell.
+     - minor
+     - The text now follows the script. The box stays centred where the placer
+       left the cells, which follows the read loop's own pull.
+     - placed density of the channels (run place-13)
+   * - F8
+     - The 640 um west space was not derived.
+     - minor
+     - It is now given from the units that sit under the segment pins.
+     - none beyond the placement runs
+   * - F9
+     - The track count subtracted the SRAMs' met4 pins, which lie inside the
+       macro outline.
+     - minor
+     - Dropped from the count.
+     - none

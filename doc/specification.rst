@@ -412,7 +412,7 @@ Floorplan
 
 The block is a strip between the path flattener to the north and the
 compositor to the south. Its height is 1,240 um, and its length follows from
-the area.
+the area at 45% utilization on the final layout.
 
 .. list-table:: Core and die
    :header-rows: 1
@@ -420,54 +420,107 @@ the area.
    * - quantity
      - value
      - derivation
-   * - cells and taps, planned
-     - 530,000 um2
-     - the plan's first estimate, growth included
+   * - synthesized cells
+     - 680,908 um2
+     - the netlist as read by the floorplan, before scan
+   * - growth to the final layout
+     - 1.382
+     - run route-4b: 680,908 um2 synthesized, 940,925 um2 routed
+   * - taps
+     - 61,673 um2
+     - run route-4b
+   * - cells and taps, final
+     - 1,002,598 um2
+     - synthesized cells times growth, plus taps
    * - eight SRAMs
      - 2,276,308 um2
      - 416.54 x 683.10 um each, rotated
    * - core
-     - 6,236,240 um2
+     - 7,286,457 um2
      - (cells and taps + SRAMs) / 0.45
    * - core height
      - 1,215.84 um
      - 447 rows of 2.72 um inside the 1,240 um strip
    * - core width
-     - 5,129.46 um
+     - 5,993.34 um
      - core area / core height, in whole sites
    * - die
-     - 5,149.70 x 1,240 um
-     - aspect ratio 4.15, inside 4:1 to 5:1
+     - 6,013.58 x 1,240 um
+     - 7,456,839 um2, aspect ratio 4.85
 
 The script ``flow/floorplan.tcl`` makes this derivation, prints it and stops
-if the aspect ratio falls outside 4:1 to 5:1. The placed design is larger than
-planned (878,225 um2 of cells and taps, run place-5), so utilization on this
-core is 50.6% at placement. A core sized from the placed area plus 8% growth
-(5,914.68 x 1,240 um, aspect 4.77) lost 2.5 ns of setup slack at placement
-(run place-6), so the planned core stands until the cell area comes down, and
-utilization is an open item.
+if the aspect ratio falls outside 4:1 to 5:1. The growth factor covers scan,
+taps, the clock tree, repair and routing as they came out on the first routed
+layout, whose core was sized from the plan's estimate and ended at 52.6%.
 
 The eight macros stand in one row along the south side, rotated so that each
-is 416.54 um wide and 683.10 um tall. The row starts 280 um from the west edge,
-which leaves room for the AXI registers, the reset synchronizers and the scan
-control. Each bank's two macros face each other across a 170 um channel with
-their read ports (``dout1``), buffer 0 west of the channel in R270 and buffer 1
-east of it in MYR90. Their write ports face outward into 50 um gaps between
-banks. The bottoms of the macros lie 31.3 um above the core edge, so the rows
-below them get taps and the pins along the bottom can be reached, and the top
-edges lie 0.8 um above a multiple of 6.9 um, where the router reaches the pins
-along them. East of the last bank, about 697 um of the core is free of
-macros.
+is 416.54 um wide and 683.10 um tall. Each bank's two macros face each other
+across a channel with their read ports, buffer 0 west of the channel in R270
+and buffer 1 east of it in MYR90. Their write ports face outward into the gaps
+between banks. Rotated, the macro's pins fall on its sides as follows.
+
+.. list-table:: SRAM pins by side, rotated
+   :header-rows: 1
+
+   * - side
+     - pins
+   * - channel
+     - ``dout1`` (32, over 387 um of the side), ``clk1``, two ``addr1`` bits
+   * - gap
+     - ``din0`` (32, over 180 um), ``dout0`` (32, not read), ``wmask0``,
+       two ``addr0`` bits, ``addr1[8:7]``
+   * - top
+     - seven ``addr0`` bits, ``clk0``, ``csb0``, ``web0``
+   * - bottom
+     - five ``addr1`` bits, ``csb1``
+
+The channel's width comes from what it must carry and from the cells placed
+in it, whichever needs more. Along a channel run the bank's crossbar request
+(about 45 wires) and resolve's read address (about 11), both shared by the two
+buffers, the read data of both buffers to resolve (64), the write data,
+address and mask that each buffer sends over the top of its macro to the far
+side (94 for the two), and the read controls that run down to the bottom edge
+and the gap (16). That is about 230 wires. Signals run vertically on met2
+(0.46 um pitch) and met4 (0.92 um pitch). The grid's met4 straps, every
+13.57 um with alternating supplies, and the met2 pads of their via stacks on
+each rail take about a seventh of met2 and a fifth of met4, which leaves 2.76
+vertical tracks per um. At half of them for through wires, the rest being
+left to the cells' own pins, 230 wires need 167 um. Each buffer places to
+about 14,000 um2 (run route-4b, bank 3's channel), or about 16,000 um2 after
+the tree and repair, which at a local density of 30% over the macro's 683 um
+height takes 78 um beside its macro, plus a 5 um halo, so the wires set the
+width. With a quarter added for clock and scan wires and for reaching the
+macro's met4 pins from the channel, the channel is 220 um wide. The gap
+between banks carries the write buses and the two upper read address bits of
+the two macros that face it, 80 wires, which need 58 um at the same track use,
+so the gap is 80 um.
+
+The rest of the length goes to the two ends. The row starts 640 um from the
+west edge, under the segment pins, where segment input and edge setup (about
+410,000 um2 after growth, the largest units) sit beside the AXI registers,
+reset synchronizers and scan control, next to the first bank. It ends 911 um
+short of the east edge. The east end is
+kept free of macros for resolve's output, the coverage output slice, and the
+eastmost 600 um of the south edge, where Revision B moves the coverage pins.
+The bottoms of the macros lie 31.3 um above the core edge, so the rows below
+them get taps and the pins along the bottom can be reached, and the top edges
+lie 0.8 um above a multiple of 6.9 um, where the router reaches the pins
+along them.
 
 Both accumulator buffers of a bank are placed in its channel, against the read
 pins of their macros, because the read, forward and add loop is the tightest
 path in the block. The global placer cannot take them as a fence, so
-``flow/channels.tcl`` moves them into the channel after global placement,
-keeping their order, and removes the placer's buffers on the nets that moved.
-The coverage output slice and its skid buffer are moved into the south-east
-corner the same way, beside the coverage pins, where Revision B moves the pins
-to the south edge without moving a flop. Edge setup, dispatch, the walkers and
-the crossbar fill the band north of the macros.
+``flow/channels.tcl`` moves them into the channel after global placement. It
+spreads each buffer's cells by rank across its half of the channel and over as
+much of the macro's height as a local density of 30% needs, centred where the
+placer left them, so they keep their order, and removes the placer's buffers
+on the nets that moved. The
+first routed layout only squeezed them into the channel, which filled a 25 um
+bin to 103% and stalled detailed routing there. The coverage output slice
+and its skid buffer are moved into the south-east corner the same way, beside
+the coverage pins, where Revision B moves the pins to the south edge without
+moving a flop. Edge setup, dispatch, the walkers and the crossbar fill the
+band north of the macros.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -489,8 +542,9 @@ the crossbar fill the band north of the macros.
      - the lower part, beside the output slice
 
 Pins are on met2 on the north edge and met3 on the west and east edges.
-Signals route on met1 to met4. The grid has met1 rails, met4 straps every
-27.14 um and met5 straps about every 13.5 um, fed at both ends. Rotated, each
+Signals route on met1 to met4. The grid has met1 rails, a met4 strap of
+each supply every 27.14 um (one every 13.57 um, alternating) and met5 straps
+about every 13.5 um, fed at both ends. Rotated, each
 SRAM shows its met4 ring as horizontal bars along its top and bottom edges, and
 a pair of met5 straps lies exactly over each pair of bars, which joins every
 macro to the grid. The static drop is held to 3% per rail with 4 mW in each
@@ -507,7 +561,9 @@ uncertainty is 0.36 ns and hold uncertainty 0.05 ns, and 0.15 ns is added both
 ways between ``clk`` and ``aclk`` for the skew between their pins. Every
 register and SRAM clock pin on ``clk`` hangs on one tree rooted at the ``clk``
 pin in the middle of the north edge, with insertion delay at most 3.5 ns at
-the slow corner and skew at most 0.6 ns at every corner. Skew is taken over
+the slow corner and skew at most 0.6 ns at every corner. Every pin of the tree
+is held to 0.45 ns of slew at the slow corner by the mode SDCs, and the leaves
+keep the register and SRAM clock pins within 150 ps at typical. Skew is taken over
 the register and SRAM clock pins, since a clock gate's own clock pin arrives
 ahead of its flops by its branch's latency. The ``aclk`` tree is
 balanced to the same mean latency within 0.6 ns. Port budgets count from the
@@ -522,22 +578,71 @@ The tree is built in three parts. First, every gate is copied next to its
 loads, once for each group of at most 24 flops within 200 um, and each copy
 drives its group through a ``clkbuf_16`` leaf, so that a gate's clock pin
 sits one leaf ahead of its flops wherever they are placed. The RTL's 121
-gates become about 1,150 ``sdlclkp_4``, and the SRAM clock pins stay behind
-the RTL's own gates. Second, ``clk`` gets a trunk of its own: a root buffer
-at the middle of the strip just above the SRAM row, six feed buffers beside
-it, and one wire from each feed to a tap at the middle of each sixth of the
-core. The tree builder then works below the taps only. Third, every gate and
-every ungated leaf is padded with clock buffers up to the latest mean
-arrival, and ``aclk`` is padded to the same target. The record of runs cts-2
-to cts-5 gives the trials behind these choices.
+gates become about 980 ``sdlclkp_4``. The SRAM clock pins stay behind the
+RTL's own gates, which stand above each macro's top corner on its channel
+side, and each of the two pins, at opposite corners of the macro, gets a
+``clkbuf_16`` beside the gate that drives its own wire to the pin. Second,
+``clk`` gets a trunk of its own. The port drives one buffer beside the pin,
+which drives the root at the middle of the strip, 40 um above the SRAM row.
+The root drives twelve feed buffers beside it, and each feed reaches its tap,
+at the middle of a twelfth of the core in the band above the macros, through
+repeaters that keep every trunk wire under 750 um. The tree builder then
+works below the taps only, with clusters of up to 16 gates within 150 um.
+Third, every gate and every ungated leaf is padded with clock buffers up to
+the latest arrival, and ``aclk`` is padded to the same target.
+
+The insertion delay follows from the slew limit at the slow corner. A
+``clkbuf_16`` takes about 0.2 ns unloaded and 0.45 ns with 700 um of wire,
+and no trunk wire can be much longer than that within the limit, so the far
+end of a 6 mm strip is several stages from its middle. The budget of the path
+to the far taps, with the delays of run cts-10 at the slow corner (placement
+parasitics):
+
+.. list-table:: Insertion delay to the far end of the strip
+   :header-rows: 1
+
+   * - stage
+     - cells and load
+     - delay, ns
+   * - port and port buffer
+     - ``clkbuf_16``, 475 um of wire to the root
+     - 0.40
+   * - root
+     - ``clkbuf_16``, twelve feeds beside it
+     - 0.40
+   * - feed and three repeaters
+     - four ``clkbuf_16``, 680 um of wire each
+     - 1.90
+   * - tap
+     - ``clkbuf_16``, eight builder buffers, 0.23 pF
+     - 0.70
+   * - builder levels
+     - two ``clkbuf_16``
+     - 0.85
+   * - gate copy
+     - ``sdlclkp_4``, its leaf
+     - 0.33
+   * - leaf
+     - ``clkbuf_16``, up to 24 flops
+     - 0.30
+   * - total
+     -
+     - 4.9
+
+The near taps switch at 1.5 to 1.9 ns and the far ones at 3.3 to 3.4 ns, and
+the register clock pins span 4.17 to 4.60 ns after the padding (run cts-10).
+The specification's 3.5 ns cannot be met by this structure. It would need
+the far taps reached in about 2 ns, which is two fewer trunk stages than the
+slew limit allows on 2.7 mm, and is an open item.
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
-25 MHz test clock, every flop is a scan flop, and the 11,215 flops form eight
-chains, each within one clock domain. Chains 0 to 6 hold the 11,155 flops on
-``clk``, 1,593 or 1,594 each, and chain 7 holds the 60 flops on ``aclk``.
-Because the ports fix the count at eight and chain 7 serves only ``aclk``, a
-chain holds up to 1,594 flops rather than the planned 1,000, and a full shift
-takes 1,594 test clock cycles (63.8 us). The chains are stitched by location
+25 MHz test clock and every flop is a scan flop. The eight scan port pairs
+give eight chains, each within one clock domain. Chain 7 holds the flops on
+``aclk`` and chains 0 to 6 share those on ``clk``, balanced to within one flop
+of each other. The longest chain must hold at most 1,600 flops, so a full
+load or unload takes at most 64 us (1,600 cycles of 40 ns). In run route-4b
+the 11,215 flops gave chains of 1,593 or 1,594 flops on ``clk`` (11,155 in
+all) and 60 on ``aclk``. The chains are stitched by location
 after global placement, each running east along the north half of its band
 and back west, so both ends lie near the scan pins.
 ``scan_en`` reaches the flops through a tree of buffers built after global

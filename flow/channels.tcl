@@ -7,10 +7,29 @@ set halo [expr {round(5.0 * $dbu)}]
 set stale {}
 
 # Moves the unfixed cells whose names start with the prefix into the box, and notes the placer's buffers on
-# their nets. Along each axis the cells keep their order: a group that fits is shifted in, and a wider one
-# is scaled down to the box, so that legalization has no pile to undo.
+# their nets. The cells take the box's whole width and as much of its height as the local density needs,
+# centred where the placer left them. They are cut by height into strips of equal count, about four rows
+# each, and spread by rank across each strip, so they keep their order and every strip is equally full. In
+# run route-4b the cells were only shifted or squeezed into the box, and a 25 um bin of bank 0's channel held
+# 103% of its area in cells. Spreading each axis by rank alone kept the placer's clusters, and left a bin at
+# 100% (run place-12).
+set local_density 0.30
+
+proc spread_positions {positions low high} {
+    set order [lsort -integer -indices $positions]
+    set count [llength $positions]
+    set result [lrepeat $count 0]
+    set rank 0
+    foreach index $order {
+        lset result $index [expr {round($low + ($high - $low) * ($rank + 0.5) / $count)}]
+        incr rank
+    }
+    return $result
+}
+
 proc gather {prefix x0 y0 x1 y1} {
     upvar stale stale
+    upvar local_density local_density
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string first $prefix [$inst getName]] == 0 && [$inst getPlacementStatus] in {PLACED NONE}} {
@@ -20,24 +39,41 @@ proc gather {prefix x0 y0 x1 y1} {
     if {![llength $cells]} {
         return 0
     }
-    set xs [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 0}]]
-    set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
     set widest [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getMaster] getWidth}]]
     set tallest [tcl::mathfunc::max {*}[lmap inst $cells {[$inst getMaster] getHeight}]]
-    set axes {}
-    foreach low [list [lindex $xs 0] [lindex $ys 0]] high [list [lindex $xs end] [lindex $ys end]] \
-            box_low [list $x0 $y0] box_high [list [expr {$x1 - $widest}] [expr {$y1 - $tallest}]] {
-        set scale [expr {$high > $low ? min(1.0, double($box_high - $box_low) / ($high - $low)) : 1.0}]
-        set shift [expr {min(max($low, $box_low), $box_high - round(($high - $low) * $scale))}]
-        lappend axes $low $scale $shift
+    set xs [lmap inst $cells {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $cells {lindex [$inst getLocation] 1}]
+
+    set height [expr {min($y1 - $y0, round($area / $local_density / ($x1 - $x0)))}]
+    set centre [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set bottom [expr {min(max($centre - $height / 2, $y0), $y1 - $height)}]
+    set strip_height [expr {4 * $tallest}]
+    set strips [expr {max(1, $height / $strip_height)}]
+    set by_height [lsort -integer -indices $ys]
+    set new_xs [lrepeat [llength $cells] 0]
+    set new_ys [lrepeat [llength $cells] 0]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set first [expr {$strip * [llength $cells] / $strips}]
+        set last [expr {($strip + 1) * [llength $cells] / $strips - 1}]
+        set members [lrange $by_height $first $last]
+        set strip_low [expr {$bottom + $strip * $strip_height}]
+        set strip_xs [spread_positions [lmap index $members {lindex $xs $index}] $x0 [expr {$x1 - $widest}]]
+        set strip_ys [spread_positions [lmap index $members {lindex $ys $index}] $strip_low \
+            [expr {$strip_low + $strip_height - $tallest}]]
+        foreach index $members new_x $strip_xs new_y $strip_ys {
+            lset new_xs $index $new_x
+            lset new_ys $index $new_y
+        }
     }
-    lassign $axes x_low x_scale x_shift y_low y_scale y_shift
     set moved 0
     set nets {}
-    foreach inst $cells {
+    foreach inst $cells new_x $new_xs new_y $new_ys {
         lassign [$inst getLocation] x y
-        set new_x [expr {$x_shift + round(($x - $x_low) * $x_scale)}]
-        set new_y [expr {$y_shift + round(($y - $y_low) * $y_scale)}]
         if {$new_x == $x && $new_y == $y} {
             continue
         }

@@ -1,4 +1,4 @@
-# Die, core and macro row of the rasterizer strip, from the plan's figures
+# Die, core and macro row of the rasterizer strip
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,11 +6,11 @@ set site_width 0.46
 set row_height 2.72
 
 # Core size
-# The plan's first estimate of cells and taps already includes the growth from scan, the tree and repair,
-# so the core holds it with the macros at 45% on the final layout. The placed design is larger (50.6%,
-# run place-5); a core sized from it lost 2.5 ns at placement (run place-6), so the plan's core stands
-# until the cell area comes down.
-set planned_cell_area 530000.0
+# The core is sized from the netlist's own cell area and the growth that scan, taps, the tree, repair and
+# routing gave on the first routed layout (run route-4b: 680,908 um2 of synthesized cells became 940,925 um2,
+# plus 61,673 um2 of taps), so that the final layout lands at 45% with the SRAMs.
+set growth [expr {940925.0 / 680908.0}]
+set tap_area 61673.0
 set utilization 0.45
 set strip_height 1240.0
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
@@ -18,13 +18,18 @@ set sram_width [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_height [expr {[$sram_master getWidth] / double($dbu)}]
 
 set macros {}
+set netlist_area 0.0
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $sram_master} {
+    set master [$inst getMaster]
+    if {$master eq $sram_master} {
         lappend macros $inst
+    } elseif {![$master isBlock]} {
+        set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
 set macro_area [expr {[llength $macros] * $sram_width * $sram_height}]
-set core_area [expr {($planned_cell_area + $macro_area) / $utilization}]
+set final_cell_area [expr {$netlist_area * $growth + $tap_area}]
+set core_area [expr {($final_cell_area + $macro_area) / $utilization}]
 
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
@@ -35,24 +40,18 @@ set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set aspect [expr {$die_width / $strip_height}]
 
-# Cell area of the netlist as it stands, before scan, taps, tree and repair
-set netlist_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    }
-}
-
 puts "Floorplan derivation"
-puts [format "  planned cells and taps       %10.0f um2" $planned_cell_area]
+puts [format "  netlist cells                %10.0f um2, grown by %.3f" $netlist_area $growth]
+puts [format "  final cells and taps         %10.0f um2" $final_cell_area]
 puts [format "  %d SRAMs of %.2f x %.2f um  %10.0f um2" [llength $macros] $sram_width $sram_height $macro_area]
 puts [format "  core at %.0f%% utilization     %10.0f um2" [expr {100 * $utilization}] $core_area]
 puts [format "  strip height %.2f um: %d rows, core height %.2f um" $strip_height $rows $core_height]
 puts [format "  core width %.2f um, die %.2f x %.2f um, aspect ratio %.2f" $core_width $die_width $strip_height $aspect]
-puts [format "  netlist cell area now        %10.0f um2 (before scan, taps, tree and repair)" $netlist_area]
 if {$aspect < 4.0 || $aspect > 5.0} {
     utl::error FLW 901 "aspect ratio $aspect is outside 4:1 to 5:1"
+}
+if {$die_width * $strip_height > 7500000.0} {
+    utl::error FLW 904 "die area [expr {$die_width * $strip_height}] um2 is over 7,500,000 um2"
 }
 
 set core_x0 $margin_x
@@ -66,9 +65,12 @@ set ::env(CORE_AREA) "$core_x0 $core_y0 $core_x1 $core_y1"
 # Each bank's buffer 0 stands west of its channel and buffer 1 east of it. In R270 the LEF's port 1 edge
 # (dout1) faces east and its port 0 edge (din0, dout0) west, with the port 0 controls on top and the read
 # controls at the bottom. MYR90 is its mirror image.
-set west_space 280.0
-set channel 170.0
-set bank_gap 50.0
+# Channel and gap widths are derived in the specification's Floorplan section. The row starts far enough
+# east that segment input and edge setup fit under their pins, and leaves the east end to resolve, the
+# output slice and the coverage pins.
+set west_space 640.0
+set channel 220.0
+set bank_gap 80.0
 set bottom_space 30.0
 set bank_pitch [expr {2 * $sram_width + $channel + $bank_gap}]
 set orientation {0 R270 1 MYR90}
@@ -93,6 +95,9 @@ foreach inst $macros {
 set east_free [expr {$core_x1 - [[[dict get $sram_at 3 1] getBBox] xMax] / double($dbu)}]
 puts [format "  macro row from x = %.2f, bottoms %.2f um above the core, %.2f um free at the east end" \
     $west_space [expr {$macro_y - $core_y0}] $east_free]
+if {$east_free < 600.0} {
+    utl::error FLW 903 "only $east_free um are free of macros at the east end"
+}
 
 # Keep-outs
 # Port 0 wiring fills the gaps between banks and the read controls run below the SRAMs, so the placer

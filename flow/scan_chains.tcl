@@ -109,9 +109,17 @@ set chain_clocks [dict create]
 dict for {clock indices} $chains_by_clock {
     set flops [lmap item [lsort -integer -decreasing -index 1 \
         [lmap inst [dict get $flops_by_clock $clock] {list $inst [lindex [$inst getLocation] 1]}]] {lindex $item 0}]
+    # A first stage brings its follower along, so the bands are cut by the flops that they carry.
+    set total [expr {[llength $flops] + [llength [lmap inst $flops {if {![dict exists $followers $inst]} continue; set inst}]]}]
     set band_start 0
+    set carried 0
     for {set band 0} {$band < [llength $indices]} {incr band} {
-        set band_end [expr {round(double($band + 1) * [llength $flops] / [llength $indices])}]
+        set target [expr {round(double($band + 1) * $total / [llength $indices])}]
+        set band_end $band_start
+        while {$band_end < [llength $flops] && $carried < $target} {
+            incr carried [expr {[dict exists $followers [lindex $flops $band_end]] ? 2 : 1}]
+            incr band_end
+        }
         set band_flops [lrange $flops $band_start [expr {$band_end - 1}]]
         set half [expr {[llength $band_flops] / 2}]
         set ordered [concat [serpentine [lrange $band_flops 0 [expr {$half - 1}]] 1 $column_width] \

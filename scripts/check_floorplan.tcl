@@ -1,6 +1,7 @@
 # Holds a placed or routed rasterizer and the flow's settings to the floorplan, size and scan targets.
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB and CHECK_CONFIG set; exits non-zero on a miss.
-# A miss whose key (floorplan_NAME or placed_cells) stands in signoff/pending is printed as open and does not fail.
+# A miss whose key (floorplan_NAME, placed_cells or scan_chains) stands in signoff/pending is printed as open and
+# does not fail.
 
 # Open items, by the project's own keys
 set pending {}
@@ -111,14 +112,18 @@ check placed_cells [expr {$cells <= 1.1 * $planned_cells}] \
     [format "%d standard cells as placed (about %d, at most %d)" $cells $planned_cells [expr {round(1.1 * $planned_cells)}]]
 set utilization [expr {100.0 * ([dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]) / $core_area}]
 if {$routed} {
-    check floorplan_utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
-        [format "utilization %.1f%% on the routed layout (40%% to 45%%)" $utilization]
+    check floorplan_utilization [expr {$utilization >= 44.0 && $utilization <= 46.0}] \
+        [format "utilization %.1f%% on the routed layout (45%%, within 44%% to 46%%)" $utilization]
 } else {
-    check floorplan_utilization [expr {$utilization >= 40.0 && $utilization <= 45.0}] \
-        [format "utilization %.1f%% (40%% to 45%% placed, so 45%% after the tree and repair)" $utilization]
+    # A placed design has the tree and repair still to come, about 2 points of the core in run route-4b, so it is
+    # held below the final bound and no more than twice that growth short of the final window.
+    check floorplan_utilization [expr {$utilization >= 40.0 && $utilization <= 46.0}] \
+        [format "utilization %.1f%% placed (40%% to 46%%, for 44%% to 46%% on the routed layout)" $utilization]
 }
 set aspect [expr {$die_width / $die_height}]
 check floorplan_outline [expr {$aspect >= 4.0 && $aspect <= 5.0}] [format "aspect ratio %.2f (4 to 5)" $aspect]
+set die_area [expr {$die_width * $die_height}]
+check floorplan_outline [expr {$die_area <= 7500000.0}] [format "die area %.0f um2 (at most 7500000)" $die_area]
 
 # Macro row
 set sram_at {}
@@ -152,10 +157,10 @@ dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
         set previous_x [$box xMin]
     }
     set channel [expr {([[[dict get $pair 1] getBBox] xMin] - [[[dict get $pair 0] getBBox] xMax]) / double($dbu)}]
-    check floorplan_macros [expr {abs($channel - 170.0) <= 1.0}] [format "bank %d channel %.2f um (170)" $bank $channel]
+    check floorplan_macros [expr {abs($channel - 220.0) <= 1.0}] [format "bank %d channel %.2f um (220)" $bank $channel]
     if {$bank > 0} {
         set gap [expr {([[[dict get $pair 0] getBBox] xMin] - $last_x) / double($dbu)}]
-        check floorplan_macros [expr {abs($gap - 50.0) <= 1.0}] [format "gap before bank %d %.2f um (50)" $bank $gap]
+        check floorplan_macros [expr {abs($gap - 80.0) <= 1.0}] [format "gap before bank %d %.2f um (80)" $bank $gap]
     }
     set last_x [[[dict get $pair 1] getBBox] xMax]
 }
@@ -163,7 +168,7 @@ check floorplan_macros [expr {[llength [lsort -unique $row_y]] == 1}] "SRAMs in 
 set bottom [expr {([lindex $row_y 0] - [$core yMin]) / double($dbu)}]
 check floorplan_macros [expr {$bottom >= 25.0 && $bottom <= 40.0}] [format "row %.2f um above the core edge (about 30)" $bottom]
 set west [expr {[[[dict get $sram_at 0 0] getBBox] xMin] / double($dbu)}]
-check floorplan_macros [expr {abs($west - 280.0) <= 1.0}] [format "row starts at x = %.2f um (280)" $west]
+check floorplan_macros [expr {abs($west - 640.0) <= 1.0}] [format "row starts at x = %.2f um (640)" $west]
 set east [expr {([$core xMax] - $last_x) / double($dbu)}]
 check floorplan_macros [expr {$east >= 600.0}] [format "east end free of macros for %.2f um (at least 600)" $east]
 
@@ -316,6 +321,47 @@ foreach inst [$block getInsts] {
 check floorplan_scan [expr {$flops > 0 && [llength $plain] == 0}] "$flops flops, [llength $plain] without scan [lrange $plain 0 2]"
 check floorplan_scan [expr {$gates > 0}] "$gates clock gates sky130_fd_sc_hd__sdlclkp"
 check floorplan_scan [expr {[llength $latches] == 0}] "[llength $latches] other latches [lrange $latches 0 2]"
+
+# Scan chains as stitched, from the list written beside the database
+set chains_file [file join [file dirname $::env(CHECK_ODB)] scan_chains.txt]
+if {[info exists ::env(CHECK_CHAINS)]} {
+    set chains_file $::env(CHECK_CHAINS)
+}
+set chain_lengths {}
+set chain_clocks {}
+set unreadable {}
+if {[catch {open $chains_file} file]} {
+    check scan_chains 0 "no chain list at $chains_file"
+} else {
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        if {[regexp {^\s*(\d+)\s+(\S+)\s+(\d+)(\s|$)} $line -> chain clock length] && ![dict exists $chain_lengths $chain]} {
+            dict set chain_lengths $chain $length
+            dict lappend chain_clocks $clock $chain
+        } else {
+            lappend unreadable [string range $line 0 60]
+        }
+    }
+    close $file
+    check scan_chains [expr {![llength $unreadable]}] \
+        "[llength $unreadable] unreadable lines in $chains_file [lrange $unreadable 0 0]"
+}
+set chain_numbers [lsort -integer [dict keys $chain_lengths]]
+check scan_chains [expr {$chain_numbers eq {0 1 2 3 4 5 6 7}}] "[llength $chain_numbers] chains: $chain_numbers (0 to 7)"
+set longest 0
+set chained 0
+dict for {clock chains} $chain_clocks {
+    set lengths [lsort -integer [lmap chain $chains {dict get $chain_lengths $chain}]]
+    set spread [expr {[lindex $lengths end] - [lindex $lengths 0]}]
+    check scan_chains [expr {$clock in {clk aclk} && $spread <= 1}] \
+        "chains $chains on $clock: [lindex $lengths 0] to [lindex $lengths end] flops (clk or aclk, within 1)"
+    set longest [expr {max($longest, [lindex $lengths end])}]
+    incr chained [tcl::mathop::+ {*}$lengths]
+}
+check scan_chains [expr {$longest > 0 && $longest <= 1600}] "longest chain $longest flops (at most 1600, 64 us at 25 MHz)"
+check scan_chains [expr {$chained == $flops}] "$chained flops on the chains, $flops in the design"
 
 if {$misses} {
     puts "FLOORPLAN CHECK: $misses misses, $open open"

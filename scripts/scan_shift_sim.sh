@@ -15,8 +15,8 @@ for file in "$design" "$chains"; do
 done
 mkdir -p "$work"
 
-# Longest chain against the plan's 1,000 flops, open while its key stands in the pending list
-limit=${SCAN_CHAIN_LIMIT:-1000}
+# Longest chain against the specification's 1,600 flops, open while its key stands in the pending list
+limit=${SCAN_CHAIN_LIMIT:-1600}
 pending=${SCAN_PENDING:-signoff/pending}
 longest=$(awk '!/^#/ && NF >= 3 && $3 > max {max = $3} END {print max + 0}' "$chains")
 if (( longest > limit )); then
