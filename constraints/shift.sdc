@@ -39,6 +39,11 @@ set_load 0.015 [all_outputs]
 # so those pins are held to this limit instead.
 set_max_transition 1.0 [current_design]
 
+# Clock paths
+# The tree's buffers drive up to 0.25 pF at the slow corner, and the leaves keep the register and SRAM clock
+# pins within 150 ps at typical.
+set_max_transition -clock_path 0.45 [all_clocks]
+
 source /opt/signoff/sdc.tcl
 
 # Scan chains, 0 to 6 on clk and 7 on aclk

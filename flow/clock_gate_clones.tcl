@@ -36,6 +36,16 @@ proc group_centre {sinks} {
   return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
 }
 
+# Above the macro's top edge, at the corner on the side of its read port's clock pin (clk1)
+proc macro_corner {iterm} {
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  set pin_x [lindex [[$macro findITerm clk1] getAvgXY] 1]
+  set margin [expr {round(5.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? [$box xMax] + $margin : [$box xMin] - $margin}]
+  return [list $x [expr {[$box yMax] + $margin}]]
+}
+
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -46,21 +56,23 @@ foreach gate $gates {
   set sinks [lmap iterm [$gated getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
   $gate swapMaster $gate_master
 
-  # SRAM clock pins stay behind the RTL's own gate, with a leaf of their own. Behind a copy, sign-off's comparison
-  # with the RTL cannot match the SRAM's clock (run route-3).
+  # SRAM clock pins stay behind the RTL's own gate, since behind a copy sign-off's comparison with the RTL
+  # cannot match the SRAM's clock (run route-3). The two pins lie at opposite corners of the macro, about
+  # 1,000 um apart around it, so the gate stands above the macro's top corner on the channel side and drives
+  # one clock buffer for each pin beside it, and each buffer drives its own wire to its pin. One leaf between
+  # the two pins gave them 763 ps of slew at typical (run route-4b), and a leaf at each pin behind a gate
+  # between them loaded the gate with 240 fF (run cts-7).
   set macro_pins [lmap iterm $sinks {if {![[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
   set flop_pins [lmap iterm $sinks {if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm}]
-  set groups {}
+  set groups [lmap iterm $macro_pins {list $iterm}]
   if {[llength $flop_pins]} {
-    set groups [sink_groups $flop_pins $clone_limit $clone_reach]
+    lappend groups {*}[sink_groups $flop_pins $clone_limit $clone_reach]
   }
-  if {[llength $macro_pins]} {
-    set groups [linsert $groups 0 $macro_pins]
-  }
+  set own_groups [expr {max(1, [llength $macro_pins])}]
 
   set index 0
   foreach group $groups {
-    if {$index == 0} {
+    if {$index < $own_groups} {
       set copy $gate
       set net $gated
     } else {
@@ -75,6 +87,9 @@ foreach gate $gates {
       incr clones
     }
     lassign [group_centre $group] x y
+    if {$index < $own_groups && [llength $macro_pins]} {
+      lassign [macro_corner [lindex $macro_pins 0]] x y
+    }
     $copy setLocation $x $y
 
     set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf$index"]

@@ -1,14 +1,16 @@
 # clk trunk before the tree
-# The root buffer stands at the middle of the strip, just above the SRAM row, and drives six feed buffers beside
-# it. Each feed drives its own wire to one tap buffer, at the middles of the sixths of the core, and the tree
-# builder then works below the taps only (CTS_ARGS -clk_nets), each tap taking the sinks nearest to it along the
-# strip. One wire for each half with three taps on it gave 0.75 ns of slew at the far taps, and a binary trunk of
-# the same reach put two more stages in front of them.
+# The root buffer stands at the middle of the strip, just above the SRAM row, and drives one feed buffer for
+# each tap beside it. Each feed reaches its tap, at the middle of its share of the core, through repeaters
+# spaced evenly along the way, so that no trunk wire is longer than 750 um. The tree builder then works below the taps only (CTS_ARGS -clk_nets), each tap
+# taking the sinks nearest to it along the strip. A single wire to each far tap drove 478 fF with 0.72 ns of
+# slew at the slow corner (run route-4b).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set middle [expr {[$core xMin] + [$core dx] / 2}]
-set taps_per_half 3
+set taps_per_half $::env(CLOCK_TAPS_PER_HALF)
+# A clkbuf_16 driving 750 um of trunk wire gives about 0.25 ns of slew at the slow corner, inside the 0.3 ns limit.
+set longest_segment [expr {round(750.0 * $dbu)}]
 
 set macro_top 0
 foreach inst [$block getInsts] {
@@ -32,14 +34,24 @@ proc trunk_buffer {name x y input} {
 
 set clk_net [[$block findBTerm clk] getNet]
 set sinks [lmap iterm [$clk_net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-set root [trunk_buffer clock_trunk_root $middle $trunk_y $clk_net]
+# The port drives only a buffer beside the pin, which drives the wire down to the root. Driven from the port
+# alone, that wire had 0.48 ns of slew at the root at the slow corner (run cts-9).
+set pin_x [[[$block findBTerm clk] getBBox] xMin]
+set port_net [trunk_buffer clock_trunk_port $pin_x [expr {[$core yMax] - round(10.0 * $dbu)}] $clk_net]
+set root [trunk_buffer clock_trunk_root $middle $trunk_y $port_net]
 
 set taps {}
 foreach side {-1 1} half {west east} {
   for {set index 0} {$index < $taps_per_half} {incr index} {
+    set start [expr {$middle + $side * round(20.0 * $dbu)}]
     set x [expr {$middle + $side * round(($index + 0.5) * [$core dx] / (2.0 * $taps_per_half))}]
-    set feed [trunk_buffer clock_trunk_${half}_$index [expr {$middle + $side * round(20.0 * $dbu)}] $trunk_y $root]
-    dict set taps [trunk_buffer clock_tap_${half}_$index $x $trunk_y $feed] $x
+    set net [trunk_buffer clock_trunk_${half}_$index $start $trunk_y $root]
+    set repeaters [expr {(abs($x - $start) + $longest_segment - 1) / $longest_segment - 1}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+      set repeater_x [expr {$start + round(($x - $start) * $step / double($repeaters + 1))}]
+      set net [trunk_buffer clock_trunk_${half}_${index}_$step $repeater_x $trunk_y $net]
+    }
+    dict set taps [trunk_buffer clock_tap_${half}_$index $x $trunk_y $net] $x
   }
 }
 

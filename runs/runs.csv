@@ -24,3 +24,8 @@ route-4,flow_routing.rst,5_2 detailed route (stopped),-0.72,-4.22,0.045,0,2028,,
 route-4b,flow_routing.rst,6 final,-0.866,-14.85,-0.018,0,2446,940925,52.6,route-4 with detailed routing capped at 8 iterations; first routed GDS; 294 antenna nets
 signoff-1,signoff_route4b.rst,signoff run on route-4b,-1.0325,,-0.02456,0,2446,940925,52.6,whole sign-off in both modes; fails routing lvs antenna slack electrical clocks rtl; IR drop 1.54% VDD 1.56% VSS; clock check skew 0.674 ns at ss
 signoff-2,signoff_route4b.rst,signoff run on route-4b,-1.0325,,-0.02456,0,2446,940925,52.6,signoff-1 repeated with its misses in the pending list; SIGNOFF OPEN; record passes against runs/signoff.csv
+place-12,flow_outline_45.rst,3_5 detailed placement,-0.22,-0.24,,,,830390,43.7,frozen RTL on the 45% outline (6013.58 x 1240 um) with 220 um channels and 80 um gaps; buffers spread by rank per axis; a 25 um bin in a channel at 100%; one clk chain of 1595 flops
+place-13,flow_outline_45.rst,3_5 detailed placement,0.00,0.00,,,,830584,43.7,place-12 with the buffers spread in strips at 30% and chains cut by carried flops (1593 or 1594 on clk)
+cts-7,flow_clock_budget.rst,4_1 tree (trial on place-12),-0.20,-1.75,0.01,,,,,three taps a half with two repeaters on every feed; SRAM gate between leaves at its two pins loaded with 240 fF; latest unit 5.58 ns; 7989 padding buffers
+cts-8,flow_clock_budget.rst,4_1 tree (trial on place-12),-0.20,-1.80,-0.05,,,,,cts-7 with four taps a half; latest unit 5.63 ns; 8641 padding buffers
+cts-9,flow_clock_budget.rst,4_1 tree (trial on place-12),-0.06,,0.00,,,,,six taps a half with repeaters every 750 um; SRAM gate above the macro corner with a buffer for each pin; latest unit 4.45 ns; latency 3.89 to 4.70 ns at ss; 4347 padding buffers
