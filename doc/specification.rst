@@ -421,7 +421,7 @@ the area at 45% utilization on the final layout.
      - value
      - derivation
    * - synthesized cells
-     - 680,908 um2
+     - 613,675 um2
      - the netlist as read by the floorplan, before scan
    * - growth to the final layout
      - 1.382
@@ -430,23 +430,23 @@ the area at 45% utilization on the final layout.
      - 61,673 um2
      - run route-4b
    * - cells and taps, final
-     - 1,002,598 um2
+     - 909,691 um2
      - synthesized cells times growth, plus taps
    * - eight SRAMs
      - 2,276,308 um2
      - 416.54 x 683.10 um each, rotated
    * - core
-     - 7,286,457 um2
+     - 7,079,996 um2
      - (cells and taps + SRAMs) / 0.45
    * - core height
      - 1,215.84 um
      - 447 rows of 2.72 um inside the 1,240 um strip
    * - core width
-     - 5,993.34 um
+     - 5,823.14 um
      - core area / core height, in whole sites
    * - die
-     - 6,013.58 x 1,240 um
-     - 7,456,839 um2, aspect ratio 4.85
+     - 5,843.38 x 1,240 um
+     - 7,245,791 um2, aspect ratio 4.71
 
 The script ``flow/floorplan.tcl`` makes this derivation, prints it and stops
 if the aspect ratio falls outside 4:1 to 5:1. The growth factor covers scan,
@@ -498,7 +498,7 @@ so the gap is 80 um.
 The rest of the length goes to the two ends. The row starts 640 um from the
 west edge, under the segment pins, where segment input and edge setup (about
 410,000 um2 after growth, the largest units) sit beside the AXI registers,
-reset synchronizers and scan control, next to the first bank. It ends 911 um
+reset synchronizers and scan control, next to the first bank. It ends 741 um
 short of the east edge. The east end is
 kept free of macros for resolve's output, the coverage output slice, and the
 eastmost 600 um of the south edge, where Revision B moves the coverage pins.
@@ -658,6 +658,23 @@ prefix trees and keeps them from re-mapping, which meets 12.0 ns but costs
 about 1.7 times the cells of an area mapping. Edge setup, whose two
 18-bit dividers and two crossing products run at one segment a cycle, is half
 of the cells. The planned size is therefore corrected to the placed design.
+
+Synthesis now keeps the prefix trees and the delay mapping only in the units
+whose paths need them at the slow corner, and maps the rest for area, with
+Brent-Kung carry trees, full-adder cells in their carry-save
+trees and ABC's area script (``flow/synth_area.tcl``). The units so mapped,
+chosen from the placed timing report of run place-13, are the start products
+of edge setup and their trees, the two crossing trees (on gates only, since a
+full adder takes 1.2 ns at the slow corner), the crossbar's cover adders,
+resolve's coverage, offset, column and pair adders, the backdrop table's
+adder, the AXI registers and the status counters. Synthesis gives 89,311
+cells, and placement 98,675 cells of 768,983 um2 at -0.02 ns WNS (run
+place-14), against 118,217 cells and 830,584 um2 at 0 ns with every adder
+kept as a prefix tree (run place-13). Mapping every unit for area gave
+57,018 cells at synthesis but missed 12.0 ns by 5.0 ns, since the dividers,
+the crossing products and the dispatcher need their speed. The placed design
+therefore stays at about 2.7 times the plan's 37,000 cells, and the count is
+an open item.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,7 @@ include $(FLOW_DIR)/cts.mk
 include $(FLOW_DIR)/route.mk
 
 FLOW_RESULTS_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
-$(FLOW_RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.mk
+$(FLOW_RESULTS_DIR)/1_2_yosys.v: $(FLOW_DIR)/synth.mk $(FLOW_DIR)/synth_area.tcl $(FLOW_DIR)/abc_area_units.script
 $(FLOW_RESULTS_DIR)/1_synth.odb: $(FLOW_SDC) $(RASTERIZER_ROOT)/constraints/func.sdc
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_replace.tcl \
                                         $(FLOW_DIR)/pins.tcl
