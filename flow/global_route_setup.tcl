@@ -1,7 +1,11 @@
 # Before global routing: conb_1 padding and layer adjustments
 source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
 
-# With the platform's 20% on every layer, six gcells in bank 0's channel overflowed by one track (run route-2),
-# among the accumulator adders, the SRAM pins and the clock leaves. FastRoute asked for 14% and got 15% on
-# met2 to met4, where those were; met1 keeps 20% for pin access.
-set_global_routing_layer_adjustment met2-met4 0.15
+# Global routing keeps more of each layer free than the platform's 20% where the cells' pins crowd it, so
+# that detailed routing starts from fewer conflicts. With 15% on met2 to met4 the 45% floorplan used 24%, 20%,
+# 16% and 6% of met1 to met4 and detailed routing began at 106,840 violations (run route-5). Bank 0's old
+# channel overflowed at 20% (run route-2), but the channels now hold their cells at 30% or less.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15

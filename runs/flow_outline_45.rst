@@ -74,3 +74,23 @@ Placed timing at ss with ideal clocks is 0 ns WNS and 0 TNS, chains hold 1,593
 or 1,594 flops on ``clk``, and the placed design has 118,217 cells of
 830,584 um2 and 78,448 um2 of taps, 43.7% of the core with the SRAMs. The
 floorplan check passes with the cell count open.
+
+route-5: routing of place-13
+----------------------------
+
+The cts-10 tree on place-13 routed globally with no overflow at 15% on met2
+to met4::
+
+    met1           1267425        304380           24.02%             0 /  0 /  0
+    met2           1128628        228164           20.22%             0 /  0 /  0
+    met3            813467        132121           16.24%             0 /  0 /  0
+    met4            528245         33139            6.27%             0 /  0 /  0
+
+Antenna repair after global routing inserted 465 jumpers and 1,726 diodes,
+and repair at global-route parasitics left -0.10 ns WNS and -1.17 ns TNS at
+ss. Detailed routing began at 106,840 violations and stood at 72,992 after
+three iterations (about 15 minutes each with the machine shared), when the
+run was stopped for the smaller netlist of place-14. Global routing used so
+little of each layer that the next run keeps more of met1 and met2 free
+(45% and 35%, then 20% and 15%), so that detailed routing starts from fewer
+conflicts.

@@ -31,3 +31,5 @@ cts-8,flow_clock_budget.rst,4_1 tree (trial on place-12),-0.20,-1.80,-0.05,,,,,c
 cts-9,flow_clock_budget.rst,4_1 tree (trial on place-12),-0.06,,0.00,,,,,six taps a half with repeaters every 750 um; SRAM gate above the macro corner with a buffer for each pin; latest unit 4.45 ns; latency 3.89 to 4.70 ns at ss; 4347 padding buffers
 cts-10,flow_clock_budget.rst,4_1 tree,-0.13,,0.02,,,,,the flow's tree on place-13: port buffer beside the clk pin and cts-9's trunk; taps at 1.50 to 3.42 ns; register clock pins 4.17 to 4.60 ns at ss; 4319 padding buffers
 place-14,flow_adder_mapping.rst,3_5 detailed placement,-0.02,-0.02,,,,768983,44.1,units with slack at ss mapped for area (flow/synth_area.tcl); 89311 cells at synthesis; 98675 placed against 118217; die 5843.38 x 1240 um (aspect 4.71)
+route-5,flow_outline_45.rst,5_2 detailed route (stopped),-0.10,-1.17,,0,72992,,,cts-10 on place-13; global routing with no overflow at 15% on met2 to met4 (met1 24% met2 20% met3 16% met4 6% used); 1726 diodes; detailed routing at 106840 then 72992 violations after three iterations; stopped for the smaller netlist of place-14
+cts-11,flow_clock_budget.rst,4_1 tree,-0.16,,0.01,,,,,cts-10's settings on place-14 (die 5843 um); latest unit 4.04 ns; 3198 padding buffers
