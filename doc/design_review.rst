@@ -192,10 +192,12 @@ run that covers it.
    * - F5
      - The top edge at 0.8 um above a multiple of 6.9 um puts the pin centres
        0.11 um off the met3 tracks.
-     - minor
-     - None. Every pin along the top edge was reached at that rule in run
-       route-4b, and routing of the new floorplan checks it again.
-     - detailed routing and the routing check of sign-off
+     - serious
+     - The rule was kept at first, and detailed routing of the 45% floorplan
+       then stalled at 743 violations at the macros' side pins (run route-6).
+       The row's height now puts the side pins' centres on met3 tracks, and
+       the floorplan script stops if a pin is off them.
+     - detailed routing and the routing check of sign-off (run route-7)
    * - F6
      - "A tap at the middle of each sixth", taken at mid-height, would fall on
        a macro.

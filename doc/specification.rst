@@ -502,10 +502,12 @@ reset synchronizers and scan control, next to the first bank. It ends 741 um
 short of the east edge. The east end is
 kept free of macros for resolve's output, the coverage output slice, and the
 eastmost 600 um of the south edge, where Revision B moves the coverage pins.
-The bottoms of the macros lie 31.3 um above the core edge, so the rows below
-them get taps and the pins along the bottom can be reached, and the top edges
-lie 0.8 um above a multiple of 6.9 um, where the router reaches the pins
-along them.
+The bottoms of the macros lie about 30 um above the core edge, so the rows
+below them get taps and the pins along the bottom can be reached. The row's
+exact height puts the centres of the pins along the macros' sides (``dout1``,
+``din0``, ``dout0``) on met3 tracks, so a met3 wire that enters a pin stays
+inside it. With the centres 0.11 um off the tracks, detailed routing stalled
+at 743 violations at those pins (run route-6).
 
 Both accumulator buffers of a bank are placed in its channel, against the read
 pins of their macros, because the read, forward and add loop is the tightest

@@ -75,9 +75,19 @@ set bottom_space 30.0
 set bank_pitch [expr {2 * $sram_width + $channel + $bank_gap}]
 set orientation {0 R270 1 MYR90}
 
-# The top edge sits 0.8 um above a multiple of 6.9 um, where the router reaches the pins along it.
-set top_edge [expr {6.9 * ceil(($core_y0 + $bottom_space + $sram_height - 0.8) / 6.9) + 0.8}]
-set macro_y [expr {$top_edge - $sram_height}]
+# The row's height puts the centres of the macros' side pins on met3 tracks (0.34 um plus a multiple of
+# 0.68 um), where a met3 wire into a pin stays inside it. With the centres 0.11 um off the tracks, detailed
+# routing stalled at 743 violations at those pins (run route-6).
+set met3_offset 0.34
+set met3_pitch 0.68
+set probe [lindex $macros 0]
+$probe setOrient R270
+$probe setLocation 0 0
+set side_pin [$probe findITerm {dout1[0]}]
+set pin_offset [expr {([[$side_pin getBBox] yMin] + [[$side_pin getBBox] yMax]) / 2.0 / $dbu}]
+set macro_y [expr {$met3_offset + $met3_pitch * ceil(($core_y0 + $bottom_space + $pin_offset - $met3_offset) / $met3_pitch)
+                   - $pin_offset}]
+set macro_y [expr {round($macro_y * $dbu) / double($dbu)}]
 
 set sram_at {}
 foreach inst $macros {
@@ -90,6 +100,14 @@ foreach inst $macros {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
     dict set sram_at $bank $buffer $inst
+    foreach pin {{dout1[0]} {din0[0]}} {
+        set box [[$inst findITerm $pin] getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set phase [expr {fmod($centre - $met3_offset + 1e-4, $met3_pitch)}]
+        if {$phase > 2e-3} {
+            utl::error FLW 905 "[$inst getName] pin $pin centre $centre um is off the met3 tracks by $phase um"
+        }
+    }
     puts [format "  %-52s %-6s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] $x $macro_y]
 }
 set east_free [expr {$core_x1 - [[[dict get $sram_at 3 1] getBBox] xMax] / double($dbu)}]
@@ -103,7 +121,7 @@ if {$east_free < 600.0} {
 # Port 0 wiring fills the gaps between banks and the read controls run below the SRAMs, so the placer
 # leaves those to buffers.
 set blockage_y0 [expr {round($core_y0 * $dbu)}]
-set blockage_y1 [expr {round(($top_edge + 5.0) * $dbu)}]
+set blockage_y1 [expr {round(($macro_y + $sram_height + 5.0) * $dbu)}]
 for {set bank 0} {$bank < 3} {incr bank} {
     set x0 [[[dict get $sram_at $bank 1] getBBox] xMax]
     set x1 [[[dict get $sram_at [expr {$bank + 1}] 0] getBBox] xMin]
