@@ -34,3 +34,5 @@ place-14,flow_adder_mapping.rst,3_5 detailed placement,-0.02,-0.02,,,,768983,44.
 route-5,flow_outline_45.rst,5_2 detailed route (stopped),-0.10,-1.17,,0,72992,,,cts-10 on place-13; global routing with no overflow at 15% on met2 to met4 (met1 24% met2 20% met3 16% met4 6% used); 1726 diodes; detailed routing at 106840 then 72992 violations after three iterations; stopped for the smaller netlist of place-14
 cts-11,flow_clock_budget.rst,4_1 tree,-0.16,,0.01,,,,,cts-10's settings on place-14 (die 5843 um); latest unit 4.04 ns; 3198 padding buffers
 route-6,flow_routing_45.rst,5_2 detailed route (stopped),-0.25,-6.59,,0,743,,,cts-11 on place-14; global routing at 45% 35% 20% 15% on met1 to met4 with no overflow (met1 28% used); 2124 diodes; detailed routing from 53579 to 743 violations by iteration 16 then no progress: met3 and met4 spacing at the SRAM side pins; stopped
+place-15,flow_routing_45.rst,3_5 detailed placement,0.00,0.00,,,,770694,44.2,place-14 with the SRAM row at 40.95 um so that the side pins' centres lie on met3 tracks (commit d77f897)
+cts-12,flow_clock_budget.rst,4_1 tree,-0.30,-3.54,0.01,,,,,cts-11's settings on place-15; 1012 gate copies; latest unit 4.24 ns; 4595 padding buffers

@@ -1,0 +1,61 @@
+Routing on the 45% floorplan (runs route-6 and route-6b)
+=========================================================
+
+Both runs route place-14's netlist (units with slack mapped for area) with
+cts-11's tree, 8 threads, in a work area of their own.
+
+Global routing
+--------------
+
+route-5 had used at most a quarter of any layer at 15% adjustment, and its
+detailed routing began at 106,840 violations. Global routing now keeps 45%,
+35%, 20% and 15% of met1 to met4 free (``flow/global_route_setup.tcl``)::
+
+    met1            802645        223595           27.86%             0 /  0 /  0
+    met2            821749        220841           26.87%             0 /  0 /  0
+    met3            771315        182450           23.65%             0 /  0 /  0
+    met4            506692         61902           12.22%             0 /  0 /  0
+
+There was no overflow. Repair at global-route parasitics started from
+-2.50 ns on 902 endpoints (route-5: -1.47 ns on 727) and ended at -0.18 ns.
+Antenna repair then found 761 violations and inserted 2,124 diodes, which
+left -0.25 ns WNS and -6.59 ns TNS at ss. That is more than the 0.1 ns with
+which detailed routing should start, and was taken on, since the ECO stage
+repairs against the extracted parasitics.
+
+route-6: detailed routing stalls at the SRAM pins
+-------------------------------------------------
+
+Detailed routing began at 53,579 violations, half of route-5's, and fell
+quickly::
+
+    53579, 27580, 25110, 4246, 1041, 829, 794, 782, 773, 770, 755, 753,
+    749, 746, 744, 744, 743, 828, 784
+
+From iteration 7 on it made no progress. The report of iteration 15 holds
+744 violations, 373 met4 spacing, 300 met4 minimum-step and 27 met4 shorts,
+and 42 met3 spacing, all at the macros' side pins (``dout1`` in the
+channels, ``din0`` and ``dout0`` in the gaps), for example::
+
+    violation type: Metal Spacing
+        srcs: inst:bank\[2\].u_accumulator_bank/u_buffer0/u_sram/u_macro
+              net:bank\[2\].u_accumulator_bank/buffer_read_data\[47\]
+        bbox = (3322.2000, 394.5800) - (3322.3900, 394.9000) on Layer met3
+
+Every side pin's centre lies 0.11 um below a met3 track (``dout1[15]`` of
+that macro at y = 394.63 um against the track at 394.74 um). The pins are
+0.38 um tall, so a 0.3 um met3 wire on the track overhangs the pin by 0.07 um
+towards the macro's obstruction. The row's height had come from the rule
+"0.8 um above a multiple of 6.9 um", which serves pins along a top edge, not
+along the sides of a rotated macro. The run was stopped at iteration 19.
+
+The fix is in the floorplan (commit d77f897): the row's height now puts the
+side pins' centres on met3 tracks, and the script stops if one is off them.
+Run place-15 carries it.
+
+route-6b: the same routing, bounded
+-----------------------------------
+
+route-6b repeats route-6 with detailed routing bounded at 20 iterations
+(commit 21d278b), so that the design of place-14 reaches GDS and the whole
+sign-off in this session while place-15 runs.
