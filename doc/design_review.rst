@@ -195,8 +195,10 @@ run that covers it.
      - serious
      - The rule was kept at first, and detailed routing of the 45% floorplan
        then stalled at 743 violations at the macros' side pins (run route-6).
-       The row's height now puts the side pins' centres on met3 tracks, and
-       the floorplan script stops if a pin is off them.
+       The row's height now puts the side pins' centres on met3 tracks and
+       keeps the top edge 0.6 to 1.2 um above a global-routing cell boundary
+       (row at 42.31 um, top edge at 725.41 um), and the floorplan script
+       stops if a pin is off the tracks.
      - detailed routing and the routing check of sign-off (run route-7)
    * - F6
      - "A tap at the middle of each sixth", taken at mid-height, would fall on

@@ -506,8 +506,12 @@ The bottoms of the macros lie about 30 um above the core edge, so the rows
 below them get taps and the pins along the bottom can be reached. The row's
 exact height puts the centres of the pins along the macros' sides (``dout1``,
 ``din0``, ``dout0``) on met3 tracks, so a met3 wire that enters a pin stays
-inside it. With the centres 0.11 um off the tracks, detailed routing stalled
-at 743 violations at those pins (run route-6).
+inside it, and the top edges 0.6 to 1.2 um above a boundary of the global
+router's 6.9 um cells, so the cells along the top edges keep their tracks for
+the pins there. The row stands at 42.31 um, with its top edges at 725.41 um.
+With the side pins' centres 0.11 um off the tracks, detailed routing stalled
+at 743 violations at those pins (run route-6), and with the top edges 6.45 um
+above a boundary, global routing overflowed along them (run place-15).
 
 Both accumulator buffers of a bank are placed in its channel, against the read
 pins of their macros, because the read, forward and add loop is the tightest

@@ -76,10 +76,13 @@ set bank_pitch [expr {2 * $sram_width + $channel + $bank_gap}]
 set orientation {0 R270 1 MYR90}
 
 # The row's height puts the centres of the macros' side pins on met3 tracks (0.34 um plus a multiple of
-# 0.68 um), where a met3 wire into a pin stays inside it. With the centres 0.11 um off the tracks, detailed
-# routing stalled at 743 violations at those pins (run route-6).
+# 0.68 um), where a met3 wire into a pin stays inside it, and the top edge 0.6 to 1.2 um above a boundary of
+# the global router's 6.9 um cells, so that the cells along the top edge keep their tracks for the pins there.
+# With the side pins 0.11 um off the tracks, detailed routing stalled at 743 violations at those pins (run
+# route-6); with the top edge 6.45 um above a boundary, global routing overflowed along it (run place-15).
 set met3_offset 0.34
 set met3_pitch 0.68
+set gcell 6.9
 set probe [lindex $macros 0]
 $probe setOrient R270
 $probe setLocation 0 0
@@ -87,8 +90,10 @@ set side_pin [$probe findITerm {dout1[0]}]
 set pin_offset [expr {([[$side_pin getBBox] yMin] + [[$side_pin getBBox] yMax]) / 2.0 / $dbu}]
 set macro_y [expr {$met3_offset + $met3_pitch * ceil(($core_y0 + $bottom_space + $pin_offset - $met3_offset) / $met3_pitch)
                    - $pin_offset}]
+while {[set above [expr {fmod($macro_y + $sram_height, $gcell)}]] < 0.6 || $above > 1.2} {
+    set macro_y [expr {$macro_y + $met3_pitch}]
+}
 set macro_y [expr {round($macro_y * $dbu) / double($dbu)}]
-
 set sram_at {}
 foreach inst $macros {
     if {![regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer]} {

@@ -59,3 +59,23 @@ route-6b: the same routing, bounded
 route-6b repeats route-6 with detailed routing bounded at 20 iterations
 (commit 21d278b), so that the design of place-14 reaches GDS and the whole
 sign-off in this session while place-15 runs.
+
+place-15: the pins on tracks, the top edge off the router's cells
+-----------------------------------------------------------------
+
+With the side pins on met3 tracks, the row came to 40.95 um and its top edge
+to 724.05 um, 6.45 um above a boundary of the global router's 6.9 um cells.
+Placement and the tree went as before (0 ns WNS placed, -0.30 ns after the
+tree, cts-12), but global routing overflowed by one track in 75 cells, all in
+the row of cells at y = 717.6 to 724.5 um along the macros' top edges, where
+only 0.45 um of each cell lies above the macros::
+
+    met2            822203        229085           27.86%             0 /  1 / 71
+    met3            770421        182463           23.68%             2 /  1 / 82
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The old rule (top edge 0.8 um above a boundary) had kept that row clear. The
+floorplan now takes the lowest row at which both hold: side pins on met3
+tracks and the top edge 0.6 to 1.2 um above a boundary. That is 42.31 um,
+with the top edge at 725.41 um (0.91 um above a boundary). Run place-16
+carries it.

@@ -1,0 +1,530 @@
+Rasterizer integration notes
+============================
+
+The rasterizer is one hard block, ``rasterizer``, in sky130hd. It is a strip
+1,240 um tall that sits between the path flattener to the north and the
+compositor to the south, with the segment port on its north edge, the AXI4-Lite
+port, resets and scan on its west edge, and the coverage port near its
+south-east corner. Its eight SRAMs stand in one row along the south side.
+Signals route on met1 to met4, and the block's grid uses met4 and met5, so the
+chip sees supply pins on met5 only. The block is delivered in two revisions.
+The base revision has the coverage pins on the east edge. Revision B moves them
+to the eastmost 600 um of the south edge and tightens the segment and coverage
+budgets, by an ECO on the base's routed database.
+
+The block is not signed off. The figures in these notes come from run
+route-4b, which routed the trial netlist of one commit before the RTL freeze,
+and from its two sign-off runs, signoff-1 and signoff-2. The final base layout
+and Revision B are not yet measured in this revision of the notes. Every
+figure names its run, and figures that rest on the SRAM's typical-only model
+are marked as estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision from its routed database and
+the parasitics that its sign-off run extracted, into ``build/views/base`` and
+``build/views/revb``. Each timing model is written in an OpenROAD session of
+its own, because with several corners loaded the fast model takes the slow
+corner's delays. The models are written with the functional mode's
+constraints and an ideal edge at every input, so that the neighbour's own
+driver is not counted twice.
+
+.. list-table:: Views of each revision
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``rasterizer.gds``
+     - the routed block with fill and the SRAMs' layout
+   * - abstract
+     - ``rasterizer.lef``
+     - outline, signal and supply pins, and the blockage of every layer used
+   * - timing models
+     - ``rasterizer_ss_100C_1v60.lib``, ``rasterizer_tt_025C_1v80.lib``,
+       ``rasterizer_ff_n40C_1v95.lib``
+     - one for each corner
+   * - netlist
+     - ``rasterizer.v``
+     - the final netlist, with the clock tree and the scan chains
+   * - parasitics
+     - ``rasterizer_ss_100C_1v60.spef``, ``rasterizer_tt_025C_1v80.spef``,
+       ``rasterizer_ff_n40C_1v95.spef``
+     - one extraction for each corner, maximum RC at ss and minimum RC at ff
+   * - constraints
+     - ``rasterizer_func.sdc``, ``rasterizer_shift.sdc``
+     - the functional and scan shift modes
+   * - pin order
+     - ``rasterizer_pins.csv``
+     - every pin's edge, layer and centre, west to east along the north and
+       south edges and north to south along the west and east edges
+
+Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``) so
+that port budgets count from the mean clock arrival at the registers. A tool
+without it gives the same budgets against ``-clock clk`` or ``-clock aclk``
+with the corner's mean arrival from the clock table below added to each
+delay.
+
+Revision B is made by ``make eco``, which runs ``eco/revb.tcl`` on the base's
+routed database and writes Revision B's database beside the base results.
+The SDCs of Revision B are the base SDCs with the budgets of the table
+below, and make derives them from the committed ones by a patch in ``eco/``.
+The ECO works under these rules:
+
+- The clock tree is frozen. No clock buffer, clock gate or clock net
+  changes, and any new flop joins an existing clock leaf and scan chain.
+- At most 800 cells are added or moved.
+- The macros stay where they are, and the cycle behaviour at the ports does
+  not change.
+
+The coverage output slice, its skid buffer and its clock leaf already stand
+in the south-east corner of the base layout, so the move changes the wires
+between them and the pins and leaves the flops in place. The ECO script
+itself is part of Revision B's hand-off.
+
+.. list-table:: Sign-off configurations
+   :header-rows: 1
+
+   * - configuration
+     - revision
+     - judges
+     - state
+   * - ``signoff/rasterizer.toml``
+     - base
+     - the flow's final database, GDS and synthesized netlist, with
+       ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - SIGNOFF OPEN on route-4b (run signoff-2)
+   * - ``signoff/rasterizer_revb.toml``
+     - Revision B
+     - the ECO's database, with Revision B's SDCs, the same limits, its own
+       port budgets and a ``[frozen]`` table that holds the clock tree to the
+       base database
+     - not yet run
+
+The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
+run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
+also be proved equivalent to the frozen RTL, and its added and moved cells are
+counted against the limit of 800. Only ``SIGNOFF PASS`` counts as signed off.
+
+Pins
+----
+
+Pins on the north edge are on met2 (0.28 x 1.0 um), and pins on the west and
+east edges on met3 (1.0 x 0.3 um). Each group is spread evenly over its span,
+with each pin snapped to a routing track, in the order given. The spans are measured from the die's south-west
+corner and do not depend on the die's width, except for ``clk``.
+
+.. list-table:: Base revision
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span
+     - order
+   * - north
+     - met2
+     - x = 300.6 to 2,399.6 um, about 16.3 um apart
+     - west to east: ``seg_valid``, ``seg_ready``, ``seg_data[0]`` to
+       ``seg_data[127]``
+   * - north
+     - met2
+     - the middle of the edge (x = 2,574.85 um in route-4b)
+     - ``clk``
+   * - west
+     - met3
+     - y = 1,199.9 down to 39.8 um, about 9.75 um apart
+     - north to south: ``aclk``, ``aresetn``, ``rst_n``, ``s_axi_awvalid``,
+       ``s_axi_awready``, ``s_axi_awaddr[0:7]``, ``s_axi_wvalid``,
+       ``s_axi_wready``, ``s_axi_wdata[0:31]``, ``s_axi_wstrb[0:3]``,
+       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[0:1]``,
+       ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[0:7]``,
+       ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[0:31]``,
+       ``s_axi_rresp[0:1]``, ``irq``, ``scan_en``, ``test_mode``,
+       ``scan_in[0:7]``, ``scan_out[0:7]``
+   * - east
+     - met3
+     - y = 300.2 down to 20.1 um, about 8.5 um apart
+     - north to south: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
+       ``cov_data[31]``
+
+A bus written as ``[0:7]`` runs from bit 0 to bit 7 in the order given. The
+positions are those of route-4b (die 5,149.70 x 1,240 um), and
+``flow/pins.tcl`` places them the same way on any die width.
+
+In Revision B the 34 coverage pins leave the east edge and are placed on met2
+along the eastmost 600 um of the south edge, in this order from west to east:
+``cov_valid``, ``cov_ready``, ``cov_data[0]`` to ``cov_data[31]``. Every other
+pin stays where the base revision has it. The exact positions follow from
+``eco/revb.tcl`` and are not yet measured in this revision of the notes.
+
+.. list-table:: Revision B, coverage pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span
+     - order
+   * - south
+     - met2
+     - within x = die width - 600 um to the south-east corner (positions not
+       yet measured)
+     - west to east: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
+       ``cov_data[31]``
+
+Port budgets
+------------
+
+A budget is the part of the clock period that the neighbour uses outside the
+block, given as the SDC's maximum input or output delay. It counts from the
+mean clock arrival at the block's registers at each corner, so the neighbour's
+registers must be balanced to that arrival (see Clocks). The minimum delay is
+0.0 ns on every port, so the block meets hold for an input that changes at
+that arrival, and its outputs change no earlier than it. The SDCs take every
+input as driven by a ``sky130_fd_sc_hd__buf_4`` and every output as loaded
+with 15 fF. A weaker driver or a heavier load must be timed again at the
+top.
+
+.. list-table:: Budgets, ns of the period used outside the block
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - base, func
+     - Revision B, func
+     - shift, both revisions
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - ``clk``
+     - 4.8
+     - 6.0
+     - as in func of the revision
+   * - ``cov_valid``, ``cov_data``, ``cov_ready``
+     - ``clk``
+     - 4.8
+     - 6.6
+     - as in func of the revision
+   * - ``s_axi_*``, ``irq``
+     - ``aclk``
+     - 10.8
+     - 10.8
+     - 10.8
+   * - ``scan_in[0:6]``, ``scan_out[0:6]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 4.8
+     - 4.8
+     - 16.0 for the scan data ports
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``aclk``
+     - 10.8
+     - 10.8
+     - 16.0
+
+In func, a ``clk`` port with a 4.8 ns budget leaves 7.2 ns inside the block,
+and Revision B leaves 6.0 ns for the segment port and 5.4 ns for the coverage
+port, from which the 0.36 ns of setup uncertainty is still taken. In shift
+both clocks run at 40 ns, the scan data ports have 16.0 ns outside, and the
+functional ports keep their functional budgets.
+
+``seg_valid`` and ``seg_data`` go straight into flops, and ``seg_ready``,
+``cov_valid`` and ``cov_data`` come straight from flops. ``cov_ready``,
+``s_axi_bready`` and ``s_axi_rready`` drive the load enable of their output
+register through one gate, because they act in the cycle of the transfer.
+
+``rst_n`` and ``aresetn`` carry no clock budget (see Resets).
+
+Sign-off holds the registers on port paths close to their clock's mean
+arrival, at every corner and in both modes. The bound is 2% of the period or
+300 ps, whichever is larger, and for a block with macros, such as this one,
+3% or 500 ps. That is 0.5 ns for ``clk`` and 0.72 ns for ``aclk`` in func,
+and 1.2 ns for both in shift.
+
+.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-2 on route-4b
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 168 port registers
+     - ``aclk``, 56 port registers
+   * - ss_100C_1v60
+     - 0.274 ns
+     - 0.111 ns
+   * - tt_025C_1v80
+     - 0.130 ns
+     - 0.075 ns
+   * - ff_n40C_1v95
+     - 0.084 ns
+     - 0.052 ns
+
+The figures are the same in shift, since the tree is the same. The worst
+``clk`` register at ss is ``u_core_status/tag_error``, 0.27 ns ahead of the
+mean.
+
+Clocks
+------
+
+``clk`` is the core clock, 83.3 MHz (12.0 ns). Its high time must lie between
+5.4 and 6.6 ns (the interface specification, section Clocks), and the SDC puts
+the falling edge at 6.6 ns, the latest allowed, because SRAM read data follows
+the falling edge. ``aclk`` is ``clk`` divided by two outside the block, 24.0 ns,
+with its rising edges on every other rising edge of ``clk``, and the two are
+timed as synchronous clocks. The divider and the balance of the two clocks up
+to the block's pins belong to the top.
+
+At the block's pins an ``aclk`` edge may lead or lag its ``clk`` edge by at
+most 0.15 ns. The SDCs add this skew to the uncertainty between the two
+clocks in both directions, in both modes.
+
+.. list-table:: Clock uncertainty in the SDCs
+   :header-rows: 1
+
+   * - between
+     - setup
+     - hold
+   * - a clock and itself
+     - 0.36 ns
+     - 0.05 ns
+   * - ``clk`` and ``aclk``, either way
+     - 0.51 ns
+     - 0.20 ns
+
+The top balances the neighbours' trees to the block's insertion delay. The
+arrivals below are sign-off's means over each clock's registers in run
+signoff-2, and the skew is the project's clock check over register and SRAM
+clock pins on the parasitics of run signoff-1. Both runs judged route-4b. The
+latest ``clk`` register at ss arrives at 4.70 ns. The SRAM pins' arrivals rest
+on the SRAM's typical-only model, so the skew is an estimate. The final base
+layout is not yet measured in this revision of the notes. Revision B keeps the
+tree, and its figures are not yet measured either.
+
+.. list-table:: Clock arrival from the clock pin, and skew
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` mean
+     - ``aclk`` mean
+     - ``clk`` skew
+     - run
+   * - ss_100C_1v60
+     - 4.14 ns
+     - 4.08 ns
+     - 0.674 ns
+     - route-4b, signoff-2 and signoff-1
+   * - tt_025C_1v80
+     - 2.28 ns
+     - 2.19 ns
+     - 0.21 ns
+     - route-4b, signoff-2 and signoff-1
+   * - ff_n40C_1v95
+     - 1.49 ns
+     - 1.44 ns
+     - 0.28 ns
+     - route-4b, signoff-2 and signoff-1
+
+Note that the specification limits the insertion delay to 3.5 ns at ss and
+the skew to 0.6 ns, and both are open (see Open items).
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each clears its port handshake
+flops at once and reaches the rest of its domain through a two-stage
+synchronizer on its own clock, so that domain leaves reset at a clock edge.
+The top must hold each reset for at least its minimum length. The SDCs bound
+each reset net to 6.0 ns inside the block in func and 20.0 ns in shift, with
+no hold check, because neither reset has a clock relation at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears at once
+     - after release
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - ``seg_ready`` and ``cov_valid``
+     - the core clears both accumulator buffers, and ``seg_ready`` rises
+       about 516 ``clk`` cycles after ``rst_n`` rises
+   * - ``aresetn``
+     - 4 ``aclk`` cycles
+     - the AXI ready and valid outputs
+     - an access offered in the first ``aclk`` cycle is taken within four
+       ``aclk`` edges
+
+``rst_n`` must be shared with the compositor. The coverage stream has no
+framing, and a tile interrupted by ``rst_n`` is abandoned, so the compositor
+restarts its beat count at the same reset. ``aresetn`` alone clears
+``CONTROL`` and leaves the core and its counters as they are. What each
+reset clears and keeps is given in the interface specification, section
+Resets.
+
+In test mode both synchronized resets are taken from their ports, and the
+tester must change them only between shifts.
+
+Scan
+----
+
+In scan shift, ``scan_en`` and ``test_mode`` are high and both clock ports
+carry the 25 MHz test clock. Every flop is a scan flop and every clock gate
+passes the clock. In functional use both test controls must be held at 0.
+
+.. list-table:: Scan chains in run route-4b
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0 to 6
+     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - ``clk``
+     - 1,593 or 1,594 each, 11,155 in all
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``aclk``
+     - 60
+
+A chain holds at most 1,600 flops, so a full load or unload takes at most
+64 us at 25 MHz (1,594 cycles, 63.8 us, in route-4b). The chains are stitched
+by location after global placement, so their order is that of the delivered
+netlist, and the flow writes the chain lengths to ``scan_chains.txt`` beside
+its results. Both ends of every chain lie near the scan pins in the
+south-west corner.
+
+Power
+-----
+
+The grid has met1 rails along the rows, met4 straps 1.6 um wide every
+27.14 um (13.57 um from the core's west edge), and met5 straps 1.6 um wide that
+alternate between VDD and VSS about every 13.5 um. Rotated, each SRAM shows
+its met4 ring as bars along its top and bottom edges, and a pair of met5 straps
+lies over each pair of bars along the whole macro row.
+
+The met5 straps run the length of the strip and end at the west and east edges
+of the die in 1.6 x 1.6 um supply pins. The top connects there, on met5, at
+both ends. In route-4b that is 47 pins of each net on each edge, 94 per net,
+and their positions are in the abstract LEF. met5 is the kit's top metal, so
+the chip's grid cannot pass over the block. Both ends must be fed, because the
+block's drop was analysed with every one of these pins held at the supply.
+
+.. list-table:: Static IR drop and power, run signoff-2 on route-4b
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - drop on VDD, the block's own
+     - 1.54% (27.7 mV), estimate
+   * - drop on VSS, the block's own
+     - 1.56% (28.2 mV), estimate
+   * - worst point
+     - the SRAM of ``bank[2]``, buffer 0, at (2,594.29, 383.75) um
+   * - power on the sustained workload, tt_025C_1v80, func, 12.0 ns
+     - 179 mW (about 99 mA at 1.8 V), estimate
+   * - clock tree
+     - 55.4 mW
+   * - SRAMs
+     - 60.1 mW, estimate
+   * - other sequential and combinational cells
+     - 26.6 mW and 36.9 mW
+   * - leakage
+     - 0.14 mW
+
+The workload is the testbench's dense UI run (93.5 us). Its activity comes
+from a simulation without cell delays, so glitch power is left out. The SRAMs'
+power rests on their typical-only Liberty and on the specification's 4 mW per
+macro at full load, so the SRAM figure, the total and the drop are estimates.
+
+The specification limits the drop to 3% per rail. In the chip, the drop of
+the top's grid up to the block's pins adds to the block's own, so the limit is
+shared out between the levels. If the chip holds 3% per rail at the cells, its
+own grid may drop at most 1.46% (26.3 mV) on VDD and 1.44% (25.8 mV) on VSS
+up to the block's met5 pins, on this layout.
+
+SRAM timing view
+----------------
+
+The SRAM, ``sky130_sram_2kbyte_1rw1r_32x512_8``, has a Liberty view only at
+the typical corner (TT, 1.8 V, 25 C). The flow and sign-off use that view at
+every corner, so every path that starts or ends at an SRAM pin is an estimate.
+To cover this, both SDCs derate the SRAM's own delays by 10% (0.90 early and
+1.10 late), twice the 5% that the kit's cells get. The worst setup path of
+route-4b starts at an SRAM read (run signoff-1), so the block's setup slack
+is an estimate too.
+
+Every port of the block is registered, so the arcs of the hand-off timing
+models do not pass through an SRAM. The estimate reaches the top only through
+the clock skew, the power and the IR drop.
+
+The view limits the SRAM's address and mask inputs to a transition of 0.04 ns,
+which no kit cell meets at ss. The flow reads a copy without that limit, and
+the SDCs hold those pins to 1.0 ns instead. The SRAM clock pins reach 763 ps
+of slew at typical and 1.12 ns at ss (clock check on the parasitics of run
+signoff-1), because each SRAM's leaf buffer drives both of its clock pins,
+which lie on opposite sides of the macro. These figures are estimates.
+
+Open items
+----------
+
+The block is not signed off. Run signoff-2 ended ``SIGNOFF OPEN`` on
+route-4b, with every miss listed as open with its figure and cause. The final
+base layout, built from the frozen RTL, is not yet routed, and no hand-off
+view has been built yet. Revision B's ECO script, database, views and sign-off
+do not exist yet.
+
+.. list-table:: Misses of route-4b
+   :header-rows: 1
+
+   * - item
+     - figure, against its limit
+     - run
+   * - setup at ss
+     - -1.03 ns at 87 of 24,000 endpoints, SRAM read to the area adder in
+       bank 0's channel (estimate)
+     - signoff-1
+   * - hold at ff
+     - -0.025 ns at 3 scan data inputs, ``u_resolve/backdrop_row`` to
+       ``u_backdrop_table/step``
+     - signoff-1
+   * - clock insertion delay at ss
+     - 4.14 ns mean, 4.70 ns latest, against 3.5 ns
+     - signoff-1, signoff-2
+   * - clock skew at ss
+     - 0.674 ns against 0.6 ns
+     - signoff-1
+   * - clock pin slew at typical
+     - 158.7 ps against 150 ps at 5 register pins on one leaf
+       (``u_core_status/tile_count``)
+     - signoff-1
+   * - slew and capacitance
+     - 1,537 pins over 1 ns at ss and 44 at typical, 7 pins over their
+       capacitance at ss and 3 at typical
+     - signoff-1
+   * - routing
+     - 2,446 router violations, 490 of them shorts, after detailed routing
+       capped at 8 iterations
+     - route-4b
+   * - LVS
+     - 67 shorts
+     - signoff-1
+   * - antennas
+     - 294 nets over the ratio
+     - signoff-1
+   * - DRC
+     - 997 markers in nine rules
+     - signoff-1
+   * - equivalence of registers to the RTL
+     - 412 of 11,371 registers not proved
+     - signoff-1
+   * - standard cells as placed
+     - 116,300 against about 37,000
+     - place-5
+   * - utilization
+     - 50.6% placed and 52.6% routed against 45%
+     - place-5, route-4b
+
+Nearly every layout and timing miss comes from the channel of bank 0, where
+detailed routing stopped at its cap with shorts and detours, and no repair has
+run on the extracted parasitics yet. The cells and utilization follow from edge
+setup's dividers and products and the flow's adder mapping, and the final
+base layout is sized for 45% on its own cell area (the specification, section
+Floorplan).
