@@ -7,16 +7,34 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(ECO_SPEF_DIR)/ss_100C_1v60.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/ff_n40C_1v95.spef
+# The sign-off export names the tree's nets with plain slashes and divides its SPEF with "|", so the escaped
+# names are made plain while the parasitics are read, and given back before the database is written.
+set block [ord::get_db_block]
+set renamed {}
+foreach one [concat [$block getInsts] [$block getNets]] {
+  set name [$one getName]
+  if {[regsub -all {\\/} $name / plain]} {
+    $one rename $plain
+    lappend renamed $one $name
+  }
+}
+foreach corner {slow fast} spef {ss_100C_1v60 ff_n40C_1v95} {
+  set file $::env(ECO_SPEF_DIR)/$spef.spef
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
+  read_spef -corner $corner $file
+}
+sta::set_path_divider /
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
 
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc class_figures {stage} {
+  puts [format "ECO %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance pins over" $stage \
+    [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+class_figures before
 
 # Cells as they stand
 set block [ord::get_db_block]
@@ -27,8 +45,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# One class at a time: setup at ss, hold at ff, then slew and capacitance
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+class_figures "after setup repair"
 repair_timing -hold -hold_margin 0.03 -verbose
+class_figures "after hold repair"
+repair_design -verbose
+class_figures "after slew and capacitance repair"
 
 # Only new and resized cells move in legalization.
 set unchanged {}
@@ -73,5 +96,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas
 
+foreach {one name} $renamed {
+  $one rename $name
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -91,18 +91,31 @@ eco: flow-kit
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report gds
 
-# Hand-off views of the routed block: GDS, abstract LEF, a Liberty timing model for each corner, netlist, SPEF
-# and the mode SDCs. Each timing model is written in a session of its own, because with both corners loaded the
-# fast model takes the slow corner's delays.
+# Hand-off views of a routed revision: GDS, abstract LEF, netlist, pin order, a timing model for each corner,
+# SPEF for each corner as the sign-off run extracted it, and the mode SDCs. Each timing model is written in a
+# session of its own (flow/views.tcl).
 VIEWS := build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
-.PHONY: views
-views: finish
-	for corner in slow fast; do $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; done
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-	   $(FLOW_RESULTS)/rasterizer.lef $(FLOW_RESULTS)/rasterizer_slow.lib $(FLOW_RESULTS)/rasterizer_fast.lib \
-	   constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+# $(call write_views,REVISION,ODB,GDS,SPEF_DIR,SDC_FUNC,SDC_SHIFT)
+define write_views
+	for corner in $(VIEW_CORNERS); do \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS)/$(1) VIEW_ODB=$(2) VIEW_SPEF_DIR=$(4) VIEW_SDC=$(5) \
+	    VIEW_SRAM_LIB=$(FLOW_WORK)/kit/$(SRAM)_TT_1p8V_25C.lib $(OPENROAD_RUN) flow/views.tcl \
+	        > $(VIEWS)/$(1)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/$(1)/views_$$corner.log; exit 1; }; \
+	    cp $(4)/$$corner.spef $(VIEWS)/$(1)/rasterizer_$$corner.spef || exit 1; \
+	done
+	cp $(3) $(VIEWS)/$(1)/rasterizer.gds
+	cp $(5) $(VIEWS)/$(1)/rasterizer_func.sdc
+	cp $(6) $(VIEWS)/$(1)/rasterizer_shift.sdc
+endef
+
+.PHONY: views views-base
+views: views-base
+
+views-base:
+	mkdir -p $(VIEWS)/base
+	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(abspath build/signoff/rasterizer/parasitics),constraints/func.sdc,constraints/shift.sdc)
 
 # The README's layout picture: the flow's final routing image, scaled down with ImageMagick
 .PHONY: layout-picture

@@ -36,4 +36,4 @@ cts-11,flow_clock_budget.rst,4_1 tree,-0.16,,0.01,,,,,cts-10's settings on place
 route-6,flow_routing_45.rst,5_2 detailed route (stopped),-0.25,-6.59,,0,743,,,cts-11 on place-14; global routing at 45% 35% 20% 15% on met1 to met4 with no overflow (met1 28% used); 2124 diodes; detailed routing from 53579 to 743 violations by iteration 16 then no progress: met3 and met4 spacing at the SRAM side pins; stopped
 place-15,flow_routing_45.rst,3_5 detailed placement,0.00,0.00,,,,770694,44.2,place-14 with the SRAM row at 40.95 um so that the side pins' centres lie on met3 tracks (commit d77f897)
 cts-12,flow_clock_budget.rst,4_1 tree,-0.30,-3.54,0.01,,,,,cts-11's settings on place-15; 1012 gate copies; latest unit 4.24 ns; 4595 padding buffers
-route-7-grt,flow_routing_45.rst,5_1 global route (failed),,,,197,,,,cts-12 on place-15; overflow of 197 in the row of router cells along the SRAMs' top edges (row at 40.95 um); stopped
+place-15-grt,flow_routing_45.rst,5_1 global route (failed),,,,197,,,,cts-12 on place-15; overflow of 197 in the row of router cells along the SRAMs' top edges (row at 40.95 um); stopped
