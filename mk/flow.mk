@@ -79,17 +79,18 @@ floorplan-check:
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-# ECO on the routed design, against the parasitics that the sign-off run extracted; results in the eco variant,
-# which signoff/rasterizer.toml names once an ECO has been run
+# Repair of the base's routed design against the parasitics that its sign-off run extracted, one class at a
+# time (flow/eco.tcl); results in the eco variant, which signoff/rasterizer.toml names once it has been run.
+# The variant has no earlier stages, so its GDS is made by the do- target.
 ECO_SPEF_DIR ?= build/signoff/rasterizer/parasitics
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/eco
 
-.PHONY: eco
-eco: flow-kit
+.PHONY: eco-base
+eco-base: flow-kit
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report gds
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of a routed revision: GDS, abstract LEF, netlist, pin order, a timing model for each corner,
 # SPEF for each corner as the sign-off run extracted it, and the mode SDCs. Each timing model is written in a
@@ -110,12 +111,24 @@ define write_views
 	cp $(6) $(VIEWS)/$(1)/rasterizer_shift.sdc
 endef
 
-.PHONY: views views-base
-views: views-base
+.PHONY: views views-base views-revb
+views: views-base views-revb
 
 views-base:
 	mkdir -p $(VIEWS)/base
 	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(abspath build/signoff/rasterizer/parasitics),constraints/func.sdc,constraints/shift.sdc)
+
+views-revb:
+	mkdir -p $(VIEWS)/revb
+	$(call write_views,revb,$(REVB_RESULTS)/6_final.odb,$(REVB_RESULTS)/6_final.gds,$(abspath $(REVB_SIGNOFF)/parasitics),$(REVB_SRC)/constraints/func.sdc,$(REVB_SRC)/constraints/shift.sdc)
+
+# The integration trial: each revision's LEF and timing models in a small wrapper, one corner a session
+.PHONY: views-trial
+views-trial:
+	for revision in base revb; do for corner in $(VIEW_CORNERS); do \
+	    VIEWS_DIR=$(VIEWS)/$$revision VIEW_CORNER=$$corner $(OPENROAD_RUN) tests/views/trial.tcl \
+	        > $(VIEWS)/$$revision/trial_$$corner.log 2>&1 || exit 1; \
+	done; done
 
 # The README's layout picture: the flow's final routing image, scaled down with ImageMagick
 .PHONY: layout-picture

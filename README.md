@@ -80,28 +80,49 @@ database, and the floorplan and scan check.
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco` (setup and hold repair on the routed design against the sign-off
-run's parasitics), `make views` (GDS, abstract LEF, a Liberty model for each
-corner, netlist, SPEF and SDCs in `build/views`) and `make mutants`. The flow
-reads a mirror of `rtl/`, `flow/` and `constraints/` under `build/flow/src`
-in which only files whose content changed get new dates, so a fresh checkout
-does not run finished stages again. Settings in `flow/config.mk` are not
-tracked that way: after changing one, remove the results of its stage.
+`make eco-base` (repair of the base's routed design against the sign-off
+run's parasitics, one class at a time), `make eco` (Revision B, below),
+`make views` (GDS, abstract LEF, netlist, pin order, a Liberty model and SPEF
+for each corner and the mode SDCs of each revision, in `build/views`),
+`make views-trial` (each revision's LEF and Liberty timed in a small
+wrapper) and `make mutants`. The flow reads a mirror of `rtl/`, `flow/` and
+`constraints/` under `build/flow/src` in which only files whose content
+changed get new dates, and each stage's settings sit in a file of their own
+(`flow/synth.mk`, `floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`) that its
+results depend on, so a fresh checkout runs again exactly the stages whose
+inputs changed.
 
 The project's own checks cover what the sign-off command does not measure.
 `make xcheck` (four-state simulation after reset) and `make reset-domains`
 read a netlist (`CHECK_NETLIST`), `make scan-sim` shifts through every chain
 of a database (`SCAN_DESIGN`), and `make clock-check` measures insertion delay,
-skew and clock slew at every corner and mode (`CHECK_ODB`, with extracted
-parasitics from `CLOCK_SPEF_DIR` on a routed design). `make floorplan-check`
-holds a database (`FLOORPLAN_CHECK_ODB`) to the size and floorplan targets:
-placed cells, utilization without fill and decap, aspect ratio, the macro row,
-keep-outs, and the edge of every port bit. A miss whose key stands in
-`signoff/pending` is printed as open and does not fail.
+skew and the slew at every pin of the clock trees at every corner and mode
+(`CHECK_ODB`, with extracted parasitics from `CLOCK_SPEF_DIR` on a routed
+design). `make floorplan-check` holds a database (`FLOORPLAN_CHECK_ODB`) to
+the size, floorplan and scan targets: placed cells, utilization without fill
+and decap (44% to 46% on the routed layout), aspect ratio, die area, the macro
+row, keep-outs, the edge of every port bit, and the scan chains (eight, each
+in one clock, at most 1,600 flops, balanced within a clock). A miss whose key
+stands in `signoff/pending` is printed as open and does not fail.
 
-`make signoff` builds the flow to GDS, runs `signoff run
-signoff/rasterizer.toml -j 4`, and then runs each of these checks on the final
-design (`6_final.v`, `6_final.odb` and the parasitics that the sign-off run
-extracted), unless a check's variable names another input. Every step runs
+## Revision B
+
+Revision B moves the coverage bus (`cov_valid`, `cov_ready`, `cov_data`) to
+the eastmost 600 um of the south edge and tightens the coverage budget to
+6.6 ns and the segment budget to 6.0 ns. It is made by an ECO on the base's
+routed database and never by rebuilding: `make eco` patches copies of the
+mode constraints with `eco/revb_constraints.patch` and runs `eco/revb.tcl`
+on `6_final.odb`, which moves the pins, moves or adds only the cells on the
+coverage port paths, repairs them against Revision B's budgets, and routes
+again only the nets that changed. The script stops if its edits would touch a
+clock buffer, clock gate or clock net. Its sign-off configuration is
+`signoff/rasterizer_revb.toml`, whose own targets
+(`signoff/rasterizer_revb.targets.toml`, ahead of the locked limits) hold the
+new budgets and at most 800 cells added or moved, and whose `[frozen]` table
+compares the result with the base's routed database.
+
+`make signoff` builds the base to GDS, runs `signoff run
+signoff/rasterizer.toml`, then each of the own checks on the final design,
+then the Revision B ECO, its sign-off and its own checks. Every step runs
 even where an earlier one failed, a line for each step ends the output, and
 the target fails if any step failed. It takes hours, so it runs outside CI.
