@@ -79,3 +79,33 @@ floorplan now takes the lowest row at which both hold: side pins on met3
 tracks and the top edge 0.6 to 1.2 um above a boundary. That is 42.31 um,
 with the top edge at 725.41 um (0.91 um above a boundary). Run place-16
 carries it.
+
+route-6b: the antenna rounds after detailed routing
+---------------------------------------------------
+
+Bounded at 20 iterations, detailed routing ended at 767 violations, as in
+route-6. The flow's antenna repair after detailed routing, now on again, then
+inserted 1,951 diodes and routed again from 10,747 violations to 1,523, found
+83 nets still over the ratio, inserted 665 more diodes, routed again to 2,279,
+and found 26 nets over. Each round adds diodes beside the gates of long nets
+in a layout whose pin-access violations stay, so the violations rose instead
+of falling. At this commit the run was in its fourth round and had not
+written a routed database, so route-6b has no sign-off.
+
+place-16 and route-7: the row on tracks
+---------------------------------------
+
+place-16 puts the row at 42.31 um (side pins on met3 tracks, top edge 0.91 um
+above a router cell boundary). It placed at 0 ns WNS, the tree (cts-13, 920
+gate copies, latest unit 4.03 ns, 3,161 padding buffers) left -0.17 ns and
++0.03 ns of hold, and global routing had no overflow on any layer (met1 28.3%
+used). Repair at global-route parasitics reached -0.075 ns, but antenna
+repair then found 836 violations and inserted 237 jumpers and 3,324 diodes in
+five rounds, which left -1.28 ns WNS and -26.1 ns TNS at ss. Detailed
+routing (route-7) had started at this commit.
+
+The diodes are now the largest cost after global routing: 2,124 in route-6
+and 3,324 in route-7, on the long nets of the walkers and the crossbar, which
+cross up to 4 mm of the strip. Breaking those nets with buffers before
+global routing, so that no wire collects the charge of several millimetres,
+is the next step, ahead of another detailed routing.

@@ -37,3 +37,7 @@ route-6,flow_routing_45.rst,5_2 detailed route (stopped),-0.25,-6.59,,0,743,,,ct
 place-15,flow_routing_45.rst,3_5 detailed placement,0.00,0.00,,,,770694,44.2,place-14 with the SRAM row at 40.95 um so that the side pins' centres lie on met3 tracks (commit d77f897)
 cts-12,flow_clock_budget.rst,4_1 tree,-0.30,-3.54,0.01,,,,,cts-11's settings on place-15; 1012 gate copies; latest unit 4.24 ns; 4595 padding buffers
 place-15-grt,flow_routing_45.rst,5_1 global route (failed),,,,197,,,,cts-12 on place-15; overflow of 197 in the row of router cells along the SRAMs' top edges (row at 40.95 um); stopped
+route-6b,flow_routing_45.rst,5_2 detailed route (unfinished),-0.25,-6.59,,0,2279,,,route-6 bounded at 20 iterations: 767 violations; antenna repair after detailed routing put in 1951 then 665 diodes and routing rose to 1523 and 2279 violations; no routed database at this commit
+place-16,flow_routing_45.rst,3_5 detailed placement,0.00,0.00,,,,,,place-15 with the row at 42.31 um: side pins on met3 tracks and the top edge 0.91 um above a global-routing cell boundary
+cts-13,flow_clock_budget.rst,4_1 tree,-0.17,,0.03,,,,,cts-11's settings on place-16; 920 gate copies; latest unit 4.03 ns; 3161 padding buffers
+route-7,flow_routing_45.rst,5_1 global route,-1.28,-26.08,,0,,,,place-16 and cts-13: no overflow (met1 28.3% used); repair to -0.075 ns then 3324 diodes in five antenna rounds took it to -1.28 ns; detailed routing started

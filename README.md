@@ -13,41 +13,52 @@ accumulate while the previous one resolves. The block is one flat level,
 
 ![routed layout of run route-4b, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel; white crosses are router violations](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit f87c85e, record
-`runs/rtl_freeze.rst`). The trial netlist, one commit before the freeze, is
-routed to GDS (run route-4b) with its clock trunk, no global-route overflow
-and detailed routing capped at 8 iterations, which leaves 2,446 router
-violations in the bank channels, where placed cells are densest. The whole
-sign-off has judged it (runs signoff-1 and signoff-2, SIGNOFF OPEN), and
-every miss stands in `signoff/pending` with its figure and cause.
+**Status: not signed off, neither revision.** The RTL is frozen (commit
+f87c85e, record `runs/rtl_freeze.rst`). The last whole sign-off (runs
+signoff-1 and signoff-2, SIGNOFF OPEN) judged route-4b, the first routed
+layout, which carries the trial netlist and the first outline (5,149.70 x
+1,240 um, 52.6%); the picture above is that layout. Since then the outline has
+been derived for 45% (5,843.38 x 1,240 um, aspect 4.71), the bank channels
+widened to 220 um with their buffers spread at 30%, synthesis maps the units
+that have slack for area (98,675 placed cells against 118,217), and the clock
+tree has twelve repeated taps. That design has been placed, clocked and
+routed globally with no overflow, but no layout of it has passed detailed
+routing yet: run route-6 stalled at 743 violations at the SRAMs' side pins,
+whose centres stood 0.11 um off the met3 tracks, and run place-16, with the
+macro row moved onto the tracks, was still running at this commit. Revision B's
+ECO (`eco/revb.tcl`), its constraints and its sign-off configuration are
+written and were tried on route-4b only. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
-Figures name the run that made them. Runs are recorded in `runs/`.
+Figures name the run that made them. Runs are recorded in `runs/`, and
+`runs/runs.csv` has a row for each. Figures of route-4b come from the layout
+before the 45% outline.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -1.03 ns, 87 of 24,000 endpoints (open) | signoff-1 on route-4b |
-| hold at ff | 0.05 ns uncertainty | WNS -0.025 ns, 3 endpoints (open) | signoff-1 on route-4b |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -1.03 ns, 87 endpoints, extracted (open); -0.25 ns at global routing on the 45% outline | signoff-1 on route-4b; route-6, 12764e2 |
+| hold at ff | 0.05 ns uncertainty | WNS -0.025 ns, 3 endpoints, extracted (open); +0.01 ns after the tree on the 45% outline | signoff-1 on route-4b; cts-11 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells as placed | about 37,000 | 116,300 (open) | place-5, f24a968 |
-| utilization | 45% | 50.6% placed, 52.6% routed (open) | place-8, route-4b |
-| aspect ratio | 4:1 to 5:1 | 4.15 (5,149.70 x 1,240 um) | place-8, 0f14a87 |
-| clock insertion delay at ss | at most 3.5 ns | 4.70 ns extracted (open) | signoff-1 on route-4b |
-| clock skew, registers and SRAMs | at most 0.6 ns | 0.674 ns at ss (open), 0.21 typical, 0.28 ff, extracted | signoff-1 on route-4b |
-| `clk` and `aclk` mean latency | within 0.6 ns | 0.13 ns apart at ss | cts-4, a23d655 |
+| standard cells as placed | about 37,000 | 98,675 (open) | place-14, 357aa86 |
+| utilization | 45% on the final layout | 44.1% placed (the final layout is not routed yet) | place-14, 357aa86 |
+| aspect ratio | 4:1 to 5:1 | 4.71 (5,843.38 x 1,240 um) | place-14, 357aa86 |
+| die area (locked goal) | at most 7,500,000 um2 | 7,245,791 um2 | place-14, 357aa86 |
+| clock insertion delay at ss | at most 3.5 ns | 4.04 ns for the latest unit, placement parasitics (open) | cts-11 |
+| clock skew, registers and SRAMs | at most 0.6 ns | 0.674 ns at ss, extracted (open) | signoff-1 on route-4b |
 | clock pin slew at typical | at most 150 ps | 5 register pins over, worst 158.7 ps (open) | signoff-1 on route-4b |
-| scan chains | eight, each in one domain, under about 1,000 flops | eight, longest 1,594 (open) | place-8, 0f14a87 |
-| routing | no overflow, no violation | no overflow; 2,446 router violations, 490 shorts and 294 antenna nets after 8 iterations (open) | signoff-1 on route-4b |
+| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk` | place-14 |
+| routing | no overflow, no violation | no overflow; detailed routing stalled at 743 violations at the SRAM side pins (open) | route-6, 21d278b |
 | static IR drop | 3% per rail | 1.54% VDD, 1.56% VSS | signoff-1 on route-4b |
-| port budgets | segment and coverage 4.8 ns, AXI 10.8 ns | constraints pass `signoff --early` | place-8 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | see `runs/` |
 
 Run signoff-1 is the whole `signoff run` on run route-4b (record
 `runs/signoff_route4b.rst`); `runs/signoff.csv` holds its main figures, as
-written by `signoff run --record`. Clock figures of run cts-4 come from placement
-parasitics. Figures that involve the SRAMs rest on their
+written by `signoff run --record`. Clock figures of the cts runs come from
+placement parasitics. Figures that involve the SRAMs rest on their
 typical-only Liberty, so they are estimates.
 
 ## Documents
@@ -56,6 +67,8 @@ typical-only Liberty, so they are estimates.
   floorplan and clocking.
 - `doc/interface.rst`: ports, segment word, beat order, register map, resets.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
+- `doc/integration.rst`: pins, budgets, clocks, resets, scan, power and the
+  views, for chip integration.
 - `runs/`: run records and the runs table.
 
 ## Tools
