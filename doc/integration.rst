@@ -130,7 +130,7 @@ corner and do not depend on the die's width, except for ``clk``.
        ``seg_data[127]``
    * - north
      - met2
-     - the middle of the edge (x = 2,574.85 um in route-4b)
+     - the middle of the edge (x = 2,921.69 um on the 5,843.38 um die of run place-14; 2,574.85 um in route-4b)
      - ``clk``
    * - west
      - met3
@@ -168,8 +168,9 @@ pin stays where the base revision has it. The exact positions follow from
      - order
    * - south
      - met2
-     - within x = die width - 600 um to the south-east corner (positions not
-       yet measured)
+     - x = die width - 300 um to die width - 20 um, inside the eastmost
+       600 um (spread by ``eco/revb.tcl``; not yet measured on a routed
+       Revision B)
      - west to east: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
        ``cov_data[31]``
 
