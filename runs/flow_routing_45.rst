@@ -109,3 +109,25 @@ and 3,324 in route-7, on the long nets of the walkers and the crossbar, which
 cross up to 4 mm of the strip. Breaking those nets with buffers before
 global routing, so that no wire collects the charge of several millimetres,
 is the next step, ahead of another detailed routing.
+
+route-7: detailed routing, stopped
+----------------------------------
+
+Detailed routing of place-16 ran 51,901, 26,968, 25,655, 3,946, 937 and 677
+violations in its first six iterations, and the report of iteration 5 still
+holds 376 at the SRAMs: 248 met4 minimum-step, 222 met4 spacing and 35 met4
+shorts against the macros' obstructions, for example::
+
+    violation type: Short
+        srcs: inst:bank\[3\].u_accumulator_bank/u_buffer0/u_sram/u_macro
+              net:bank\[3\].u_accumulator_bank/buffer_read_data\[34\]
+        bbox = (4455.1200, 558.7300) - (4455.1800, 559.4500) on Layer met4
+
+The side pins are met4 shapes at the macro's edge, so their centres must also
+lie on met4 tracks (0.46 um plus a multiple of 0.92 um) in x. The macros stand
+on the 0.46 um site grid, which puts bank 2's ``dout1`` centres 0.29 um from
+the nearest met4 track (x = 3,322.29 against 3,322.58 um), and a met4 wire on
+the track runs into the obstruction beside the pin. The next floorplan
+places each macro so that its side pins' centres lie on met4 tracks in x as
+well as on met3 tracks in y. The run was stopped at iteration 6, since it
+could not reach zero as placed.
