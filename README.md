@@ -24,8 +24,12 @@ that have slack for area (98,675 placed cells against 118,217), and the clock
 tree has twelve repeated taps. That design has been placed, clocked and
 routed globally with no overflow, but no layout of it has passed detailed
 routing yet: run route-6 stalled at 743 violations at the SRAMs' side pins,
-whose centres stood 0.11 um off the met3 tracks, and run place-16, with the
-macro row moved onto the tracks, was still running at this commit. Revision B's
+whose centres stood 0.11 um off the met3 tracks, and in run route-7, with the
+macro row moved onto the met3 tracks, detailed routing still met the same
+pins on met4, whose centres lie off the met4 tracks in x (stopped at 677
+violations). Antenna repair also adds 2,000 to 3,300 diodes on the long
+walker and crossbar nets, which cost up to 1.2 ns at ss before detailed
+routing. Revision B's
 ECO (`eco/revb.tcl`), its constraints and its sign-off configuration are
 written and were tried on route-4b only. Every miss stands in
 `signoff/pending` with its figure and cause.
@@ -51,7 +55,7 @@ before the 45% outline.
 | clock skew, registers and SRAMs | at most 0.6 ns | 0.674 ns at ss, extracted (open) | signoff-1 on route-4b |
 | clock pin slew at typical | at most 150 ps | 5 register pins over, worst 158.7 ps (open) | signoff-1 on route-4b |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk` | place-14 |
-| routing | no overflow, no violation | no overflow; detailed routing stalled at 743 violations at the SRAM side pins (open) | route-6, 21d278b |
+| routing | no overflow, no violation | no overflow; detailed routing stalled at 743 violations at the SRAM side pins (route-6), 677 with the pins on met3 tracks (route-7, stopped) (open) | route-6, 21d278b; route-7, b09f6af |
 | static IR drop | 3% per rail | 1.54% VDD, 1.56% VSS | signoff-1 on route-4b |
 | Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | see `runs/` |
 
