@@ -42,3 +42,4 @@ place-16,flow_routing_45.rst,3_5 detailed placement,0.00,0.00,,,,,,place-15 with
 cts-13,flow_clock_budget.rst,4_1 tree,-0.17,,0.03,,,,,cts-11's settings on place-16; 920 gate copies; latest unit 4.03 ns; 3161 padding buffers
 route-7,flow_routing_45.rst,5_1 global route,-1.28,-26.08,,0,,,,place-16 and cts-13: no overflow (met1 28.3% used); repair to -0.075 ns then 3324 diodes in five antenna rounds took it to -1.28 ns; detailed routing started
 route-7-drt,flow_routing_45.rst,5_2 detailed route (stopped),-1.28,-26.08,,0,677,,,route-7's detailed routing: 51901 to 677 violations in six iterations; 376 at the SRAM side pins on met4 (pin centres 0.29 um off the met4 tracks in x); stopped
+revb-try,revb_trial.rst,Revision B ECO on route-4b,,,,,,,,34 pins moved to the south edge; 34 cells moved; 4 diodes; 69 nets rerouted; equiv passes; frozen ports logic clock_tree outline unchanged; port slacks 1.745 ns or more
