@@ -94,6 +94,37 @@ while {[set above [expr {fmod($macro_y + $sram_height, $gcell)}]] < 0.6 || $abov
     set macro_y [expr {$macro_y + $met3_pitch}]
 }
 set macro_y [expr {round($macro_y * $dbu) / double($dbu)}]
+
+# The side pins are also met4 shapes, 1.06 um deep from the macro's edge, and a met4 track must cross each
+# of them where its via pad (0.33 um) stays inside the pin and away from the macro's obstruction behind it.
+# Tracks lie at 0.46 um plus a multiple of 0.92 um; the two sides' pin centres are 415.48 um apart, which is
+# 0.56 um off that pitch, so no position puts both centres on tracks: the best puts each side's track
+# 0.18 um from its pin's centre towards the macro's edge. On the 0.46 um site grid bank 2's dout1 centres
+# stood 0.29 um off their tracks towards the obstruction, and detailed routing stopped at 376 met4
+# violations at those pins (run route-7).
+set met4_offset 0.46
+set met4_pitch 0.92
+proc side_pin_met4_offset {inst dbu met4_offset met4_pitch} {
+    # The larger distance, over the two side pins, from the pin's centre outwards to the next met4 track.
+    set macro_box [$inst getBBox]
+    set macro_centre [expr {([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu}]
+    set worst 0.0
+    foreach pin {{dout1[0]} {din0[0]}} {
+        set box [[$inst findITerm $pin] getBBox]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set outward [expr {$centre > $macro_centre ? 1.0 : -1.0}]
+        # Distance outwards from the centre to the next track.
+        set track [expr {$met4_offset + $met4_pitch * ceil(($centre - $met4_offset - 1e-6) / $met4_pitch)}]
+        if {$outward < 0} {
+            set track [expr {$met4_offset + $met4_pitch * floor(($centre - $met4_offset + 1e-6) / $met4_pitch)}]
+        }
+        set distance [expr {abs($track - $centre)}]
+        if {$distance > $worst} {
+            set worst $distance
+        }
+    }
+    return $worst
+}
 set sram_at {}
 foreach inst $macros {
     if {![regexp {bank\\?\[(\d+)\\?\]\.u_accumulator_bank/u_buffer(\d)/} [$inst getName] -> bank buffer]} {
@@ -102,6 +133,18 @@ foreach inst $macros {
     set x [expr {$west_space + $bank * $bank_pitch + $buffer * ($sram_width + $channel)}]
     set x [expr {$core_x0 + $site_width * round(($x - $core_x0) / $site_width)}]
     $inst setOrient [dict get $orientation $buffer]
+    # In x, the first position east of the site grid point at which both side pins' centres lie within
+    # 0.185 um of a met4 track, the track on the pin's outer half (see the met4 rule above).
+    set best {}
+    for {set step 0} {$step < 184} {incr step} {
+        set try [expr {$x + 0.005 * $step}]
+        $inst setLocation [expr {round($try * $dbu)}] [expr {round($macro_y * $dbu)}]
+        set worst [side_pin_met4_offset $inst $dbu $met4_offset $met4_pitch]
+        if {$best eq {} || $worst < [lindex $best 1] - 1e-6} {
+            set best [list $try $worst]
+        }
+    }
+    set x [lindex $best 0]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
     dict set sram_at $bank $buffer $inst
@@ -112,6 +155,9 @@ foreach inst $macros {
         if {$phase > 2e-3} {
             utl::error FLW 905 "[$inst getName] pin $pin centre $centre um is off the met3 tracks by $phase um"
         }
+    }
+    if {[lindex $best 1] > 0.19} {
+        utl::error FLW 906 "[$inst getName] side pins lie [lindex $best 1] um from their met4 tracks"
     }
     puts [format "  %-52s %-6s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] $x $macro_y]
 }

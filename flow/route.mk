@@ -4,6 +4,8 @@
 # The run-time SRAM LEF gives each input pin 0.06 um2 of gate, so nets into the SRAMs are repaired too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
+# Setup repair once more after the antenna diodes, which the flow's own repair never saw (run route-7).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # Detailed routing stops after 20 iterations. On the 45% floorplan it reached 743 violations by iteration 16
 # and then made no progress: they lie at the SRAMs' side pins, whose centres stand 0.11 um off the met3
 # tracks, so a met3 wire into a pin overhangs it towards the macro's obstruction (run route-6).
