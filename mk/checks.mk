@@ -15,6 +15,7 @@ CHECK_ODB ?= build/flow/results/sky130hd/rasterizer/base/4_cts.odb
 CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS ?= slow fast typical
 CLOCK_MODES ?= func shift
+CLOCK_SDC_DIR ?= constraints
 
 .PHONY: clock-check
 
@@ -22,7 +23,7 @@ clock-check:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
-	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=constraints/$$mode.sdc CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	               RASTERIZER_ROOT=$(CURDIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	               openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl 2>&1); \
 	        echo "$$out" | grep -v '^\[WARNING STA-1'; \

@@ -38,17 +38,17 @@ eco-revb: flow-kit revb-src
 signoff-revb: revb-src
 	signoff run $(REVB_CONFIG) -j $(REVB_JOBS) --out $(REVB_SIGNOFF)
 
-# The project's own checks on Revision B's final layout. The clock check reads the base's mode constraints,
-# which differ from Revision B's only in port delays. Every check runs, and the target fails if any did.
+# The project's own checks on Revision B's final layout, the clock check with Revision B's mode constraints and
+# the floorplan check with the coverage pins on the south edge. Every check runs, and the target fails if any did.
 REVB_CHECKS := xcheck scan-sim clock-check floorplan-check
 
-revb-checks:
+revb-checks: revb-src
 	@status=0; \
 	for check in $(REVB_CHECKS); do \
 	    SCAN_WORK=build/scan/revb XCHECK_WORK=build/xcheck/revb CHECK_COVERAGE_EDGE=south \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(REVB_RESULTS)/6_final.v \
 	        SCAN_DESIGN=$(REVB_RESULTS)/6_final.odb CHECK_ODB=$(REVB_RESULTS)/6_final.odb \
-	        CLOCK_SPEF_DIR=$(REVB_SIGNOFF)/parasitics FLOORPLAN_CHECK_ODB=$(REVB_RESULTS)/6_final.odb \
+	        CLOCK_SPEF_DIR=$(REVB_SIGNOFF)/parasitics CLOCK_SDC_DIR=$(REVB_SRC)/constraints FLOORPLAN_CHECK_ODB=$(REVB_RESULTS)/6_final.odb \
 	    || { echo "$$check FAIL on Revision B"; status=1; }; \
 	done; \
 	exit $$status

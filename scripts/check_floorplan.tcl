@@ -231,8 +231,14 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
+# Revision B puts the coverage bus on the eastmost 600 um of the south edge (CHECK_COVERAGE_EDGE=south)
+set coverage_edge east
+if {[info exists ::env(CHECK_COVERAGE_EDGE)] && $::env(CHECK_COVERAGE_EDGE) ne ""} {
+    set coverage_edge $::env(CHECK_COVERAGE_EDGE)
+}
 set sides {}
 set found {}
+set coverage_at {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
         continue
@@ -267,7 +273,15 @@ foreach bterm [$block getBTerms] {
     switch -glob $name {
         seg_* {set ok [expr {$side eq "north" && $x >= 300.0 && $x <= 2400.0}]; set group segment}
         clk {set ok [expr {$side eq "north" && abs($x - $die_width / 2) <= 100.0}]; set group clock}
-        cov_* {set ok [expr {$side eq "east" && $y <= $die_height / 2}]; set group coverage}
+        cov_* {
+            if {$coverage_edge eq "south"} {
+                set ok [expr {$side eq "south" && $x >= $die_width - 600.0}]
+            } else {
+                set ok [expr {$side eq "east" && $y <= $die_height / 2}]
+            }
+            set group coverage
+            dict set coverage_at $name [expr {$coverage_edge eq "south" ? $x : -$y}]
+        }
         s_axi_* - aclk - rst_n - aresetn - irq - scan_* - test_mode {set ok [expr {$side eq "west"}]; set group control}
         default {set ok 0; set group unknown}
     }
@@ -278,6 +292,27 @@ foreach bterm [$block getBTerms] {
 dict for {key names} $sides {
     check floorplan_pins [string match "*in place" $key] "[llength $names] $key pins: [lrange $names 0 2][expr {[llength $names] > 3 ? " ..." : ""}]"
 }
+# Coverage order: valid, ready, then data from bit 0, north to south on the east edge, west to east on the south
+set coverage_order [list cov_valid cov_ready]
+for {set bit 0} {$bit < 32} {incr bit} {
+    lappend coverage_order "cov_data\[$bit\]"
+}
+set previous {}
+set out_of_order {}
+foreach port $coverage_order {
+    if {![dict exists $coverage_at $port]} {
+        lappend out_of_order "$port (no pin)"
+        continue
+    }
+    set at [dict get $coverage_at $port]
+    if {$previous ne {} && $at <= $previous} {
+        lappend out_of_order $port
+    }
+    set previous $at
+}
+check floorplan_pins [expr {[llength $out_of_order] == 0}] \
+    "coverage pins in order on the $coverage_edge edge, [llength $out_of_order] out of order [lrange $out_of_order 0 2]"
+
 set missing {}
 foreach port [lsort [dict keys $expected]] {
     if {![dict exists $found $port]} {
