@@ -1,5 +1,6 @@
 # Before global routing: conb_1 padding and layer adjustments
 source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
+source $::env(RASTERIZER_ROOT)/flow/macro_clearance.tcl
 
 # Global routing keeps more of each layer free than the platform's 20% where the cells' pins crowd it, so
 # that detailed routing starts from fewer conflicts. With 15% on met2 to met4 the 45% floorplan used 24%, 20%,
