@@ -37,7 +37,7 @@ coverage:
 early:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
-# Sign-off of the final design: the flow to GDS, the sign-off command on every group and mode, then the
+# Sign-off of the final design: the flow to GDS and the ECO on it, the sign-off command on every group and mode, then the
 # project's own checks, then Revision B's ECO, its sign-off and its own checks. Every step runs even where one before it failed, and the target fails if any did.
 # Each check reads the final design here unless its own variable is given (make signoff SCAN_DESIGN=...).
 SIGNOFF_RUN ?= signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
@@ -46,13 +46,13 @@ OWN_CHECKS := xcheck reset-domains scan-sim clock-check floorplan-check
 # Revision B is made by ECO on the base's routed database and signed off with its own configuration.
 REVB_STEPS := eco-revb signoff-revb revb-checks
 
-signoff: CHECK_NETLIST = $(FLOW_RESULTS)/6_final.v
-signoff: SCAN_DESIGN = $(FLOW_RESULTS)/6_final.odb
-signoff: CHECK_ODB = $(FLOW_RESULTS)/6_final.odb
+signoff: CHECK_NETLIST = $(ECO_RESULTS)/6_final.v
+signoff: SCAN_DESIGN = $(ECO_RESULTS)/6_final.odb
+signoff: CHECK_ODB = $(ECO_RESULTS)/6_final.odb
 signoff: CLOCK_SPEF_DIR = build/signoff/rasterizer/parasitics
-signoff: FLOORPLAN_CHECK_ODB = $(FLOW_RESULTS)/6_final.odb
+signoff: FLOORPLAN_CHECK_ODB = $(ECO_RESULTS)/6_final.odb
 
-signoff: finish
+signoff: eco-base
 	@mkdir -p $(SIGNOFF_LOGS); \
 	rm -f $(SIGNOFF_LOGS)/*.status; \
 	{ $(SIGNOFF_RUN); echo $$? > $(SIGNOFF_LOGS)/signoff.status; } 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log; \

@@ -79,17 +79,23 @@ floorplan-check:
 flow-clean:
 	rm -rf $(FLOW_WORK)
 
-# Repair of the base's routed design against the parasitics that its sign-off run extracted, one class at a
-# time (flow/eco.tcl); results in the eco variant, which signoff/rasterizer.toml names once it has been run.
-# The variant has no earlier stages, so its GDS is made by the do- target.
-ECO_SPEF_DIR ?= build/signoff/rasterizer/parasitics
+# Repair of the base's routed design against the parasitics that sign-off extracts from it, one class at a
+# time (flow/eco.tcl). The eco variant is the base's final database: sign-off, the own checks, the views and
+# Revision B read it. The variant has no earlier stages, so its report and GDS are made by do- targets.
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/eco
+ECO_INPUT := build/signoff-eco-input
+ECO_SPEF_DIR ?= $(ECO_INPUT)/parasitics
 
 .PHONY: eco-base
-eco-base: flow-kit
+eco-base: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
+	signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(JOBS) --only parasitics --out $(ECO_INPUT)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of a routed revision: GDS, abstract LEF, netlist, pin order, a timing model for each corner,
@@ -116,7 +122,7 @@ views: views-base views-revb
 
 views-base:
 	mkdir -p $(VIEWS)/base
-	$(call write_views,base,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.gds,$(abspath build/signoff/rasterizer/parasitics),constraints/func.sdc,constraints/shift.sdc)
+	$(call write_views,base,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.gds,$(abspath build/signoff/rasterizer/parasitics),constraints/func.sdc,constraints/shift.sdc)
 
 views-revb:
 	mkdir -p $(VIEWS)/revb

@@ -2,7 +2,7 @@
 
 REVB_SRC := $(FLOW_WORK)/src-revb
 REVB_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/revb
-REVB_BASE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+REVB_BASE_ODB ?= $(ECO_RESULTS)/6_final.odb
 REVB_SPEF_DIR ?= build/signoff/rasterizer/parasitics
 REVB_CORES ?= 8
 REVB_ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(REVB_SRC)/flow/config.mk \

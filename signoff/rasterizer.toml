@@ -3,10 +3,15 @@ include = "signoff/rasterizer.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database is the routed base after the ECO (variant eco); the ECO's own input is extracted with
+# -D variant=base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/rasterizer/base/6_final.odb"
-gds = "build/flow/results/sky130hd/rasterizer/base/6_final.gds"
+odb = "build/flow/results/sky130hd/rasterizer/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/rasterizer/$variant/6_final.gds"
 
 # The layout is made with a run-time copy of the kit's LEF that gives every input pin an antenna gate area
 [[macro]]

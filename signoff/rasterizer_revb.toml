@@ -11,10 +11,10 @@ synth = "build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/rasterizer/revb/6_final.odb"
 gds = "build/flow/results/sky130hd/rasterizer/revb/6_final.gds"
 
-# The clock tree, the netlist's logic, the port list and the outline stay as in the base's routed database.
+# The clock tree, the netlist's logic, the port list and the outline stay as in the base's final database.
 # Pins and placement change: the coverage pins move and the cells on the port paths follow them.
 [frozen]
-start = "build/flow/results/sky130hd/rasterizer/base/6_final.odb"
+start = "build/flow/results/sky130hd/rasterizer/eco/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "outline"]
 reason = "Revision B moves the coverage pins and the port buffers behind them; no clock cell, clock net or register changes"
 
