@@ -92,9 +92,17 @@ dict for {name net} $touched {
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Rerouted long nets can break the antenna rule again, so repair and route again while any remain.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_antennas
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 foreach {one name} $renamed {
   $one rename $name
