@@ -43,3 +43,8 @@ cts-13,flow_clock_budget.rst,4_1 tree,-0.17,,0.03,,,,,cts-11's settings on place
 route-7,flow_routing_45.rst,5_1 global route,-1.28,-26.08,,0,,,,place-16 and cts-13: no overflow (met1 28.3% used); repair to -0.075 ns then 3324 diodes in five antenna rounds took it to -1.28 ns; detailed routing started
 route-7-drt,flow_routing_45.rst,5_2 detailed route (stopped),-1.28,-26.08,,0,677,,,route-7's detailed routing: 51901 to 677 violations in six iterations; 376 at the SRAM side pins on met4 (pin centres 0.29 um off the met4 tracks in x); stopped
 revb-try,revb_trial.rst,Revision B ECO on route-4b,,,,,,,,34 pins moved to the south edge; 34 cells moved; 4 diodes; 69 nets rerouted; equiv passes; frozen ports logic clock_tree outline unchanged; port slacks 1.745 ns or more
+place-17,flow_routing_tracks.rst,3_5 detailed placement,0.06,0.0,,,,,44,floorplan with each SRAM placed in x so that its side pins' centres lie 0.18 um from a met4 track on the pin's outer half; row at 42.31 um as place-16
+cts-14,flow_routing_tracks.rst,4_1 tree,-0.13,-0.28,0.02,,,,45,cts-13's settings on place-17; 3153 padding buffers
+route-8,flow_routing_tracks.rst,5_1 global route (stopped),,,,0,,,,repair_design's long-wire buffer in the keep-out between banks 2 and 3 lay beyond the legalizer's 100-row reach: DPL-0036
+route-8b,flow_routing_tracks.rst,5_1 global route (stopped),,,,0,,,,cells on an SRAM moved off before legalization; the same buffer in the keep-out stopped it again: DPL-0036
+route-8c,flow_routing_tracks.rst,5_1 global route,-0.065,-0.10,,0,,,45,cells on SRAMs and keep-outs moved off (106); repair then 3498 diodes and 233 jumpers in five antenna rounds (-0.249 ns) then setup repair again (-0.065 ns); detailed routing started
