@@ -198,8 +198,12 @@ run that covers it.
        The row's height now puts the side pins' centres on met3 tracks and
        keeps the top edge 0.6 to 1.2 um above a global-routing cell boundary
        (row at 42.31 um, top edge at 725.41 um), and the floorplan script
-       stops if a pin is off the tracks.
-     - detailed routing and the routing check of sign-off (run route-7)
+       stops if a pin is off the tracks. The same pins are met4 shapes, and
+       route-7 stopped at 376 met4 violations there, since the site grid put
+       their centres 0.29 um off the met4 tracks. Each macro now stands where
+       a met4 track crosses each side pin 0.18 um outwards of its centre.
+     - detailed routing and the routing check of sign-off (runs route-7,
+       route-8c)
    * - F6
      - "A tap at the middle of each sixth", taken at mid-height, would fall on
        a macro.

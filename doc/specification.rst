@@ -513,6 +513,16 @@ With the side pins' centres 0.11 um off the tracks, detailed routing stalled
 at 743 violations at those pins (run route-6), and with the top edges 6.45 um
 above a boundary, global routing overflowed along them (run place-15).
 
+The side pins are met4 shapes too, 1.06 um deep from the macro's edge, so a
+met4 track must also cross each of them where a via pad stays clear of the
+obstruction behind the pin. The two sides' pin centres are 415.48 um apart,
+0.56 um off the 0.92 um met4 pitch, so each macro is placed where the nearest
+track lies 0.18 um from each side's pin centre, towards the macro's edge. That
+puts every macro's west edge at 0.11 um plus a multiple of 0.92 um, off the
+0.46 um site grid. On the site grid, bank 2's ``dout1`` centres stood 0.29 um
+off their tracks towards the obstruction, and detailed routing stopped at 376
+met4 violations at those pins (run route-7).
+
 Both accumulator buffers of a bank are placed in its channel, against the read
 pins of their macros, because the read, forward and add loop is the tightest
 path in the block. The global placer cannot take them as a fence, so

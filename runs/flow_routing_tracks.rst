@@ -1,0 +1,57 @@
+Routing with the SRAM side pins on both track grids (runs place-17 to route-8c)
+===============================================================================
+
+These runs take place-16's netlist (units with slack mapped for area, 89,311
+cells at synthesis) through a new floorplan, 8 threads, in ``build/flow``.
+
+Floorplan: side pins on met4 tracks
+-----------------------------------
+
+route-7 stopped with 376 met4 violations at the SRAMs' side pins. The pins
+are met4 shapes 1.06 um deep from the macro's edge and 0.38 um high, and on
+the 0.46 um site grid bank 2's ``dout1`` centres stood 0.29 um off the met4
+tracks, towards the macro's obstruction. The two sides' pin centres are
+415.48 um apart, 0.56 um off the 0.92 um met4 pitch, so both cannot sit on a
+track. ``flow/floorplan.tcl`` now moves each macro east of its site grid
+point by the amount that puts a track 0.18 um from each side pin's centre,
+on the pin's outer half, and stops with FLW 906 otherwise. Every macro came
+to 0.11 um plus a multiple of 0.92 um, for example::
+
+    bank\[2\].u_accumulator_bank/u_buffer0/u_sram/u_macro R270   at (2906.39, 42.31)
+    dout1[0] centre 3322.40 um, next met4 track 3322.58 um (outwards)
+    din0[0]  centre 2906.92 um, next met4 track 2906.74 um (outwards)
+
+place-17 placed at 44% with +0.06 ns WNS at ss, and cts-14 ended at -0.13 ns
+(TNS -0.28 ns) and +0.02 ns hold, as cts-13 did on the old row.
+
+route-8 and route-8b: legalization stops
+----------------------------------------
+
+Repair at global routing buffers long wires along each net's Steiner tree,
+which crosses the macro row. One such buffer stood in the keep-out between
+banks 2 and 3, more than 100 rows from any free row, and the stage stopped::
+
+    [INFO DPL-0035]  bank\[2\].u_accumulator_bank/u_buffer1/u_sram/wire30347
+    [ERROR DPL-0036] Detailed placement failed.
+
+route-8b moved cells that lay on a macro before legalization, which did not
+reach that buffer. ``flow/macro_clearance.tcl`` now moves every cell on a
+macro or a placement keep-out past the nearest edge that leads out of all of
+them, before each legalization of the stage. A check on cts-14's database
+put a cell from the middle of the gap above the row, and one from the middle
+of a macro into its channel.
+
+route-8c: global routing
+------------------------
+
+No overflow, 24.2% of met1 to met4 in use. 106 cells were moved off the
+macro row before the first legalization. Repair reached its end, and the
+antenna rounds then added 3,498 diodes and 233 jumpers, as in route-7, but
+left only -0.249 ns. ``flow/global_route_repair.tcl`` then repaired setup once
+more::
+
+    Post-antenna repair, before: WNS -0.249 ns, TNS -2.86 ns at ss
+    Post-antenna repair, after: WNS -0.065 ns, TNS -0.10 ns at ss
+
+16 nets stay over the antenna ratio for the repair after detailed routing.
+Detailed routing started within the 0.1 ns that the closure plan asks for.
