@@ -432,9 +432,11 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/revb_route_drc.rpt -ve
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+source $::env(RASTERIZER_ROOT)/flow/sram_pin_corridors.tcl
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_arguments} message]
 set log [utl::teeStringEnd]
+source $::env(RASTERIZER_ROOT)/flow/detail_route_done.tcl
 set found {}
 if {$failed} {
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {

@@ -91,6 +91,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
+source $::env(RASTERIZER_ROOT)/flow/sram_pin_corridors.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 # Rerouted long nets can break the antenna rule again, so repair and route again while any remain.
@@ -100,6 +101,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
   incr rounds
 }
+source $::env(RASTERIZER_ROOT)/flow/detail_route_done.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log

@@ -3,7 +3,10 @@
 # after global routing put 3,315 diodes in and stopped incremental routing on congestion (GRT-0232, run route-3).
 # The run-time SRAM LEF gives each input pin 0.06 um2 of gate, so nets into the SRAMs are repaired too.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/placement_padding.tcl
+# Detailed routing reaches the SRAMs' side pins from outside the macros only (flow/sram_pin_corridors.tcl);
+# the keep-outs come out again once routing and its antenna rounds are done.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_done.tcl
 # Setup repair once more after the antenna diodes, which the flow's own repair never saw (run route-7).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # Detailed routing stops after 20 iterations. On the 45% floorplan it reached 743 violations by iteration 16
