@@ -55,3 +55,33 @@ more::
 
 16 nets stay over the antenna ratio for the repair after detailed routing.
 Detailed routing started within the 0.1 ns that the closure plan asks for.
+
+route-8c: detailed routing stalls inside the macros' edges
+----------------------------------------------------------
+
+Detailed routing fell from 53,028 violations to 729 by iteration 8 and then
+fixed none up to iteration 14, where it was stopped::
+
+    53028, 27029, 25625, 4326, 1102, 776, 738, 731, 729, 729, 729, 729
+
+All 729 lie on the eight macros, about 90 each, on both side edges: 406 met4
+and 182 met3 spacing violations and 141 shorts, each 0.50 to 0.69 um inside
+the macro's edge. For example::
+
+    violation type: Metal Spacing
+        srcs: inst:bank\[0\].u_accumulator_bank/u_buffer0/u_sram/u_macro
+              net:bank\[0\].u_accumulator_bank/u_buffer0/u_sram/net29420
+        bbox = (640.9300, 535.6100) - (641.0500, 535.6500) on Layer met4
+
+The macro's LEF stops its met3 and met4 obstructions 0.62 um inside each
+side edge (``RECT 116.58 414.88 142.88 415.92`` on met4, the full width at
+415.78 to 415.92 on met3, against the edge at 416.54), while its side pins
+reach 1.06 um in. The router took that free strip for wires along the edge
+on the met4 track 0.35 um inside it, and for via pads, within 0.3 um of the
+obstructions. route-7 made the same errors, at 0.50 to 0.53 um inside the
+edge, so moving the macros onto the tracks changed their count, not their
+cause. ``flow/sram_pin_corridors.tcl`` now closes that strip on met3 and met4
+between the pins, with 0.35 um of clearance around each pin, before detailed
+routing, and ``flow/detail_route_done.tcl`` takes the keep-outs out again
+after routing and its antenna rounds. Detailed routing started again from
+route-8c's global routing (run route-8d).
