@@ -21,8 +21,9 @@ puts "Port to register: the wrapper's flop into the block's segment port"
 report_checks -from segment_valid_reg/CLK -to u_rasterizer/seg_valid -format full -digits 3
 puts "Port to register: the wrapper's ready input straight into the block"
 report_checks -from [get_ports coverage_ready_in] -to u_rasterizer/cov_ready -format full -digits 3
+# Through, not from, the block's pin: a path started at an output pin leaves out the model's clock-to-output arc.
 puts "Register to port: the block's coverage valid into the wrapper's flop"
-report_checks -from u_rasterizer/cov_valid -to coverage_valid_reg/D -format full -digits 3
+report_checks -through u_rasterizer/cov_valid -to coverage_valid_reg/D -format full -digits 3
 puts "Register to port: the block's segment ready out of the wrapper"
 report_checks -to [get_ports segment_ready_out] -format full -digits 3
 report_checks -path_delay min -to coverage_valid_reg/D -format full -digits 3

@@ -97,8 +97,10 @@ database, and the floorplan and scan check.
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco-base` (repair of the base's routed design against the sign-off
-run's parasitics, one class at a time), `make eco` (Revision B, below),
+`make eco-base` (the base's last stage: the routed design is extracted by
+`signoff run --only parasitics` and repaired against those parasitics, one
+class at a time, into the `eco` variant, which is the base's final
+database), `make eco` (Revision B, below),
 `make views` (GDS, abstract LEF, netlist, pin order, a Liberty model and SPEF
 for each corner and the mode SDCs of each revision, in `build/views`),
 `make views-trial` (each revision's LEF and Liberty timed in a small
@@ -129,7 +131,7 @@ the eastmost 600 um of the south edge and tightens the coverage budget to
 6.6 ns and the segment budget to 6.0 ns. It is made by an ECO on the base's
 routed database and never by rebuilding: `make eco` patches copies of the
 mode constraints with `eco/revb_constraints.patch` and runs `eco/revb.tcl`
-on `6_final.odb`, which moves the pins, moves or adds only the cells on the
+on the base's final database (`eco/6_final.odb`), which moves the pins, moves or adds only the cells on the
 coverage port paths, repairs them against Revision B's budgets, and routes
 again only the nets that changed. The script stops if its edits would touch a
 clock buffer, clock gate or clock net. Its sign-off configuration is
@@ -138,8 +140,9 @@ clock buffer, clock gate or clock net. Its sign-off configuration is
 new budgets and at most 800 cells added or moved, and whose `[frozen]` table
 compares the result with the base's routed database.
 
-`make signoff` builds the base to GDS, runs `signoff run
-signoff/rasterizer.toml`, then each of the own checks on the final design,
+`make signoff` builds the base to GDS and through `make eco-base`, runs
+`signoff run signoff/rasterizer.toml`, then each of the own checks on the
+final design,
 then the Revision B ECO, its sign-off and its own checks. Every step runs
 even where an earlier one failed, a line for each step ends the output, and
 the target fails if any step failed. It takes hours, so it runs outside CI.
