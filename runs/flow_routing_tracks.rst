@@ -85,3 +85,23 @@ between the pins, with 0.35 um of clearance around each pin, before detailed
 routing, and ``flow/detail_route_done.tcl`` takes the keep-outs out again
 after routing and its antenna rounds. Detailed routing started again from
 route-8c's global routing (run route-8d).
+
+route-8d: keep-outs alone
+-------------------------
+
+With the strip closed between the pins, the met4 errors went, but the router
+then put its met3-met4 vias at the pins' centres, 0.53 um in, whose met3
+pads reach into the macro's met3 obstruction. Routing stalled at 997
+violations, all on met3, 0.56 to 0.69 um inside the edges::
+
+    53245, 27278, 25838, 4591, 1314, 1058, 1020, 1003, 997, 997, 997, 997
+
+A via on a side pin clears the obstruction only within 0.13 um of the edge
+(its met3 pad reaches 0.19 um either side and needs 0.3 um of spacing from
+0.62 um). The router places such vias on a met4 track or halfway between
+two. The macros are 416.54 um wide, 0.24 um past a multiple of 0.46 um, so
+met4 tracks laid 0.12 um inside every west edge put a half-track 0.12 um
+inside every east edge as well. ``flow/sram_pin_tracks.tcl`` lays them so
+before detailed routing (the floorplan gives every macro the same x phase,
+so one grid serves all eight), and stops with FLW 907 where a macro breaks
+that. Run route-8e started again from route-8c's global routing with both.

@@ -49,3 +49,4 @@ route-8,flow_routing_tracks.rst,5_1 global route (stopped),,,,0,,,,repair_design
 route-8b,flow_routing_tracks.rst,5_1 global route (stopped),,,,0,,,,cells on an SRAM moved off before legalization; the same buffer in the keep-out stopped it again: DPL-0036
 route-8c,flow_routing_tracks.rst,5_1 global route,-0.065,-0.10,,0,,,45,cells on SRAMs and keep-outs moved off (106); repair then 3498 diodes and 233 jumpers in five antenna rounds (-0.249 ns) then setup repair again (-0.065 ns); detailed routing started
 route-8c-drt,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.065,-0.10,,0,729,,,route-8c's detailed routing: 53028 to 729 violations by iteration 8 then none fixed to iteration 14; all 0.50 to 0.69 um inside the SRAMs' side edges where the macro's met3 and met4 obstructions stop 0.62 um in; stopped
+route-8d,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.065,-0.10,,0,997,,,route-8c's global routing with keep-outs between the SRAM side pins: 53245 to 997 violations by iteration 8 then flat; all met3 at 0.56 to 0.69 um inside the macros' edges (vias at the pins' centres); stopped
