@@ -12,10 +12,13 @@ The base revision has the coverage pins on the east edge. Revision B moves them
 to the eastmost 600 um of the south edge and tightens the segment and coverage
 budgets, by an ECO on the base's routed database.
 
-The block is not signed off. The figures in these notes come from run
+The block is not signed off. Most figures in these notes come from run
 route-4b, which routed the trial netlist of one commit before the RTL freeze,
-and from its two sign-off runs, signoff-1 and signoff-2. The final base layout
-and Revision B are not yet measured in this revision of the notes. Every
+and from its two sign-off runs, signoff-1 and signoff-2. The frozen RTL has
+since been routed on the 45% outline (run route-8e, die 5,843.38 x 1,240 um)
+and judged before the ECO stage (run signoff-3), and the sections that name
+those runs give their figures. Views of route-8e have not been written yet,
+and Revision B has not been made on it. Every
 figure names its run, and figures that rest on the SRAM's typical-only model
 are marked as estimates.
 
@@ -429,6 +432,9 @@ block's drop was analysed with every one of these pins held at the supply.
      - 26.6 mW and 36.9 mW
    * - leakage
      - 0.14 mW
+
+On route-8e, the 45% layout of the frozen RTL, the drop is 1.76% on VDD and
+1.74% on VSS (run signoff-3, estimates for the same reason).
 
 The workload is the testbench's dense UI run (93.5 us). Its activity comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'

@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Global routing again for every net, so that buffering during repair can follow each net's routes; the
+# routed database holds no global routes, and repair stopped on the first net it buffered (RSZ-0074, run eco-1).
 remove_fillers
+global_route
 global_route -start_incremental
 # One class at a time: setup at ss, hold at ff, then slew and capacitance
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose

@@ -105,3 +105,53 @@ inside every east edge as well. ``flow/sram_pin_tracks.tcl`` lays them so
 before detailed routing (the floorplan gives every macro the same x phase,
 so one grid serves all eight), and stops with FLW 907 where a macro breaks
 that. Run route-8e started again from route-8c's global routing with both.
+
+route-8e: detailed routing to zero, then the antenna rounds
+-----------------------------------------------------------
+
+With the keep-outs and the met4 tracks through the pins, detailed routing of
+route-8c's global routing reached zero violations at iteration 8, the first
+time on this design::
+
+    53742, 27369, 25888, 4354, 380, 11, 3, 3, 0
+
+Antenna repair after detailed routing then ran its five rounds. Each round
+inserts diodes and routes again from the first iteration, and the violations
+left by the 20-iteration cap grew from round to round:
+
+.. list-table:: Antenna rounds after detailed routing (route-8e)
+   :header-rows: 1
+
+   * - round
+     - nets over the ratio before it
+     - diodes inserted
+     - router violations at its end
+   * - 1
+     - (after the first routing)
+     - 2,211
+     - 0 (iteration 7)
+   * - 2
+     - 137
+     - 1,090
+     - 0 (iteration 13)
+   * - 3
+     - 96
+     - 563
+     - 45 (iteration 20)
+   * - 4
+     - 83
+     - 349
+     - 100 (iteration 20)
+   * - 5
+     - 77
+     - 290
+     - 138 (iteration 20)
+
+Diodes do not clear the long walker and crossbar nets (GRT-0243, "Unable to
+repair antennas on net with diodes"): 71 nets were still over the ratio
+after 4,503 diodes, and the stage ended with 138 router violations that the
+first routing did not have. Each round took 12 to 25 minutes, and the stage
+2 h 24 min in all. The antenna rounds, not the SRAM pins, now decide how
+clean the routed layout is. The next step is to cut the long nets before
+global routing, so that fewer antennas reach detailed routing, and to bound
+the rounds after it.

@@ -50,3 +50,6 @@ route-8b,flow_routing_tracks.rst,5_1 global route (stopped),,,,0,,,,cells on an 
 route-8c,flow_routing_tracks.rst,5_1 global route,-0.065,-0.10,,0,,,45,cells on SRAMs and keep-outs moved off (106); repair then 3498 diodes and 233 jumpers in five antenna rounds (-0.249 ns) then setup repair again (-0.065 ns); detailed routing started
 route-8c-drt,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.065,-0.10,,0,729,,,route-8c's detailed routing: 53028 to 729 violations by iteration 8 then none fixed to iteration 14; all 0.50 to 0.69 um inside the SRAMs' side edges where the macro's met3 and met4 obstructions stop 0.62 um in; stopped
 route-8d,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.065,-0.10,,0,997,,,route-8c's global routing with keep-outs between the SRAM side pins: 53245 to 997 violations by iteration 8 then flat; all met3 at 0.56 to 0.69 um inside the macros' edges (vias at the pins' centres); stopped
+route-8e,flow_routing_tracks.rst,6 final,,,,0,138,,,keep-outs and met4 tracks through the SRAM side pins: 0 violations at iteration 8; five antenna rounds then added 4503 diodes and left 138 router violations and 71 nets over the antenna ratio; stage 2 h 24 min
+signoff-3,signoff_route8e.rst,sign-off of route-8e before the ECO stage,-0.704,-11.69,-0.034,0,51,879407,45.6,SIGNOFF not passed: slack electrical antenna routing lvs rtl open; 35 rule violations and 16 shorts at one corner of bank 1; clocks pass but for a stale pending row; own clock check: skew 0.693 ns and insertion 4.589 ns at ss extracted; 108 clock tree pins over 0.45 ns; one tap buffer drives nothing
+eco-1,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the first setup repair stopped with RSZ-0074 (no global routes in the routed database); global routing of every net now precedes the ECO's incremental routing

@@ -164,6 +164,9 @@ if {$spef_dir ne ""} {
   set bare {}
   foreach name $clocks {
     foreach net $tree_nets($name) {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+      }
       set drivers {}
       foreach port [$net getBTerms] {
         lappend drivers [$port getName]
@@ -186,6 +189,17 @@ if {$spef_dir ne ""} {
   }
   puts "Parasitics from $spef on every clock net"
 }
+
+# Tree nets that drive nothing
+set idle {}
+foreach name $clocks {
+  foreach net $tree_nets($name) {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      lappend idle [$net getName]
+    }
+  }
+}
+verdict clock_tree [expr {[llength $idle] == 0}] "[llength $idle] clock tree nets drive nothing [lrange $idle 0 2]"
 
 # Register and SRAM clock pins that no tree reaches
 set reached {}

@@ -11,59 +11,57 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![routed layout of run route-4b, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel; white crosses are router violations](runs/layout.png)
+![routed layout of run route-8e, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros](runs/layout.png)
 
 **Status: not signed off, neither revision.** The RTL is frozen (commit
-f87c85e, record `runs/rtl_freeze.rst`). The last whole sign-off (runs
-signoff-1 and signoff-2, SIGNOFF OPEN) judged route-4b, the first routed
-layout, which carries the trial netlist and the first outline (5,149.70 x
-1,240 um, 52.6%); the picture above is that layout. Since then the outline has
-been derived for 45% (5,843.38 x 1,240 um, aspect 4.71), the bank channels
-widened to 220 um with their buffers spread at 30%, synthesis maps the units
-that have slack for area (98,675 placed cells against 118,217), and the clock
-tree has twelve repeated taps. That design has been placed, clocked and
-routed globally with no overflow, but no layout of it has passed detailed
-routing yet: run route-6 stalled at 743 violations at the SRAMs' side pins,
-whose centres stood 0.11 um off the met3 tracks, and in run route-7, with the
-macro row moved onto the met3 tracks, detailed routing still met the same
-pins on met4, whose centres lie off the met4 tracks in x (stopped at 677
-violations). Antenna repair also adds 2,000 to 3,300 diodes on the long
-walker and crossbar nets, which cost up to 1.2 ns at ss before detailed
-routing. Revision B's
-ECO (`eco/revb.tcl`), its constraints and its sign-off configuration are
-written and were tried on route-4b only. Every miss stands in
-`signoff/pending` with its figure and cause.
+f87c85e, record `runs/rtl_freeze.rst`). The frozen RTL has now been routed
+to GDS on the 45% outline (run route-8e, commit baea7d9, picture above), and
+the whole sign-off judged that layout before the ECO stage (run signoff-3,
+SIGNOFF OPEN: every miss stands in `signoff/pending`). Detailed routing
+reached zero violations for the first time once routing keep-outs and met4
+tracks let it reach the SRAMs' side pins from outside the macros
+(`runs/flow_routing_tracks.rst`), but the five antenna rounds after it left
+138 router violations and 71 nets over the antenna ratio. Open on that
+layout: setup (-0.70 ns at ss), hold (-0.034 ns at ff), slew and
+capacitance, antennas, the router's violations, the rtl comparison, cell
+count, clock insertion delay and skew, and the clock-path slew. The ECO stage (`make eco-base`) ran on it
+after signoff-3 and is not yet signed off. Revision B has not been made on
+this layout: its ECO, constraints and sign-off configuration were tried on
+route-4b only (`runs/revb_trial.rst`).
 
 ## Targets
 
 Figures name the run that made them. Runs are recorded in `runs/`, and
-`runs/runs.csv` has a row for each. Figures of route-4b come from the layout
-before the 45% outline.
+`runs/runs.csv` has a row for each. signoff-3 judged route-8e (commit
+baea7d9) as routed, before the ECO stage.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -1.03 ns, 87 endpoints, extracted (open); -0.25 ns at global routing on the 45% outline | signoff-1 on route-4b; route-6, 12764e2 |
-| hold at ff | 0.05 ns uncertainty | WNS -0.025 ns, 3 endpoints, extracted (open); +0.01 ns after the tree on the 45% outline | signoff-1 on route-4b; cts-11 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.704 ns, 58 of 23,926 endpoints, extracted (open) | signoff-3, baea7d9 |
+| hold at ff | 0.05 ns uncertainty | WNS -0.034 ns, 6 endpoints, scan data inputs (open) | signoff-3, baea7d9 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells as placed | about 37,000 | 98,675 (open) | place-14, 357aa86 |
-| utilization | 45% on the final layout | 44.1% placed (the final layout is not routed yet) | place-14, 357aa86 |
-| aspect ratio | 4:1 to 5:1 | 4.71 (5,843.38 x 1,240 um) | place-14, 357aa86 |
-| die area (locked goal) | at most 7,500,000 um2 | 7,245,791 um2 | place-14, 357aa86 |
-| clock insertion delay at ss | at most 3.5 ns | 4.04 ns for the latest unit, placement parasitics (open) | cts-11 |
-| clock skew, registers and SRAMs | at most 0.6 ns | 0.674 ns at ss, extracted (open) | signoff-1 on route-4b |
-| clock pin slew at typical | at most 150 ps | 5 register pins over, worst 158.7 ps (open) | signoff-1 on route-4b |
-| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk` | place-14 |
-| routing | no overflow, no violation | no overflow; detailed routing stalled at 743 violations at the SRAM side pins (route-6), 677 with the pins on met3 tracks (route-7, stopped) (open) | route-6, 21d278b; route-7, b09f6af |
-| static IR drop | 3% per rail | 1.54% VDD, 1.56% VSS | signoff-1 on route-4b |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | see `runs/` |
+| standard cells | about 37,000 | 98,675 placed, 110,997 on the final layout (open) | place-14, 357aa86; route-8e |
+| utilization | 45% on the final layout | 45.6% | route-8e, baea7d9 |
+| aspect ratio | 4:1 to 5:1 | 4.71 (5,843.38 x 1,240 um) | route-8e |
+| die area (locked goal) | at most 7,500,000 um2 | 7,245,791 um2 | route-8e |
+| clock insertion delay at ss | at most 3.5 ns | 4.59 ns at the latest register, extracted (open) | route-8e, `make clock-check` |
+| clock skew over register clock pins | at most 0.6 ns | 0.693 ns at ss, extracted (open) | route-8e, `make clock-check` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock pin check passes; 108 tree pins over 0.45 ns at ss (fails) | signoff-3; `make clock-check` |
+| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | route-8e |
+| routing | no overflow, no violation | no overflow; zero violations after the first routing, ROUTING_FIGURE after the antenna rounds (open) | route-8e, signoff-3 |
+| antennas | no violation | 71 nets (open) | signoff-3 |
+| static IR drop | 3% per rail | 1.76% VDD, 1.74% VSS, estimate (SRAM power from Liberty) | signoff-3 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | `runs/revb_trial.rst` |
 
-Run signoff-1 is the whole `signoff run` on run route-4b (record
-`runs/signoff_route4b.rst`); `runs/signoff.csv` holds its main figures, as
-written by `signoff run --record`. Clock figures of the cts runs come from
-placement parasitics. Figures that involve the SRAMs rest on their
-typical-only Liberty, so they are estimates.
+Figures that involve the SRAMs rest on their typical-only Liberty, so they
+are estimates. Clock figures of the cts runs come from placement parasitics.
+The own checks on route-8e: `make xcheck`, `make reset-domains`, `make
+scan-sim` and `make floorplan-check` pass; `make clock-check` fails: one of the
+trunk's twelve tap buffers (`clock_tap_east_4`) drives nothing, and 108 tree
+pins exceed the 0.45 ns clock-path slew limit at ss, the first on the trunk
+feed to that tap.
 
 ## Documents
 
