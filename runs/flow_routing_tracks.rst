@@ -1,5 +1,5 @@
-Routing with the SRAM side pins on both track grids (runs place-17 to route-8c)
-===============================================================================
+Routing to the SRAM side pins (runs place-17 to route-8e)
+=========================================================
 
 These runs take place-16's netlist (units with slack mapped for area, 89,311
 cells at synthesis) through a new floorplan, 8 threads, in ``build/flow``.

@@ -93,8 +93,25 @@ At ss in the functional mode, on signoff-3's parasitics::
     OPEN  clk insertion delay 4.589 ns (limit 3.50 at the slow corner)
     MISS  clk clock-path slew limit 0.450 ns: 108 pins over, first clock_trunk_east_4_1_buffer/A
 
-(columns: pins, earliest, mean and latest arrival, spread, in ns). The trees
+(columns: pins, earliest, mean and latest arrival, spread, in ns). Register
+skew on clk is 0.275 ns at ff and 0.414 ns at typical, and the clock-path
+slew limit is met there; the idle tap fails at every corner and mode. The trees
 also reach 341 pins other than clock pins on clk and one on aclk, the first of
 each an antenna diode. The trunk should not
 build a tap that no cluster uses, and its feeds must meet the clock-path slew
 limit at ss. Both are open and fail the check.
+
+The ECO stage on route-8e
+-------------------------
+
+``flow/eco.tcl`` read signoff's parasitics and began where the sign-off
+ended (line above). Its setup repair stopped twice on the same net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'u_lane_crossbar/g_lane\[1\].granted_slot\[0\]$_DFF_P_/Q' ...
+
+The first time (run eco-1) the routed database held no global routes; with
+every net routed globally first (run eco-2) repair reached -0.269 ns in 30
+iterations and stopped at the same place. The script now catches that stop
+and repairs what is left without buffering. Run eco-3 started at this commit
+and had not ended when these notes were written.
