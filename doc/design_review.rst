@@ -198,12 +198,14 @@ run that covers it.
        The row's height now puts the side pins' centres on met3 tracks and
        keeps the top edge 0.6 to 1.2 um above a global-routing cell boundary
        (row at 42.31 um, top edge at 725.41 um), and the floorplan script
-       stops if a pin is off the tracks. The same pins are met4 shapes, and
-       route-7 stopped at 376 met4 violations there, since the site grid put
-       their centres 0.29 um off the met4 tracks. Each macro now stands where
-       a met4 track crosses each side pin 0.18 um outwards of its centre.
-     - detailed routing and the routing check of sign-off (runs route-7,
-       route-8c)
+       stops if a pin is off the tracks. The same pins are met4 shapes inside a
+       0.62 um strip that the LEF leaves free, and routing stopped there
+       three more times (runs route-7, route-8c, route-8d). Keep-outs close
+       the strip between the pins during detailed routing, and the met4
+       tracks lie 0.12 um inside every macro edge; routing then reached zero
+       violations (run route-8e).
+     - detailed routing and the routing check of sign-off (runs route-7 to
+       route-8e, signoff-3)
    * - F6
      - "A tap at the middle of each sixth", taken at mid-height, would fall on
        a macro.

@@ -513,15 +513,19 @@ With the side pins' centres 0.11 um off the tracks, detailed routing stalled
 at 743 violations at those pins (run route-6), and with the top edges 6.45 um
 above a boundary, global routing overflowed along them (run place-15).
 
-The side pins are met4 shapes too, 1.06 um deep from the macro's edge, so a
-met4 track must also cross each of them where a via pad stays clear of the
-obstruction behind the pin. The two sides' pin centres are 415.48 um apart,
-0.56 um off the 0.92 um met4 pitch, so each macro is placed where the nearest
-track lies 0.18 um from each side's pin centre, towards the macro's edge. That
-puts every macro's west edge at 0.11 um plus a multiple of 0.92 um, off the
-0.46 um site grid. On the site grid, bank 2's ``dout1`` centres stood 0.29 um
-off their tracks towards the obstruction, and detailed routing stopped at 376
-met4 violations at those pins (run route-7).
+The side pins are met4 shapes too, 1.06 um deep from the macro's edge, and
+the macro's LEF stops its met3 and met4 obstructions 0.62 um inside the edge.
+Detailed routing must reach each pin from outside, with its met3-met4 via
+within 0.13 um of the edge, where the via's met3 pad keeps 0.3 um from the
+met3 obstruction. Two things make that so. Keep-outs on met3 and met4 close
+the strip inside each side edge between the pins during detailed routing,
+and the met4 tracks are laid 0.12 um inside every macro's west edge, which
+puts a half-track 0.12 um inside every east edge (the macros are 416.54 um
+wide, 0.24 um past a multiple of 0.46 um). The floorplan gives every macro the
+same phase against the met4 pitch, so one grid serves all eight. Without the
+keep-outs the router ran wires along that strip (run route-8c, 729
+violations), and with the keep-outs alone it put its vias at the pins'
+centres (run route-8d, 997); with both it reached zero (run route-8e).
 
 Both accumulator buffers of a bank are placed in its channel, against the read
 pins of their macros, because the read, forward and add loop is the tightest

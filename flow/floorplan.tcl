@@ -95,13 +95,10 @@ while {[set above [expr {fmod($macro_y + $sram_height, $gcell)}]] < 0.6 || $abov
 }
 set macro_y [expr {round($macro_y * $dbu) / double($dbu)}]
 
-# The side pins are also met4 shapes, 1.06 um deep from the macro's edge, and a met4 track must cross each
-# of them where its via pad (0.33 um) stays inside the pin and away from the macro's obstruction behind it.
-# Tracks lie at 0.46 um plus a multiple of 0.92 um; the two sides' pin centres are 415.48 um apart, which is
-# 0.56 um off that pitch, so no position puts both centres on tracks: the best puts each side's track
-# 0.18 um from its pin's centre towards the macro's edge. On the 0.46 um site grid bank 2's dout1 centres
-# stood 0.29 um off their tracks towards the obstruction, and detailed routing stopped at 376 met4
-# violations at those pins (run route-7).
+# The side pins are also met4 shapes, 1.06 um deep from the macro's edge. Every macro is placed at the same
+# phase against the 0.92 um met4 pitch, the one that puts a track 0.18 um outwards of each side pin's centre,
+# so that one met4 track grid can serve all eight: detailed routing lays that grid 0.12 um inside the west
+# edges (flow/sram_pin_tracks.tcl). The offset alone did not let the router reach the pins (run route-8c).
 set met4_offset 0.46
 set met4_pitch 0.92
 proc side_pin_met4_offset {inst dbu met4_offset met4_pitch} {
