@@ -4,9 +4,11 @@ Sign-off of route-8e before the ECO stage (run signoff-3)
 ``signoff run signoff/rasterizer.toml -D variant=base -j 7 --out
 build/signoff-base`` judged route-8e's final database, the frozen RTL's
 first routed layout, on the 45% outline, as the flow left it and before
-``make eco-base``. The run took about DURATION minutes on 7 jobs, beside the
+``make eco-base``. The run took 32 minutes on 7 jobs (the DRC deck alone 25), beside the
 ECO stage's own extraction. Every item that failed stands in
-``signoff/pending`` with its figure and cause.
+``signoff/pending`` with its figure and cause. The verdict was SIGNOFF FAIL:
+the clocks check failed only on a stale pending row, since removed, and the
+record check on route-4b's figures, now listed in ``signoff/pending``.
 
 .. list-table:: Results
    :header-rows: 1
@@ -36,9 +38,11 @@ ECO stage's own extraction. Every item that failed stands in
    * - rtl
      - 493 of 11,351 registers not proved
    * - drc
-     - DRC_RESULT
+     - 5 markers, m1.2 and m2.2, at the same corner of bank 1
    * - record
-     - RECORD_RESULT
+     - fails: ``runs/signoff.csv`` still holds route-4b's figures (die, core
+       and cell area, wire length, power, setup); to be renewed with
+       ``--record`` on the final database after the ECO stage
 
 The tool's lines for the worst items::
 

@@ -50,7 +50,8 @@ baea7d9) as routed, before the ECO stage.
 | clock skew over register clock pins | at most 0.6 ns | 0.693 ns at ss, extracted (open) | route-8e, `make clock-check` |
 | clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock pin check passes; 108 tree pins over 0.45 ns at ss (fails) | signoff-3; `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | route-8e |
-| routing | no overflow, no violation | no overflow; zero violations after the first routing, ROUTING_FIGURE after the antenna rounds (open) | route-8e, signoff-3 |
+| routing | no overflow, no violation | no overflow; zero violations after the first detailed routing, 35 rule violations and 16 shorts at one corner of bank 1 after the antenna rounds (open) | route-8e, signoff-3 |
+| DRC and LVS, kit decks | no marker, no short | 5 DRC markers and 3 LVS shorts at that corner (open) | signoff-3 |
 | antennas | no violation | 71 nets (open) | signoff-3 |
 | static IR drop | 3% per rail | 1.76% VDD, 1.74% VSS, estimate (SRAM power from Liberty) | signoff-3 |
 | Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | `runs/revb_trial.rst` |
