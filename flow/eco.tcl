@@ -49,11 +49,12 @@ remove_fillers
 global_route
 global_route -start_incremental
 # One class at a time: setup at ss, hold at ff, then slew and capacitance
-# Buffering can stop on a net whose global route gives no tree (RSZ-0074 on a crossbar register's output, runs
-# eco-1 and eco-2, with and without a fresh global routing); what is left is then repaired without buffering.
+# Repair can stop on a net whose global route gives no tree (RSZ-0074 on a crossbar register's output, runs
+# eco-1 to eco-3, with and without a fresh global routing, and without buffering); what is left is then
+# repaired by removing buffers, sizing and pin swaps only.
 if {[catch {repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose} message]} {
-  puts "ECO: setup repair stopped ($message), going on without buffering"
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_buffering -verbose
+  puts "ECO: setup repair stopped ($message), going on with sizing and pin swaps"
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence "unbuffer,sizeup,swap" -verbose
 }
 class_figures "after setup repair"
 repair_timing -hold -hold_margin 0.03 -verbose

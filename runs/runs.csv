@@ -54,3 +54,4 @@ route-8e,flow_routing_tracks.rst,6 final,,,,0,138,,,keep-outs and met4 tracks th
 signoff-3,signoff_route8e.rst,sign-off of route-8e before the ECO stage,-0.704,-11.69,-0.034,0,51,879407,45.6,SIGNOFF not passed: slack electrical antenna routing lvs rtl open; 35 rule violations and 16 shorts at one corner of bank 1; clocks pass but for a stale pending row; own clock check: skew 0.693 ns and insertion 4.589 ns at ss extracted; 108 clock tree pins over 0.45 ns; one tap buffer drives nothing
 eco-1,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the first setup repair stopped with RSZ-0074 (no global routes in the routed database); global routing of every net now precedes the ECO's incremental routing
 eco-2,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,global routing of every net first; setup repair reached -0.269 ns in 30 iterations and stopped again with RSZ-0074 on the same crossbar net; the ECO now goes on without buffering after such a stop (eco-3 started)
+eco-3,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,after the stop the repair without buffering stopped on RSZ-0074 at the same net; the fallback is now sizing and pin swaps only (eco-4 started)

@@ -116,6 +116,7 @@ ended (line above). Its setup repair stopped twice on the same net::
 
 The first time (run eco-1) the routed database held no global routes; with
 every net routed globally first (run eco-2) repair reached -0.269 ns in 30
-iterations and stopped at the same place. The script now catches that stop
-and repairs what is left without buffering. Run eco-3 started at this commit
-and had not ended when these notes were written.
+iterations and stopped at the same place. The script then caught that stop and
+repaired what was left without buffering (run eco-3), which stopped on the
+same net. The fallback is now sizing, pin swaps and buffer removal only. Run
+eco-4 started with it and had not ended when these notes were written.
