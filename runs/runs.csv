@@ -55,3 +55,4 @@ signoff-3,signoff_route8e.rst,sign-off of route-8e before the ECO stage,-0.704,-
 eco-1,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the first setup repair stopped with RSZ-0074 (no global routes in the routed database); global routing of every net now precedes the ECO's incremental routing
 eco-2,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,global routing of every net first; setup repair reached -0.269 ns in 30 iterations and stopped again with RSZ-0074 on the same crossbar net; the ECO now goes on without buffering after such a stop (eco-3 started)
 eco-3,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,after the stop the repair without buffering stopped on RSZ-0074 at the same net; the fallback is now sizing and pin swaps only (eco-4 started)
+eco-4,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the fallback of buffer removal sizing and pin swaps stopped on RSZ-0074 at the same net too: the repair's estimate of a changed net from its global route fails there, whatever the move

@@ -118,5 +118,8 @@ The first time (run eco-1) the routed database held no global routes; with
 every net routed globally first (run eco-2) repair reached -0.269 ns in 30
 iterations and stopped at the same place. The script then caught that stop and
 repaired what was left without buffering (run eco-3), which stopped on the
-same net. The fallback is now sizing, pin swaps and buffer removal only. Run
-eco-4 started with it and had not ended when these notes were written.
+same net. A fallback to sizing, pin swaps and buffer removal only (run eco-4)
+stopped on the same net as well, so the fault lies in the global route that
+repair reads for a net it has changed, not in the kind of move. That net's
+global routing on the routed database is the next thing to read; the ECO
+stage has not yet completed on route-8e.

@@ -26,7 +26,8 @@ layout: setup (-0.70 ns at ss), hold (-0.034 ns at ff), slew and
 capacitance, antennas, the router's violations, the rtl comparison, cell
 count, clock insertion delay and skew, and the clock-path slew. The ECO stage (`make eco-base`) has not
 completed on it: its setup repair stops on one crossbar net (RSZ-0074, runs
-eco-1 to eco-3), and a fallback to sizing and pin swaps was started last. Revision B has not been made on
+eco-1 to eco-4), whatever the move, in the global route that repair reads
+for a changed net. Revision B has not been made on
 this layout: its ECO, constraints and sign-off configuration were tried on
 route-4b only (`runs/revb_trial.rst`).
 
