@@ -17,7 +17,8 @@ accumulate while the previous one resolves. The block is one flat level,
 f87c85e, record `runs/rtl_freeze.rst`). The frozen RTL has now been routed
 to GDS on the 45% outline (run route-8e, commit baea7d9, picture above), and
 the whole sign-off judged that layout before the ECO stage (run signoff-3,
-SIGNOFF OPEN: every miss stands in `signoff/pending`). Detailed routing
+SIGNOFF FAIL through a stale pending row and the record check; every miss
+now stands in `signoff/pending`). Detailed routing
 reached zero violations for the first time once routing keep-outs and met4
 tracks let it reach the SRAMs' side pins from outside the macros
 (`runs/flow_routing_tracks.rst`), but the five antenna rounds after it left
