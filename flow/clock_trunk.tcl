@@ -41,17 +41,22 @@ set port_net [trunk_buffer clock_trunk_port $pin_x [expr {[$core yMax] - round(1
 set root [trunk_buffer clock_trunk_root $middle $trunk_y $port_net]
 
 set taps {}
+set chains {}
 foreach side {-1 1} half {west east} {
   for {set index 0} {$index < $taps_per_half} {incr index} {
     set start [expr {$middle + $side * round(20.0 * $dbu)}]
     set x [expr {$middle + $side * round(($index + 0.5) * [$core dx] / (2.0 * $taps_per_half))}]
     set net [trunk_buffer clock_trunk_${half}_$index $start $trunk_y $root]
+    set chain [list $net]
     set repeaters [expr {(abs($x - $start) + $longest_segment - 1) / $longest_segment - 1}]
     for {set step 1} {$step <= $repeaters} {incr step} {
       set repeater_x [expr {$start + round(($x - $start) * $step / double($repeaters + 1))}]
       set net [trunk_buffer clock_trunk_${half}_${index}_$step $repeater_x $trunk_y $net]
+      lappend chain $net
     }
-    dict set taps [trunk_buffer clock_tap_${half}_$index $x $trunk_y $net] $x
+    set tap [trunk_buffer clock_tap_${half}_$index $x $trunk_y $net]
+    dict set taps $tap $x
+    dict set chains $tap [lappend chain $tap]
   }
 }
 
@@ -67,6 +72,23 @@ foreach sink $sinks {
   }
   $sink disconnect
   $sink connect $nearest
+}
+
+# A tap that no sink is nearest to goes, with its feed and repeaters, and leaves the tree builder's list of nets:
+# one tap over bank 3 had no sink and its buffer drove nothing on the routed layout (run route-8e).
+dict for {tap tap_x} $taps {
+  if {[llength [$tap getITerms]] > 1} {
+    continue
+  }
+  set name [$tap getName]
+  foreach net [lreverse [dict get $chains $tap]] {
+    set driver [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+  }
+  dict unset taps $tap
+  set ::env(CTS_ARGS) [regsub "\\m$name\\M " $::env(CTS_ARGS) ""]
+  puts "clk trunk: $name has no sink and is removed"
 }
 global_connect
 puts "clk trunk at y = [expr {$trunk_y / double($dbu)}] um, taps: [lmap tap [dict keys $taps] {$tap getName}]"

@@ -10,3 +10,9 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.2
 set_global_routing_layer_adjustment met4 0.15
+
+# Clock nets run on met3 and met4, the layers whose resistance the tree builder assumed (the platform's
+# set_wire_rc -clock -layer met3: 0.16 ohm/um against 0.89 on met1 and met2). Routed on every layer, taps and
+# builder buffers driving 16 to 25 loads reached 0.56 to 0.61 ns of slew at the slow corner against the SDC's
+# 0.45 ns, and 108 tree pins were over (run route-8e, extracted by sign-off).
+set_routing_layers -signal met1-met4 -clock met3-met4

@@ -13,3 +13,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_repair.tcl
 # and then made no progress: they lie at the SRAMs' side pins, whose centres stand 0.11 um off the met3
 # tracks, so a met3 wire into a pin overhangs it towards the macro's obstruction (run route-6).
 export DETAILED_ROUTE_END_ITERATION = 20
+# Two antenna rounds after detailed routing. In route-8e the first round took the nets over the ratio from 338
+# to 137 and the second to 96, each routed to zero violations; three more added 1,262 diodes, left 71 nets and
+# ended at 97 router violations. The nets left are SRAM inputs whose met4 piece at the pin gets no credit for
+# the diodes (side-area ratio against 400, with up to 51 diodes on one net), so more rounds only add diodes.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

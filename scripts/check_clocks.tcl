@@ -323,6 +323,7 @@ foreach name $clocks {
   set worst_tree 0.0
   set over 0
   set first_over ""
+  set over_pins {}
   set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
   foreach pin [concat $tree_pins($name) {*}[dict values $sinks($name)]] {
     set slew [get_property $pin slew_max]
@@ -332,10 +333,14 @@ foreach name $clocks {
       if {$first_over eq ""} {
         set first_over [get_full_name $pin]
       }
+      lappend over_pins [format "%.0f ps %s" [expr {$slew * 1000}] [get_full_name $pin]]
     }
   }
   puts [format "%s slew: worst clock pin %.0f ps (%s), %d clock pins over 150 ps, worst of %d tree pins %.0f ps" \
     $name [expr {$worst_sink * 1000}] $worst_sink_pin $slow_sinks [llength $tree_pins($name)] [expr {$worst_tree * 1000}]]
+  foreach line [lrange [lsort -decreasing -dictionary $over_pins] 0 199] {
+    puts "       over the clock-path slew limit: $line"
+  }
   if {$limit ne ""} {
     verdict clock_slew [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
       [expr {$over ? ", first $first_over" : ""}]]
