@@ -4,6 +4,17 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Memories
+# Arrays are mapped to one register per word before coarse synthesis. Yosys would otherwise join the three
+# words of the crossbar's granted_bank into one six-bit word, and words 1 and 2 would lose their RTL names.
+yosys proc
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+opt_clean
+
 # Modules of the area units, one for each instance path. An entry that names no instance stops the run.
 set area_modules {}
 foreach instance $::env(SYNTH_AREA_INSTANCES) {
@@ -32,10 +43,6 @@ set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
 synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
-
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # Area units get Yosys's Brent-Kung carry chains before the rest gets the Kogge-Stone map.
 opt -fast -full @area_units
