@@ -93,7 +93,8 @@ eco-base: finish
 $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
 	signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(JOBS) --only parasitics --out $(ECO_INPUT)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR))
+	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	    ECO_ROUTE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
