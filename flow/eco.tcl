@@ -4,6 +4,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# Changed nets are estimated at 1.5 times the platform's met1 wire resistance and capacitance. With the
+# platform's values, sign-off found the repaired design at -0.65 ns where the ECO saw +0.02 ns, and two new
+# buffers driving 289 and 298 fF against the 198.7 fF limit (run eco-16).
+set_wire_rc -signal -resistance [expr {1.5 * 8.929e-04}] -capacitance [expr {1.5 * 1.72375e-04}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -39,11 +43,18 @@ proc class_figures {stage} {
 }
 class_figures before
 
-# Cells as they stand
+# Cells and connections as they stand
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections {}
+foreach net [$block getNets] {
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # Repair estimates each net that it changes from placement, and every other net keeps sign-off's parasitics.
@@ -60,39 +71,44 @@ proc design_is_routed {args} {
   return 0
 }
 
-# One class at a time: setup at ss, hold at ff, then slew and capacitance
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-class_figures "after setup repair"
-repair_timing -hold -hold_margin 0.03 -verbose
-class_figures "after hold repair"
-repair_design -verbose
-class_figures "after slew and capacitance repair"
+# Repair and legalization, in two passes. Only new and resized cells move in legalization, and among locked
+# neighbours one moved 351 um (run eco-16), which sign-off then saw as a -0.65 ns path; the second pass repairs
+# what legalization broke, with the moved cells' nets estimated again.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # One class at a time: setup at ss, hold at ff, then slew and capacitance
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+  class_figures "pass $pass after setup repair"
+  repair_timing -hold -hold_margin 0.03 -verbose
+  class_figures "pass $pass after hold repair"
+  repair_design -verbose
+  class_figures "pass $pass after slew and capacitance repair"
+
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  # The conb_1 padding can fail beside locked neighbours (2 crossing tree cells in run eco-8); the cells stay
+  # legal and sign-off's drc judges npc.2 where it matters.
+  if {[catch {check_placement -verbose} message]} {
+    puts "ECO: placement check: $message"
+    set_placement_padding -global -left 0 -right 0
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    check_placement -verbose
+    source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
+  }
+  class_figures "pass $pass after legalization"
+}
 rename design_is_routed ""
 rename routed_design_check design_is_routed
-
-# Only new and resized cells move in legalization.
-set unchanged {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend unchanged $inst
-  }
-}
-detailed_placement
-foreach inst $unchanged {
-  $inst setPlacementStatus PLACED
-}
-# The conb_1 padding can fail beside locked neighbours (2 crossing tree cells in run eco-8); the cells stay legal
-# and sign-off's drc judges npc.2 where it matters.
-if {[catch {check_placement -verbose} message]} {
-  puts "ECO: placement check: $message"
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  check_placement -verbose
-  source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
-}
 
 # Wires of every net on a new, resized or moved cell are routed again.
 set touched {}
@@ -106,6 +122,15 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+
+# Buffer removal, gate cloning and pin swaps change nets whose cells stay as they were.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {POWER GROUND} &&
+      (![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net])} {
+    dict set touched $name $net
   }
 }
 
@@ -192,21 +217,45 @@ for {set round 1} {1} {incr round} {
   puts "ECO: congested global routing, [llength $crowded] routed nets there are routed again"
   destroy_wires $crowded
 }
-repair_antennas -iterations 5 -ratio_margin 30
-source $::env(RASTERIZER_ROOT)/flow/sram_pin_corridors.tcl
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
-# Rerouted long nets can break the antenna rule again, so repair and route again while the count falls.
-set violations [check_antennas]
-for {set round 1} {$violations && $round <= 3} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-  set left [check_antennas]
-  if {$left >= $violations} {
-    break
+# Detailed routing
+# The router can stop on a pin without an access point on a net that kept its wires (DRT-1231 at a crossbar
+# adder's carry input beside repaired cells, run eco-13). The wires of that pin's instance come off too, and the
+# router runs again.
+proc route_detailed {} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins] || $attempt == 4} {
+      error "ECO: detailed routing stopped: $message"
+    }
+    set nets {}
+    foreach {line pin} $pins {
+      set inst [[ord::get_db_block] findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "ECO: detailed routing stopped at $pin, which is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    puts "ECO: no access point at [lmap {line pin} $pins {set pin}], [llength $nets] nets routed again"
+    destroy_wires $nets
   }
-  set violations $left
 }
+source $::env(RASTERIZER_ROOT)/flow/sram_pin_corridors.tcl
+route_detailed
+
+# No antenna round follows. After routing, 99 nets broke the rule, and the round's 388 diodes left detailed
+# routing stuck at 110 violations for 20 iterations (run eco-15); the SRAM input nets among them gain nothing
+# from diodes (route-8e: up to 51 on one net).
 source $::env(RASTERIZER_ROOT)/flow/detail_route_done.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -56,11 +56,15 @@ eco-1,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the
 eco-2,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,global routing of every net first; setup repair reached -0.269 ns in 30 iterations and stopped again with RSZ-0074 on the same crossbar net; the ECO now goes on without buffering after such a stop (eco-3 started)
 eco-3,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,after the stop the repair without buffering stopped on RSZ-0074 at the same net; the fallback is now sizing and pin swaps only (eco-4 started)
 eco-4,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the fallback of buffer removal sizing and pin swaps stopped on RSZ-0074 at the same net too: the repair's estimate of a changed net from its global route fails there, whatever the move
-eco-5,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,placement estimates set before repair: the same RSZ-0074 at the same net; repair_timing makes detailed routing the source on a routed design whatever was estimated
-eco-6,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,repair with no global routing open: crashed in the global router's pin positions (makeBufferedNetGroute)
-eco-7,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,parasitics source set to placement before repair: the same crash since repair_timing sets it back on a routed design
-eco-8,signoff_route8e.rst,ECO on route-8e (stopped),0.016,,0.031,,,,,repair as on a placed design (changed nets from placement; the rest from sign-off's SPEF): setup -0.704 to +0.020; hold -0.034 to +0.031; slew pins 1604 to 622; capacitance 10 to 5; stopped at the placement check on the conb_1 padding of 2 cells
-eco-9,signoff_route8e.rst,ECO on route-8e (stopped),0.016,,0.031,,,,,placement check without padding passes; global routing of every net after repair overflowed (GRT-0116)
-eco-10,signoff_route8e.rst,ECO on route-8e (stopped),-0.321,,,,,,,global routing of every net before repair and incremental routing open during it: repair stopped on GRT-0703 at -0.321 ns
-eco-11,signoff_route8e.rst,ECO on route-8e (stopped),0.016,,0.031,3,,,,repair as on a placed design then global routing of the 605 touched nets around the kept wires with congestion allowed (3 cells over); detailed routing refused the congested guides (DRT-0352)
-eco-12,signoff_route8e.rst,ECO on route-8e (stopped),0.016,,0.031,3,,,,nets of the base's router violations routed again too (623 nets); the 3 congested cells have capacity 0 around the touched pins; stopped since no routed net was listed there
+eco-5,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,placement estimates set before repair: the same RSZ-0074 at the same net; repair_timing makes detailed routing the source on a routed design whatever was estimated
+eco-6,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,repair with no global routing open: crashed in the global router's pin positions (makeBufferedNetGroute)
+eco-7,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,parasitics source set to placement before repair: the same crash since repair_timing sets it back on a routed design
+eco-8,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,,,,,repair as on a placed design (changed nets from placement; the rest from sign-off's SPEF): setup -0.704 to +0.020; hold -0.034 to +0.031; slew pins 1604 to 622; capacitance 10 to 5; stopped at the placement check on the conb_1 padding of 2 cells
+eco-9,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,,,,,placement check without padding passes; global routing of every net after repair overflowed (GRT-0116)
+eco-10,eco_base.rst,ECO on route-8e (stopped),-0.321,,,,,,,global routing of every net before repair and incremental routing open during it: repair stopped on GRT-0703 at -0.321 ns
+eco-11,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,3,,,,repair as on a placed design then global routing of the 605 touched nets around the kept wires with congestion allowed (3 cells over); detailed routing refused the congested guides (DRT-0352)
+eco-12,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,3,,,,nets of the base's router violations routed again too (623 nets); the 3 congested cells have capacity 0 around the touched pins; stopped since no routed net was listed there
+route-9,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.13,-0.28,,0,0,,,route-8e's placement with clock nets on met3-met4 and the empty tap removed: global routing without overflow (met3 23.4% and met4 12.9% used) and detailed routing at zero violations before the antenna rounds; stopped for route-10 (the synthesis change)
+eco-13,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,,,,congested cells cleared by routing 20 local nets again; detailed routing stopped on a pin without an access point on a net that had kept its wires (DRT-1231)
+eco-14,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,783,,,antenna repair moved after detailed routing; the router stopped on 12 nets with an unvisited pin (DRT-0206): nets changed by buffer removal and gate cloning whose cells stayed in place had kept their wires
+eco-15,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,110,,,nets whose connections changed are routed again (668 nets); detailed routing reached zero violations; 99 nets over the antenna ratio; the antenna round's 388 diodes left the router at 110 violations after 20 iterations; stopped

@@ -1,0 +1,98 @@
+ECO stage on the routed base (runs eco-1 to eco-14)
+====================================================
+
+``make eco-base`` repairs the routed base against the parasitics that sign-off
+extracts from it (``signoff run --only parasitics -D variant=base``), one
+class at a time: setup at ss, hold at ff, then slew and capacitance. Only new
+and resized cells move, the nets on them are routed again, and the result is
+the eco variant that sign-off, the own checks, the views and Revision B read
+(``flow/eco.tcl``). The runs below were made on route-8e's final database
+(build copy of the route-8e results), with sign-off's SPEF of run signoff-3.
+
+Repair on a routed database
+---------------------------
+
+``repair_timing`` takes detailed routing as its parasitics source whenever the
+design is routed, and then rebuilds every net it changes from that net's
+global route. The routed database holds no global routes, so the first
+buffered net stopped repair (RSZ-0074, eco-1). With a global routing of every
+net first (eco-2 to eco-5), repair reached -0.269 ns and stopped on a crossbar
+register's output whose incremental global route reached 1 of its 5 pins,
+whatever moves were allowed. Without global routes it crashed in the router's
+pin lookup (eco-6), and setting the source to placement did not help, since
+``repair_timing`` sets it back (eco-7).
+
+We therefore run repair as on a placed design: the script answers
+``design_is_routed`` with 0 while the three repairs run. Changed nets get
+placement estimates, and every other net keeps sign-off's extracted
+parasitics. With incremental global routing open during repair, the router
+stopped repair instead (GRT-0703, eco-10), so the nets are routed globally
+only afterwards.
+
+Routing the changed nets
+------------------------
+
+Global routing then routes only the nets without wires, around the kept
+wires. In three global routing cells next to touched pins the kept wires left
+no capacity at all, so the routing ended with 3 to 11 cells over (eco-9,
+eco-11, eco-12), and detailed routing refuses congested guides (DRT-0352). The
+script now takes off the wires of the most local nets whose pins span each
+such cell and routes again: one round of 14 to 20 nets cleared it. The nets of
+the base's last router violations are routed again as well, which is how the
+shorts at bank 1's corner are repaired.
+
+The router then stopped on a pin without an access point on a net that had
+kept its wires (DRT-1231, a crossbar full adder's carry input beside repaired
+cells, eco-13). The wires of such a pin's instance come off and the router
+runs again. Next it stopped on 12 nets with a pin that no wire reached
+(DRT-0206, eco-14): buffer removal, gate cloning and pin swaps change a net's
+connections while its cells keep their places and masters, so the script now
+compares every net's pins before and after repair, and 668 nets were routed
+again in eco-15. Detailed routing then reached zero violations.
+
+The antenna repair that the flow runs after global routing asked for diodes on
+640 nets from the global routes' estimate (eco-13), so the ECO repairs on the
+routed wires instead. After routing, 99 nets broke the antenna rule, and one
+round added 388 diodes, after which the router stayed at 110 violations (shorts
+and spacing on met1 to met3) for 20 iterations; eco-15 was stopped there. The
+SRAM input nets among them gain nothing from more diodes (route-8e put up to 51
+on one net), so the ECO leaves antennas to the flow's two rounds and lists what
+its own reroutes add.
+
+Results
+-------
+
+.. list-table:: ECO figures (the ECO's own timing, sign-off's SPEF with
+   placement estimates for changed nets)
+   :header-rows: 1
+
+   * - step
+     - setup at ss
+     - hold at ff
+     - slew pins over
+     - capacitance pins over
+   * - before (equal to sign-off's signoff-3)
+     - -0.704 ns
+     - -0.034 ns
+     - 1,604
+     - 10
+   * - after setup repair
+     - +0.020 ns
+     - -0.034 ns
+     - 1,555
+     - 10
+   * - after hold repair
+     - +0.020 ns
+     - +0.031 ns
+     - 1,555
+     - 10
+   * - after slew and capacitance repair
+     - +0.016 ns
+     - +0.031 ns
+     - 622
+     - 5
+
+Repair resized 97 cells and added 35 buffers for slew and capacitance; 232
+cells moved in legalization (at most 351 um), and 605 nets were routed again.
+The placement check failed only on the conb_1 padding of 2 crossing tree cells
+beside locked neighbours; without the padding the placement is legal.
