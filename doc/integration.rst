@@ -12,15 +12,16 @@ The base revision has the coverage pins on the east edge. Revision B moves them
 to the eastmost 600 um of the south edge and tightens the segment and coverage
 budgets, by an ECO on the base's routed database.
 
-The block is not signed off. Most figures in these notes come from run
-route-4b, which routed the trial netlist of one commit before the RTL freeze,
-and from its two sign-off runs, signoff-1 and signoff-2. The frozen RTL has
-since been routed on the 45% outline (run route-8e, die 5,843.38 x 1,240 um)
-and judged before the ECO stage (run signoff-3), and the sections that name
-those runs give their figures. Views of route-8e have not been written yet,
-and Revision B has not been made on it. Every
-figure names its run, and figures that rest on the SRAM's typical-only model
-are marked as estimates.
+The block is not signed off. The final base layout is run route-10, the
+frozen RTL routed on the 45% outline (die 5,842.92 x 1,240 um) to zero router
+violations, and the pins and scan chains below are read from its database.
+The clock, port register, IR drop, power and timing figures still come from
+earlier layouts. Those are route-4b, which routed the trial netlist of one
+commit before the RTL freeze and was judged by sign-off runs signoff-1 and
+signoff-2, and route-8e, the first layout of the frozen RTL on this outline,
+judged by signoff-3. Views of route-10 have not been written yet, and Revision
+B has not been made on it. Every figure names its run, and figures that rest
+on the SRAM's typical-only model are marked as estimates.
 
 Hand-off views
 --------------
@@ -114,53 +115,135 @@ counted against the limit of 800. Only ``SIGNOFF PASS`` counts as signed off.
 Pins
 ----
 
-Pins on the north edge are on met2 (0.28 x 1.0 um), and pins on the west and
-east edges on met3 (1.0 x 0.3 um). Each group is spread evenly over its span,
-with each pin snapped to a routing track, in the order given. The spans are measured from the die's south-west
-corner and do not depend on the die's width, except for ``clk``.
+Signal pins on the north edge are on met2 (0.28 x 1.0 um), and those on the
+west and east edges on met3 (1.0 x 0.3 um). Each group is spread evenly over
+its span in the order given, and each pin is then moved to the nearest routing
+track (met2 at x = 0.23 + 0.46 k um, met3 at y = 0.34 + 0.68 k um). Pin i of a
+group of n lies at the track nearest to a + i (b - a) / (n - 1), with the span
+from a to b as follows.
 
-.. list-table:: Base revision
+.. list-table:: Spans of the base revision
    :header-rows: 1
 
-   * - edge
+   * - group
+     - edge
      - layer
      - span
-     - order
-   * - north
+   * - ``seg_valid``, ``seg_ready``, ``seg_data``
+     - north
      - met2
-     - x = 300.6 to 2,399.6 um, about 16.3 um apart
-     - west to east: ``seg_valid``, ``seg_ready``, ``seg_data[0]`` to
-       ``seg_data[127]``
-   * - north
+     - x = 300.5 to 2,399.5 um
+   * - ``clk``
+     - north
      - met2
-     - the middle of the edge (x = 2,921.69 um on the 5,843.38 um die of run place-14; 2,574.85 um in route-4b)
-     - ``clk``
-   * - west
+     - x = half the die width
+   * - ``aclk``, ``aresetn``, ``rst_n``, ``s_axi_*``, ``irq``, ``scan_en``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - west
      - met3
-     - y = 1,199.9 down to 39.8 um, about 9.75 um apart
-     - north to south: ``aclk``, ``aresetn``, ``rst_n``, ``s_axi_awvalid``,
-       ``s_axi_awready``, ``s_axi_awaddr[0:7]``, ``s_axi_wvalid``,
-       ``s_axi_wready``, ``s_axi_wdata[0:31]``, ``s_axi_wstrb[0:3]``,
-       ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[0:1]``,
-       ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[0:7]``,
-       ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata[0:31]``,
-       ``s_axi_rresp[0:1]``, ``irq``, ``scan_en``, ``test_mode``,
-       ``scan_in[0:7]``, ``scan_out[0:7]``
-   * - east
+     - y = die height - 40 um (1,200 um) down to 40 um
+   * - ``cov_valid``, ``cov_ready``, ``cov_data``
+     - east
      - met3
-     - y = 300.2 down to 20.1 um, about 8.5 um apart
-     - north to south: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
-       ``cov_data[31]``
+     - y = 300 down to 20 um
 
-A bus written as ``[0:7]`` runs from bit 0 to bit 7 in the order given. The
-positions are those of route-4b (die 5,149.70 x 1,240 um), and
-``flow/pins.tcl`` places them the same way on any die width.
+The spans do not depend on the die's width, except for ``clk``. The tables
+below give the pins of run route-10, the final base layout (die 5,842.92 x
+1,240 um), as read from its routed database. The ECO stage moves no port, so
+the base's final database has the same pins. A bus runs from bit 0 at the
+first centre given to its last bit at the second, and the pin order view
+lists every bit.
 
-In Revision B the 34 coverage pins leave the east edge and are placed on met2
-along the eastmost 600 um of the south edge, in this order from west to east:
-``cov_valid``, ``cov_ready``, ``cov_data[0]`` to ``cov_data[31]``. Every other
-pin stays where the base revision has it. The exact positions follow from
-``eco/revb.tcl`` and are not yet measured in this revision of the notes.
+.. list-table:: North edge, met2, west to east, run route-10
+   :header-rows: 1
+
+   * - port
+     - centre x, um
+   * - ``seg_valid``
+     - 300.61
+   * - ``seg_ready``
+     - 316.71
+   * - ``seg_data[0:127]``
+     - 333.27 to 2,399.59, 16.10 or 16.56 um apart
+   * - ``clk``
+     - 2,921.69
+
+.. list-table:: West edge, met3, north to south, run route-10
+   :header-rows: 1
+
+   * - port
+     - centre y, um
+   * - ``aclk``
+     - 1,199.86
+   * - ``aresetn``
+     - 1,190.34
+   * - ``rst_n``
+     - 1,180.82
+   * - ``s_axi_awvalid``
+     - 1,170.62
+   * - ``s_axi_awready``
+     - 1,161.10
+   * - ``s_axi_awaddr[0:7]``
+     - 1,151.58 to 1,082.90
+   * - ``s_axi_wvalid``
+     - 1,073.38
+   * - ``s_axi_wready``
+     - 1,063.86
+   * - ``s_axi_wdata[0:31]``
+     - 1,053.66 to 751.74
+   * - ``s_axi_wstrb[0:3]``
+     - 741.54 to 712.30
+   * - ``s_axi_bvalid``
+     - 702.78
+   * - ``s_axi_bready``
+     - 693.26
+   * - ``s_axi_bresp[0:1]``
+     - 683.06 to 673.54
+   * - ``s_axi_arvalid``
+     - 664.02
+   * - ``s_axi_arready``
+     - 653.82
+   * - ``s_axi_araddr[0:7]``
+     - 644.30 to 576.30
+   * - ``s_axi_rvalid``
+     - 566.10
+   * - ``s_axi_rready``
+     - 556.58
+   * - ``s_axi_rdata[0:31]``
+     - 547.06 to 244.46
+   * - ``s_axi_rresp[0:1]``
+     - 234.94 to 225.42
+   * - ``irq``
+     - 215.22
+   * - ``scan_en``
+     - 205.70
+   * - ``test_mode``
+     - 196.18
+   * - ``scan_in[0:7]``
+     - 185.98 to 117.98
+   * - ``scan_out[0:7]``
+     - 108.46 to 39.78
+
+Neighbouring pins on the west edge are 9.52 or 10.20 um apart.
+
+.. list-table:: East edge, met3, north to south, run route-10
+   :header-rows: 1
+
+   * - port
+     - centre y, um
+   * - ``cov_valid``
+     - 300.22
+   * - ``cov_ready``
+     - 291.38
+   * - ``cov_data[0:31]``
+     - 283.22 to 20.06, 8.16 or 8.84 um apart
+
+In Revision B the 34 coverage pins leave the east edge for the south edge,
+and every other pin stays where the base has it. ``eco/revb.tcl`` spreads them
+over the span below and moves each to the nearest met2 track, as in the base,
+so their order from west to east is the base's order from north to south.
+Their exact positions come from the Revision B ECO run, which has not yet been
+made on the final database of route-10.
 
 .. list-table:: Revision B, coverage pins
    :header-rows: 1
@@ -170,12 +253,11 @@ pin stays where the base revision has it. The exact positions follow from
      - span
      - order
    * - south
-     - met2
-     - x = die width - 300 um to die width - 20 um, inside the eastmost
-       600 um (spread by ``eco/revb.tcl``; not yet measured on a routed
-       Revision B)
+     - met2, 0.28 x 1.0 um
+     - 300 um to 20 um west of the south-east corner, inside the eastmost
+       600 um (x = 5,542.92 to 5,822.92 um on the die of route-10)
      - west to east: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
-       ``cov_data[31]``
+       ``cov_data[31]``, about 8.5 um apart
 
 Port budgets
 ------------
@@ -372,28 +454,69 @@ In scan shift, ``scan_en`` and ``test_mode`` are high and both clock ports
 carry the 25 MHz test clock. Every flop is a scan flop and every clock gate
 passes the clock. In functional use both test controls must be held at 0.
 
-.. list-table:: Scan chains in run route-4b
+.. list-table:: Scan chains in run route-10
    :header-rows: 1
 
    * - chain
-     - ports
      - clock
      - flops
-   * - 0 to 6
-     - ``scan_in[0:6]``, ``scan_out[0:6]``
+     - first flop at, um
+     - last flop at, um
+   * - 0
      - ``clk``
-     - 1,593 or 1,594 each, 11,155 in all
+     - 1,594
+     - (750.3, 1,200.9)
+     - (750.3, 1,124.7)
+   * - 1
+     - ``clk``
+     - 1,593
+     - (740.1, 1,103.0)
+     - (777.9, 1,054.0)
+   * - 2
+     - ``clk``
+     - 1,594
+     - (934.0, 1,021.4)
+     - (1,041.9, 967.0)
+   * - 3
+     - ``clk``
+     - 1,593
+     - (1,024.9, 953.4)
+     - (1,052.9, 920.7)
+   * - 4
+     - ``clk``
+     - 1,594
+     - (1,113.4, 877.2)
+     - (636.4, 841.8)
+   * - 5
+     - ``clk``
+     - 1,593
+     - (32.9, 795.6)
+     - (41.2, 703.1)
+   * - 6
+     - ``clk``
+     - 1,594
+     - (36.1, 616.1)
+     - (24.1, 450.2)
    * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
      - ``aclk``
      - 60
+     - (19.1, 588.9)
+     - (17.7, 548.1)
 
-A chain holds at most 1,600 flops, so a full load or unload takes at most
-64 us at 25 MHz (1,594 cycles, 63.8 us, in route-4b). The chains are stitched
-by location after global placement, so their order is that of the delivered
-netlist, and the flow writes the chain lengths to ``scan_chains.txt`` beside
-its results. Both ends of every chain lie near the scan pins in the
-south-west corner.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a flop's position is
+the centre of its cell. The seven ``clk`` chains hold 11,155 flops and the
+``aclk`` chain 60, which is every flop of the block (11,215). A chain holds at
+most 1,600 flops, so a full load or unload takes at most 64 us at 25 MHz
+(1,594 cycles, 63.76 us, in route-10). The chains are stitched by location
+after global placement, so their order is that of the delivered netlist, and
+the flow writes each chain's clock, length and end flops to
+``scan_chains.txt`` beside its results.
+
+The ends of a chain lie among its own flops, not at the scan pins, which sit
+40 to 186 um up the west edge. Both ends of chains 5 to 7 lie within 45 um of
+the west edge. Chains 0 to 4 start and end in segment input and edge setup,
+about 640 to 1,110 um east of the west edge, so their ends lie 1.4 to 1.9 mm
+from their scan pins (Manhattan distance).
 
 Power
 -----
@@ -406,7 +529,7 @@ lies over each pair of bars along the whole macro row.
 
 The met5 straps run the length of the strip and end at the west and east edges
 of the die in 1.6 x 1.6 um supply pins. The top connects there, on met5, at
-both ends. In route-4b that is 47 pins of each net on each edge, 94 per net,
+both ends. In route-10 that is 47 pins of each net on each edge, 94 per net,
 and their positions are in the abstract LEF. met5 is the kit's top metal, so
 the chip's grid cannot pass over the block. Both ends must be fed, because the
 block's drop was analysed with every one of these pins held at the supply.

@@ -421,7 +421,7 @@ the area at 45% utilization on the final layout.
      - value
      - derivation
    * - synthesized cells
-     - 613,675 um2
+     - 613,466 um2
      - the netlist as read by the floorplan, before scan
    * - growth to the final layout
      - 1.382
@@ -430,23 +430,23 @@ the area at 45% utilization on the final layout.
      - 61,673 um2
      - run route-4b
    * - cells and taps, final
-     - 909,691 um2
+     - 909,402 um2
      - synthesized cells times growth, plus taps
    * - eight SRAMs
      - 2,276,308 um2
      - 416.54 x 683.10 um each, rotated
    * - core
-     - 7,079,996 um2
+     - 7,079,355 um2
      - (cells and taps + SRAMs) / 0.45
    * - core height
      - 1,215.84 um
      - 447 rows of 2.72 um inside the 1,240 um strip
    * - core width
-     - 5,823.14 um
+     - 5,822.68 um
      - core area / core height, in whole sites
    * - die
-     - 5,843.38 x 1,240 um
-     - 7,245,791 um2, aspect ratio 4.71
+     - 5,842.92 x 1,240 um
+     - 7,245,221 um2, aspect ratio 4.71
 
 The script ``flow/floorplan.tcl`` makes this derivation, prints it and stops
 if the aspect ratio falls outside 4:1 to 5:1. The growth factor covers scan,
@@ -660,11 +660,13 @@ In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 give eight chains, each within one clock domain. Chain 7 holds the flops on
 ``aclk`` and chains 0 to 6 share those on ``clk``, balanced to within one flop
 of each other. The longest chain must hold at most 1,600 flops, so a full
-load or unload takes at most 64 us (1,600 cycles of 40 ns). In run route-4b
+load or unload takes at most 64 us (1,600 cycles of 40 ns). In run route-10
 the 11,215 flops gave chains of 1,593 or 1,594 flops on ``clk`` (11,155 in
 all) and 60 on ``aclk``. The chains are stitched by location
 after global placement, each running east along the north half of its band
-and back west, so both ends lie near the scan pins.
+and back west. Their ends do not lie at the scan pins: in route-10 chains 0
+to 4 begin and end 1.4 to 1.9 mm from them, in segment input and edge setup,
+so the scan ports' paths are long wires, timed in the shift mode.
 ``scan_en`` reaches the flops through a tree of buffers built after global
 placement, each driving at most 64 neighbouring flops.
 

@@ -71,6 +71,23 @@ proc design_is_routed {args} {
   return 0
 }
 
+# The clock gates' enable nets keep the buffering that the flow gave them. Each reaches dozens of gate copies
+# across the strip (58 for the crossbar's stage gate). In runs eco-17 and eco-18 setup repair went from -0.23 to
+# -1.10 ns over 216 endpoints, all at gate enables; eco-19, with these nets kept, went the same way, so the
+# cause lies elsewhere.
+set enable_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GATE] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set enable_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $enable_nets] {
+  $net setDoNotTouch 1
+}
+
 # Repair and legalization, in two passes. Only new and resized cells move in legalization, and among locked
 # neighbours one moved 351 um (run eco-16), which sign-off then saw as a -0.65 ns path; the second pass repairs
 # what legalization broke, with the moved cells' nets estimated again.
@@ -109,6 +126,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 rename design_is_routed ""
 rename routed_design_check design_is_routed
+foreach net [dict values $enable_nets] {
+  $net setDoNotTouch 0
+}
 
 # Wires of every net on a new, resized or moved cell are routed again.
 set touched {}

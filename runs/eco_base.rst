@@ -1,4 +1,4 @@
-ECO stage on the routed base (runs eco-1 to eco-14)
+ECO stage on the routed base (runs eco-1 to eco-19)
 ====================================================
 
 ``make eco-base`` repairs the routed base against the parasitics that sign-off
@@ -6,8 +6,9 @@ extracts from it (``signoff run --only parasitics -D variant=base``), one
 class at a time: setup at ss, hold at ff, then slew and capacitance. Only new
 and resized cells move, the nets on them are routed again, and the result is
 the eco variant that sign-off, the own checks, the views and Revision B read
-(``flow/eco.tcl``). The runs below were made on route-8e's final database
-(build copy of the route-8e results), with sign-off's SPEF of run signoff-3.
+(``flow/eco.tcl``). Runs eco-1 to eco-16b were made on route-8e's final
+database with sign-off's SPEF of run signoff-3, and eco-17 to eco-19 on the
+final base, route-10.
 
 Repair on a routed database
 ---------------------------
@@ -96,3 +97,34 @@ Repair resized 97 cells and added 35 buffers for slew and capacitance; 232
 cells moved in legalization (at most 351 um), and 605 nets were routed again.
 The placement check failed only on the conb_1 padding of 2 crossing tree cells
 beside locked neighbours; without the padding the placement is legal.
+
+Sign-off of eco-16 on route-8e
+------------------------------
+
+The whole sign-off of eco-16's database (signoff-eco16, 36 minutes on 7 jobs)
+passed hold, routing, DRC and LVS, which had failed on route-8e: the router's
+shorts at bank 1's corner are gone. Setup came out at -0.650 ns over 30
+endpoints (7.33 ns in all, against -0.704 ns over 58 and 11.69 ns), on a
+crossbar path from ``g_lane[1].granted_slot[0]`` whose new buffer and moved
+cells the ECO had estimated at +0.020 ns. Slew fell from 1,604 to 698 pins at
+ss, and two of the ECO's own buffers drove 289 and 298 fF against 198.7 fF.
+The antenna count rose from 71 to 99 nets with the rerouted nets.
+
+Two changes followed. Repair and legalization run twice, so that cells moved
+far in legalization are repaired again; on route-8e the second pass changed
+the ECO's own figures by 4 ps only (eco-16b). Changed nets are estimated at
+1.5 times the platform's met1 wire resistance and capacitance, so that repair
+works against parasitics nearer to what routing gives.
+
+ECO on route-10
+---------------
+
+On the final base the ECO starts from -1.044 ns at ss (50 endpoints), hold
+-0.006 ns, 1,289 slew and 3 capacitance pins (sign-off's SPEF of the base).
+Setup repair reached -0.230 ns after 64 iterations, and then, within ten
+iterations that added five buffers, the clock gates' enable checks fell to
+-0.83 ns and the total to -81 ns over 216 endpoints; repair did not recover
+(eco-17). Leaving load splitting out gave the same steps (eco-18), and so did
+keeping the gates' enable nets untouched (eco-19), so the move that breaks the
+enables has not been found. In eco-19 the second pass took setup from -0.818
+to -0.582 ns, and repair_design took slew from 1,292 to 165 pins.

@@ -68,3 +68,7 @@ route-9,flow_routing_tracks.rst,5_2 detailed route (stopped),-0.13,-0.28,,0,0,,,
 eco-13,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,,,,congested cells cleared by routing 20 local nets again; detailed routing stopped on a pin without an access point on a net that had kept its wires (DRT-1231)
 eco-14,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,783,,,antenna repair moved after detailed routing; the router stopped on 12 nets with an unvisited pin (DRT-0206): nets changed by buffer removal and gate cloning whose cells stayed in place had kept their wires
 eco-15,eco_base.rst,ECO on route-8e (stopped),0.016,,0.031,0,110,,,nets whose connections changed are routed again (668 nets); detailed routing reached zero violations; 99 nets over the antenna ratio; the antenna round's 388 diodes left the router at 110 violations after 20 iterations; stopped
+eco-16,eco_base.rst,ECO on route-8e,-0.650,-7.33,,0,0,,,no antenna round; sign-off of the result (signoff-eco16): setup -0.650 ns over 30 endpoints where the ECO saw +0.020; hold passes; 698 slew pins at ss and 7 capacitance pins (two new buffers at 289 and 298 fF); 99 antenna nets; routing and lvs clean
+eco-16b,eco_base.rst,ECO on route-8e (stopped),0.020,,0.031,,,,,two passes of repair and legalization: legalization left the ECO's own figures unchanged (+0.016 ns after the first pass; +0.020 ns after the second); stopped in global routing
+route-10,flow_route10.rst,6 final,-0.60,-1.64,,0,0,,46,the synthesis change (arrays mapped first) with clock nets on met3-met4 and the empty tap removed: cts -0.09 ns; global routing without overflow; detailed routing at zero violations after two antenna rounds (115 then 61 nets; 849 diodes in the second); flow's own final report -0.60 ns; 1 h 54 min from synthesis
+eco-17,eco_base.rst,ECO on route-10 (stopped),-0.803,,0.032,,,,,before: setup -1.044 ns; hold -0.006 ns; 1289 slew and 3 capacitance pins; setup repair reached -0.230 ns then load splitting put clock gate enables behind new buffers (-1.10 ns over 216 endpoints); stopped; load splitting now left out
