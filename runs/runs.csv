@@ -72,3 +72,6 @@ eco-16,eco_base.rst,ECO on route-8e,-0.650,-7.33,,0,0,,,no antenna round; sign-o
 eco-16b,eco_base.rst,ECO on route-8e (stopped),0.020,,0.031,,,,,two passes of repair and legalization: legalization left the ECO's own figures unchanged (+0.016 ns after the first pass; +0.020 ns after the second); stopped in global routing
 route-10,flow_route10.rst,6 final,-0.60,-1.64,,0,0,,46,the synthesis change (arrays mapped first) with clock nets on met3-met4 and the empty tap removed: cts -0.09 ns; global routing without overflow; detailed routing at zero violations after two antenna rounds (115 then 61 nets; 849 diodes in the second); flow's own final report -0.60 ns; 1 h 54 min from synthesis
 eco-17,eco_base.rst,ECO on route-10 (stopped),-0.803,,0.032,,,,,before: setup -1.044 ns; hold -0.006 ns; 1289 slew and 3 capacitance pins; setup repair reached -0.230 ns then load splitting put clock gate enables behind new buffers (-1.10 ns over 216 endpoints); stopped; load splitting now left out
+eco-18,eco_base.rst,ECO on route-10 (stopped),,,,,,,,load splitting left out of setup repair: the same steps as eco-17; stopped
+eco-19,eco_base.rst,ECO on route-10,-0.582,,0.032,0,0,,45.8,clock gate enable nets kept: the same break at iteration 100; second pass -0.818 to -0.582 ns at the ECO's estimate (1.5 times met1 RC on changed nets); slew pins 1292 to 165; 837 nets routed again to zero violations; 92 antenna nets; the final base
+signoff-4,eco_base.rst,sign-off of eco-19,-0.094,-0.177,,0,0,,45.8,setup -0.094 ns over 3 endpoints; hold; capacitance; rtl; routing and lvs pass; 277 slew pins at ss; 92 antenna nets; runs/signoff.csv written with --record
