@@ -14,14 +14,11 @@ budgets, by an ECO on the base's routed database.
 
 The block is not signed off. The final base layout is run route-10, the
 frozen RTL routed on the 45% outline (die 5,842.92 x 1,240 um) to zero router
-violations, and the pins and scan chains below are read from its database.
-The clock, port register, IR drop, power and timing figures still come from
-earlier layouts. Those are route-4b, which routed the trial netlist of one
-commit before the RTL freeze and was judged by sign-off runs signoff-1 and
-signoff-2, and route-8e, the first layout of the frozen RTL on this outline,
-judged by signoff-3. Views of route-10 have not been written yet, and Revision
-B has not been made on it. Every figure names its run, and figures that rest
-on the SRAM's typical-only model are marked as estimates.
+violations, repaired by the ECO stage into run eco-19 and judged by sign-off
+run signoff-4. The pins and scan chains below are read from route-10's
+database (the ECO moves no port), and the clock, port register, IR drop and
+power figures come from eco-19. Every figure names its run, and figures that
+rest on the SRAM's typical-only model are marked as estimates.
 
 Hand-off views
 --------------
@@ -65,6 +62,29 @@ driver is not counted twice.
      - every pin's edge, layer and centre, west to east along the north and
        south edges and north to south along the west and east edges
 
+The base's views were written from eco-19 with the parasitics of run
+signoff-4 (``make views-base``) and tried as a new user would
+(``tests/views/trial.tcl``, one corner a session): the LEF and each model
+load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
+flop into the block's segment port and one from the block's ``cov_valid``
+into a wrapper flop are timed at 12.0 ns.
+
+.. list-table:: Wrapper trial of the base's views, slack at 12.0 ns
+   :header-rows: 1
+
+   * - corner
+     - wrapper flop to ``seg_valid``
+     - ``cov_valid`` to wrapper flop
+   * - ss_100C_1v60
+     - 10.419 ns
+     - 10.424 ns
+   * - tt_025C_1v80
+     - 11.208 ns
+     - 11.205 ns
+   * - ff_n40C_1v95
+     - 11.504 ns
+     - 11.488 ns
+
 Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``) so
 that port budgets count from the mean clock arrival at the registers. A tool
 without it gives the same budgets against ``-clock clk`` or ``-clock aclk``
@@ -99,7 +119,7 @@ itself is part of Revision B's hand-off.
      - base
      - the flow's final database, GDS and synthesized netlist, with
        ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - SIGNOFF OPEN on route-4b (run signoff-2)
+     - SIGNOFF FAIL on eco-19 (run signoff-4), every miss now pending
    * - ``signoff/rasterizer_revb.toml``
      - Revision B
      - the ECO's database, with Revision B's SDCs, the same limits, its own
@@ -325,25 +345,26 @@ arrival, at every corner and in both modes. The bound is 2% of the period or
 3% or 500 ps. That is 0.5 ns for ``clk`` and 0.72 ns for ``aclk`` in func,
 and 1.2 ns for both in shift.
 
-.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-2 on route-4b
+.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-4 on eco-19
    :header-rows: 1
 
    * - corner
-     - ``clk``, 168 port registers
+     - ``clk``, 170 port registers
      - ``aclk``, 56 port registers
    * - ss_100C_1v60
-     - 0.274 ns
+     - 0.315 ns
      - 0.111 ns
    * - tt_025C_1v80
-     - 0.130 ns
+     - 0.197 ns
      - 0.075 ns
    * - ff_n40C_1v95
-     - 0.084 ns
-     - 0.052 ns
+     - 0.134 ns
+     - 0.054 ns
 
 The figures are the same in shift, since the tree is the same. The worst
-``clk`` register at ss is ``u_core_status/tag_error``, 0.27 ns ahead of the
-mean.
+``clk`` register at ss is ``u_core_status/counter_clear_ack``, 0.31 ns ahead
+of the mean, and at typical and ff ``u_coverage_output/cov_data[21]``, behind
+it.
 
 Clocks
 ------
@@ -374,37 +395,39 @@ clocks in both directions, in both modes.
      - 0.20 ns
 
 The top balances the neighbours' trees to the block's insertion delay. The
-arrivals below are sign-off's means over each clock's registers in run
-signoff-2, and the skew is the project's clock check over register and SRAM
-clock pins on the parasitics of run signoff-1. Both runs judged route-4b. The
-latest ``clk`` register at ss arrives at 4.70 ns. The SRAM pins' arrivals rest
-on the SRAM's typical-only model, so the skew is an estimate. The final base
-layout is not yet measured in this revision of the notes. Revision B keeps the
-tree, and its figures are not yet measured either.
+figures below are the project's clock check (``make clock-check``) on eco-19,
+the final base, with the parasitics that sign-off extracted in run signoff-4,
+over the register clock pins of each clock. The SRAM clock pins arrive within
+the ``clk`` spread, and their figures rest on the SRAM's typical-only model.
+Revision B keeps the tree.
 
-.. list-table:: Clock arrival from the clock pin, and skew
+.. list-table:: Clock arrival from the clock pin, and skew, run eco-19
    :header-rows: 1
 
    * - corner
      - ``clk`` mean
+     - ``clk`` latest
      - ``aclk`` mean
+     - ``aclk`` latest
      - ``clk`` skew
-     - run
    * - ss_100C_1v60
-     - 4.14 ns
-     - 4.08 ns
-     - 0.674 ns
-     - route-4b, signoff-2 and signoff-1
+     - 4.198 ns
+     - 4.607 ns
+     - 3.908 ns
+     - 4.024 ns
+     - 0.751 ns
    * - tt_025C_1v80
-     - 2.28 ns
-     - 2.19 ns
-     - 0.21 ns
-     - route-4b, signoff-2 and signoff-1
+     - 2.325 ns
+     - 2.564 ns
+     - 2.100 ns
+     - 2.179 ns
+     - 0.406 ns
    * - ff_n40C_1v95
-     - 1.49 ns
-     - 1.44 ns
-     - 0.28 ns
-     - route-4b, signoff-2 and signoff-1
+     - 1.534 ns
+     - 1.690 ns
+     - 1.382 ns
+     - 1.439 ns
+     - 0.268 ns
 
 Note that the specification limits the insertion delay to 3.5 ns at ss and
 the skew to 0.6 ns, and both are open (see Open items).
@@ -534,30 +557,27 @@ and their positions are in the abstract LEF. met5 is the kit's top metal, so
 the chip's grid cannot pass over the block. Both ends must be fed, because the
 block's drop was analysed with every one of these pins held at the supply.
 
-.. list-table:: Static IR drop and power, run signoff-2 on route-4b
+.. list-table:: Static IR drop and power, run signoff-4 on eco-19
    :header-rows: 1
 
    * - figure
      - value
    * - drop on VDD, the block's own
-     - 1.54% (27.7 mV), estimate
+     - 1.75% (31.5 mV), estimate
    * - drop on VSS, the block's own
-     - 1.56% (28.2 mV), estimate
+     - 1.73% (31.1 mV), estimate
    * - worst point
-     - the SRAM of ``bank[2]``, buffer 0, at (2,594.29, 383.75) um
+     - the SRAM of ``bank[2]``, buffer 0, at (3,114.66, 383.86) um
    * - power on the sustained workload, tt_025C_1v80, func, 12.0 ns
-     - 179 mW (about 99 mA at 1.8 V), estimate
+     - 168.5 mW (about 94 mA at 1.8 V), estimate
    * - clock tree
-     - 55.4 mW
+     - 47.0 mW
    * - SRAMs
      - 60.1 mW, estimate
    * - other sequential and combinational cells
-     - 26.6 mW and 36.9 mW
+     - 25.9 mW and 35.5 mW
    * - leakage
      - 0.14 mW
-
-On route-8e, the 45% layout of the frozen RTL, the drop is 1.76% on VDD and
-1.74% on VSS (run signoff-3, estimates for the same reason).
 
 The workload is the testbench's dense UI run (93.5 us). Its activity comes
 from a simulation without cell delays, so glitch power is left out. The SRAMs'
@@ -567,7 +587,7 @@ macro at full load, so the SRAM figure, the total and the drop are estimates.
 The specification limits the drop to 3% per rail. In the chip, the drop of
 the top's grid up to the block's pins adds to the block's own, so the limit is
 shared out between the levels. If the chip holds 3% per rail at the cells, its
-own grid may drop at most 1.46% (26.3 mV) on VDD and 1.44% (25.8 mV) on VSS
+own grid may drop at most 1.25% (22.5 mV) on VDD and 1.27% (22.9 mV) on VSS
 up to the block's met5 pins, on this layout.
 
 SRAM timing view
@@ -578,8 +598,9 @@ the typical corner (TT, 1.8 V, 25 C). The flow and sign-off use that view at
 every corner, so every path that starts or ends at an SRAM pin is an estimate.
 To cover this, both SDCs derate the SRAM's own delays by 10% (0.90 early and
 1.10 late), twice the 5% that the kit's cells get. The worst setup path of
-route-4b starts at an SRAM read (run signoff-1), so the block's setup slack
-is an estimate too.
+eco-19 (run signoff-4) runs between crossbar registers and touches no SRAM,
+but every path through an SRAM is an estimate, and so is the block's setup
+slack where such a path is the worst.
 
 Every port of the block is registered, so the arcs of the hand-off timing
 models do not pass through an SRAM. The estimate reaches the top only through
@@ -587,74 +608,52 @@ the clock skew, the power and the IR drop.
 
 The view limits the SRAM's address and mask inputs to a transition of 0.04 ns,
 which no kit cell meets at ss. The flow reads a copy without that limit, and
-the SDCs hold those pins to 1.0 ns instead. The SRAM clock pins reach 763 ps
-of slew at typical and 1.12 ns at ss (clock check on the parasitics of run
-signoff-1), because each SRAM's leaf buffer drives both of its clock pins,
-which lie on opposite sides of the macro. These figures are estimates.
+the SDCs hold those pins to 1.0 ns instead. Each SRAM clock pin has a leaf
+buffer of its own. The worst of them, ``clk1`` of bank 0's first SRAM,
+reaches 301 ps of slew at typical and 483 ps at ss (clock check on eco-19
+with the parasitics of run signoff-4). These figures are estimates.
 
 Open items
 ----------
 
-The block is not signed off. Run signoff-2 ended ``SIGNOFF OPEN`` on
-route-4b, with every miss listed as open with its figure and cause. The final
-base layout, built from the frozen RTL, is not yet routed, and no hand-off
-view has been built yet. Revision B's ECO script, database, views and sign-off
-do not exist yet.
+The block is not signed off. Sign-off of the final base (run signoff-4 on
+eco-19) ended ``SIGNOFF FAIL``, and every miss is now listed as open in
+``signoff/pending`` with its figure and cause, so the next run of the same
+database ends ``SIGNOFF OPEN``. Revision B's state is given in the README.
 
-.. list-table:: Misses of route-4b
+.. list-table:: Misses of the final base, eco-19
    :header-rows: 1
 
    * - item
      - figure, against its limit
      - run
    * - setup at ss
-     - -1.03 ns at 87 of 24,000 endpoints, SRAM read to the area adder in
-       bank 0's channel (estimate)
-     - signoff-1
-   * - hold at ff
-     - -0.025 ns at 3 scan data inputs, ``u_resolve/backdrop_row`` to
-       ``u_backdrop_table/step``
-     - signoff-1
-   * - clock insertion delay at ss
-     - 4.14 ns mean, 4.70 ns latest, against 3.5 ns
-     - signoff-1, signoff-2
-   * - clock skew at ss
-     - 0.674 ns against 0.6 ns
-     - signoff-1
-   * - clock pin slew at typical
-     - 158.7 ps against 150 ps at 5 register pins on one leaf
-       (``u_core_status/tile_count``)
-     - signoff-1
-   * - slew and capacitance
-     - 1,537 pins over 1 ns at ss and 44 at typical, 7 pins over their
-       capacitance at ss and 3 at typical
-     - signoff-1
-   * - routing
-     - 2,446 router violations, 490 of them shorts, after detailed routing
-       capped at 8 iterations
-     - route-4b
-   * - LVS
-     - 67 shorts
-     - signoff-1
+     - -0.094 ns at 3 of 23,841 endpoints, the crossbar's lane 1 grant
+       register to its bank requests
+     - signoff-4
+   * - slew
+     - 277 pins over 1 ns at ss, 68 at typical, 27 at ff; 26 inputs of edge
+       setup's y crossing tree at 4.55 ns behind one ``clkinv_1``, and SRAM
+       address and mask inputs up to 1.95 ns
+     - signoff-4
    * - antennas
-     - 294 nets over the ratio
-     - signoff-1
-   * - DRC
-     - 997 markers in nine rules
-     - signoff-1
-   * - equivalence of registers to the RTL
-     - 412 of 11,371 registers not proved
-     - signoff-1
-   * - standard cells as placed
-     - 116,300 against about 37,000
-     - place-5
-   * - utilization
-     - 50.6% placed and 52.6% routed against 45%
-     - place-5, route-4b
+     - 92 nets over the ratio, many of them SRAM inputs
+     - signoff-4
+   * - clock insertion delay at ss
+     - 4.607 ns on ``clk`` and 4.024 ns on ``aclk`` against 3.5 ns
+     - eco-19, ``make clock-check``
+   * - clock skew at ss
+     - 0.751 ns against 0.6 ns
+     - eco-19, ``make clock-check``
+   * - clock-path slew at ss
+     - 63 tree pins over 0.45 ns, worst 598 ps, below three taps
+     - eco-19, ``make clock-check``
+   * - standard cells
+     - 98,254 placed and 111,781 on the final layout against about 37,000
+     - route-10, eco-19
 
-Nearly every layout and timing miss comes from the channel of bank 0, where
-detailed routing stopped at its cap with shorts and detours, and no repair has
-run on the extracted parasitics yet. The cells and utilization follow from edge
-setup's dividers and products and the flow's adder mapping, and the final
-base layout is sized for 45% on its own cell area (the specification, section
-Floorplan).
+Hold, capacitance, routing, DRC, LVS, the comparison with the RTL, IR drop,
+the port register skew and the clock pin slew at typical pass. The cell count
+follows from edge setup's dividers and products at one segment a cycle (the
+specification, section Sizes), and the final layout is sized for 45% on its
+own cell area (the specification, section Floorplan).

@@ -11,61 +11,59 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![routed layout of run route-8e, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros](runs/layout.png)
+![routed layout of run route-10, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros](runs/layout.png)
 
 **Status: not signed off, neither revision.** The RTL is frozen (commit
-f87c85e, record `runs/rtl_freeze.rst`). The frozen RTL has now been routed
-to GDS on the 45% outline (run route-8e, commit baea7d9, picture above), and
-the whole sign-off judged that layout before the ECO stage (run signoff-3,
-SIGNOFF FAIL through a stale pending row and the record check; every miss
-now stands in `signoff/pending`). Detailed routing
-reached zero violations for the first time once routing keep-outs and met4
-tracks let it reach the SRAMs' side pins from outside the macros
-(`runs/flow_routing_tracks.rst`), but the five antenna rounds after it left
-138 router violations and 71 nets over the antenna ratio. Open on that
-layout: setup (-0.70 ns at ss), hold (-0.034 ns at ff), slew and
-capacitance, antennas, the router's violations, the rtl comparison, cell
-count, clock insertion delay and skew, and the clock-path slew. The ECO stage (`make eco-base`) has not
-completed on it: its setup repair stops on one crossbar net (RSZ-0074, runs
-eco-1 to eco-4), whatever the move, in the global route that repair reads
-for a changed net. Revision B has not been made on
-this layout: its ECO, constraints and sign-off configuration were tried on
-route-4b only (`runs/revb_trial.rst`).
+f87c85e, record `runs/rtl_freeze.rst`). The final base is run route-10 (the
+flow of commit 4bb40c3, picture above, record `runs/flow_route10.rst`),
+repaired by the ECO stage into run eco-19 (`make eco-base`, `flow/eco.tcl` of
+commit 44ba21b, record `runs/eco_base.rst`). The whole sign-off of eco-19
+(run signoff-4) ended SIGNOFF FAIL. Open on the base: setup at ss (-0.094 ns
+on 3 endpoints), slew (277 pins at ss), antennas (92 nets), the cell count,
+and clock insertion delay, skew and clock-path slew; the rtl, hold,
+capacitance, routing, DRC and LVS checks now pass. Revision B was made by ECO
+on eco-19 (run revb-1, record `runs/revb_eco19.rst`) and judged by
+signoff-revb-1: it meets its port budgets and the frozen comparison, and fails
+only where the base does. Every miss of both revisions now stands in
+`signoff/pending` with its figure and cause. Main at this commit is not
+release 1.0, since neither revision is signed off.
 
 ## Targets
 
 Figures name the run that made them. Runs are recorded in `runs/`, and
-`runs/runs.csv` has a row for each. signoff-3 judged route-8e (commit
-baea7d9) as routed, before the ECO stage.
+`runs/runs.csv` has a row for each. signoff-4 judged eco-19, the ECO's repair
+of route-10.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.704 ns, 58 of 23,926 endpoints, extracted (open) | signoff-3, baea7d9 |
-| hold at ff | 0.05 ns uncertainty | WNS -0.034 ns, 6 endpoints, scan data inputs (open) | signoff-3, baea7d9 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.094 ns, 3 of 23,841 endpoints, extracted (open) | signoff-4 on eco-19 |
+| hold at ff | 0.05 ns uncertainty | passes | signoff-4 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells | about 37,000 | 98,675 placed, 110,997 on the final layout (open) | place-14, 357aa86; route-8e |
-| utilization | 45% on the final layout | 45.6% | route-8e, baea7d9 |
-| aspect ratio | 4:1 to 5:1 | 4.71 (5,843.38 x 1,240 um) | route-8e |
-| die area (locked goal) | at most 7,500,000 um2 | 7,245,791 um2 | route-8e |
-| clock insertion delay at ss | at most 3.5 ns | 4.59 ns at the latest register, extracted (open) | route-8e, `make clock-check` |
-| clock skew over register clock pins | at most 0.6 ns | 0.693 ns at ss, extracted (open) | route-8e, `make clock-check` |
-| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock pin check passes; 108 tree pins over 0.45 ns at ss (fails) | signoff-3; `make clock-check` |
-| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | route-8e |
-| routing | no overflow, no violation | no overflow; zero violations after the first detailed routing, 35 rule violations and 16 shorts at one corner of bank 1 after the antenna rounds (open) | route-8e, signoff-3 |
-| DRC and LVS, kit decks | no marker, no short | 5 DRC markers and 3 LVS shorts at that corner (open) | signoff-3 |
-| antennas | no violation | 71 nets (open) | signoff-3 |
-| static IR drop | 3% per rail | 1.76% VDD, 1.74% VSS, estimate (SRAM power from Liberty) | signoff-3 |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | tried on route-4b only | `runs/revb_trial.rst` |
+| standard cells | about 37,000 | 98,254 placed, 111,781 on the final layout (open) | route-10, 4bb40c3; eco-19 |
+| utilization | 45% on the final layout | 45.8% | eco-19, `make floorplan-check` |
+| aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
+| die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
+| clock insertion delay at ss | at most 3.5 ns | 4.61 ns on `clk`, 4.02 ns on `aclk`, at the latest register, extracted (open); 2.56 ns at typical, 1.69 ns at ff | eco-19, `make clock-check` |
+| clock skew over register clock pins | at most 0.6 ns | 0.751 ns at ss (open), 0.406 ns at typical, 0.268 ns at ff, extracted | eco-19, `make clock-check` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 598 ps (open) | signoff-4; `make clock-check` |
+| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-19 |
+| rtl comparison | every register proved | passes (16 of 34,473 points on random runs) | signoff-4 |
+| routing | no overflow, no violation | no overflow; zero violations | route-10, eco-19, signoff-4 |
+| DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-4 |
+| antennas | no violation | 92 nets (open) | signoff-4 |
+| slew and capacitance | 1 ns; Liberty capacitance | 277 slew pins at ss (open); capacitance passes | signoff-4 |
+| static IR drop | 3% per rail | 1.75% (31.5 mV), estimate (SRAM power from Liberty) | signoff-4 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, no cell added; no port path misses its budget; the frozen comparison passes (no clock cell or net changed); the base's setup, slew and antenna misses remain (open) | revb-1 and signoff-revb-1 on eco-19, `runs/revb_eco19.rst` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
-The own checks on route-8e: `make xcheck`, `make reset-domains`, `make
-scan-sim` and `make floorplan-check` pass; `make clock-check` fails: one of the
-trunk's twelve tap buffers (`clock_tap_east_4`) drives nothing, and 108 tree
-pins exceed the 0.45 ns clock-path slew limit at ss, the first on the trunk
-feed to that tap.
+The own checks on eco-19: `make xcheck`, `make reset-domains`, `make
+scan-sim` and `make floorplan-check` pass; `make clock-check` failed on the
+clock-path slew at ss (63 pins behind three taps that took over the tree
+builder's first buffer) and listed skew and insertion delay at ss as open;
+the slew now has a pending row too.
 
 ## Documents
 
