@@ -55,7 +55,29 @@ followed. The ECO ran in one attempt.
 
 Sign-off's ``frozen`` check compares Revision B with the base's final
 database and passes on all four items (port list, logic, clock tree and
-outline), with the lines below. The equiv and rtl
+outline), with these lines::
+
+    ports | pass | 0 changes
+    logic | pass | 0 changes
+    clock_tree | pass | 0 changes
+    outline | pass | 0 changes
+
+The goals check passes too, with the cells added plus moved within 800. The equiv and rtl
 checks prove Revision B equal to the frozen RTL. The only failures are the
 base's own: setup -0.094 ns on the same three crossbar paths, 276 slew pins at
 ss and 92 antenna nets, each now pending under ``rasterizer-revb``.
+
+signoff-revb-1 (36 minutes, 5 jobs) ended ``SIGNOFF FAIL rasterizer-revb: 27
+passed; failed: antenna, slack, electrical, record``. Hold, DRC, LVS, routing,
+the clocks and IR drop pass. The record check stopped because
+``runs/signoff.csv`` had no row for Revision B; a second run with
+``--record`` (signoff-revb-2) writes them. The own checks on Revision B
+(``make revb-checks``: four-state simulation, scan shift through all eight
+chains, the clock check with Revision B's SDCs and the floorplan check with
+the coverage pins on the south edge) pass, with insertion delay, skew and the
+clock-path slew at ss open as on the base.
+
+The views of Revision B (``make views-revb``) were tried in the same wrapper
+as the base's: the path from ``cov_valid`` into a wrapper flop has 10.309 ns
+of slack at ss against 10.424 ns for the base, 0.115 ns less on the path to
+the moved pin.

@@ -75,3 +75,5 @@ eco-17,eco_base.rst,ECO on route-10 (stopped),-0.803,,0.032,,,,,before: setup -1
 eco-18,eco_base.rst,ECO on route-10 (stopped),,,,,,,,load splitting left out of setup repair: the same steps as eco-17; stopped
 eco-19,eco_base.rst,ECO on route-10,-0.582,,0.032,0,0,,45.8,clock gate enable nets kept: the same break at iteration 100; second pass -0.818 to -0.582 ns at the ECO's estimate (1.5 times met1 RC on changed nets); slew pins 1292 to 165; 837 nets routed again to zero violations; 92 antenna nets; the final base
 signoff-4,eco_base.rst,sign-off of eco-19,-0.094,-0.177,,0,0,,45.8,setup -0.094 ns over 3 endpoints; hold; capacitance; rtl; routing and lvs pass; 277 slew pins at ss; 92 antenna nets; runs/signoff.csv written with --record
+revb-1,revb_eco19.rst,Revision B ECO on eco-19,,,,,,,45.8,34 coverage pins to the south edge; 34 cells moved at most 4.8 um; none added; 68 nets routed again; cov_ready setup -0.564 to +1.762 ns under Revision B's budget at the ECO's own timing
+signoff-revb-1,revb_eco19.rst,sign-off of revb-1,-0.094,-0.177,,0,0,,45.8,frozen comparison; equiv; rtl; routing and lvs pass; no port path misses its budget; the base's setup (3 crossbar endpoints); slew (276 pins at ss) and antenna (92 nets) misses remain; own checks on Revision B pass with those rows open
