@@ -128,3 +128,34 @@ iterations that added five buffers, the clock gates' enable checks fell to
 keeping the gates' enable nets untouched (eco-19), so the move that breaks the
 enables has not been found. In eco-19 the second pass took setup from -0.818
 to -0.582 ns, and repair_design took slew from 1,292 to 165 pins.
+
+Sign-off of eco-19 (run signoff-4, 34 minutes on 6 jobs, with ``--record``)
+found the design better than the ECO's own estimate: setup -0.094 ns over 3
+crossbar endpoints (0.177 ns in all) against -1.044 ns over 50 before the ECO,
+and hold, capacitance, routing, DRC and LVS pass. 277 pins stay over the slew
+limit at ss, 26 of them behind one ``clkinv_1`` in edge setup's y crossing
+tree that neither repair resized or buffered, and 92 nets break the antenna
+rule (61 on route-10). A second ECO pass against signoff-4's parasitics has
+not been run.
+
+.. list-table:: Before and after the ECO on the final base (sign-off figures)
+   :header-rows: 1
+
+   * - class
+     - route-10, before (ECO's first line on sign-off's SPEF)
+     - eco-19 (signoff-4)
+   * - setup at ss
+     - -1.044 ns, 50 endpoints
+     - -0.094 ns, 3 endpoints
+   * - hold at ff
+     - -0.006 ns
+     - +0.031 ns
+   * - slew pins over at ss
+     - 1,289
+     - 277
+   * - capacitance pins over at ss
+     - 3
+     - 0
+   * - antenna nets
+     - 61 (flow's last check)
+     - 92
