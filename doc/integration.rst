@@ -626,8 +626,8 @@ Open items
 
 The block is not signed off. Sign-off of the final base (run signoff-4 on
 eco-19) ended ``SIGNOFF FAIL``, and every miss is now listed as open in
-``signoff/pending`` with its figure and cause, so the next run of the same
-database ends ``SIGNOFF OPEN``. Revision B's state is given in the README.
+``signoff/pending`` with its figure and cause; a run with those rows has not
+been made on the base. Revision B's state is given in the README.
 
 .. list-table:: Misses of the final base, eco-19
    :header-rows: 1
