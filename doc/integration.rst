@@ -130,8 +130,8 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF FAIL on revb-1 (run signoff-revb-1) through the base's three
-       misses, now pending under its own name
+     - SIGNOFF OPEN on revb-1 (run signoff-revb-2): only the base's three
+       misses, pending under its own name
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must

@@ -70,8 +70,10 @@ ss and 92 antenna nets, each now pending under ``rasterizer-revb``.
 signoff-revb-1 (36 minutes, 5 jobs) ended ``SIGNOFF FAIL rasterizer-revb: 27
 passed; failed: antenna, slack, electrical, record``. Hold, DRC, LVS, routing,
 the clocks and IR drop pass. The record check stopped because
-``runs/signoff.csv`` had no row for Revision B; a second run with
-``--record`` (signoff-revb-2) writes them. The own checks on Revision B
+``runs/signoff.csv`` had no row for Revision B. The second run, with
+``--record`` and the three misses pending under ``rasterizer-revb``
+(signoff-revb-2, 35 minutes on 12 jobs), wrote them and ended ``SIGNOFF OPEN
+rasterizer-revb: 27 passed; open: antenna, slack, electrical``. The own checks on Revision B
 (``make revb-checks``: four-state simulation, scan shift through all eight
 chains, the clock check with Revision B's SDCs and the floorplan check with
 the coverage pins on the south edge) pass, with insertion delay, skew and the

@@ -77,3 +77,4 @@ eco-19,eco_base.rst,ECO on route-10,-0.582,,0.032,0,0,,45.8,clock gate enable ne
 signoff-4,eco_base.rst,sign-off of eco-19,-0.094,-0.177,,0,0,,45.8,setup -0.094 ns over 3 endpoints; hold; capacitance; rtl; routing and lvs pass; 277 slew pins at ss; 92 antenna nets; runs/signoff.csv written with --record
 revb-1,revb_eco19.rst,Revision B ECO on eco-19,,,,,,,45.8,34 coverage pins to the south edge; 34 cells moved at most 4.8 um; none added; 68 nets routed again; cov_ready setup -0.564 to +1.762 ns under Revision B's budget at the ECO's own timing
 signoff-revb-1,revb_eco19.rst,sign-off of revb-1,-0.094,-0.177,,0,0,,45.8,frozen comparison; equiv; rtl; routing and lvs pass; no port path misses its budget; the base's setup (3 crossbar endpoints); slew (276 pins at ss) and antenna (92 nets) misses remain; own checks on Revision B pass with those rows open
+signoff-revb-2,revb_eco19.rst,sign-off of revb-1 with --record,-0.094,-0.177,,0,0,,45.8,SIGNOFF OPEN rasterizer-revb: 27 passed; open (pending): antenna; slack; electrical; Revision B's rows written to runs/signoff.csv

@@ -22,9 +22,9 @@ commit 44ba21b, record `runs/eco_base.rst`). The whole sign-off of eco-19
 on 3 endpoints), slew (277 pins at ss), antennas (92 nets), the cell count,
 and clock insertion delay, skew and clock-path slew; the rtl, hold,
 capacitance, routing, DRC and LVS checks now pass. Revision B was made by ECO
-on eco-19 (run revb-1, record `runs/revb_eco19.rst`) and judged by
-signoff-revb-1: it meets its port budgets and the frozen comparison, and fails
-only where the base does. Every miss of both revisions now stands in
+on eco-19 (run revb-1, record `runs/revb_eco19.rst`): it meets its port
+budgets and the frozen comparison, and its sign-off with the pending rows
+(signoff-revb-2) ended SIGNOFF OPEN, open only where the base is. Every miss of both revisions now stands in
 `signoff/pending` with its figure and cause. Main at this commit is not
 release 1.0, since neither revision is signed off.
 
@@ -55,7 +55,7 @@ of route-10.
 | antennas | no violation | 92 nets (open) | signoff-4 |
 | slew and capacitance | 1 ns; Liberty capacitance | 277 slew pins at ss (open); capacitance passes | signoff-4 |
 | static IR drop | 3% per rail | 1.75% (31.5 mV), estimate (SRAM power from Liberty) | signoff-4 |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, no cell added; no port path misses its budget; the frozen comparison passes (no clock cell or net changed); the base's setup, slew and antenna misses remain (open) | revb-1 and signoff-revb-1 on eco-19, `runs/revb_eco19.rst` |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, no cell added; no port path misses its budget; the frozen comparison passes (no clock cell or net changed); the base's setup, slew and antenna misses remain (open) | revb-1, signoff-revb-1 and signoff-revb-2 on eco-19, `runs/revb_eco19.rst` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
