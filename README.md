@@ -18,7 +18,8 @@ f87c85e, record `runs/rtl_freeze.rst`). The final base is run route-10 (the
 flow of commit 4bb40c3, picture above, record `runs/flow_route10.rst`),
 repaired by the ECO stage into run eco-19 (`make eco-base`, `flow/eco.tcl` of
 commit 44ba21b, record `runs/eco_base.rst`). The whole sign-off of eco-19
-(run signoff-4) ended SIGNOFF FAIL. Open on the base: setup at ss (-0.094 ns
+(run signoff-4) ended SIGNOFF FAIL, on the misses below and on pending rows
+that no longer matched anything, since removed. Open on the base: setup at ss (-0.094 ns
 on 3 endpoints), slew (277 pins at ss), antennas (92 nets), the cell count,
 and clock insertion delay, skew and clock-path slew; the rtl, hold,
 capacitance, routing, DRC and LVS checks now pass. Revision B was made by ECO
