@@ -1,5 +1,6 @@
 # ECO on the routed design: setup and hold repair against sign-off's extracted parasitics, then incremental
-# legalization and routing of what changed. Run by mk/flow.mk's eco target inside the flow's environment.
+# legalization and routing of what changed. It runs in two rounds, the second on the first's result against
+# the parasitics that sign-off extracts from it (ECO_ROUND). Run by mk/flow.mk's eco target inside the flow's environment.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_ODB)
@@ -57,6 +58,21 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
+# The second ECO round (ECO_ROUND 2, against sign-off's parasitics of the first) first deals with the loads that
+# the first left over the slew limit and that repair does not reach (flow/eco_far_loads.tcl): tie cells beside
+# their far loads and antenna diodes beside the gates over the ratio here, ahead of the estimate below, since
+# repair's estimate stops on nets made in the database after it (EST-0104), and buffers for far loads once it
+# is made.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+# Cells that the round moves by hand stay free in legalization (41 tie cells were left off the site grid in run
+# eco-20, DPL-0006).
+set ::eco_unlocked {}
+if {$eco_round == 2} {
+  source $::env(RASTERIZER_ROOT)/flow/eco_far_loads.tcl
+  eco_tie_far_loads $block 20
+  eco_antenna_diodes $block $::env(ECO_ANTENNA_REPORT) 12
+}
+
 # Repair estimates each net that it changes from placement, and every other net keeps sign-off's parasitics.
 # On a routed design repair_timing takes detailed routing as the source and rebuilds a changed net from its
 # global route: it stopped on a crossbar net whose global route reached 1 of its 5 pins (RSZ-0074, runs eco-1
@@ -69,6 +85,11 @@ class_figures "before, with placement estimates for changed nets"
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
+}
+
+if {$eco_round == 2} {
+  eco_far_load_buffers $block
+  class_figures "round 2 after tie cells and far-load buffers"
 }
 
 # The clock gates' enable nets keep the buffering that the flow gave them. Each reaches dozens of gate copies
@@ -88,7 +109,7 @@ foreach net [dict values $enable_nets] {
   $net setDoNotTouch 1
 }
 
-# Repair and legalization, in two passes. Only new and resized cells move in legalization, and among locked
+# Repair and legalization, in two passes. Only new, resized and moved cells move in legalization, and among locked
 # neighbours one moved 351 um (run eco-16), which sign-off then saw as a -0.65 ns path; the second pass repairs
 # what legalization broke, with the moved cells' nets estimated again.
 for {set pass 1} {$pass <= 2} {incr pass} {
@@ -104,7 +125,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_unlocked $name]} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }

@@ -38,3 +38,11 @@ SCAN_DESIGN ?= build/flow/results/sky130hd/rasterizer/base/3_place.odb
 
 scan-sim:
 	scripts/scan_shift_sim.sh $(SCAN_DESIGN)
+
+# Diagnostic for the antenna row: SRAM inputs over the ratio with the diffusion that their net carries
+.PHONY: sram-antennas
+sram-antennas:
+	CHECK_ODB=$(CHECK_ODB) CHECK_WORK=build/checks/sram-antennas \
+	CHECK_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	CHECK_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	openroad -no_init -no_splash -threads 4 -exit scripts/sram_antenna_diffusion.tcl

@@ -80,23 +80,37 @@ flow-clean:
 	rm -rf $(FLOW_WORK)
 
 # Repair of the base's routed design against the parasitics that sign-off extracts from it, one class at a
-# time (flow/eco.tcl). The eco variant is the base's final database: sign-off, the own checks, the views and
-# Revision B read it. The variant has no earlier stages, so its report and GDS are made by do- targets.
+# time (flow/eco.tcl), in two rounds: the first repairs the base into variant eco1, the second repairs eco1
+# against its own extracted parasitics into variant eco. The eco variant is the base's final database:
+# sign-off, the own checks, the views and Revision B read it. The variants have no earlier stages, so their
+# reports and GDS are made by do- targets.
+ECO1_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/eco1
+ECO1_REPORTS := $(FLOW_WORK)/reports/sky130hd/rasterizer/eco1
 ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/rasterizer/eco
 ECO_INPUT := build/signoff-eco-input
+ECO2_INPUT := build/signoff-eco2-input
 ECO_SPEF_DIR ?= $(ECO_INPUT)/parasitics
 
 .PHONY: eco-base
 eco-base: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
+$(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
 	signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(JOBS) --only parasitics --out $(ECO_INPUT)
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
+	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_ROUND=1 ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
 	    ECO_ROUTE_DRC=$(FLOW_REPORTS)/5_route_drc.rpt
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
+
+$(ECO_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/eco_far_loads.tcl
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j $(JOBS) --only parasitics --out $(ECO2_INPUT)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_ROUND=2 ECO_INPUT_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO2_INPUT))/parasitics \
+	    ECO_ROUTE_DRC=$(ECO1_REPORTS)/eco_route_drc.rpt ECO_ANTENNA_REPORT=$(ECO1_REPORTS)/eco_antennas.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	cp $(ECO1_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Hand-off views of a routed revision: GDS, abstract LEF, netlist, pin order, a timing model for each corner,
