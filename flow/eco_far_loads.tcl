@@ -13,7 +13,8 @@
 #   the Steiner estimate that repair judges by, so repair sees no violation (net33062: a buf_16 driving a
 #   crossbar request flop 1,020 um away through 35 antenna diodes, 1.49 ns).
 # The first kind gets a tie cell beside the load; the other two get a buffer halfway between the driver and
-# the loads over the limit, which drives the loads nearer to it than to the driver. SRAM inputs over the limit
+# the loads over the limit, which drives the loads nearer to it than to the driver, or beside a driver that is
+# over the limit at its own output, taking all its loads. SRAM inputs over the limit
 # (address and write-mask pins up to 1.95 ns) are left on their nets, for the antenna rule's sake.
 
 # A tie cell's load that lies farther than max_um from it gets a tie cell of its own beside it: the cell
@@ -205,6 +206,14 @@ proc eco_far_load_buffers {block} {
       lappend skipped $net_name
       continue
     }
+    # A driver over the limit at its own output is too weak for its loads, wherever they lie: the buffer then
+    # stands beside it and takes every load. When only the far half moved, the clkinv_1 in edge setup's y
+    # crossing tree kept 14 of its 26 xor inputs at 1.68 ns (run eco-25); with the buffer at the loads'
+    # centroid, the weak gates of the crossing tree drove the wire to it at up to 1.66 ns (eco-26).
+    set overloaded [expr {[get_full_name $driver] in $violators}]
+    if {$overloaded} {
+      set far $loads
+    }
     lassign [eco_pin_xy $driver] dx dy
     set sx 0
     set sy 0
@@ -215,7 +224,10 @@ proc eco_far_load_buffers {block} {
     }
     set cx [expr {$sx / [llength $far]}]
     set cy [expr {$sy / [llength $far]}]
-    if {abs($cx - $dx) + abs($cy - $dy) < 40 * $dbu} {
+    if {$overloaded} {
+      set px $dx
+      set py $dy
+    } elseif {abs($cx - $dx) + abs($cy - $dy) < 40 * $dbu} {
       set px $cx
       set py $cy
     } else {
@@ -225,7 +237,7 @@ proc eco_far_load_buffers {block} {
     set moved {}
     foreach pin $loads {
       lassign [eco_pin_xy $pin] x y
-      if {abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
+      if {$overloaded || abs($x - $px) + abs($y - $py) < abs($x - $dx) + abs($y - $dy)} {
         lappend moved $pin
       }
     }

@@ -151,7 +151,7 @@ views-trial:
 	        > $(VIEWS)/$$revision/trial_$$corner.log 2>&1 || exit 1; \
 	done; done
 
-# The README's layout picture: the flow's final routing image, scaled down with ImageMagick
+# The README's layout picture: the final base's routing image (the ECO's report), scaled down with ImageMagick
 .PHONY: layout-picture
 layout-picture:
-	convert $(FLOW_REPORTS)/final_routing.webp.png -resize 1600x -strip -colors 128 runs/layout.png
+	convert $(FLOW_WORK)/reports/sky130hd/rasterizer/eco/final_routing.webp.png -resize 1600x -strip -colors 128 runs/layout.png

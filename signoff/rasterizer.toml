@@ -3,8 +3,8 @@ include = "signoff/rasterizer.limits.toml"
 design = "design.json"
 patience = 4
 
-# The final database is the routed base after the ECO (variant eco); the ECO's own input is extracted with
-# -D variant=base.
+# The final database is the routed base after the ECO's second round (variant eco); the rounds' own inputs
+# are extracted with -D variant=base and -D variant=eco1.
 [vars]
 variant = "eco"
 
