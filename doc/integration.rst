@@ -14,10 +14,10 @@ budgets, by an ECO on the base's routed database.
 
 The block is not signed off. The final base layout is run route-10, the
 frozen RTL routed on the 45% outline (die 5,842.92 x 1,240 um) to zero router
-violations, repaired by the ECO stage into run eco-19 and judged by sign-off
-run signoff-4. The pins and scan chains below are read from route-10's
-database (the ECO moves no port), and the clock, port register, IR drop and
-power figures come from eco-19. Every figure names its run, and figures that
+violations, repaired by the ECO stage in two rounds into run eco-27 and judged
+by sign-off run signoff-7. The pins and scan chains below are read from
+route-10's database (the ECO moves no port and no flop), and the clock, port
+register, IR drop and power figures come from eco-27. Every figure names its run, and figures that
 rest on the SRAM's typical-only model are marked as estimates.
 
 Hand-off views
@@ -124,7 +124,8 @@ itself is part of Revision B's hand-off.
      - base
      - the flow's final database, GDS and synthesized netlist, with
        ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - SIGNOFF FAIL on eco-19 (run signoff-4), every miss now pending
+     - SIGNOFF OPEN on eco-27 (run signoff-7): open only on antennas and slew,
+       both pending
    * - ``signoff/rasterizer_revb.toml``
      - Revision B
      - the ECO's database, with Revision B's SDCs, the same limits, its own
@@ -353,20 +354,20 @@ arrival, at every corner and in both modes. The bound is 2% of the period or
 3% or 500 ps. That is 0.5 ns for ``clk`` and 0.72 ns for ``aclk`` in func,
 and 1.2 ns for both in shift.
 
-.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-4 on eco-19
+.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-7 on eco-27
    :header-rows: 1
 
    * - corner
      - ``clk``, 170 port registers
      - ``aclk``, 56 port registers
    * - ss_100C_1v60
-     - 0.315 ns
+     - 0.314 ns
      - 0.111 ns
    * - tt_025C_1v80
-     - 0.197 ns
+     - 0.202 ns
      - 0.075 ns
    * - ff_n40C_1v95
-     - 0.134 ns
+     - 0.137 ns
      - 0.054 ns
 
 The figures are the same in shift, since the tree is the same. The worst
@@ -403,13 +404,13 @@ clocks in both directions, in both modes.
      - 0.20 ns
 
 The top balances the neighbours' trees to the block's insertion delay. The
-figures below are the project's clock check (``make clock-check``) on eco-19,
-the final base, with the parasitics that sign-off extracted in run signoff-4,
+figures below are the project's clock check (``make clock-check``) on eco-27,
+the final base, with the parasitics that sign-off extracted in run signoff-7,
 over the register clock pins of each clock. The SRAM clock pins arrive within
 the ``clk`` spread, and their figures rest on the SRAM's typical-only model.
 Revision B keeps the tree.
 
-.. list-table:: Clock arrival from the clock pin, and skew, run eco-19
+.. list-table:: Clock arrival from the clock pin, and skew, run eco-27
    :header-rows: 1
 
    * - corner
@@ -419,17 +420,17 @@ Revision B keeps the tree.
      - ``aclk`` latest
      - ``clk`` skew
    * - ss_100C_1v60
-     - 4.198 ns
-     - 4.607 ns
+     - 4.199 ns
+     - 4.606 ns
      - 3.908 ns
      - 4.024 ns
-     - 0.751 ns
+     - 0.749 ns
    * - tt_025C_1v80
      - 2.325 ns
      - 2.564 ns
      - 2.100 ns
      - 2.179 ns
-     - 0.406 ns
+     - 0.407 ns
    * - ff_n40C_1v95
      - 1.534 ns
      - 1.690 ns
@@ -565,7 +566,7 @@ and their positions are in the abstract LEF. met5 is the kit's top metal, so
 the chip's grid cannot pass over the block. Both ends must be fed, because the
 block's drop was analysed with every one of these pins held at the supply.
 
-.. list-table:: Static IR drop and power, run signoff-4 on eco-19
+.. list-table:: Static IR drop and power, run signoff-7 on eco-27
    :header-rows: 1
 
    * - figure
@@ -606,7 +607,8 @@ the typical corner (TT, 1.8 V, 25 C). The flow and sign-off use that view at
 every corner, so every path that starts or ends at an SRAM pin is an estimate.
 To cover this, both SDCs derate the SRAM's own delays by 10% (0.90 early and
 1.10 late), twice the 5% that the kit's cells get. The worst setup path of
-eco-19 (run signoff-4) runs between crossbar registers and touches no SRAM,
+eco-27 (run signoff-7, +0.047 ns at ss) runs inside edge walker 1 and touches
+no SRAM,
 but every path through an SRAM is an estimate, and so is the block's setup
 slack where such a path is the worst.
 
@@ -618,49 +620,46 @@ The view limits the SRAM's address and mask inputs to a transition of 0.04 ns,
 which no kit cell meets at ss. The flow reads a copy without that limit, and
 the SDCs hold those pins to 1.0 ns instead. Each SRAM clock pin has a leaf
 buffer of its own. The worst of them, ``clk1`` of bank 0's first SRAM,
-reaches 301 ps of slew at typical and 483 ps at ss (clock check on eco-19
-with the parasitics of run signoff-4). These figures are estimates.
+reaches 293 ps of slew at typical and 469 ps at ss (clock check on eco-27
+with the parasitics of run signoff-7). These figures are estimates.
 
 Open items
 ----------
 
-The block is not signed off. Sign-off of the final base (run signoff-4 on
-eco-19) ended ``SIGNOFF FAIL``, and every miss is now listed as open in
-``signoff/pending`` with its figure and cause; a run with those rows has not
-been made on the base. Revision B's state is given in the README.
+The block is not signed off. Sign-off of the final base (run signoff-7 on
+eco-27) ended ``SIGNOFF OPEN``, open only on the antenna and slew checks, with every miss listed as open in
+``signoff/pending`` with its figure and cause. Revision B's state is given in
+the README.
 
-.. list-table:: Misses of the final base, eco-19
+.. list-table:: Misses of the final base, eco-27
    :header-rows: 1
 
    * - item
      - figure, against its limit
      - run
-   * - setup at ss
-     - -0.094 ns at 3 of 23,841 endpoints, the crossbar's lane 1 grant
-       register to its bank requests
-     - signoff-4
    * - slew
-     - 277 pins over 1 ns at ss, 68 at typical, 27 at ff; 26 inputs of edge
-       setup's y crossing tree at 4.55 ns behind one ``clkinv_1``, and SRAM
-       address and mask inputs up to 1.95 ns
-     - signoff-4
+     - 44 pins over 1 ns at ss, 1 at typical, none at ff: 27 SRAM inputs in
+       the gaps between banks up to 1.95 ns (``addr0[8]`` of bank 2's second
+       SRAM, 1.32 ns at typical), 11 antenna diodes on that address net at
+       1.46 ns, 6 pins at 1.00 to 1.02 ns
+     - signoff-7
    * - antennas
-     - 92 nets over the ratio, many of them SRAM inputs
-     - signoff-4
+     - 68 nets over the ratio, 57 of them SRAM inputs on the gaps' met4
+     - signoff-7
    * - clock insertion delay at ss
-     - 4.607 ns on ``clk`` and 4.024 ns on ``aclk`` against 3.5 ns
-     - eco-19, ``make clock-check``
+     - 4.606 ns on ``clk`` and 4.024 ns on ``aclk`` against 3.5 ns
+     - eco-27, ``make clock-check``
    * - clock skew at ss
-     - 0.751 ns against 0.6 ns
-     - eco-19, ``make clock-check``
+     - 0.749 ns against 0.6 ns
+     - eco-27, ``make clock-check``
    * - clock-path slew at ss
-     - 63 tree pins over 0.45 ns, worst 598 ps, below three taps
-     - eco-19, ``make clock-check``
+     - 63 tree pins over 0.45 ns, worst 600 ps, below three taps
+     - eco-27, ``make clock-check``
    * - standard cells
-     - 98,254 placed and 111,781 on the final layout against about 37,000
-     - route-10, eco-19
+     - 98,254 placed and 111,910 on the final layout against about 37,000
+     - route-10, eco-27
 
-Hold, capacitance, routing, DRC, LVS, the comparison with the RTL, IR drop,
+Setup, hold, capacitance, routing, DRC, LVS, the comparison with the RTL, IR drop,
 the port register skew and the clock pin slew at typical pass. The cell count
 follows from edge setup's dividers and products at one segment a cycle (the
 specification, section Sizes), and the final layout is sized for 45% on its

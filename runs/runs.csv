@@ -78,3 +78,14 @@ signoff-4,eco_base.rst,sign-off of eco-19,-0.094,-0.177,,0,0,,45.8,setup -0.094 
 revb-1,revb_eco19.rst,Revision B ECO on eco-19,,,,,,,45.8,34 coverage pins to the south edge; 34 cells moved at most 4.8 um; none added; 68 nets routed again; cov_ready setup -0.564 to +1.762 ns under Revision B's budget at the ECO's own timing
 signoff-revb-1,revb_eco19.rst,sign-off of revb-1,-0.094,-0.177,,0,0,,45.8,frozen comparison; equiv; rtl; routing and lvs pass; no port path misses its budget; the base's setup (3 crossbar endpoints); slew (276 pins at ss) and antenna (92 nets) misses remain; own checks on Revision B pass with those rows open
 signoff-revb-2,revb_eco19.rst,sign-off of revb-1 with --record,-0.094,-0.177,,0,0,,45.8,SIGNOFF OPEN rasterizer-revb: 27 passed; open (pending): antenna; slack; electrical; Revision B's rows written to runs/signoff.csv
+eco-20,eco_round2.rst,second ECO round on eco-19 (stopped),,,,,,,,tie cells moved beside their loads were locked off the site grid in legalization (DPL-0006); cells moved by hand now stay free
+eco-21,eco_round2.rst,second ECO round on eco-19 (dropped),0.033,,0.031,0,0,,,a buffer beside each SRAM input over the antenna ratio: legalization put 31 of 49 at 90 to 430 um from their pin (the gaps between banks hold no rows); 84 antenna nets; step dropped
+eco-22,eco_round2.rst,second ECO round on eco-19 (stopped),,,,,,,,without the SRAM buffers; stopped during routing for eco-23
+eco-23,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,,57 diodes beside 29 standard-cell gates over the antenna ratio: standard-cell findings 30 to 10; SRAM findings 62 to 76 on buffered SRAM nets laid on met4 and tie nets without their diodes; 86 antenna nets
+eco-24,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,,diodes kept on tie nets and moved with buffered SRAM inputs: the buffered SRAM nets had none; 87 antenna nets
+eco-25,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,,SRAM inputs stay on their nets: 46 far-load buffers; 41 tie cells moved and 25 added; 57 diodes; 68 antenna nets at the ECO's check; ECO's own estimate before and after: setup -0.094 to +0.033 ns; slew pins 277 to 60
+signoff-5,eco_round2.rst,sign-off of eco-25 (stopped in drc),,,,0,,,,setup passes (the pending setup row then fails as stale); slew 60 pins at ss and 1 at typical; 68 antenna nets; routing; lvs; ir; power pass; stopped in drc for eco-26
+eco-26,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,,a driver over the slew limit at its own output hands all its loads to a buffer at their centroid; the crossing tree's weak constant gates then drove the wire to it at up to 1.66 ns; 71 antenna nets
+signoff-6,eco_round2.rst,sign-off of eco-26 (stopped in drc),,,,0,,,,setup passes; slew 72 pins at ss and 1 at typical; 71 antenna nets; routing; lvs; power; clocks pass; stopped in drc for eco-27
+eco-27,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,45.8,the buffer for an overloaded driver stands beside it; ECO's own estimate: setup -0.094 to +0.033 ns; slew pins 277 to 42; 68 antenna nets at the ECO's check; zero router violations; the final base
+signoff-7,eco_round2.rst,sign-off of eco-27 with --record,0.047,0.0,0.033,0,0,891561,45.8,SIGNOFF OPEN rasterizer: 27 passed; open: antenna (68 nets; 57 SRAM inputs) and electrical (44 slew pins at ss; 1 at typical); both pending; setup; hold; capacitance; rtl; routing; drc; lvs; clocks; ir (1.75%) and power (168.5 mW) pass; runs/signoff.csv written; 34 minutes on 7 jobs

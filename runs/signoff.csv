@@ -1,18 +1,18 @@
 name,figure,value
 rasterizer,bench_walker_rate,0.8837
-rasterizer,cell_area_um2,890557
+rasterizer,cell_area_um2,891561
 rasterizer,core_area_um2,7.07945e+06
 rasterizer,die_area_um2,7.24522e+06
-rasterizer,excepted_endpoints,1550
+rasterizer,excepted_endpoints,1558
 rasterizer,exceptions,8
-rasterizer,hold_slack_ns,0.031285
+rasterizer,hold_slack_ns,0.032699
 rasterizer,max_delays_ns,26
 rasterizer,period_ns,12
-rasterizer,power_mw,168.516
-rasterizer,setup_slack_ns,-0.094142
+rasterizer,power_mw,168.493
+rasterizer,setup_slack_ns,0.047446
 rasterizer,synth_cells,88988
-rasterizer,timed_endpoints,47896
-rasterizer,wire_length_um,4.80957e+06
+rasterizer,timed_endpoints,47900
+rasterizer,wire_length_um,4.77052e+06
 rasterizer-revb,bench_walker_rate,0.8837
 rasterizer-revb,cell_area_um2,890567
 rasterizer-revb,core_area_um2,7.07945e+06
