@@ -63,8 +63,8 @@ driver is not counted twice.
        south edges and north to south along the west and east edges
 
 The views of both revisions were written from their final databases with
-the parasitics of their sign-off runs (``make views``; eco-19 with signoff-4,
-and Revision B's revb-1 with signoff-revb-1) and tried as a new user would
+the parasitics of their sign-off runs (``make views``; eco-27 with signoff-7,
+and Revision B's revb-4 with signoff-revb-3) and tried as a new user would
 (``tests/views/trial.tcl``, one corner a session): the LEF and each model
 load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
 flop into the block's segment port and one from the block's ``cov_valid``
@@ -78,17 +78,17 @@ into a wrapper flop are timed at 12.0 ns.
      - ``cov_valid`` to wrapper flop, base
      - ``cov_valid`` to wrapper flop, Revision B
    * - ss_100C_1v60
-     - 10.419 ns
-     - 10.424 ns
-     - 10.309 ns
+     - 10.416 ns
+     - 10.413 ns
+     - 10.298 ns
    * - tt_025C_1v80
-     - 11.208 ns
-     - 11.205 ns
-     - 11.143 ns
+     - 11.207 ns
+     - 11.198 ns
+     - 11.137 ns
    * - ff_n40C_1v95
-     - 11.504 ns
-     - 11.488 ns
-     - 11.451 ns
+     - 11.503 ns
+     - 11.484 ns
+     - 11.447 ns
 
 Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``) so
 that port budgets count from the mean clock arrival at the registers. A tool
@@ -131,8 +131,8 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF OPEN on revb-1 (run signoff-revb-2): only the base's three
-       misses, pending under its own name
+     - SIGNOFF OPEN on revb-4 (run signoff-revb-3): only the base's antenna
+       and slew misses, pending under its own name
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
@@ -269,10 +269,10 @@ In Revision B the 34 coverage pins leave the east edge for the south edge,
 and every other pin stays where the base has it. ``eco/revb.tcl`` spreads them
 over the span below and moves each to the nearest met2 track, as in the base,
 so their order from west to east is the base's order from north to south.
-In run revb-1 on eco-19 they lie at x = 5,542.77 um (``cov_valid``),
-5,551.51 um (``cov_ready``) and 5,559.79 um (``cov_data[0]``) up to
-``cov_data[31]`` at 5,822.91 um, all at y = 0.5 um; ``rasterizer_pins.csv`` of Revision B's
-views lists every one.
+In run revb-4 on eco-27, as in revb-1, they lie at x = 5,542.77 um
+(``cov_valid``), 5,551.51 um (``cov_ready``) and 5,559.79 um
+(``cov_data[0]``) up to ``cov_data[31]`` at 5,822.91 um, all at y = 0.5 um;
+``rasterizer_pins.csv`` of Revision B's views lists every one.
 
 .. list-table:: Revision B, coverage pins
    :header-rows: 1

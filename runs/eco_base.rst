@@ -6,9 +6,10 @@ extracts from it (``signoff run --only parasitics -D variant=base``), one
 class at a time: setup at ss, hold at ff, then slew and capacitance. Only new
 and resized cells move, the nets on them are routed again, and the result is
 the eco variant that sign-off, the own checks, the views and Revision B read
-(``flow/eco.tcl``). Runs eco-1 to eco-16b were made on route-8e's final
-database with sign-off's SPEF of run signoff-3, and eco-17 to eco-19 on the
-final base, route-10.
+(``flow/eco.tcl``); since the second round (``runs/eco_round2.rst``) this
+first round writes variant ``eco1``. Runs eco-1 to eco-16b were made on
+route-8e's final database with sign-off's SPEF of run signoff-3, and eco-17
+to eco-19 on the final base, route-10.
 
 Repair on a routed database
 ---------------------------
@@ -135,8 +136,9 @@ crossbar endpoints (0.177 ns in all) against -1.044 ns over 50 before the ECO,
 and hold, capacitance, routing, DRC and LVS pass. 277 pins stay over the slew
 limit at ss, 26 of them behind one ``clkinv_1`` in edge setup's y crossing
 tree that neither repair resized or buffered, and 92 nets break the antenna
-rule (61 on route-10). A second ECO pass against signoff-4's parasitics has
-not been run.
+rule (61 on route-10). The second ECO round, against signoff-4's
+parasitics, is recorded in ``runs/eco_round2.rst``; eco-19's database is
+now the first round's result, variant ``eco1``.
 
 .. list-table:: Before and after the ECO on the final base (sign-off figures)
    :header-rows: 1

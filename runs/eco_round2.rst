@@ -13,9 +13,11 @@ same two passes of repair and legalization and the same incremental routing.
 
 Run eco-19 was made by ``flow/eco.tcl`` before the round was added; the
 additions only act when ``ECO_ROUND`` is 2, so the first round of a fresh
-build repeats eco-19. The first round's results were kept as ``eco1`` and the
-second round was run on them directly, with the same command that
-``mk/flow.mk`` gives it.
+build should repeat eco-19 at the same thread count (not checked by a
+rebuild). The first round's results were kept as ``eco1``, extracted by
+``signoff run --only parasitics -D variant=eco1`` once, and each attempt of
+the second round was run on them with the command that ``mk/flow.mk`` gives
+it, outside make, so as not to repeat that extraction.
 
 What the first round left (sign-off of eco-19, run signoff-4)
 --------------------------------------------------------------

@@ -89,3 +89,7 @@ eco-26,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,,a driver ove
 signoff-6,eco_round2.rst,sign-off of eco-26 (stopped in drc),,,,0,,,,setup passes; slew 72 pins at ss and 1 at typical; 71 antenna nets; routing; lvs; power; clocks pass; stopped in drc for eco-27
 eco-27,eco_round2.rst,second ECO round on eco-19,0.033,,0.031,0,0,,45.8,the buffer for an overloaded driver stands beside it; ECO's own estimate: setup -0.094 to +0.033 ns; slew pins 277 to 42; 68 antenna nets at the ECO's check; zero router violations; the final base
 signoff-7,eco_round2.rst,sign-off of eco-27 with --record,0.047,0.0,0.033,0,0,891561,45.8,SIGNOFF OPEN rasterizer: 27 passed; open: antenna (68 nets; 57 SRAM inputs) and electrical (44 slew pins at ss; 1 at typical); both pending; setup; hold; capacitance; rtl; routing; drc; lvs; clocks; ir (1.75%) and power (168.5 mW) pass; runs/signoff.csv written; 34 minutes on 7 jobs
+revb-2,revb_eco27.rst,Revision B ECO on eco-25 (stopped),,,,,,,,stopped in its second attempt when eco-26 superseded eco-25
+revb-3,revb_eco27.rst,Revision B ECO on eco-26 (stopped),,,,,,,,stopped when eco-27 superseded eco-26
+revb-4,revb_eco27.rst,Revision B ECO on eco-27,,,,0,0,,45.8,34 coverage pins to the south edge; 34 cells moved at most 4.8 um; 9 antenna diodes added over five attempts; 68 nets routed again; cov_ready setup -0.56 to +0.008 ns under Revision B's budget at the ECO's own timing after routing
+signoff-revb-3,revb_eco27.rst,sign-off of revb-4 with --record,0.047,0.0,0.033,0,0,891580,45.8,SIGNOFF OPEN rasterizer-revb: 28 passed; open: antenna (68 nets) and electrical (43 slew pins at ss; 1 at typical); both pending; frozen comparison 0 changes; every port path meets Revision B's budgets; 37 minutes on 8 jobs

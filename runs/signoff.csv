@@ -14,17 +14,17 @@ rasterizer,synth_cells,88988
 rasterizer,timed_endpoints,47900
 rasterizer,wire_length_um,4.77052e+06
 rasterizer-revb,bench_walker_rate,0.8837
-rasterizer-revb,cell_area_um2,890567
+rasterizer-revb,cell_area_um2,891584
 rasterizer-revb,core_area_um2,7.07945e+06
 rasterizer-revb,die_area_um2,7.24522e+06
 rasterizer-revb,eco_cells,34
-rasterizer-revb,excepted_endpoints,1550
+rasterizer-revb,excepted_endpoints,1558
 rasterizer-revb,exceptions,8
-rasterizer-revb,hold_slack_ns,0.031285
+rasterizer-revb,hold_slack_ns,0.032699
 rasterizer-revb,max_delays_ns,26
 rasterizer-revb,period_ns,12
-rasterizer-revb,power_mw,168.371
-rasterizer-revb,setup_slack_ns,-0.094142
+rasterizer-revb,power_mw,168.348
+rasterizer-revb,setup_slack_ns,0.047446
 rasterizer-revb,synth_cells,88988
-rasterizer-revb,timed_endpoints,47896
-rasterizer-revb,wire_length_um,4.78281e+06
+rasterizer-revb,timed_endpoints,47900
+rasterizer-revb,wire_length_um,4.74374e+06

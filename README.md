@@ -11,60 +11,67 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![routed layout of run route-10, north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros](runs/layout.png)
+![routed layout of the final base, run eco-27 (route-10 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, routing-only gaps between banks](runs/layout.png)
 
 **Status: not signed off, neither revision.** The RTL is frozen (commit
 f87c85e, record `runs/rtl_freeze.rst`). The final base is run route-10 (the
-flow of commit 4bb40c3, picture above, record `runs/flow_route10.rst`),
-repaired by the ECO stage into run eco-19 (`make eco-base`, `flow/eco.tcl` of
-commit 44ba21b, record `runs/eco_base.rst`). The whole sign-off of eco-19
-(run signoff-4) ended SIGNOFF FAIL, on the misses below and on pending rows
-that no longer matched anything, since removed. Open on the base: setup at ss (-0.094 ns
-on 3 endpoints), slew (277 pins at ss), antennas (92 nets), the cell count,
-and clock insertion delay, skew and clock-path slew; the rtl, hold,
-capacitance, routing, DRC and LVS checks now pass. Revision B was made by ECO
-on eco-19 (run revb-1, record `runs/revb_eco19.rst`): it meets its port
-budgets and the frozen comparison, and its sign-off with the pending rows
-(signoff-revb-2) ended SIGNOFF OPEN, open only where the base is. Every miss of both revisions now stands in
-`signoff/pending` with its figure and cause. Main at this commit is not
-release 1.0, since neither revision is signed off.
+flow of commit 4bb40c3, record `runs/flow_route10.rst`), repaired by the ECO
+stage (`make eco-base`) in two rounds: eco-19 against the base's own
+extracted parasitics (`flow/eco.tcl` of commit 44ba21b, record
+`runs/eco_base.rst`), then eco-27 against eco-19's (`flow/eco.tcl` and
+`flow/eco_far_loads.tcl` of commit ffea459, record `runs/eco_round2.rst`).
+The whole sign-off of eco-27 (run signoff-7, with `--record`) ended
+`SIGNOFF OPEN rasterizer: 27 passed; open: antenna, electrical`, both
+pending. Setup and hold at every corner, capacitance, the rtl
+comparison, routing, DRC, LVS, the clocks, IR drop and power pass. Open on
+the base: slew (44 pins at ss and 1 at typical, SRAM inputs in the gaps
+between banks), antennas (68 nets, 57 of them SRAM inputs), the cell count,
+and clock insertion delay, skew and clock-path slew. Revision B was made by ECO on
+eco-27 (run revb-4, record `runs/revb_eco27.rst`): it meets its port budgets
+and the frozen comparison, and its sign-off (signoff-revb-3, with `--record`)
+ended `SIGNOFF OPEN rasterizer-revb: 28 passed; open: antenna, electrical`,
+open only where the base is. Every miss
+of both revisions stands in `signoff/pending` with its figure, its cause and
+its attempts. No `make signoff` from a clean checkout has been run end to
+end (about five hours); the figures come from the same make targets and
+commands run stage by stage. Main at this commit is not release 1.0, since
+neither revision is signed off.
 
 ## Targets
 
 Figures name the run that made them. Runs are recorded in `runs/`, and
-`runs/runs.csv` has a row for each. signoff-4 judged eco-19, the ECO's repair
-of route-10.
+`runs/runs.csv` has a row for each. signoff-7 judged eco-27, the final base
+(route-10 after both ECO rounds).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS -0.094 ns, 3 of 23,841 endpoints, extracted (open) | signoff-4 on eco-19 |
-| hold at ff | 0.05 ns uncertainty | passes | signoff-4 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.047 ns, extracted (met) | signoff-7 on eco-27, ffea459 |
+| hold at ff | 0.05 ns uncertainty | WNS +0.033 ns (met) | signoff-7 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells | about 37,000 | 98,254 placed, 111,781 on the final layout (open) | route-10, 4bb40c3; eco-19 |
-| utilization | 45% on the final layout | 45.8% | eco-19, `make floorplan-check` |
+| standard cells | about 37,000 | 98,254 placed, 111,910 on the final layout (open) | route-10, 4bb40c3; eco-27 |
+| utilization | 45% on the final layout | 45.8% | eco-27, `make floorplan-check` |
 | aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
 | die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
-| clock insertion delay at ss | at most 3.5 ns | 4.61 ns on `clk`, 4.02 ns on `aclk`, at the latest register, extracted (open); 2.56 ns at typical, 1.69 ns at ff | eco-19, `make clock-check` |
-| clock skew over register clock pins | at most 0.6 ns | 0.751 ns at ss (open), 0.406 ns at typical, 0.268 ns at ff, extracted | eco-19, `make clock-check` |
-| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 598 ps (open) | signoff-4; `make clock-check` |
-| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-19 |
-| rtl comparison | every register proved | passes (16 of 34,473 points on random runs) | signoff-4 |
-| routing | no overflow, no violation | no overflow; zero violations | route-10, eco-19, signoff-4 |
-| DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-4 |
-| antennas | no violation | 92 nets (open) | signoff-4 |
-| slew and capacitance | 1 ns; Liberty capacitance | 277 slew pins at ss (open); capacitance passes | signoff-4 |
-| static IR drop | 3% per rail | 1.75% (31.5 mV), estimate (SRAM power from Liberty) | signoff-4 |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, no cell added; no port path misses its budget; the frozen comparison passes (no clock cell or net changed); the base's setup, slew and antenna misses remain (open) | revb-1, signoff-revb-1 and signoff-revb-2 on eco-19, `runs/revb_eco19.rst` |
+| clock insertion delay at ss | at most 3.5 ns | 4.61 ns on `clk`, 4.02 ns on `aclk`, at the latest register, extracted (open); 2.56 ns at typical, 1.69 ns at ff | eco-27, `make clock-check` |
+| clock skew over register clock pins | at most 0.6 ns | 0.749 ns at ss (open), 0.407 ns at typical, 0.268 ns at ff, extracted | eco-27, `make clock-check` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 600 ps (open) | signoff-7; `make clock-check` |
+| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
+| rtl comparison | every register proved | passes | signoff-7 |
+| routing | no overflow, no violation | no overflow; zero violations | route-10, eco-27, signoff-7 |
+| DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-7 |
+| antennas | no violation | 68 nets, 57 of them SRAM inputs (open) | signoff-7 |
+| slew and capacitance | 1 ns; Liberty capacitance | 44 slew pins at ss, 1 at typical (open); capacitance passes | signoff-7 |
+| static IR drop | 3% per rail | 1.75% on VDD (31.5 mV) and 1.73% on VSS, estimate (SRAM power from Liberty); power 168.5 mW on the workload, estimate | signoff-7 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, 9 antenna diodes added (sign-off's goal figure 34); every port path meets its budget (worst coverage output 1.949 ns of slack at ss); the frozen comparison passes (no clock cell or net changed); the base's slew and antenna misses remain (open) | revb-4 and signoff-revb-3 on eco-27, `runs/revb_eco27.rst` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
-The own checks on eco-19: `make xcheck`, `make reset-domains`, `make
-scan-sim` and `make floorplan-check` pass; `make clock-check` failed on the
-clock-path slew at ss (63 pins behind three taps that took over the tree
-builder's first buffer) and listed skew and insertion delay at ss as open;
-the slew now has a pending row too.
+The own checks on eco-27 (`make xcheck`, `make reset-domains`, `make
+scan-sim`, `make clock-check` and `make floorplan-check`, with sign-off's
+parasitics of signoff-7) pass, with the cell count, insertion delay, skew and
+clock-path slew at ss listed as open.
 
 ## Documents
 
@@ -98,10 +105,15 @@ database, and the floorplan and scan check.
 Other targets: `make lint`, `make formal` (the accumulator buffer's
 forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco-base` (the base's last stage: the routed design is extracted by
-`signoff run --only parasitics` and repaired against those parasitics, one
-class at a time, into the `eco` variant, which is the base's final
-database), `make eco` (Revision B, below),
+`make eco-base` (the base's last stage, in two rounds: the routed design is
+extracted by `signoff run --only parasitics` and repaired against those
+parasitics, one class at a time, into the `eco1` variant; `eco1` is extracted
+in turn, its tie cells are put beside their far loads, diodes beside the gates
+over the antenna ratio and buffers before the loads over the slew limit, and
+it is repaired again into the `eco` variant, which is the base's final
+database), `make eco` (Revision B, below), `make sram-antennas` (a diagnostic
+for the antenna row: each SRAM input over the ratio with the ratio that its
+net's diffusion would allow),
 `make views` (GDS, abstract LEF, netlist, pin order, a Liberty model and SPEF
 for each corner and the mode SDCs of each revision, in `build/views`),
 `make views-trial` (each revision's LEF and Liberty timed in a small
