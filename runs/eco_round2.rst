@@ -130,6 +130,25 @@ eco-27
 Results
 -------
 
+The ECO's own lines in eco-27 (``6_0_eco.log``; the net lists cut short)::
+
+    ECO before: setup -0.094 ns, hold 0.031 ns, 277 slew and 0 capacitance pins over
+    ECO: tie cells beside their far loads, 41 moved and 25 added; 0 antenna diodes follow a new tie's load
+    ECO: 34 standard-cell gates over the antenna ratio, 57 diodes beside 29 of them; left: ...
+    ECO: 77 nets over the slew limit, 46 far-load buffers, 31 left to repair: ...
+    ECO round 2 after tie cells and far-load buffers: setup -0.055 ns, hold 0.031 ns, 43 slew and 0 capacitance pins over
+    ECO pass 1 after setup repair: setup 0.033 ns, hold 0.031 ns, 43 slew and 0 capacitance pins over
+    ECO pass 1 after slew and capacitance repair: setup 0.033 ns, hold 0.031 ns, 42 slew and 0 capacitance pins over
+    ECO pass 2 after legalization: setup 0.033 ns, hold 0.031 ns, 42 slew and 0 capacitance pins over
+    ECO: 195 nets to route again
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 68 net violations.
+
+Sign-off's verdict on it (signoff-7, 34 minutes on 7 jobs)::
+
+    SIGNOFF OPEN rasterizer (not signed off): 27 passed; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+
 .. list-table:: Before and after the second round (sign-off figures)
    :header-rows: 1
 
