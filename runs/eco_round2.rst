@@ -1,4 +1,4 @@
-Second ECO round on the final base (runs eco-20 to eco-25)
+Second ECO round on the final base (runs eco-20 to eco-27)
 ===========================================================
 
 ``make eco-base`` now repairs the routed base in two rounds (``flow/eco.tcl``,
@@ -56,7 +56,9 @@ Steps of the round
 1. Tie cells beside their far loads: a conb_1 whose only load lies more than
    20 um away moves onto the load (41), and a far load of a tie cell with
    other loads gets a new conb_1 (25). Legalization puts them on the nearest
-   free site.
+   free site. The net's antenna diodes stay on it, and a diode nearer to a
+   new tie cell's load than to the old tie cell goes with that load (none did
+   in eco-27).
 2. Antenna diodes beside the standard-cell gates of the first round's antenna
    report: the count that the reported ratio needs with 15% margin, at most 12
    a gate (57 diodes at 29 gates; 5 crossbar request flops would need 14 to 37
@@ -101,9 +103,11 @@ eco-23
 eco-24
   Diodes kept on the tie nets and moved with the SRAM inputs onto the buffers'
   nets. The SRAM nets that step 3 buffered carried no diodes in the first
-  place: they had passed because the flow's router reached their pins with
-  short met4 pieces, and the ECO's router, with met2 and met3 in the gaps taken
-  by kept wires, laid the new runs on met4. 87 antenna nets (69 on SRAM met4).
+  place: they had met the rule on eco-19 without any, so their met4 pieces
+  there were short, while the new nets' met4 pieces reach ratios of 5,000 to
+  16,000. Why the ECO's router chose met4 for those runs was not traced (the
+  kept wires in the gaps are the likely cause). 87 antenna nets (69 on SRAM
+  met4).
 
 eco-25
   SRAM inputs, and the diodes beside them, stay on their nets in step 3 (46
