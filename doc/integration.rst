@@ -627,9 +627,12 @@ Open items
 ----------
 
 The block is not signed off. Sign-off of the final base (run signoff-7 on
-eco-27) ended ``SIGNOFF OPEN``, open only on the antenna and slew checks, with every miss listed as open in
-``signoff/pending`` with its figure and cause. Revision B's state is given in
-the README.
+eco-27, and again in the clean-checkout run release-1) ended ``SIGNOFF
+OPEN``, open only on the antenna and slew checks, with every miss listed as
+open in ``signoff/pending`` with its figure, its cause and its attempts.
+Revision B's state is given in the README. A top that balances its tree to
+this block's should take the clock figures above as they stand; a rebuilt
+tree would move them.
 
 .. list-table:: Misses of the final base, eco-27
    :header-rows: 1
@@ -650,8 +653,11 @@ the README.
      - 4.606 ns on ``clk`` and 4.024 ns on ``aclk`` against 3.5 ns
      - eco-27, ``make clock-check``
    * - clock skew at ss
-     - 0.749 ns against 0.6 ns
-     - eco-27, ``make clock-check``
+     - 0.749 ns against 0.6 ns; the eastern taps arrive 0.15 to 0.45 ns
+       after the western ones, whose feeds run on met3 and met4 where the
+       eastern ones partly run on met1 and met2, and registers within a tap
+       spread by 0.2 to 0.36 ns
+     - eco-27, ``make clock-check``, ``make clock-taps``
    * - clock-path slew at ss
      - 63 tree pins over 0.45 ns, worst 600 ps, below three taps
      - eco-27, ``make clock-check``

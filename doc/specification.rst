@@ -655,6 +655,18 @@ The specification's 3.5 ns cannot be met by this structure. It would need
 the far taps reached in about 2 ns, which is two fewer trunk stages than the
 slew limit allows on 2.7 mm, and is an open item.
 
+The skew of 0.6 ns is open too. On the final base (eco-27, extracted) the
+eastern taps' registers arrive 0.15 to 0.45 ns after the western ones: the
+eleven feeds leave the root side by side in one band, and global routing
+put parts of the eastern feeds on met1 and met2 (up to 1,061 ohm against 221
+to 340 on the western ones), though it was asked to keep clock nets on met3
+and met4. Registers within one tap also spread by 0.2 to 0.36 ns, since the
+padding balanced them with placement parasitics. The tree should therefore
+be built with the feeds apart (one per side with the taps along it, or spread
+over the band's height), kept on met3 and met4 by the router, and balanced
+against extracted arrivals. The trials and figures are in the run record of
+the clock ECO trials (runs eco-28 to eco-33).
+
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock and every flop is a scan flop. The eight scan port pairs
 give eight chains, each within one clock domain. Chain 7 holds the flops on

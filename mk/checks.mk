@@ -33,6 +33,14 @@ clock-check:
 	if [ $$status -ne 0 ]; then echo "CLOCK CHECK FAIL"; else echo "CLOCK CHECK PASS"; fi; \
 	exit $$status
 
+# Diagnostic, not a check: register clock arrival by tap and the trunk's arrivals, slews and routed layers, at the
+# slow corner in the func mode (scripts/clock_taps.tcl). Its verdict lines are the clock check's.
+.PHONY: clock-taps
+clock-taps:
+	CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=slow CHECK_SDC=$(CLOCK_SDC_DIR)/func.sdc CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	CLOCK_TAP_REPORT=1 RASTERIZER_ROOT=$(CURDIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl 2>&1 | grep -v '^\[WARNING STA-1'
+
 # The chain lengths come from the stitching, beside the database
 SCAN_DESIGN ?= build/flow/results/sky130hd/rasterizer/base/3_place.odb
 

@@ -113,6 +113,23 @@ $(ECO_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
 	cp $(ECO1_RESULTS)/scan_chains.txt $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# Trials on the final base, outside make eco-base and sign-off: the clock tree's upper nets routed again on
+# higher layers, and tap nets with many loads split (flow/eco_clock_routes.tcl, record runs/eco_clock_routes.rst).
+# Runs eco-28 to eco-33 used NUM_CORES=6, e.g. make eco-clock-trial ECO_CLOCK_NETS='clock_t*' ECO_CLOCK_MIN_LAYER=met2.
+CLOCK_TRIAL ?= eco3
+ECO_CLOCK_NETS ?= *
+ECO_CLOCK_MIN_LAYER ?= met3
+ECO_CLOCK_SPLIT ?= 0
+CLOCK_TRIAL_CORES ?= 6
+
+.PHONY: eco-clock-trial
+eco-clock-trial: flow-kit
+	rm -rf $(FLOW_WORK)/results/sky130hd/rasterizer/$(CLOCK_TRIAL) $(FLOW_WORK)/logs/sky130hd/rasterizer/$(CLOCK_TRIAL) \
+	    $(FLOW_WORK)/reports/sky130hd/rasterizer/$(CLOCK_TRIAL) $(FLOW_WORK)/objects/sky130hd/rasterizer/$(CLOCK_TRIAL)
+	$(ORFS) NUM_CORES=$(CLOCK_TRIAL_CORES) FLOW_VARIANT=$(CLOCK_TRIAL) run RUN_SCRIPT=$(FLOW_SRC)/flow/eco_clock_routes.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco ECO_INPUT_ODB=$(ECO_RESULTS)/6_final.odb ECO_CLOCK_NETS='$(ECO_CLOCK_NETS)' \
+	    ECO_CLOCK_MIN_LAYER=$(ECO_CLOCK_MIN_LAYER) ECO_CLOCK_SPLIT=$(ECO_CLOCK_SPLIT) $(if $(ECO_GUIDES_ONLY),ECO_GUIDES_ONLY=1)
+
 # Hand-off views of a routed revision: GDS, abstract LEF, netlist, pin order, a timing model for each corner,
 # SPEF for each corner as the sign-off run extracted it, and the mode SDCs. Each timing model is written in a
 # session of its own (flow/views.tcl).

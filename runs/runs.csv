@@ -55,7 +55,7 @@ signoff-3,signoff_route8e.rst,sign-off of route-8e before the ECO stage,-0.704,-
 eco-1,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the first setup repair stopped with RSZ-0074 (no global routes in the routed database); global routing of every net now precedes the ECO's incremental routing
 eco-2,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,global routing of every net first; setup repair reached -0.269 ns in 30 iterations and stopped again with RSZ-0074 on the same crossbar net; the ECO now goes on without buffering after such a stop (eco-3 started)
 eco-3,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,after the stop the repair without buffering stopped on RSZ-0074 at the same net; the fallback is now sizing and pin swaps only (eco-4 started)
-eco-4,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the fallback of buffer removal sizing and pin swaps stopped on RSZ-0074 at the same net too: the repair's estimate of a changed net from its global route fails there, whatever the move
+eco-4,signoff_route8e.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,the fallback of buffer removal sizing and pin swaps stopped on RSZ-0074 at the same net too: the repair's estimate of a changed net from its global route fails there whatever the move
 eco-5,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,placement estimates set before repair: the same RSZ-0074 at the same net; repair_timing makes detailed routing the source on a routed design whatever was estimated
 eco-6,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,repair with no global routing open: crashed in the global router's pin positions (makeBufferedNetGroute)
 eco-7,eco_base.rst,ECO on route-8e (stopped),-0.704,-11.69,-0.034,,,,,parasitics source set to placement before repair: the same crash since repair_timing sets it back on a routed design
@@ -93,3 +93,9 @@ revb-2,revb_eco27.rst,Revision B ECO on eco-25 (stopped),,,,,,,,stopped in its s
 revb-3,revb_eco27.rst,Revision B ECO on eco-26 (stopped),,,,,,,,stopped when eco-27 superseded eco-26
 revb-4,revb_eco27.rst,Revision B ECO on eco-27,,,,0,0,,45.8,34 coverage pins to the south edge; 34 cells moved at most 4.8 um; 9 antenna diodes added over five attempts; 68 nets routed again; cov_ready setup -0.56 to +0.008 ns under Revision B's budget at the ECO's own timing after routing
 signoff-revb-3,revb_eco27.rst,sign-off of revb-4 with --record,0.047,0.0,0.033,0,0,891580,45.8,SIGNOFF OPEN rasterizer-revb: 28 passed; open: antenna (68 nets) and electrical (43 slew pins at ss; 1 at typical); both pending; frozen comparison 0 changes; every port path meets Revision B's budgets; 37 minutes on 8 jobs
+eco-28,eco_clock_routes.rst,clock ECO trial on eco-27 (guides only),,,,0,,,,111 upper clock nets routed globally again with set_routing_layers -clock met3-met4: 1;776 um of met1 and 3;707 um of met2 in runs over two cells; the clock range does not hold
+eco-29,eco_clock_routes.rst,clock ECO trial on eco-27 (guides only),,,,0,,,,the same 111 nets with the session's range at met3-met4: 27;347 um of met3 and 25;485 um of met4; none lower
+eco-30,eco_clock_routes.rst,clock ECO trial on eco-27 (stopped),,,,,,,,detailed routing of eco-29: 4;170 to 2;805 violations (met3 shorts and spacing) in three iterations; then over 30 minutes at 10% of the fourth; stopped
+eco-31,eco_clock_routes.rst,clock ECO trial on eco-27 (three router iterations),,,,,92,,,30 trunk and tap nets on met2-met4: 702; 140; 92 violations; extracted estimate: skew at ss 0.710 ns; insertion 4.547 ns; 59 clock-path slew pins
+eco-32,eco_clock_routes.rst,clock ECO trial on eco-27 (stopped),,,,,,,,eco-31 routed on: 702 to 41 violations in six iterations; then over 30 minutes in the first stubborn-tiles iteration; stopped
+eco-33,eco_clock_routes.rst,clock ECO trial on eco-27,-0.226,,-0.062,0,0,,,taps west_0 and west_2 split by a copy of the tap buffer: clock-path slew pins 63 to 29; skew at ss 0.749 to 0.984 ns; setup -0.226 ns (3 endpoints); hold -0.062 ns at ff (11); 68 antenna nets; not adopted

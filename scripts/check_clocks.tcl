@@ -347,6 +347,11 @@ foreach name $clocks {
   }
 }
 
+# Arrival by tap and the trunk, when asked for (make clock-taps)
+if {[info exists ::env(CLOCK_TAP_REPORT)]} {
+  source [file join [file dirname [info script]] clock_taps.tcl]
+}
+
 if {$misses} {
   puts "CLOCKS FAIL: $misses misses, $open open at the $corner corner in the $mode mode"
   exit 1
