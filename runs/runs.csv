@@ -99,3 +99,4 @@ eco-30,eco_clock_routes.rst,clock ECO trial on eco-27 (stopped),,,,,,,,detailed 
 eco-31,eco_clock_routes.rst,clock ECO trial on eco-27 (three router iterations),,,,,92,,,30 trunk and tap nets on met2-met4: 702; 140; 92 violations; extracted estimate: skew at ss 0.710 ns; insertion 4.547 ns; 59 clock-path slew pins
 eco-32,eco_clock_routes.rst,clock ECO trial on eco-27 (stopped),,,,,,,,eco-31 routed on: 702 to 41 violations in six iterations; then over 30 minutes in the first stubborn-tiles iteration; stopped
 eco-33,eco_clock_routes.rst,clock ECO trial on eco-27,-0.226,,-0.062,0,0,,,taps west_0 and west_2 split by a copy of the tap buffer: clock-path slew pins 63 to 29; skew at ss 0.749 to 0.984 ns; setup -0.226 ns (3 endpoints); hold -0.062 ns at ff (11); 68 antenna nets; not adopted
+release-1,release_run.rst,make signoff from a clean checkout of a281790,0.047,0.0,0.033,0,0,891561,45.8,4 h 37 min with an empty build folder and HOME; netlists of route-10; eco-19 and eco-27 and DEFs of eco-27 and revb-4 reproduced byte for byte; SIGNOFF OPEN rasterizer (27 passed; open: antenna; electrical) and SIGNOFF OPEN rasterizer-revb (28 passed; same opens); every own check passes with the pending rows open

@@ -13,29 +13,37 @@ accumulate while the previous one resolves. The block is one flat level,
 
 ![routed layout of the final base, run eco-27 (route-10 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, routing-only gaps between banks](runs/layout.png)
 
-**Status: not signed off, neither revision.** The RTL is frozen (commit
-f87c85e, record `runs/rtl_freeze.rst`). The final base is run route-10 (the
-flow of commit 4bb40c3, record `runs/flow_route10.rst`), repaired by the ECO
-stage (`make eco-base`) in two rounds: eco-19 against the base's own
-extracted parasitics (`flow/eco.tcl` of commit 44ba21b, record
-`runs/eco_base.rst`), then eco-27 against eco-19's (`flow/eco.tcl` and
-`flow/eco_far_loads.tcl` of commit ffea459, record `runs/eco_round2.rst`).
-The whole sign-off of eco-27 (run signoff-7, with `--record`) ended
-`SIGNOFF OPEN rasterizer: 27 passed; open: antenna, electrical`, both
-pending. Setup and hold at every corner, capacitance, the rtl
-comparison, routing, DRC, LVS, the clocks, IR drop and power pass. Open on
-the base: slew (44 pins at ss and 1 at typical, SRAM inputs in the gaps
+**Status: not signed off, neither revision. Main at this commit is release
+1.0, with the open items below; its figures come from commit a281790.** The
+RTL is frozen (commit f87c85e, record `runs/rtl_freeze.rst`). One `make
+signoff` from a clean checkout of a281790 (run release-1, record
+`runs/release_run.rst`, 4 h 37 min) rebuilt everything from synthesis: the
+routed base route-10 (the flow of commit 4bb40c3, record
+`runs/flow_route10.rst`), the ECO stage's two rounds (`make eco-base`:
+eco-19 against the base's own extracted parasitics, record
+`runs/eco_base.rst`, and eco-27 against eco-19's, record
+`runs/eco_round2.rst`), the sign-off, the own checks, Revision B and its
+sign-off and checks. Its netlists and DEF equal those of the stage-by-stage
+runs route-10, eco-19 and eco-27, and its verdicts and sign-off figures equal
+theirs but for a simulation time.
+The sign-off of the final base (signoff-7, with `--record`, and again in
+release-1) ended `SIGNOFF OPEN rasterizer: 27 passed; open: antenna,
+electrical`, both pending. Setup and hold at every corner, capacitance, the
+rtl comparison, routing, DRC, LVS, the clocks, IR drop and power pass. Open
+on the base: slew (44 pins at ss and 1 at typical, SRAM inputs in the gaps
 between banks), antennas (68 nets, 57 of them SRAM inputs), the cell count,
-and clock insertion delay, skew and clock-path slew. Revision B was made by ECO on
-eco-27 (run revb-4, record `runs/revb_eco27.rst`): it meets its port budgets
-and the frozen comparison, and its sign-off (signoff-revb-3, with `--record`)
-ended `SIGNOFF OPEN rasterizer-revb: 28 passed; open: antenna, electrical`,
-open only where the base is. Every miss
-of both revisions stands in `signoff/pending` with its figure, its cause and
-its attempts. No `make signoff` from a clean checkout has been run end to
-end (about five hours); the figures come from the same make targets and
-commands run stage by stage. Main at this commit is not release 1.0, since
-neither revision is signed off.
+and clock insertion delay, skew and clock-path slew. Revision B, made by ECO
+on eco-27 (run revb-4, record `runs/revb_eco27.rst`), meets its port budgets
+and the frozen comparison, and its sign-off (signoff-revb-3, and again in
+release-1) ended `SIGNOFF OPEN rasterizer-revb: 28 passed; open: antenna,
+electrical`, open only where the base is. Every miss of both revisions
+stands in `signoff/pending` with its figure, its cause and its attempts;
+the clock rows' cause and attempts are in `runs/eco_clock_routes.rst`. The
+commits after a281790 change records, documents, the pending rows' text, a
+comment in `flow/global_route_setup.tcl`, and add the clock diagnostic `make
+clock-taps` (a section of `scripts/check_clocks.tcl` that only that target
+turns on) and the clock ECO trials (`make eco-clock-trial`), neither of
+which `make signoff` runs.
 
 ## Targets
 
@@ -55,8 +63,8 @@ Figures name the run that made them. Runs are recorded in `runs/`, and
 | aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
 | die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
 | clock insertion delay at ss | at most 3.5 ns | 4.61 ns on `clk`, 4.02 ns on `aclk`, at the latest register, extracted (open); 2.56 ns at typical, 1.69 ns at ff | eco-27, `make clock-check` |
-| clock skew over register clock pins | at most 0.6 ns | 0.749 ns at ss (open), 0.407 ns at typical, 0.268 ns at ff, extracted | eco-27, `make clock-check` |
-| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 600 ps (open) | signoff-7; `make clock-check` |
+| clock skew over register clock pins | at most 0.6 ns | 0.749 ns at ss (open), 0.407 ns at typical, 0.268 ns at ff, extracted; eastern taps 0.15 to 0.45 ns late, their feeds partly on met1 and met2 (`runs/eco_clock_routes.rst`) | eco-27, `make clock-check`, `make clock-taps` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 600 ps (open); splitting the two 16-load taps gave 29 but skew 0.984 ns and setup and hold misses (eco-33, not adopted) | signoff-7; `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
 | rtl comparison | every register proved | passes | signoff-7 |
 | routing | no overflow, no violation | no overflow; zero violations | route-10, eco-27, signoff-7 |
@@ -114,6 +122,12 @@ it is repaired again into the `eco` variant, which is the base's final
 database), `make eco` (Revision B, below), `make sram-antennas` (a diagnostic
 for the antenna row: each SRAM input over the ratio with the ratio that its
 net's diffusion would allow),
+`make clock-taps` (a diagnostic for the clock rows: register clock arrival
+by tap, and each trunk buffer's arrival and slew with its output net's routed
+length by layer, at ss with `CHECK_ODB` and `CLOCK_SPEF_DIR`), `make
+eco-clock-trial` (clock ECO trials on the final base into a variant of their
+own, outside sign-off: the tree's upper nets routed again in a layer range,
+and tap nets split; record `runs/eco_clock_routes.rst`),
 `make views` (GDS, abstract LEF, netlist, pin order, a Liberty model and SPEF
 for each corner and the mode SDCs of each revision, in `build/views`),
 `make views-trial` (each revision's LEF and Liberty timed in a small
@@ -158,4 +172,5 @@ compares the result with the base's routed database.
 final design,
 then the Revision B ECO, its sign-off and its own checks. Every step runs
 even where an earlier one failed, a line for each step ends the output, and
-the target fails if any step failed. It takes hours, so it runs outside CI.
+the target fails if any step failed. It took 4 h 37 min from a clean
+checkout (run release-1), so it runs outside CI.
