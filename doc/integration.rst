@@ -656,7 +656,7 @@ tree would move them.
      - 0.749 ns against 0.6 ns; the eastern taps arrive 0.15 to 0.45 ns
        after the western ones, whose feeds run on met3 and met4 where the
        eastern ones partly run on met1 and met2, and registers within a tap
-       spread by 0.2 to 0.36 ns
+       spread by 0.2 to 0.37 ns
      - eco-27, ``make clock-check``, ``make clock-taps``
    * - clock-path slew at ss
      - 63 tree pins over 0.45 ns, worst 600 ps, below three taps

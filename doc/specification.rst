@@ -660,7 +660,7 @@ eastern taps' registers arrive 0.15 to 0.45 ns after the western ones: the
 eleven feeds leave the root side by side in one band, and global routing
 put parts of the eastern feeds on met1 and met2 (up to 1,061 ohm against 221
 to 340 on the western ones), though it was asked to keep clock nets on met3
-and met4. Registers within one tap also spread by 0.2 to 0.36 ns, since the
+and met4. Registers within one tap also spread by 0.2 to 0.37 ns, since the
 padding balanced them with placement parasitics. The tree should therefore
 be built with the feeds apart (one per side with the taps along it, or spread
 over the band's height), kept on met3 and met4 by the router, and balanced

@@ -89,7 +89,7 @@ parasitics of signoff-7:
 
 The spread has two parts. Between taps, the eastern taps east_1 to east_5
 are 0.15 to 0.45 ns later than the western ones and east_0. Within a tap,
-registers spread by 0.2 to 0.36 ns (east_3 4.345 to 4.606 ns, west_1 4.007
+registers spread by 0.2 to 0.37 ns (east_3 4.345 to 4.606 ns, west_1 4.007
 to 4.372 ns), although the padding after the tree (``flow/post_cts.tcl``)
 left every leaf within 0.15 ns of its target with placement parasitics.
 
@@ -173,8 +173,8 @@ eco-28 (guides only). The ECO session routed the 111 upper clock nets whose
 pins span 150 um or more (nets driven by a tree buffer whose loads are all
 tree buffers) again with ``set_routing_layers -signal met1-met4 -clock
 met3-met4``. Counting only guide runs longer than two global-routing cells
-(6.9 um each), the nets got 1,776 um on met1 and 3,707 um on met2 against
-1,373 and 2,712 um in route-10's guides; ``clock_trunk_east_0`` got its whole
+(6.9 um each), the nets got 1,776 um on met1 and 3,707 um on met2, against
+1,373 and 2,712 um on the 117 nets of the same kind in route-10's guides; ``clock_trunk_east_0`` got its whole
 run on met1 and met2. The ``-clock`` range does not hold in this build of
 global routing either.
 
@@ -204,9 +204,12 @@ the eight loads farther from the tap; the tap, its copy and the feed were
 routed again with met2 to met4, to zero router violations (68 antenna nets, as
 on eco-27). With sign-off's extraction (``signoff run --only
 parasitics,slack,clocks,electrical,antenna``): clock-path slew pins at ss 63
-to 29, the two taps' loads no longer among them, but the split halves came up
-to 0.24 ns earlier, and skew at ss went from 0.749 to 0.984 ns (0.576 ns at
-typical, 0.372 ns at ff). Setup at ss fell to -0.226 ns (3 crossbar
+to 29, the two taps' loads no longer among them. But the registers below
+both halves of each tap came 0.28 to 0.36 ns earlier on average (those still
+on west_0 from a mean of 4.115 to 3.755 ns and those on its copy to
+3.776 ns, those on west_2 from 4.149 to 3.870 ns and on its copy to
+3.845 ns; earliest 3.622 ns, ``make clock-taps``), and skew at
+ss went from 0.749 to 0.984 ns (0.576 ns at typical, 0.372 ns at ff). Setup at ss fell to -0.226 ns (3 crossbar
 endpoints) and hold at ff to -0.062 ns (11 endpoints in edge setup's scan
 path), so the split would need the balance and the timing repair done again.
 Not adopted.
@@ -229,7 +232,7 @@ Conclusion
 Routing the trunk on met3 and met4 is worth about 0.04 ns of skew and a few
 slew pins on this database, and the router does not finish it here; the
 spread within the taps is as large as the spread between them. Splitting the
-16-load taps halves the slew misses but moves their registers 0.24 ns
+16-load taps halves the slew misses but moves their registers about 0.3 ns
 earlier, which breaks the balance and setup and hold. Skew to
 0.6 ns needs the balance done against extracted arrivals, and the trunk
 built so that its feeds do not share one band: one feed per side with the

@@ -4,7 +4,7 @@
 
 set block [ord::get_db_block]
 
-# The tap buffer above a register: the first clock_tap_*_buffer up the tree
+# The tap buffer above a register: the first clock_tap_*_buffer up the tree (or a copy of one, clock_tap_*_buffer_copy)
 proc tap_above {inst} {
   while {1} {
     set input ""
@@ -27,8 +27,8 @@ proc tap_above {inst} {
     if {$driver eq ""} {
       return "port"
     }
-    if {[string match clock_tap_*_buffer [$driver getName]]} {
-      return [string range [$driver getName] 0 end-7]
+    if {[string match clock_tap_*_buffer* [$driver getName]]} {
+      return [regsub {_buffer} [$driver getName] ""]
     }
     set inst $driver
   }
