@@ -65,13 +65,40 @@ signoff: eco-base
 	    { $(MAKE) --no-print-directory $$step; echo $$? > $(SIGNOFF_LOGS)/$$step.status; } 2>&1 \
 	        | tee $(SIGNOFF_LOGS)/$$step.log; \
 	done; \
-	status=0; \
+	$(MAKE) --no-print-directory signoff-summary
+
+# A line for each step of the last make signoff, from its logs: the sign-off's own verdict word, pass, open with
+# the pending keys, or FAIL where the step failed or left no verdict line. Open items do not fail the target.
+.PHONY: signoff-summary
+signoff-summary:
+	@status=0; \
 	echo; \
 	for step in signoff $(OWN_CHECKS) $(REVB_STEPS); do \
+	    log=$(SIGNOFF_LOGS)/$$step.log; \
 	    code=$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null); \
-	    verdict=$$(grep -E '^[A-Z][A-Z ]*[A-Z](:| PASS| OPEN| FAIL| PARTIAL| ERROR)' $(SIGNOFF_LOGS)/$$step.log | tail -1); \
-	    if [ "$$code" = 0 ]; then result=pass; else result=FAIL; status=1; fi; \
-	    printf '%-16s %-4s  %s\n' $$step $$result "$$verdict"; \
+	    code=$${code:-missing}; \
+	    keys=$$(sed -n 's/^OPEN .*(\([a-z0-9_]*\) is pending)$$/\1/p' $$log 2>/dev/null | sort -u | xargs); \
+	    case $$step in \
+	        signoff*) line=$$(grep '^SIGNOFF [A-Z]' $$log 2>/dev/null | tail -1); \
+	                  word=$$(echo "$$line" | awk '{print $$2}');; \
+	        eco-revb) line=$$(grep '^Revision B: cells added' $$log 2>/dev/null | tail -1); \
+	                  word=$${line:+pass};; \
+	        *)        line=$$(grep -E '^[A-Z][A-Z ]*[A-Z](:| PASS| OPEN| FAIL)' $$log 2>/dev/null | tail -1); \
+	                  case "$$line" in \
+	                      *[A-Z]" FAIL"*) word=FAIL;; \
+	                      *[A-Z]" OPEN"*) word=open;; \
+	                      *[A-Z]" PASS"*) word=pass;; \
+	                      *) word=;; \
+	                  esac; \
+	                  if [ -n "$$keys" ] && [ "$$word" != FAIL ]; then word=open; fi;; \
+	    esac; \
+	    if [ -z "$$line" ]; then word=FAIL; line="no verdict line in $$log (status $$code)"; fi; \
+	    if [ "$$code" != 0 ] && [ "$$word" != FAIL ]; then \
+	        case $$step in signoff*) ;; *) word=FAIL; line="status $$code after $$line";; esac; \
+	    fi; \
+	    if [ "$$code" != 0 ] || [ "$$word" = FAIL ] || [ -z "$$word" ]; then word=$${word:-FAIL}; status=1; fi; \
+	    if [ "$$word" = open ] && [ -n "$$keys" ]; then line="pending $$keys"; fi; \
+	    printf '%-16s %-4s  %s\n' $$step $$word "$$line"; \
 	done; \
 	exit $$status
 

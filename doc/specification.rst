@@ -490,15 +490,36 @@ about 14,000 um2 (run route-4b, bank 3's channel), or about 16,000 um2 after
 the tree and repair, which at a local density of 30% over the macro's 683 um
 height takes 78 um beside its macro, plus a 5 um halo, so the wires set the
 width. With a quarter added for clock and scan wires and for reaching the
-macro's met4 pins from the channel, the channel is 220 um wide. The gap
-between banks carries the write buses and the two upper read address bits of
-the two macros that face it, 80 wires, which need 58 um at the same track use,
-so the gap is 80 um.
+macro's met4 pins from the channel, the channel is 220 um wide.
+
+The gap between banks carries the write buses and the two upper read address
+bits of the two macros that face it, 80 wires, which need 58 um at the same
+track use. Beside each macro's write pins it also holds a column of cells
+that drive those pins, a buffer (``buf_4``, 2.76 um wide) or a tie cell for
+each input and room for an antenna diode (0.92 um) beside each. The 40 inputs
+on a macro's gap side take about 400 um2, over the 180 um that ``din0``
+spans, which at a local density of 30% is a column 7.4 um wide. With the
+5 um halo, room for the taps and for the repair buffers of the long runs, the
+column is 20 um from the macro's edge. The gap is the wires' 58 um and two
+columns, 98 um, rounded to 100 um. Release 1.0 had 80 um gaps with no rows in
+them, since the soft keep-out over each gap was made before the rows and cut
+them away, so every SRAM input was driven from the channel about 900 um away,
+and 27 inputs were over the slew limit and 57 over the antenna ratio. The
+keep-outs are now made after the rows, over the middle of each gap and the
+strip below each macro only, and the columns stay open.
+
+Every SRAM input except the clocks is driven from a cell placed just outside
+the halo, level with its pin: a ``buf_4`` that takes the net from its driver,
+or a tie cell of its own for the tied inputs (``web0``, ``wmask0``). Only a
+few microns of wire then touch the pin, and the long run ends on a standard
+cell, where the flow's antenna repair can put diodes. The net from the cell to
+the pin is kept from repair. ``flow/sram_input_buffers.tcl`` adds these cells
+after global placement, 456 in all.
 
 The rest of the length goes to the two ends. The row starts 640 um from the
 west edge, under the segment pins, where segment input and edge setup (about
 410,000 um2 after growth, the largest units) sit beside the AXI registers,
-reset synchronizers and scan control, next to the first bank. It ends 741 um
+reset synchronizers and scan control, next to the first bank. It ends 680 um
 short of the east edge. The east end is
 kept free of macros for resolve's output, the coverage output slice, and the
 eastmost 600 um of the south edge, where Revision B moves the coverage pins.
@@ -594,78 +615,105 @@ wrapper, with ``scan_en`` on their test enable, so every gate passes the clock
 in shift. Each walker, lane queue, accumulator buffer pipeline, resolve stage,
 setup stage, window slot, backdrop row and register bank has its own gate.
 
-The tree is built in three parts. First, every gate is copied next to its
-loads, once for each group of at most 24 flops within 200 um, and each copy
-drives its group through a ``clkbuf_16`` leaf, so that a gate's clock pin
-sits one leaf ahead of its flops wherever they are placed. The RTL's 121
-gates become about 980 ``sdlclkp_4``. The SRAM clock pins stay behind the
-RTL's own gates, which stand above each macro's top corner on its channel
-side, and each of the two pins, at opposite corners of the macro, gets a
-``clkbuf_16`` beside the gate that drives its own wire to the pin. Second,
-``clk`` gets a trunk of its own. The port drives one buffer beside the pin,
-which drives the root at the middle of the strip, 40 um above the SRAM row.
-The root drives twelve feed buffers beside it, and each feed reaches its tap,
-at the middle of a twelfth of the core in the band above the macros, through
-repeaters that keep every trunk wire under 750 um. The tree builder then
-works below the taps only, with clusters of up to 16 gates within 150 um.
-Third, every gate and every ungated leaf is padded with clock buffers up to
-the latest arrival, and ``aclk`` is padded to the same target.
+The ``clk`` tree is built in four parts before the tree builder runs, and
+the builder makes only the ``aclk`` tree.
 
-The insertion delay follows from the slew limit at the slow corner. A
-``clkbuf_16`` takes about 0.2 ns unloaded and 0.45 ns with 700 um of wire,
-and no trunk wire can be much longer than that within the limit, so the far
-end of a 6 mm strip is several stages from its middle. The budget of the path
-to the far taps, with the delays of run cts-10 at the slow corner (placement
-parasitics):
+First, every gate is copied next to its loads, once for each group of at
+most ten flops within 80 um (half perimeter), and each copy, a
+``sdlclkp_4``, drives its group directly. Ten flops and their wire load the
+copy with about 0.04 pF, which keeps the flops' clock pins under 150 ps of
+slew at typical without a leaf buffer. The flops on ``clk`` without a gate
+get a ``clkbuf_16`` leaf for each such group instead. The SRAM clock pins stay
+behind the RTL's own gates, which stand above each macro's top corner on its
+channel side, and each of the two pins, at opposite corners of the macro, gets
+a ``clkbuf_16`` beside the gate that drives its own wire to the pin.
 
-.. list-table:: Insertion delay to the far end of the strip
+Second, the gate copies, leaves and SRAM gates are gathered into clusters of
+up to 16 within 150 um, each driven by a ``clkbuf_16`` at its centre. Third,
+the clusters are gathered by region into branches of up to five within
+500 um, each a ``clkbuf_16`` on the spine above its clusters. The regions are
+the middle of the strip (within 600 um of the ``clk`` pin), an inner region on
+each side (600 to 1,700 um) and the two ends.
+
+Fourth, the trunk. The port drives the root, a ``clkbuf_16`` beside the pin,
+with no port buffer in front. The root drives three pairs of ``clkinv_16`` at
+the middle of the strip, at the spine's height (the median height of the
+clusters above the macro row). The middle pair drives the middle region's
+branches. Each spine head drives one met3 run of 1,150 um to a second pair:
+one inverter for the inner region's branches around it, and one for a second
+run to the end region's branches. An inverter takes a longer run than a
+``clkbuf_16`` within the slew limit and passes it faster (0.41 against
+0.66 ns at 0.33 pF), and two inverters on every path keep the branches in
+phase with the root. Each half has one spine, so no two trunk runs share a
+band.
+
+Release 1.0 used a port buffer and a root in the middle of the strip driving
+twelve feeds side by side in one band, each with up to three repeaters at
+680 um, two levels of the tree builder below each tap, and a ``clkbuf_16``
+leaf behind every gate copy. Its budget came to 4.9 ns at ss, and it gave
+4.61 ns insertion delay and 0.749 ns skew once extracted (run eco-27),
+because parts of the eastern feeds were routed on met1 and met2.
+
+The budget of the path to the end regions, stage by stage, with the ss
+Liberty delay of each cell at the load it drives (input slew 0.3 ns; wire at
+the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
+
+.. list-table:: Insertion delay to the ends of the strip
    :header-rows: 1
 
    * - stage
-     - cells and load
+     - cell
+     - load
      - delay, ns
-   * - port and port buffer
-     - ``clkbuf_16``, 475 um of wire to the root
-     - 0.40
+   * - port into the root
+     - ``buf_4`` (the SDC's driving cell)
+     - the root and 10 um, 0.01 pF
+     - 0.15
    * - root
-     - ``clkbuf_16``, twelve feeds beside it
+     - ``clkbuf_16``
+     - three inverter pairs' first inputs and 300 um down to the spine, 0.19 pF
+     - 0.52
+   * - spine head
+     - ``clkinv_16``
+     - 1,150 um of met3 and two inverters, 0.33 pF
+     - 0.42
+   * - end node
+     - ``clkinv_16``
+     - 1,350 um of met3 and up to three branches, 0.31 pF
      - 0.40
-   * - feed and three repeaters
-     - four ``clkbuf_16``, 680 um of wire each
-     - 1.90
-   * - tap
-     - ``clkbuf_16``, eight builder buffers, 0.23 pF
-     - 0.70
-   * - builder levels
-     - two ``clkbuf_16``
-     - 0.85
+   * - branch
+     - ``clkbuf_16``
+     - up to five clusters and 900 um, 0.23 pF
+     - 0.56
+   * - cluster
+     - ``clkbuf_16``
+     - up to 16 gate copies and 400 um, 0.15 pF
+     - 0.47
    * - gate copy
-     - ``sdlclkp_4``, its leaf
-     - 0.33
-   * - leaf
-     - ``clkbuf_16``, up to 24 flops
-     - 0.30
+     - ``sdlclkp_4``
+     - up to ten flops and 120 um, 0.04 pF
+     - 0.50
+   * - wires
+     - two spine runs and a branch
+     - Elmore delay, about 190 ohm and 0.3 pF each
+     - 0.10
    * - total
      -
-     - 4.9
+     -
+     - 3.12
 
-The near taps switch at 1.5 to 1.9 ns and the far ones at 3.3 to 3.4 ns, and
-the register clock pins span 4.17 to 4.60 ns after the padding (run cts-10).
-The specification's 3.5 ns cannot be met by this structure. It would need
-the far taps reached in about 2 ns, which is two fewer trunk stages than the
-slew limit allows on 2.7 mm, and is an open item.
+The middle region's path is 0.3 ns shorter, since its first inverter drives
+only the second, and the inner regions' paths equal the ends' within the run
+between their nodes. Every branch is then padded with clock buffers up to the
+latest branch's mean arrival, then every gate copy and leaf of both clocks,
+and ``aclk`` is padded to the same target. The budget leaves 0.18 ns to the
+specification's 3.3 ns at placement parasitics, and 0.2 ns more for
+extraction.
 
-The skew of 0.6 ns is open too. On the final base (eco-27, extracted) the
-eastern taps' registers arrive 0.15 to 0.45 ns after the western ones: the
-eleven feeds leave the root side by side in one band, and global routing
-put parts of the eastern feeds on met1 and met2 (up to 1,061 ohm against 221
-to 340 on the western ones), though it was asked to keep clock nets on met3
-and met4. Registers within one tap also spread by 0.2 to 0.37 ns, since the
-padding balanced them with placement parasitics. The tree should therefore
-be built with the feeds apart (one per side with the taps along it, or spread
-over the band's height), kept on met3 and met4 by the router, and balanced
-against extracted arrivals. The trials and figures are in the run record of
-the clock ECO trials (runs eco-28 to eco-33).
+The spines and branches are routed on met3 and met4. On release 1.0 the flow's
+``set_routing_layers -clock met3-met4`` did not hold: global routing counted
+5,535 clock nets (its GRT-0019 line) and still put 500 to 600 um of the
+eastern feeds on met1, which made their taps 0.15 to 0.45 ns late.
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock and every flop is a scan flop. The eight scan port pairs
@@ -706,57 +754,104 @@ cells, and placement 98,675 cells of 768,983 um2 at -0.02 ns WNS (run
 place-14), against 118,217 cells and 830,584 um2 at 0 ns with every adder
 kept as a prefix tree (run place-13). Mapping every unit for area gave
 57,018 cells at synthesis but missed 12.0 ns by 5.0 ns, since the dividers,
-the crossing products and the dispatcher need their speed. The placed design
-therefore stays at about 2.7 times the plan's 37,000 cells, and the count is
-an open item.
+the crossing products and the dispatcher need their speed.
+
+The plan is therefore the placed design of run route-10, which has place-14's
+mapping with arrays mapped first (88,988 cells at synthesis), unit by unit and
+rounded to 100 cells. That is about 2.7 times the 37,000 cells that the
+requirements give. Cells are counted as the floorplan check counts them: every
+standard cell with a signal pin, antenna diodes included, and taps, fill and
+decap left out (``scripts/cell_counts.py`` on the synthesis report and on a
+layout's DEF). Instance names place every cell in its unit, and the buffers
+that placement adds are listed apart.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - planned cells
-     - first synthesis, cells
-     - first synthesis, um2
+     - first plan
+     - synthesis, route-10
+     - placed, route-10
+     - plan
+     - what sets the size
    * - ``segment_input``
      - 1,500
      - 1,295
-     - 15,226
+     - 1,221
+     - 1,200
+     - port register, skid buffer and 4-entry FIFO of 128-bit segments
    * - ``edge_setup``
      - 7,000
-     - 54,810
-     - 284,793
+     - 39,324
+     - 39,959
+     - 40,000
+     - two 18-bit dividers and two crossing products at one segment a cycle,
+       on prefix trees for ss, with the start products and their trees mapped
+       for area
    * - ``walker_dispatch`` and ``backdrop_table``
      - 3,000
-     - 10,623
-     - 95,386
+     - 10,473
+     - 9,486
+     - 9,500
+     - the dispatcher on prefix trees for ss, the backdrop adder mapped for
+       area
    * - ``edge_walker`` (4 planned, 3 built)
      - 13,000
-     - 14,460
-     - 92,361
+     - 14,406
+     - 13,857
+     - 13,900
+     - one cell step per walker and cycle, on prefix trees for ss
    * - ``lane_crossbar``
      - 4,500
-     - 10,743
-     - 76,144
+     - 9,634
+     - 8,912
+     - 8,900
+     - cover adders and trees mapped for area
    * - eight ``accumulator_buffer`` in four banks, ``buffer_control``
      - 4,500
-     - 8,700
-     - 56,898
+     - 8,675
+     - 7,650
+     - 7,700
+     - the one-cycle update loop of each buffer (address compare, forward mux
+       and 18-bit add) on prefix trees for ss
    * - ``resolve`` and ``coverage_output``
      - 3,000
-     - 7,069
-     - 48,710
-   * - ``axi_registers`` and ``core_status``
-     - 1,500
-     - 1,240
-     - 8,077
-   * - clock gates, resets, scan control
-     - 500
-     - 23
-     - 202
+     - 4,331
+     - 4,199
+     - 4,200
+     - adders mapped for area
+   * - ``axi_registers``, ``core_status``, reset synchronizers, top level
+     - 2,000
+     - 850
+     - 811
+     - 800
+     - mapped for area (the first plan's clock gates are counted in their
+       units, and its scan control with the placement buffers)
+   * - buffers added in placement
+     -
+     -
+     - 12,159
+     - 12,200
+     - timing and slew repair (11,692), the scan enable tree (272) and port
+       buffers (195)
    * - total
      - 38,500
-     - 108,963
-     - 677,798
+     - 88,988
+     - 98,254
+     - 98,400
+     -
+
+After placement the flow and the ECO add cells that the plan leaves out. From
+route-10's placement to the final layout (eco-27, 111,910 cells) the clock
+tree added 5,524 (trunk, taps, gate copies and padding), repair in the later
+stages and both ECO rounds 1,231, and antenna diodes 6,901, which is 13,656
+cells or 13.9% of the plan. The next release adds about 1,000 buffers at the
+SRAM inputs, another 1.0%. The floorplan check therefore holds a placed or
+routed layout to the plan within 5% under and 18% over it (93,480 to 116,112
+cells). The upper bound takes those 14.9% and about 3% more for the diodes,
+whose count every routing sets anew. The lower bound passes the design at
+global placement, where CI checks it (96,959 cells on route-10), and fails one
+that has lost a unit the size of the dispatcher. eco-27 lies within the band.
 
 Unit boundaries
 ---------------

@@ -1,13 +1,7 @@
 # Revision B by ECO on the base's routed database: the coverage bus moves to the south edge and the segment and
 # coverage budgets tighten. Run by mk/revb.mk's eco-revb target inside the flow's environment, where FLOW_SDC
 # reads the Revision B constraints.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(REVB_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source $::env(RASTERIZER_ROOT)/flow/eco_session.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -41,27 +35,10 @@ proc port_slacks {stage} {
   }
 }
 
-# Base parasitics from sign-off
-# The sign-off export writes the slashes that the tree builder escaped as plain ones and divides with "|", so
-# such names are made plain while the SPEF is read and then restored, to keep every name of the base.
-set escaped {}
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[string first "\\/" [$object getName]] >= 0} {
-    lappend escaped $object
-  }
-}
-foreach object $escaped {
-  $object rename [string map {\\/ /} [$object getName]]
-}
-foreach {corner extracted} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  set spef $::env(REVB_SPEF_DIR)/$extracted.spef
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef -corner $corner $spef
-}
-sta::set_path_divider /
-foreach object $escaped {
-  $object rename [string map {/ \\/} [$object getName]]
-}
+# Base parasitics from sign-off, with every name of the base kept
+set renamed [plain_names]
+read_signoff_parasitics $::env(REVB_SPEF_DIR)
+restore_names $renamed
 
 report_worst_slack -max
 report_worst_slack -min
@@ -248,21 +225,14 @@ proc edits {} {
 }
 
 # Cells that stand as in the base are locked while the rest is legalized.
+proc as_in_base {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+    && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
 proc legalize {} {
-  global block before
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_around as_in_base
   check_placement -verbose
 }
 

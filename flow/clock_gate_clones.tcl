@@ -1,11 +1,12 @@
 # Clock gates copied next to their loads, before the tree
-# A gate of the RTL can clock a thousand flops across a millimetre, and the tree builder then reaches its clock pin
-# a whole branch before its flops. Each gate is therefore copied once for every group of at most 24 sinks within
-# 200 um (half perimeter), placed at the group's centre with a clkbuf_16 behind it that drives the group. The
-# gate alone gave 7,300 clock pins over the 150 ps limit at typical. The copies share the enable and test pins of
-# the original, which is upsized to the same drive.
-set clone_limit 24
-set clone_reach [expr {round(200.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+# A gate of the RTL can clock a thousand flops across a millimetre, and a tree that reaches its clock pin reaches
+# it a whole branch before its flops. Each gate is therefore copied once for every group of at most ten flops
+# within 80 um (half perimeter), placed at the group's centre, and each copy drives its group directly. Ten flops
+# and their wire (about 0.04 pF) keep the clock pins under 150 ps of slew at typical from a sdlclkp_4, which a
+# leaf buffer behind the copy did in release 1.0 at the cost of a stage. The copies share the enable and test
+# pins of the original, which is upsized to the same drive.
+set clone_limit 10
+set clone_reach [expr {round(80.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 
 # Median cuts along the longer side until each group is small and close enough
 proc sink_groups {sinks limit reach} {
@@ -92,16 +93,20 @@ foreach gate $gates {
     }
     $copy setLocation $x $y
 
-    set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf$index"]
-    $leaf setLocation $x $y
-    $leaf setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm X] connect $leaf_net
+    # Each SRAM pin gets a clock buffer beside the gate, which drives the pin's own wire
+    if {$index < [llength $macro_pins]} {
+      set leaf [odb::dbInst_create $block $leaf_master "[$gate getName]_leaf$index"]
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block "[$gated getName]_leaf$index"]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $net
+      [$leaf findITerm X] connect $leaf_net
+      set net $leaf_net
+    }
     foreach sink $group {
       $sink disconnect
-      $sink connect $leaf_net
+      $sink connect $net
     }
     incr index
   }

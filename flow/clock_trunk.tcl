@@ -1,94 +1,221 @@
-# clk trunk before the tree
-# The root buffer stands at the middle of the strip, just above the SRAM row, and drives one feed buffer for
-# each tap beside it. Each feed reaches its tap, at the middle of its share of the core, through repeaters
-# spaced evenly along the way, so that no trunk wire is longer than 750 um. The tree builder then works below the taps only (CTS_ARGS -clk_nets), each tap
-# taking the sinks nearest to it along the strip. A single wire to each far tap drove 478 fF with 0.72 ns of
-# slew at the slow corner (run route-4b).
+# clk tree above the gate copies: root, spines, branches and clusters
+# The port drives the root beside the pin. The root drives the middle region's inverter pairs and a spine head
+# for each half, all at the middle of the strip on the spine's height. Each head, a clkinv_16, drives one met3
+# run of 1,250 um to the second inverters of its half, one for each group of up to twelve branches of the inner
+# or the end region. An inverter takes a longer run than a clkbuf_16 within the 0.45 ns slew limit and passes
+# it faster, and two inverters on every path keep the branches in phase with the root. Each branch is a
+# clkbuf_16 on the spine that drives up to six clusters, and each cluster a clkbuf_16 that drives up to 16 gate
+# copies or leaves within 250 um. The stage budget is in the specification's Clocking section.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set middle [expr {[$core xMin] + [$core dx] / 2}]
-set taps_per_half $::env(CLOCK_TAPS_PER_HALF)
-# A clkbuf_16 driving 750 um of trunk wire gives about 0.25 ns of slew at the slow corner, inside the 0.3 ns limit.
-set longest_segment [expr {round(750.0 * $dbu)}]
+set clkbuf [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set clkinv [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
+set small_clkinv [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
 
+# Median cuts along the longer side until each group is small and close enough
+proc clock_groups {sinks limit reach} {
+  set xs [lmap sink $sinks {lindex [$sink getAvgXY] 1}]
+  set ys [lmap sink $sinks {lindex [$sink getAvgXY] 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && $dx + $dy <= $reach)} {
+    return [list $sinks]
+  }
+  set keys [expr {$dx >= $dy ? $xs : $ys}]
+  set order [lsort -integer -indices $keys]
+  set groups [expr {max(2, int(ceil([llength $sinks] / double($limit))))}]
+  set cut [expr {int(ceil($groups / 2.0)) * [llength $sinks] / $groups}]
+  set first [lmap i [lrange $order 0 [expr {$cut - 1}]] {lindex $sinks $i}]
+  set second [lmap i [lrange $order $cut end] {lindex $sinks $i}]
+  return [concat [clock_groups $first $limit $reach] [clock_groups $second $limit $reach]]
+}
+
+proc centre_of {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [lrange [$sink getAvgXY] 1 2] sx sy
+    set x [expr {$x + $sx}]
+    set y [expr {$y + $sy}]
+  }
+  return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
+}
+
+# A clock cell at (x, y) whose output drives a new net with the given loads; returns its input pin
+proc clock_driver {master name x y loads} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set output [expr {[$cell findITerm X] ne "NULL" ? [$cell findITerm X] : [$cell findITerm Y]}]
+  $output connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  return [$cell findITerm A]
+}
+
+set clk_net [[$block findBTerm clk] getNet]
+set sinks [lmap iterm [$clk_net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+
+# Leaves for the flops on clk without a gate, like a gate copy
+set flops [lmap sink $sinks {if {[[$sink getInst] findITerm GCLK] ne "NULL"} continue; set sink}]
+set gated [lmap sink $sinks {if {[[$sink getInst] findITerm GCLK] eq "NULL"} continue; set sink}]
+
+# The SRAMs' gates reach their pins through a buffer of their own, a stage more than the flops, so they hang on
+# the nearest branch instead of a cluster (run cts-16: the SRAM clock pins were latest, 0.17 ns after any flop).
+proc drives_sram {gate} {
+  foreach iterm [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set sram_gates [lmap sink $gated {if {![drives_sram $sink]} continue; set sink}]
+set gated [lmap sink $gated {if {[drives_sram $sink]} continue; set sink}]
+set index 0
+foreach group [clock_groups $flops 16 [expr {round(80.0 * $dbu)}]] {
+  lassign [centre_of $group] x y
+  lappend gated [clock_driver $clkbuf clock_leaf_$index $x $y $group]
+  incr index
+}
+set leaves $index
+
+# Clusters of up to 16 gate copies or leaves within 250 um
+set clusters {}
+set index 0
+foreach group [clock_groups $gated 16 [expr {round(250.0 * $dbu)}]] {
+  lassign [centre_of $group] x y
+  lappend clusters [clock_driver $clkbuf clock_cluster_$index $x $y $group]
+  incr index
+}
+
+# The spines run at the middle height of the clusters above the macro row
 set macro_top 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
   }
 }
-set trunk_y [expr {$macro_top + round(40.0 * $dbu)}]
+set band_ys [lsort -integer [lmap cluster $clusters {
+  set y [lindex [$cluster getAvgXY] 2]
+  if {$y < $macro_top} continue
+  set y
+}]]
+set spine_y [lindex $band_ys [expr {[llength $band_ys] / 2}]]
 
-proc trunk_buffer {name x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_buffer]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  [$buffer findITerm X] connect $output
-  return $output
-}
-
-set clk_net [[$block findBTerm clk] getNet]
-set sinks [lmap iterm [$clk_net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-# The port drives only a buffer beside the pin, which drives the wire down to the root. Driven from the port
-# alone, that wire had 0.48 ns of slew at the root at the slow corner (run cts-9).
-set pin_x [[[$block findBTerm clk] getBBox] xMin]
-set port_net [trunk_buffer clock_trunk_port $pin_x [expr {[$core yMax] - round(10.0 * $dbu)}] $clk_net]
-set root [trunk_buffer clock_trunk_root $middle $trunk_y $port_net]
-
-set taps {}
-set chains {}
-foreach side {-1 1} half {west east} {
-  for {set index 0} {$index < $taps_per_half} {incr index} {
-    set start [expr {$middle + $side * round(20.0 * $dbu)}]
-    set x [expr {$middle + $side * round(($index + 0.5) * [$core dx] / (2.0 * $taps_per_half))}]
-    set net [trunk_buffer clock_trunk_${half}_$index $start $trunk_y $root]
-    set chain [list $net]
-    set repeaters [expr {(abs($x - $start) + $longest_segment - 1) / $longest_segment - 1}]
-    for {set step 1} {$step <= $repeaters} {incr step} {
-      set repeater_x [expr {$start + round(($x - $start) * $step / double($repeaters + 1))}]
-      set net [trunk_buffer clock_trunk_${half}_${index}_$step $repeater_x $trunk_y $net]
-      lappend chain $net
-    }
-    set tap [trunk_buffer clock_tap_${half}_$index $x $trunk_y $net]
-    dict set taps $tap $x
-    dict set chains $tap [lappend chain $tap]
+# Regions by distance from the middle
+set middle_reach [expr {round(600.0 * $dbu)}]
+set inner_reach [expr {round(1700.0 * $dbu)}]
+set run [expr {round(1250.0 * $dbu)}]
+set region_clusters {}
+foreach cluster $clusters {
+  set offset [expr {[lindex [$cluster getAvgXY] 1] - $middle}]
+  set half [expr {$offset < 0 ? "west" : "east"}]
+  if {abs($offset) <= $middle_reach} {
+    dict lappend region_clusters middle $cluster
+  } elseif {abs($offset) <= $inner_reach} {
+    dict lappend region_clusters ${half}_inner $cluster
+  } else {
+    dict lappend region_clusters ${half}_end $cluster
   }
 }
 
-# Sinks to the nearest tap along the strip
-foreach sink $sinks {
-  set x [lindex [$sink getAvgXY] 1]
+# Branches of up to six clusters within 500 um, each on its spine above its clusters
+set region_branches {}
+set branches 0
+dict for {region members} $region_clusters {
+  foreach group [clock_groups $members 6 [expr {round(500.0 * $dbu)}]] {
+    set x [lindex [centre_of $group] 0]
+    dict lappend region_branches $region [clock_driver $clkbuf clock_branch_$branches $x $spine_y $group]
+    incr branches
+  }
+}
+
+# SRAM gates on the nearest branch
+set all_branches [concat {*}[dict values $region_branches]]
+foreach gate $sram_gates {
+  lassign [lrange [$gate getAvgXY] 1 2] x y
   set nearest ""
-  dict for {tap tap_x} $taps {
-    if {$nearest eq "" || abs($x - $tap_x) < $distance} {
-      set nearest $tap
-      set distance [expr {abs($x - $tap_x)}]
+  foreach branch $all_branches {
+    lassign [lrange [$branch getAvgXY] 1 2] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $branch
+      set best $distance
     }
   }
-  $sink disconnect
-  $sink connect $nearest
+  set net [[[$nearest getInst] findITerm X] getNet]
+  $gate disconnect
+  $gate connect $net
 }
 
-# A tap that no sink is nearest to goes, with its feed and repeaters, and leaves the tree builder's list of nets:
-# one tap over bank 3 had no sink and its buffer drove nothing on the routed layout (run route-8e).
-dict for {tap tap_x} $taps {
-  if {[llength [$tap getITerms]] > 1} {
-    continue
+# Up to twelve branches on one inverter, neighbours along the spine together
+proc node_groups {branches} {
+  set order [lsort -integer -indices [lmap branch $branches {lindex [$branch getAvgXY] 1}]]
+  set count [expr {int(ceil([llength $branches] / 12.0))}]
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    set first [expr {$index * [llength $branches] / $count}]
+    set last [expr {($index + 1) * [llength $branches] / $count - 1}]
+    lappend groups [lmap i [lrange $order $first $last] {lindex $branches $i}]
   }
-  set name [$tap getName]
-  foreach net [lreverse [dict get $chains $tap]] {
-    set driver [[$net getFirstOutput] getInst]
-    odb::dbNet_destroy $net
-    odb::dbInst_destroy $driver
-  }
-  dict unset taps $tap
-  set ::env(CTS_ARGS) [regsub "\\m$name\\M " $::env(CTS_ARGS) ""]
-  puts "clk trunk: $name has no sink and is removed"
+  return $groups
 }
+
+# The middle pairs: a small inverter at the middle of the strip, since the middle region arrives early anyway,
+# and a clkinv_16 beside the middle of its branches. Both keep the root's load down.
+set step [expr {round(15.0 * $dbu)}]
+set root_loads {}
+set nodes 0
+if {[dict exists $region_branches middle]} {
+  foreach group [node_groups [dict get $region_branches middle]] {
+    set x [lindex [centre_of $group] 0]
+    set node [clock_driver $clkinv clock_middle_node_$nodes $x [expr {$spine_y + $step}] $group]
+    set head_x [expr {$middle + ($x < $middle ? -2 : 2) * $step}]
+    lappend root_loads [clock_driver $small_clkinv clock_middle_head_$nodes $head_x [expr {$spine_y + $step}] \
+      [list $node]]
+    incr nodes
+  }
+}
+
+# Spines: a head at the middle and its nodes at the end of the run
+foreach half {west east} side {-1 1} {
+  set node_x [expr {$middle + $side * $run}]
+  set side_nodes {}
+  foreach part {inner end} {
+    if {![dict exists $region_branches ${half}_$part]} {
+      continue
+    }
+    foreach group [node_groups [dict get $region_branches ${half}_$part]] {
+      lappend side_nodes [clock_driver $clkinv clock_spine_${half}_node_$nodes $node_x $spine_y $group]
+      set node_x [expr {$node_x + $side * $step}]
+      incr nodes
+    }
+  }
+  if {[llength $side_nodes]} {
+    lappend root_loads [clock_driver $clkinv clock_spine_${half}_head [expr {$middle + $side * $step}] $spine_y \
+      $side_nodes]
+  }
+}
+
+# Root beside the pin
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$core yMax] - round(10.0 * $dbu)}]
+set root [clock_driver $clkbuf clock_root $root_x $root_y $root_loads]
+$root connect $clk_net
 global_connect
-puts "clk trunk at y = [expr {$trunk_y / double($dbu)}] um, taps: [lmap tap [dict keys $taps] {$tap getName}]"
+puts [format "clk tree: %d leaves, %d clusters, %d branches, spines at y = %.1f um" $leaves [llength $clusters] \
+  $branches [expr {$spine_y / double($dbu)}]]

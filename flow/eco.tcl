@@ -1,37 +1,14 @@
 # ECO on the routed design: setup and hold repair against sign-off's extracted parasitics, then incremental
 # legalization and routing of what changed. It runs in two rounds, the second on the first's result against
 # the parasitics that sign-off extracts from it (ECO_ROUND). Run by mk/flow.mk's eco target inside the flow's environment.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RASTERIZER_ROOT)/flow/eco_session.tcl
 # Changed nets are estimated at 1.5 times the platform's met1 wire resistance and capacitance. With the
 # platform's values, sign-off found the repaired design at -0.65 ns where the ECO saw +0.02 ns, and two new
 # buffers driving 289 and 298 fF against the 198.7 fF limit (run eco-16).
 set_wire_rc -signal -resistance [expr {1.5 * 8.929e-04}] -capacitance [expr {1.5 * 1.72375e-04}]
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-# The sign-off export names the tree's nets with plain slashes and divides its SPEF with "|", so the escaped
-# names are made plain while the parasitics are read, and given back before the database is written.
-set block [ord::get_db_block]
-set renamed {}
-foreach one [concat [$block getInsts] [$block getNets]] {
-  set name [$one getName]
-  if {[regsub -all {\\/} $name / plain]} {
-    $one rename $plain
-    lappend renamed $one $name
-  }
-}
-proc read_signoff_parasitics {} {
-  foreach corner {slow fast} spef {ss_100C_1v60 ff_n40C_1v95} {
-    set file $::env(ECO_SPEF_DIR)/$spef.spef
-    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-    read_spef -corner $corner $file
-  }
-  sta::set_path_divider /
-}
-read_signoff_parasitics
+# Names stay plain until the database is written, because the SPEF is read again after the estimate below.
+set renamed [plain_names]
+read_signoff_parasitics $::env(ECO_SPEF_DIR)
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -80,7 +57,7 @@ if {$eco_round == 2} {
 # no global routing open, since incremental routing during repair stopped it (GRT-0703, eco-10).
 remove_fillers
 estimate_parasitics -placement
-read_signoff_parasitics
+read_signoff_parasitics $::env(ECO_SPEF_DIR)
 class_figures "before, with placement estimates for changed nets"
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
@@ -112,6 +89,13 @@ foreach net [dict values $enable_nets] {
 # Repair and legalization, in two passes. Only new, resized and moved cells move in legalization, and among locked
 # neighbours one moved 351 um (run eco-16), which sign-off then saw as a -0.65 ns path; the second pass repairs
 # what legalization broke, with the moved cells' nets estimated again.
+proc same_cell {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+    && ![dict exists $::eco_unlocked $name]}]
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   # One class at a time: setup at ss, hold at ff, then slew and capacitance
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
@@ -121,19 +105,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   repair_design -verbose
   class_figures "pass $pass after slew and capacitance repair"
 
-  set unchanged {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_unlocked $name]} {
-      $inst setPlacementStatus LOCKED
-      lappend unchanged $inst
-    }
-  }
-  detailed_placement
-  foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_around same_cell
   # The conb_1 padding can fail beside locked neighbours (2 crossing tree cells in run eco-8); the cells stay
   # legal and sign-off's drc judges npc.2 where it matters.
   if {[catch {check_placement -verbose} message]} {
@@ -302,8 +274,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-foreach {one name} $renamed {
-  $one rename $name
-}
+restore_names $renamed
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -6,13 +6,7 @@
 # again within a layer range of the session's own (ECO_CLOCK_NETS, ECO_CLOCK_MIN_LAYER), and can give a tap net
 # with ECO_CLOCK_SPLIT loads or more a second driver. Only the copies move; timing follows from the new wires and
 # copies alone, and sign-off's extraction judges it.
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source $::env(RASTERIZER_ROOT)/flow/eco_session.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -161,19 +155,12 @@ if {$min_layer eq "met2"} {
   set_global_routing_layer_adjustment met2 0.8
 }
 remove_fillers
+proc not_copy {inst} {
+  return [expr {[lsearch -exact $::copies $inst] < 0}]
+}
 if {[llength $copies]} {
   source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $copies $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_around not_copy
   check_placement -verbose
   global_connect
 }

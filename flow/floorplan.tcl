@@ -70,7 +70,7 @@ set ::env(CORE_AREA) "$core_x0 $core_y0 $core_x1 $core_y1"
 # output slice and the coverage pins.
 set west_space 640.0
 set channel 220.0
-set bank_gap 80.0
+set bank_gap 100.0
 set bottom_space 30.0
 set bank_pitch [expr {2 * $sram_width + $channel + $bank_gap}]
 set orientation {0 R270 1 MYR90}
@@ -163,21 +163,4 @@ puts [format "  macro row from x = %.2f, bottoms %.2f um above the core, %.2f um
     $west_space [expr {$macro_y - $core_y0}] $east_free]
 if {$east_free < 600.0} {
     utl::error FLW 903 "only $east_free um are free of macros at the east end"
-}
-
-# Keep-outs
-# Port 0 wiring fills the gaps between banks and the read controls run below the SRAMs, so the placer
-# leaves those to buffers.
-set blockage_y0 [expr {round($core_y0 * $dbu)}]
-set blockage_y1 [expr {round(($macro_y + $sram_height + 5.0) * $dbu)}]
-for {set bank 0} {$bank < 3} {incr bank} {
-    set x0 [[[dict get $sram_at $bank 1] getBBox] xMax]
-    set x1 [[[dict get $sram_at [expr {$bank + 1}] 0] getBBox] xMin]
-    set blockage [odb::dbBlockage_create $block $x0 $blockage_y0 $x1 $blockage_y1]
-    $blockage setSoft
-}
-foreach inst $macros {
-    set box [$inst getBBox]
-    set blockage [odb::dbBlockage_create $block [$box xMin] $blockage_y0 [$box xMax] [$box yMin]]
-    $blockage setSoft
 }

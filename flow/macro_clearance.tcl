@@ -1,9 +1,9 @@
-# Legalization clear of the SRAMs and keep-outs
-# repair_design puts long-wire buffers on the net's Steiner tree, which can cross an SRAM or the keep-out
-# between two banks. From the middle of the macro row (683 um tall) the nearest free row lies beyond the
-# legalizer's reach of 100 rows, and legalization stops (DPL-0036 on a buffer of bank 2's read data, run
-# route-8). Before each legalization of this stage, a cell whose origin lies on a macro or a placement
-# blockage is moved just past the nearest side or top edge that leads out of every one of them.
+# Legalization clear of the SRAMs
+# repair_design puts long-wire buffers on the net's Steiner tree, which can cross an SRAM. From the middle of
+# the macro row (683 um tall) the nearest free row lies beyond the legalizer's reach of 100 rows, and
+# legalization stops (DPL-0036 on a buffer of bank 2's read data, run route-8). Before each legalization of
+# this stage, a cell whose origin lies on a macro or a hard blockage is moved just past the nearest side or top
+# edge that leads out of every one of them. The soft keep-outs in the gaps and below the SRAMs have rows.
 
 proc ::move_cells_off_macros {} {
     set block [ord::get_db_block]
@@ -15,6 +15,9 @@ proc ::move_cells_off_macros {} {
         }
     }
     foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }

@@ -1,24 +1,4 @@
-# After the tree: taps merged with the builder's roots, branches balanced, then timing repair at both corners
-
-# Taps merged with the builder's roots
-# The builder starts each tap's tree with a buffer of its own right beside the tap, so the tap takes over that
-# buffer's loads and the buffer is removed, which saves a stage.
-set block [ord::get_db_block]
-set tap_nets [lmap net [$block getNets] {if {![string match clock_tap_* [$net getName]]} continue; set net}]
-foreach net $tap_nets {
-  set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-  if {[llength $loads] != 1 || [[[$loads getInst] getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
-    continue
-  }
-  set builder_root [$loads getInst]
-  set below [[$builder_root findITerm X] getNet]
-  foreach iterm [lmap iterm [$below getITerms] {if {![$iterm isInputSignal]} continue; set iterm}] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  odb::dbInst_destroy $builder_root
-  odb::dbNet_destroy $below
-}
+# After the tree: branches, gates and aclk balanced to the latest arrival, then timing repair at both corners
 
 # Balance by padding
 # The tree builder balances the gated branches against each other and against the ungated flops only coarsely.
@@ -35,7 +15,7 @@ proc balance_units {net units_name} {
     }
     set inst [$iterm getInst]
     set gated [$inst findITerm GCLK]
-    set output [$inst findITerm X]
+    set output [clock_output $inst]
     if {$gated ne "NULL"} {
       if {[$gated getNet] ne "NULL"} {
         dict set units [list $iterm] [unit_sinks [$gated getNet]]
@@ -53,13 +33,22 @@ proc balance_units {net units_name} {
   }
 }
 
+# The output of a clock buffer or inverter, or NULL
+proc clock_output {inst} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  return $output
+}
+
 proc unit_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set next [[$iterm getInst] findITerm X]
+    set next [clock_output [$iterm getInst]]
     if {$next eq "NULL"} {
       set next [[$iterm getInst] findITerm GCLK]
     }
@@ -92,7 +81,7 @@ proc leaf_units {net units_name} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set next [[$iterm getInst] findITerm X]
+    set next [clock_output [$iterm getInst]]
     if {$next eq "NULL"} {
       set next [[$iterm getInst] findITerm GCLK]
     }
@@ -108,7 +97,8 @@ proc leaf_units {net units_name} {
 }
 
 # Chains of clock buffers in front of each unit, in passes, up to the target
-proc pad_units {units target} {
+# Units within the window below the target are left as they are; the others are padded to the window's middle.
+proc pad_units {units target {window 0.0}} {
   set block [ord::get_db_block]
   set pad_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
   # The buffer that drives a leaf's flops keeps the tree's leaf size, to hold the clock-pin slew.
@@ -132,7 +122,11 @@ proc pad_units {units target} {
     set inserted 0
     set padded_means {}
     dict for {head mean} $means {
-      set count [expr {int(floor(($target - $mean) / $pad_delay * ($pass ? 1.0 : 0.8) + ($pass ? 0.25 : 0.0)))}]
+      if {$mean >= $target - $window} {
+        continue
+      }
+      set aim [expr {$target - $window / 2.0}]
+      set count [expr {int(floor(($aim - $mean) / $pad_delay * ($pass ? 1.0 : 0.8) + ($pass ? 0.25 : 0.0)))}]
       if {$count < 1} {
         continue
       }
@@ -163,27 +157,51 @@ proc pad_units {units target} {
 }
 
 set block [ord::get_db_block]
-set units {}
-foreach port {clk aclk} {
-  balance_units [[$block findBTerm $port] getNet] units
-}
 # The flow sources this file inside a procedure, so the count is global.
 set ::padded 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The clk trunk before padding: arrival and slew at the output of each stage
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_(root|middle_|spine_)} [$inst getName]]} {
+    continue
+  }
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]
+  puts [format "clk trunk %-28s output arrival %.3f/%.3f ns, slew %.3f ns, %d loads" [$inst getName] \
+    [get_property $output arrival_max_rise] [get_property $output arrival_max_fall] [get_property $output slew_max] \
+    [llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]]]
+}
+
+# First the branches of clk, whose regions reach them through different numbers of stages
+set units {}
+foreach inst [$block getInsts] {
+  if {[string match clock_branch_* [$inst getName]]} {
+    dict set units [list [$inst findITerm A]] [unit_sinks [[clock_output $inst] getNet]]
+  }
+}
 set target 0.0
 dict for {head sinks} $units {
   set target [expr {max($target, [unit_mean $sinks])}]
 }
-pad_units $units $target
+pad_units $units $target 0.05
+
+# Then every gate and ungated leaf of both clocks, to the arrival that 95% of them reach. Those within 0.2 ns of
+# it are left, which keeps the count of padding buffers down; the latest few set the insertion delay anyway.
+set units {}
+foreach port {clk aclk} {
+  balance_units [[$block findBTerm $port] getNet] units
+}
+set means [lsort -real [lmap sinks [dict values $units] {unit_mean $sinks}]]
+set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+pad_units $units $target 0.2
 
 # Then the early leaves inside the branches
-# Leaves within 0.15 ns of the target are left as they are, which keeps the buffer count down.
 set units {}
 foreach port {clk aclk} {
   leaf_units [[$block findBTerm $port] getNet] units
 }
-pad_units $units [expr {$target - 0.15}]
+pad_units $units $target 0.3
 global_connect
 puts "Clock padding buffers: $::padded"
 

@@ -9,7 +9,9 @@ xcheck:
 reset-domains:
 	scripts/check_reset_domains.tcl $(CHECK_NETLIST)
 
-# Clock tree: arrival, skew and slew at every sink, each corner and mode; a run that ends without a pass fails
+# Clock tree: arrival, skew and slew at every sink, each corner and mode. The last line is CLOCK CHECK PASS, OPEN
+# with the pending keys that some run missed, or FAIL where a run missed a target that is not pending or ended
+# without a verdict.
 CHECK_ODB ?= build/flow/results/sky130hd/rasterizer/base/4_cts.odb
 # A routed database is timed with the sign-off run's parasitics (folder of CORNER.spef); empty means estimated
 CLOCK_SPEF_DIR ?=
@@ -20,18 +22,24 @@ CLOCK_SDC_DIR ?= constraints
 .PHONY: clock-check
 
 clock-check:
-	@status=0; \
+	@failed=; open=; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
 	        out=$$(CHECK_ODB=$(CHECK_ODB) CHECK_CORNER=$$corner CHECK_SDC=$(CLOCK_SDC_DIR)/$$mode.sdc CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	               RASTERIZER_ROOT=$(CURDIR) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	               openroad -no_init -no_splash -threads 1 -exit scripts/check_clocks.tcl 2>&1); \
 	        echo "$$out" | grep -v '^\[WARNING STA-1'; \
-	        echo "$$out" | tail -1 | grep -q '^CLOCKS PASS' || status=1; \
+	        last=$$(echo "$$out" | tail -1); \
+	        case "$$last" in \
+	            "CLOCKS PASS "*) ;; \
+	            "CLOCKS OPEN "*) open="$$open $${last#*: }";; \
+	            *) failed="$$failed $$corner/$$mode";; \
+	        esac; \
 	    done; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "CLOCK CHECK FAIL"; else echo "CLOCK CHECK PASS"; fi; \
-	exit $$status
+	open=$$(echo $$open | tr ' ' '\n' | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
+	if [ -n "$$failed" ]; then echo "CLOCK CHECK FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "CLOCK CHECK OPEN: $$open"; else echo "CLOCK CHECK PASS"; fi
 
 # Diagnostic, not a check: register clock arrival by tap and the trunk's arrivals, slews and routed layers, at the
 # slow corner in the func mode (scripts/clock_taps.tcl). Its verdict lines are the clock check's.

@@ -95,7 +95,7 @@ ECO_SPEF_DIR ?= $(ECO_INPUT)/parasitics
 eco-base: finish
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.odb
 
-$(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl
+$(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/eco_session.tcl
 	signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(JOBS) --only parasitics --out $(ECO_INPUT)
 	$(ORFS) FLOW_VARIANT=eco1 run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_ROUND=1 ECO_INPUT_ODB=$(FLOW_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) \
@@ -104,7 +104,8 @@ $(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tc
 	cp $(FLOW_RESULTS)/scan_chains.txt $(ECO1_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
 
-$(ECO_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/eco_far_loads.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/eco_far_loads.tcl \
+                            $(FLOW_SRC)/flow/eco_session.tcl
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j $(JOBS) --only parasitics --out $(ECO2_INPUT)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_ROUND=2 ECO_INPUT_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO2_INPUT))/parasitics \
@@ -123,7 +124,7 @@ ECO_CLOCK_SPLIT ?= 0
 CLOCK_TRIAL_CORES ?= 6
 
 .PHONY: eco-clock-trial
-eco-clock-trial: flow-kit
+eco-clock-trial: flow-kit flow/eco_session.tcl
 	rm -rf $(FLOW_WORK)/results/sky130hd/rasterizer/$(CLOCK_TRIAL) $(FLOW_WORK)/logs/sky130hd/rasterizer/$(CLOCK_TRIAL) \
 	    $(FLOW_WORK)/reports/sky130hd/rasterizer/$(CLOCK_TRIAL) $(FLOW_WORK)/objects/sky130hd/rasterizer/$(CLOCK_TRIAL)
 	$(ORFS) NUM_CORES=$(CLOCK_TRIAL_CORES) FLOW_VARIANT=$(CLOCK_TRIAL) run RUN_SCRIPT=$(FLOW_SRC)/flow/eco_clock_routes.tcl \

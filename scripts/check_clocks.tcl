@@ -1,6 +1,7 @@
 # Clock arrival, skew and slew at every sink of a built tree, for one corner and one mode.
 # openroad -exit scripts/check_clocks.tcl, with CHECK_ODB, CHECK_CORNER (slow, fast or typical) and CHECK_SDC set;
-# the last line is CLOCKS PASS only when every limit is met or its key (clock_NAME) stands in signoff/pending.
+# the last line is CLOCKS PASS when every limit is met, CLOCKS OPEN with the keys of the misses when each of them
+# stands in signoff/pending, and CLOCKS FAIL otherwise.
 
 set corner $::env(CHECK_CORNER)
 set sdc $::env(CHECK_SDC)
@@ -9,7 +10,7 @@ set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set gap_limit [expr {[info exists ::env(CLOCK_GAP_LIMIT)] ? $::env(CLOCK_GAP_LIMIT) : 0.6}]
 set misses 0
-set open 0
+set open_keys {}
 
 # Open items, by the project's own keys
 set pending {}
@@ -25,12 +26,12 @@ if {[file exists $pending_file]} {
 }
 
 proc verdict {key passed text} {
-  global misses open pending
+  global misses open_keys pending
   if {$passed} {
     puts "pass  $text"
   } elseif {$key in $pending} {
     puts "OPEN  $text ($key is pending)"
-    incr open
+    lappend open_keys $key
   } else {
     puts "MISS  $text"
     incr misses
@@ -352,8 +353,13 @@ if {[info exists ::env(CLOCK_TAP_REPORT)]} {
   source [file join [file dirname [info script]] clock_taps.tcl]
 }
 
+set open_keys [lsort -unique $open_keys]
 if {$misses} {
-  puts "CLOCKS FAIL: $misses misses, $open open at the $corner corner in the $mode mode"
+  puts "CLOCKS FAIL at the $corner corner in the $mode mode: $misses misses"
   exit 1
 }
-puts "CLOCKS PASS at the $corner corner in the $mode mode, $open open"
+if {[llength $open_keys]} {
+  puts "CLOCKS OPEN at the $corner corner in the $mode mode: $open_keys"
+} else {
+  puts "CLOCKS PASS at the $corner corner in the $mode mode"
+}

@@ -1,7 +1,17 @@
 # Holds a placed or routed rasterizer and the flow's settings to the floorplan, size and scan targets.
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_ODB and CHECK_CONFIG set; exits non-zero on a miss.
 # A miss whose key (floorplan_NAME, placed_cells or scan_chains) stands in signoff/pending is printed as open and
-# does not fail.
+# does not fail. The last line is FLOORPLAN CHECK PASS, OPEN with the keys of the open misses, or FAIL.
+
+# The check runs inside a catch, so that a Tcl error also ends in a verdict line
+if {![info exists floorplan_check_running]} {
+    set floorplan_check_running 1
+    if {[catch {source [info script]} message]} {
+        puts "FLOORPLAN CHECK FAIL: the check stopped ($message)"
+        exit 1
+    }
+    exit 0
+}
 
 # Open items, by the project's own keys
 set pending {}
@@ -15,19 +25,19 @@ if {[file exists $pending_file]} {
     }
     close $file
 }
-set misses 0
-set open 0
+set misses {}
+set open_keys {}
 
 proc check {key passed figure} {
-    global misses open pending
+    global misses open_keys pending
     if {$passed} {
         puts "pass  $figure"
     } elseif {$key in $pending} {
         puts "OPEN  $figure ($key is pending)"
-        incr open
+        lappend open_keys $key
     } else {
         puts "MISS  $figure"
-        incr misses
+        lappend misses $key
     }
 }
 
@@ -106,10 +116,15 @@ puts [format "      die %.2f x %.2f um, core %.0f um2, %d cells of %.0f um2, %d 
 puts [format "      %s, %d fill and decap cells of %.0f um2 left out" [expr {$routed ? "routed" : "not routed"}] \
     [dict get $counts filler] [dict get $areas filler]]
 
-set planned_cells 37000
+# The plan is the placed design (the specification, section Sizes). The band runs from 5% under it, which the
+# design at global placement clears, to 18% over it, which holds the tree, repair, diodes and the next release's
+# SRAM input buffers.
+set planned_cells 98400
+set fewest [expr {round(0.95 * $planned_cells)}]
+set most [expr {round(1.18 * $planned_cells)}]
 set cells [dict get $counts cell]
-check placed_cells [expr {$cells <= 1.1 * $planned_cells}] \
-    [format "%d standard cells as placed (about %d, at most %d)" $cells $planned_cells [expr {round(1.1 * $planned_cells)}]]
+check placed_cells [expr {$cells >= $fewest && $cells <= $most}] \
+    [format "%d standard cells (plan %d as placed, %d to %d)" $cells $planned_cells $fewest $most]
 set utilization [expr {100.0 * ([dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]) / $core_area}]
 if {$routed} {
     check floorplan_utilization [expr {$utilization >= 44.0 && $utilization <= 46.0}] \
@@ -140,6 +155,7 @@ dict for {bank pair} $sram_at {
 check floorplan_macros [expr {[dict size $sram_at] == 4 && $srams == 8}] "$srams of 8 SRAMs found by bank and buffer"
 set row_y {}
 set previous_x 0
+set row_top_y [[[dict get $sram_at 0 0] getBBox] yMin]
 dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
     foreach buffer {0 1} {
         set inst [dict get $pair $buffer]
@@ -160,7 +176,17 @@ dict for {bank pair} [lsort -stride 2 -integer $sram_at] {
     check floorplan_macros [expr {abs($channel - 220.0) <= 1.0}] [format "bank %d channel %.2f um (220)" $bank $channel]
     if {$bank > 0} {
         set gap [expr {([[[dict get $pair 0] getBBox] xMin] - $last_x) / double($dbu)}]
-        check floorplan_macros [expr {abs($gap - 80.0) <= 1.0}] [format "gap before bank %d %.2f um (80)" $bank $gap]
+        check floorplan_macros [expr {abs($gap - 100.0) <= 1.0}] [format "gap before bank %d %.2f um (100)" $bank $gap]
+        # Rows in the columns beside both macros' write pins
+        set gap_rows 0
+        foreach row [$block getRows] {
+            set r [$row getBBox]
+            if {[$r xMin] >= $last_x && [$r xMax] <= [[[dict get $pair 0] getBBox] xMin] && [$r yMax] > $row_top_y} {
+                incr gap_rows
+            }
+        }
+        check floorplan_keepouts [expr {$gap_rows >= 200}] \
+            [format "%d row segments in the gap before bank %d beside the SRAMs (at least 200)" $gap_rows $bank]
     }
     set last_x [[[dict get $pair 1] getBBox] xMax]
 }
@@ -193,6 +219,35 @@ dict for {bank pair} $sram_at {
     }
 }
 check floorplan_keepouts [expr {$row_clashes == 0}] "$row_clashes rows under the SRAMs"
+
+# Every SRAM input but the clocks driven from a cell within 50 um of its pin
+set inputs 0
+set far {}
+dict for {bank pair} $sram_at {
+    foreach inst [dict values $pair] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {clk0 clk1}} {
+                continue
+            }
+            incr inputs
+            set net [$iterm getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL"} {
+                lappend far "[[$iterm getMTerm] getName] undriven"
+                continue
+            }
+            set pin [$iterm getBBox]
+            set cell [[$driver getInst] getBBox]
+            set dx [expr {max(0, max([$cell xMin] - [$pin xMax], [$pin xMin] - [$cell xMax]))}]
+            set dy [expr {max(0, max([$cell yMin] - [$pin yMax], [$pin yMin] - [$cell yMax]))}]
+            if {($dx + $dy) / double($dbu) > 50.0} {
+                lappend far [format "%s %.0f um" [[$iterm getMTerm] getName] [expr {($dx + $dy) / double($dbu)}]]
+            }
+        }
+    }
+}
+check floorplan_sram_inputs [expr {$inputs == 456 && [llength $far] == 0}] \
+    "[expr {$inputs - [llength $far]}] of $inputs SRAM inputs driven from a cell within 50 um (456 in all)[expr {[llength $far] ? ": [lrange $far 0 4]" : ""}]"
 
 # The coverage output slice in the south-east corner
 set sum_x 0.0
@@ -398,8 +453,13 @@ dict for {clock chains} $chain_clocks {
 check scan_chains [expr {$longest > 0 && $longest <= 1600}] "longest chain $longest flops (at most 1600, 64 us at 25 MHz)"
 check scan_chains [expr {$chained == $flops}] "$chained flops on the chains, $flops in the design"
 
-if {$misses} {
-    puts "FLOORPLAN CHECK: $misses misses, $open open"
+set open_keys [lsort -unique $open_keys]
+if {[llength $misses]} {
+    puts "FLOORPLAN CHECK FAIL: [llength $misses] misses ([lsort -unique $misses])"
     exit 1
 }
-puts "FLOORPLAN CHECK: all targets met, $open open"
+if {[llength $open_keys]} {
+    puts "FLOORPLAN CHECK OPEN: $open_keys"
+} else {
+    puts "FLOORPLAN CHECK PASS: every target met"
+}

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Reset-domain check of a rasterizer netlist in OpenROAD \
-exec env PDK_ROOT="${PDK_ROOT:-/opt/pdk}" CHECK_NETLIST="${1:-build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v}" openroad -no_init -no_splash -threads 2 -exit "$0"
+PDK_ROOT="${PDK_ROOT:-/opt/pdk}" CHECK_NETLIST="${1:-build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v}" openroad -no_init -no_splash -threads 2 -exit "$0" || { status=$?; echo "RESET DOMAINS FAIL: openroad ended with status $status"; exit $status; }; exit 0
 
 set resets {rst_n clk aresetn aclk}
 set clock_of_reset [dict create {*}$resets]

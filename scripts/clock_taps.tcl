@@ -1,10 +1,10 @@
-# Diagnostic, not a check: register clock arrival by tap, and the trunk from the clk port to each tap with the
-# arrival and slew at every trunk buffer and the routed length of each trunk and tap net by layer.
+# Diagnostic, not a check: register clock arrival by branch, and the trunk from the clk port to each branch with
+# the arrival and slew at every trunk cell and the routed length of each trunk and branch net by layer.
 # Sourced by scripts/check_clocks.tcl when CLOCK_TAP_REPORT is set, after the arrivals (make clock-taps).
 
 set block [ord::get_db_block]
 
-# The tap buffer above a register: the first clock_tap_*_buffer up the tree (or a copy of one, clock_tap_*_buffer_copy)
+# The branch above a register: the first clock_branch_* buffer up the tree
 proc tap_above {inst} {
   while {1} {
     set input ""
@@ -27,15 +27,15 @@ proc tap_above {inst} {
     if {$driver eq ""} {
       return "port"
     }
-    if {[string match clock_tap_*_buffer* [$driver getName]]} {
-      return [regsub {_buffer} [$driver getName] ""]
+    if {[string match clock_branch_* [$driver getName]]} {
+      return [$driver getName]
     }
     set inst $driver
   }
 }
 
-puts "Register clock arrival by tap, $corner corner, $mode mode (ns)"
-puts [format "%-20s %6s %8s %8s %8s" tap count min mean max]
+puts "Register clock arrival by branch, $corner corner, $mode mode (ns)"
+puts [format "%-20s %6s %8s %8s %8s" branch count min mean max]
 set by_tap {}
 dict for {kind pins} $sinks(clk) {
   if {$kind eq "gate"} {
@@ -77,7 +77,7 @@ proc layer_lengths {net} {
   return [join [lmap {layer length} [lsort -stride 2 -index 0 $lengths] {format "%s %.0f" $layer $length}] ", "]
 }
 
-# The trunk, from the port down to the taps
+# The trunk, from the port down to the branches
 proc trunk_walk {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -85,19 +85,23 @@ proc trunk_walk {net depth} {
     }
     set inst [$iterm getInst]
     set name [$inst getName]
-    if {![string match clock_trunk_* $name] && ![string match clock_tap_* $name]} {
+    if {![regexp {^clock_(root|spine_|middle_|branch_|pad_buffer)} $name]} {
       continue
     }
     set pin [get_pins $name/[[$iterm getMTerm] getName]]
-    set output [[$inst findITerm X] getNet]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set output [$output getNet]
     lassign [$inst getLocation] x y
     puts [format "%s%-30s at (%5.0f, %5.0f) input arrival %.3f slew %.3f; output net %s: %s" [string repeat "  " $depth] $name \
       [expr {$x / 1000.0}] [expr {$y / 1000.0}] [get_property $pin arrival_max_rise] [get_property $pin slew_max] \
       [$output getName] [layer_lengths $output]]
-    if {![string match clock_tap_* $name]} {
+    if {![string match clock_branch_* $name]} {
       trunk_walk $output [expr {$depth + 1}]
     }
   }
 }
-puts "Trunk of clk: input arrival and slew (ns) at each trunk and tap buffer, and the routed length of its output net by layer (um)"
+puts "Trunk of clk: input arrival and slew (ns) at each trunk cell and branch, and the routed length of its output net by layer (um)"
 trunk_walk [[$block findBTerm clk] getNet] 0

@@ -2,6 +2,12 @@
 # Scan shift simulation of a stitched rasterizer netlist through every chain, in Icarus Verilog
 set -euo pipefail
 
+fail() {
+  echo "SCAN FAIL: $*"
+  exit 1
+}
+trap 'fail "command at line $LINENO of scan_shift_sim.sh stopped"' ERR
+
 design=${1:-build/flow/results/sky130hd/rasterizer/base/3_place.odb}
 chains=${2:-$(dirname "$design")/scan_chains.txt}
 work=${SCAN_WORK:-build/scan/sim}
@@ -9,8 +15,7 @@ kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 for file in "$design" "$chains"; do
   if [[ ! -f $file ]]; then
-    echo "SCAN FAIL: no file at $file"
-    exit 1
+    fail "no file at $file"
   fi
 done
 mkdir -p "$work"
@@ -18,13 +23,14 @@ mkdir -p "$work"
 # Longest chain against the specification's 1,600 flops, open while its key stands in the pending list
 limit=${SCAN_CHAIN_LIMIT:-1600}
 pending=${SCAN_PENDING:-signoff/pending}
+open=
 longest=$(awk '!/^#/ && NF >= 3 && $3 > max {max = $3} END {print max + 0}' "$chains")
 if (( longest > limit )); then
   if grep -q '^scan_chain_length[[:space:]]' "$pending" 2>/dev/null; then
     echo "OPEN  longest chain $longest flops against $limit (scan_chain_length is pending)"
+    open=scan_chain_length
   else
-    echo "SCAN FAIL: longest chain $longest flops against $limit"
-    exit 1
+    fail "longest chain $longest flops against $limit"
   fi
 fi
 
@@ -33,10 +39,8 @@ netlist=$design
 if [[ $design == *.odb ]]; then
   netlist=$work/$(basename "$design" .odb).v
   echo "read_db $design
-write_verilog $netlist" | openroad -no_init -no_splash -threads 2 -exit >"$work/write_verilog.log" 2>&1 || {
-    echo "SCAN FAIL: cannot write a netlist from $design"
-    exit 1
-  }
+write_verilog $netlist" | openroad -no_init -no_splash -threads 2 -exit >"$work/write_verilog.log" 2>&1 ||
+    fail "cannot write a netlist from $design"
 fi
 
 # Functional cell models, with gates at no delay and flops and latches at 1 ns, so that every flop samples before
@@ -50,6 +54,12 @@ echo "netlist: $netlist"
 echo "chains: $chains"
 status=0
 vvp -n "$work/scan_shift.vvp" "+chains=$chains" | tee "$work/scan_shift.log" || status=$?
-if [[ $status -ne 0 ]] || ! grep -q '^SCAN PASS' "$work/scan_shift.log"; then
-  exit 1
+verdict=$(grep '^SCAN PASS' "$work/scan_shift.log" | tail -1 || true)
+if [[ $status -ne 0 || -z $verdict ]]; then
+  fail "the bench ended with status $status and no pass ($work/scan_shift.log)"
+fi
+if [[ -n $open ]]; then
+  echo "SCAN OPEN: $open"
+else
+  echo "$verdict"
 fi

@@ -2,13 +2,18 @@
 # Four-state simulation of a rasterizer netlist after reset, in Icarus Verilog
 set -euo pipefail
 
+fail() {
+  echo "XCHECK FAIL: $*"
+  exit 1
+}
+trap 'fail "command at line $LINENO of xcheck_sim.sh stopped"' ERR
+
 netlist=${1:-build/flow/results/sky130hd/rasterizer/base/1_2_yosys.v}
 work=${XCHECK_WORK:-build/xcheck}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 if [[ ! -f $netlist ]]; then
-  echo "XCHECK FAIL: no netlist at $netlist"
-  exit 1
+  fail "no netlist at $netlist"
 fi
 mkdir -p "$work"
 
@@ -22,6 +27,8 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s xcheck_tb -o "$work/xcheck.vvp" 
 echo "netlist: $netlist"
 status=0
 vvp -n "$work/xcheck.vvp" | tee "$work/xcheck.log" || status=$?
-if [[ $status -ne 0 ]] || ! grep -q '^XCHECK PASS' "$work/xcheck.log"; then
-  exit 1
+verdict=$(grep '^XCHECK PASS' "$work/xcheck.log" | tail -1 || true)
+if [[ $status -ne 0 || -z $verdict ]]; then
+  fail "the bench ended with status $status and no pass ($work/xcheck.log)"
 fi
+echo "$verdict"

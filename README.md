@@ -58,7 +58,7 @@ Figures name the run that made them. Runs are recorded in `runs/`, and
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells | about 37,000 | 98,254 placed, 111,910 on the final layout (open) | route-10, 4bb40c3; eco-27 |
+| standard cells | about 37,000 | 98,254 placed, 111,910 on the final layout (not met, about 2.7 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss); the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | route-10, 4bb40c3; eco-27, `make floorplan-check` |
 | utilization | 45% on the final layout | 45.8% | eco-27, `make floorplan-check` |
 | aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
 | die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
@@ -66,7 +66,7 @@ Figures name the run that made them. Runs are recorded in `runs/`, and
 | clock skew over register clock pins | at most 0.6 ns | 0.749 ns at ss (open), 0.407 ns at typical, 0.268 ns at ff, extracted; eastern taps 0.15 to 0.45 ns late, their feeds partly on met1 and met2 (`runs/eco_clock_routes.rst`) | eco-27, `make clock-check`, `make clock-taps` |
 | clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 600 ps (open); splitting the two 16-load taps gave 29 but skew 0.984 ns and setup and hold misses (eco-33, not adopted) | signoff-7; `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
-| rtl comparison | every register proved | passes | signoff-7 |
+| rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference | signoff-7, and again release-1 |
 | routing | no overflow, no violation | no overflow; zero violations | route-10, eco-27, signoff-7 |
 | DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-7 |
 | antennas | no violation | 68 nets, 57 of them SRAM inputs (open) | signoff-7 |
@@ -171,6 +171,16 @@ compares the result with the base's routed database.
 `signoff run signoff/rasterizer.toml`, then each of the own checks on the
 final design,
 then the Revision B ECO, its sign-off and its own checks. Every step runs
-even where an earlier one failed, a line for each step ends the output, and
-the target fails if any step failed. It took 4 h 37 min from a clean
-checkout (run release-1), so it runs outside CI.
+even where an earlier one failed, and a line for each step ends the output.
+The two sign-off runs show the command's own verdict word (PASS, OPEN,
+PARTIAL, FAIL or ERROR). An own check shows `pass` only where every target
+is met, `open` with the pending keys where only pending misses stand (for
+example `open  pending clock_insertion_delay clock_skew clock_slew`), and
+`FAIL` where it failed or printed no verdict. The ECO's line gives the cells
+that it added and moved. Each own check ends with a line of the same kind
+(`CLOCK CHECK OPEN: clock_insertion_delay clock_skew clock_slew`), and
+`revb-checks` ends with one line for all four of its checks. The target
+fails if any step failed, and an open item does not fail it. `make
+signoff-summary SIGNOFF_LOGS=folder` prints the lines again from a folder of
+step logs. It took 4 h 37 min from a clean checkout (run release-1), so it
+runs outside CI.
