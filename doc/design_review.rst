@@ -6,7 +6,10 @@ worked concrete cases through it. A second set of cases (S1 to S4) came from a
 later reading of the plan, and a third (F1 to F9) from a review of the
 floorplan derived for 45% utilization. Each finding below held for the plan, and the plan
 and the specification were fixed as shown. The last column names the test or
-run that covers it.
+run that covers it. A fourth set (G1 to G9), in the section after the table,
+came from a review of the 100 um gaps with rows, the cells beside the SRAM
+inputs and the rebuilt ``clk`` tree. Its fix column gives the fix taken, and
+its last column the run that covers it, where one has been made.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +235,145 @@ run that covers it.
      - minor
      - Dropped from the count.
      - none
+
+Gaps with rows and the rebuilt clock tree
+-----------------------------------------
+
+These cases were worked on the trial placement of the floorplan with 100 um
+gaps. The clock figures come from the clock scripts applied to that placement,
+with placement parasitics and before timing repair, and the stage delays from
+the sky130hd Liberty data at ss, tt and ff. Polarity, skew and hold held up.
+Every register and SRAM clock pin sees the rising edge of ``clk`` at the three
+corners, and the skew after padding is 0.29 ns at ss, 0.22 ns at tt and 0.21 ns
+at ff. The cells beside the SRAM inputs legalize within 5.7 um of the script's
+positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The budget has no stage for the SRAM clock. An SRAM gate hangs on a
+       cluster like a gate copy and then drives a ``clkbuf_16`` leaf with up
+       to 670 um of wire, so before padding the latest pin is ``clk1`` of
+       bank 3's first SRAM at 3.497 ns at ss (cluster 2.644 ns, gate
+       3.085 ns, leaf 3.456 ns), and the latest register is at 3.205 ns. The
+       branch pass raises the latest unit from 3.462 to 3.536 ns, the unit
+       pass pads every unit up to it, and a ``clkbuf_4`` step of 0.26 to
+       0.34 ns overshoots by up to 0.12 ns. The tree ends at 3.654 ns at the
+       latest pin and 3.509 ns on average, against 3.3 ns at placement
+       parasitics and the specification's 3.5 ns.
+     - serious
+     - Taken: the SRAM gates of each channel hang on a branch of their own,
+       which drives only their wires down to the macros' corners, and the
+       gates' padding target is the arrival that 95% of the units reach,
+       with units within 0.2 ns of it left alone, so the latest units set the
+       insertion delay and the padding adds none. Not taken: a smaller last
+       step.
+     - run cts-18 (register and SRAM clock pins 2.62 to 3.14 ns at ss,
+       placement parasitics); route-11 and its sign-off for the extracted
+       figures
+   * - G2
+     - ``clk1`` lies 29 um above the macro's bottom on its channel side, and
+       its leaf stands beside the SRAM gate at the top corner, so the leaf
+       drives about 660 um down to the pin. With clock nets held to met3 and
+       met4 that vertical run is met4, where the checker credits an SRAM
+       input no diffusion (required ratio 400 on release 1.0). 660 um of met4
+       on 0.06 um2 of gate is a side-area ratio of about 17,600, and release
+       1.0 showed 17,183 to 17,461 on three macros. ``flow/sram_input_buffers.tcl``
+       leaves the clock pins out.
+     - serious
+     - Taken: a ``clkbuf_8`` beside every SRAM clock pin on a side edge
+       (``clk1``), fed from the leaf beside the gate. ``clk0``, on the top
+       edge, is reached along the top.
+     - the antenna check of sign-off on route-11
+   * - G3
+     - The same leaf drives 0.122 pF over 672 um, which gives all eight
+       ``clk1`` pins 0.198 to 0.202 ns of slew at tt, against the 150 ps that
+       the leaves must keep at the SRAM clock pins at typical. The ``clk0``
+       pins, about 375 um from their leaf, get 0.125 to 0.128 ns.
+     - moderate
+     - Taken with G2.
+     - ``make clock-check`` at typical on route-11
+   * - G4
+     - The budget's loads for the root and the end nodes are below the
+       trial's. The root drives two spine heads and two middle heads over
+       803 um, 0.285 pF against the budget's 0.19 pF, at 0.440 ns of slew at
+       ss. The end regions reach 1,700 to 2,911 um from the middle, so the
+       west end node, 1,266 um out, drives 1,615 um and seven branches,
+       0.375 pF against 0.31 pF, and its far loads see 0.437 ns before padding
+       and 0.421 ns after. That leaves 10 to 30 ps to the 0.45 ns limit. On
+       release 1.0, extraction put two ``clkbuf_16`` taps of 0.24 and 0.27 pF
+       at 0.55 and 0.60 ns, where Liberty gives about 0.38 and 0.42 ns.
+     - moderate
+     - Taken in part: the middle region's first inverters, small ones, stand
+       at the middle of the strip beside the spine heads, which takes the
+       root's wire from 803 um to about 300 um. The end nodes stay, since a
+       repeater pair on the run adds about 0.45 ns to the latest path; their
+       slew is left to the extracted check. The budget table uses the new
+       loads.
+     - ``make clock-check`` with extracted parasitics, and the slew check of
+       sign-off, on route-11
+   * - G5
+     - The wire row of the budget takes every spine run as met3, about
+       190 ohm. Only ``set_routing_layers -clock met3-met4`` holds the tree
+       there in the base flow, and on release 1.0 it still left 500 to 600 um
+       of the eastern feeds on met1. 500 um of met1 in place of met3 adds
+       about 370 ohm at the platform's figures, or 0.07 to 0.13 ns on a
+       0.35 pF run, with more slew than G4 leaves room for.
+     - moderate
+     - Not taken. Global routing of the tree of run cts-16 put every trunk,
+       branch and cluster net on met3 and met4 with the flow's own setting;
+       release 1.0's feeds lay side by side in one band, where met3 and met4
+       ran out.
+     - run cts-16's global routing (``runs/flow_release11.rst``); ``make
+       clock-taps`` on route-11
+   * - G6
+     - The long write runs now end on a ``buf_4`` input with 0.2475 um2 of
+       gate. On release 1.0 the longest runs down a gap carried about 590 um
+       of met4 (a ratio of 15,681 at a 0.06 um2 SRAM pin), which is about
+       3,800 at a ``buf_4`` input. With a ``buf_4`` driver's 0.891 um2 of
+       diffusion the rule allows about 2,956, and each ``diode_2`` adds about
+       174, so such a net needs five diodes where the column has room for
+       one. Up to about 450 um of met4 passes with none.
+     - risk
+     - Not taken: the flow's antenna repair puts diodes on those nets, and
+       with rows in the gaps it can place them.
+     - the antenna check of sign-off on route-11
+   * - G7
+     - The padding adds 6,884 ``clkbuf_4``, so the tree adds about 10,070
+       cells with its 3,180 copies, leaves, clusters, branches and trunk
+       cells, against 5,524 on release 1.0. With release 1.0's later repair
+       (1,231) and diodes (6,901) the routed layout would have about 113,400
+       cells, about 2,700 under the floorplan check's bound of 116,112.
+     - risk
+     - Taken with G1: 493 padding buffers in run cts-18.
+     - ``make floorplan-check`` on route-11
+   * - G8
+     - The trial's detailed placement stopped at DPL-0033 after the placement
+       improver moved 5,260 cells into the row at y = 459.68 um. On the
+       trial's resized placement its segment assignment moves cells by 443
+       to 445 million DBU in y with the soft keep-outs removed, with
+       dont-touch cleared and with the gap rows removed, and by none once the
+       row pieces under the macros below y = 35 um are removed. Release 1.0's
+       placement gives no movement with the same tool. ``flow/place.mk`` now
+       turns the improver off and names the gap rows as the cause.
+     - minor
+     - Taken: ``flow/place.mk`` names the rows under the macros and keeps
+       the improver off, since those rows hold the bottom pins' buffers.
+     - run place-18
+   * - G9
+     - The Clocking section describes runs of 1,150 um, clusters within
+       150 um, branches of up to five clusters, one middle pair and up to
+       three branches on an end node. ``flow/clock_trunk.tcl`` builds runs of
+       1,250 um, clusters within 250 um, branches of up to six, middle pairs
+       behind ``clkinv_4`` heads and nodes of up to twelve branches, so the
+       budget cannot be checked against the tree.
+     - minor
+     - Taken: the Clocking section and its budget follow the script.
+     - the Clocking section read against ``flow/clock_trunk.tcl``

@@ -626,26 +626,36 @@ slew at typical without a leaf buffer. The flops on ``clk`` without a gate
 get a ``clkbuf_16`` leaf for each such group instead. The SRAM clock pins stay
 behind the RTL's own gates, which stand above each macro's top corner on its
 channel side, and each of the two pins, at opposite corners of the macro, gets
-a ``clkbuf_16`` beside the gate that drives its own wire to the pin.
+a ``clkbuf_16`` beside the gate that drives its own wire to the pin. ``clk1``,
+29 um above the macro's bottom on the channel side, is driven by a
+``clkbuf_8`` of its own beside the pin, so that the 650 um run down the side
+ends on a cell and not on the pin (on release 1.0 that run broke the antenna
+ratio and gave the pin 0.2 ns of slew at typical).
 
-Second, the gate copies, leaves and SRAM gates are gathered into clusters of
-up to 16 within 150 um, each driven by a ``clkbuf_16`` at its centre. Third,
-the clusters are gathered by region into branches of up to five within
-500 um, each a ``clkbuf_16`` on the spine above its clusters. The regions are
-the middle of the strip (within 600 um of the ``clk`` pin), an inner region on
-each side (600 to 1,700 um) and the two ends.
+Second, the gate copies and leaves are gathered into clusters of up to 16
+within 250 um, each driven by a ``clkbuf_16`` at its centre. Third, the
+clusters are gathered by region into branches of up to six within 500 um,
+each a ``clkbuf_16`` on the spine above its clusters. The regions are the
+middle of the strip (within 600 um of the ``clk`` pin), an inner region on
+each side (600 to 1,700 um) and the two ends. The SRAMs' gates reach their
+pins through one or two buffers of their own, so the two gates of each
+channel get a branch of their own instead of a cluster, which drives only
+their wires from the spine down to the macros' corners.
 
 Fourth, the trunk. The port drives the root, a ``clkbuf_16`` beside the pin,
-with no port buffer in front. The root drives three pairs of ``clkinv_16`` at
-the middle of the strip, at the spine's height (the median height of the
-clusters above the macro row). The middle pair drives the middle region's
-branches. Each spine head drives one met3 run of 1,150 um to a second pair:
-one inverter for the inner region's branches around it, and one for a second
-run to the end region's branches. An inverter takes a longer run than a
-``clkbuf_16`` within the slew limit and passes it faster (0.41 against
-0.66 ns at 0.33 pF), and two inverters on every path keep the branches in
-phase with the root. Each half has one spine, so no two trunk runs share a
-band.
+with no port buffer in front. The root drives, at the middle of the strip on
+the spine's height (the median height of the clusters above the macro row),
+a spine head for each half and a small inverter for each group of up to
+twelve branches of the middle region. Each spine head, a ``clkinv_16``,
+drives one met3 run of 1,250 um to the second inverters of its half, one
+``clkinv_16`` for each group of up to twelve branches of the inner or the
+end region. Each middle group's second inverter stands beside the middle of
+its branches. An inverter takes a longer run than a ``clkbuf_16`` within the
+slew limit and passes it faster (0.41 against 0.66 ns at 0.33 pF), and two
+inverters on every path keep the branches in phase with the root. Each half
+has one spine, so no two trunk runs share a band. The flow's step that clones
+every clock inverter beside its loads is skipped, since it took the spine's
+inverters apart (run cts-15).
 
 Release 1.0 used a port buffer and a root in the middle of the strip driving
 twelve feeds side by side in one band, each with up to three repeaters at
@@ -671,24 +681,25 @@ the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
      - 0.15
    * - root
      - ``clkbuf_16``
-     - three inverter pairs' first inputs and 300 um down to the spine, 0.19 pF
+     - two spine heads, two small inverters and 300 um down to the spine,
+       0.19 pF
      - 0.52
    * - spine head
      - ``clkinv_16``
-     - 1,150 um of met3 and two inverters, 0.33 pF
-     - 0.42
+     - 1,250 um of met3 and two inverters, 0.35 pF
+     - 0.43
    * - end node
      - ``clkinv_16``
-     - 1,350 um of met3 and up to three branches, 0.31 pF
-     - 0.40
+     - 1,250 um of met3 and up to twelve branches, 0.36 pF
+     - 0.44
    * - branch
      - ``clkbuf_16``
-     - up to five clusters and 900 um, 0.23 pF
-     - 0.56
+     - up to six clusters and 900 um, 0.24 pF
+     - 0.57
    * - cluster
      - ``clkbuf_16``
-     - up to 16 gate copies and 400 um, 0.15 pF
-     - 0.47
+     - up to 16 gate copies and 500 um, 0.17 pF
+     - 0.49
    * - gate copy
      - ``sdlclkp_4``
      - up to ten flops and 120 um, 0.04 pF
@@ -700,15 +711,20 @@ the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
    * - total
      -
      -
-     - 3.12
+     - 3.20
 
-The middle region's path is 0.3 ns shorter, since its first inverter drives
-only the second, and the inner regions' paths equal the ends' within the run
-between their nodes. Every branch is then padded with clock buffers up to the
-latest branch's mean arrival, then every gate copy and leaf of both clocks,
-and ``aclk`` is padded to the same target. The budget leaves 0.18 ns to the
-specification's 3.3 ns at placement parasitics, and 0.2 ns more for
-extraction.
+The middle region's path is about 0.6 ns shorter, since its branches hang one
+run nearer the root, and the inner regions' paths equal the ends' within the
+wire between their branches. Every branch is then padded with clock buffers
+to within 0.05 ns of the latest branch's mean arrival. Then every gate copy
+and leaf of both clocks whose mean lies more than 0.2 ns under the arrival
+that 95% of them reach is padded to 0.1 ns under it, which brings ``aclk`` to
+the same target. The latest units are left, so the padding adds nothing to
+the insertion delay. The budget leaves 0.1 ns to 3.3 ns at placement
+parasitics, and 0.3 ns more to the specification's 3.5 ns for extraction.
+With the tree of run cts-18 the register and SRAM clock pins arrive at 2.62
+to 3.14 ns at ss with placement parasitics (0.52 ns of skew), behind 493
+padding buffers.
 
 The spines and branches are routed on met3 and met4. On release 1.0 the flow's
 ``set_routing_layers -clock met3-met4`` did not hold: global routing counted

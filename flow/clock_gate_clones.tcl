@@ -50,6 +50,10 @@ proc macro_corner {iterm} {
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set pin_reach [expr {round(50.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
+source $::env(RASTERIZER_ROOT)/flow/macro_pin_location.tcl
 set gates [lmap inst [$block getInsts] {if {[$inst findITerm GCLK] eq "NULL"} continue; set inst}]
 set clones 0
 foreach gate $gates {
@@ -103,6 +107,23 @@ foreach gate $gates {
       [$leaf findITerm A] connect $net
       [$leaf findITerm X] connect $leaf_net
       set net $leaf_net
+
+      # A pin down the macro's side gets a buffer of its own beside it, so that the long wire ends on a cell.
+      # Driven from the corner, clk1 took 650 um of met4 down the channel side, broke the antenna ratio and had
+      # 0.2 ns of slew at typical (release 1.0). The top edge's clk0 is reached along the top on met3.
+      set pin [lindex $group 0]
+      lassign [lrange [$pin getAvgXY] 1 2] pin_x pin_y
+      if {[macro_pin_side $pin] in {west east} && abs($pin_x - $x) + abs($pin_y - $y) > $pin_reach} {
+        lassign [beside_macro_pin $pin $pin_master] px py
+        set pin_buffer [odb::dbInst_create $block $pin_master "[$gate getName]_pin$index"]
+        $pin_buffer setLocation $px $py
+        $pin_buffer setPlacementStatus PLACED
+        set pin_net [odb::dbNet_create $block "[$gated getName]_pin$index"]
+        $pin_net setSigType CLOCK
+        [$pin_buffer findITerm A] connect $net
+        [$pin_buffer findITerm X] connect $pin_net
+        set net $pin_net
+      }
     }
     foreach sink $group {
       $sink disconnect

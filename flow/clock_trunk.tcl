@@ -67,23 +67,30 @@ set sinks [lmap iterm [$clk_net getITerms] {if {![$iterm isInputSignal]} continu
 set flops [lmap sink $sinks {if {[[$sink getInst] findITerm GCLK] ne "NULL"} continue; set sink}]
 set gated [lmap sink $sinks {if {[[$sink getInst] findITerm GCLK] eq "NULL"} continue; set sink}]
 
-# The SRAMs' gates reach their pins through a buffer of their own, a stage more than the flops, so they hang on
-# the nearest branch instead of a cluster (run cts-16: the SRAM clock pins were latest, 0.17 ns after any flop).
-proc drives_sram {gate} {
-  foreach iterm [[[[$gate getInst] findITerm GCLK] getNet] getITerms] {
+# The SRAMs' gates reach their pins through a buffer of their own, and a second one beside clk1, two stages more
+# than the flops, so they get branches of their own instead of clusters (run cts-16: behind clusters the SRAM clock
+# pins were latest, 0.17 ns after any flop).
+proc drives_sram {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
     set output [[$iterm getInst] findITerm X]
-    if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-      foreach load [[$output getNet] getITerms] {
-        if {[[[$load getInst] getMaster] isBlock]} {
-          return 1
-        }
-      }
+    if {$depth < 2 && $output ne "NULL" && [$output getNet] ne "NULL" && [drives_sram [$output getNet] [expr {$depth + 1}]]} {
+      return 1
     }
   }
   return 0
 }
-set sram_gates [lmap sink $gated {if {![drives_sram $sink]} continue; set sink}]
-set gated [lmap sink $gated {if {[drives_sram $sink]} continue; set sink}]
+proc gate_net {sink} {
+  return [[[$sink getInst] findITerm GCLK] getNet]
+}
+set region_clusters_sram {}
+set sram_gates [lmap sink $gated {if {![drives_sram [gate_net $sink]]} continue; set sink}]
+set gated [lmap sink $gated {if {[drives_sram [gate_net $sink]]} continue; set sink}]
 set index 0
 foreach group [clock_groups $flops 16 [expr {round(80.0 * $dbu)}]] {
   lassign [centre_of $group] x y
@@ -132,6 +139,12 @@ foreach cluster $clusters {
   }
 }
 
+# The SRAM gates of each bank, two by two, on a branch of their own, which drives only their short wires from the
+# spine down to the macros' top corners
+foreach group [expr {[llength $sram_gates] ? [clock_groups $sram_gates 2 [expr {round(300.0 * $dbu)}]] : {}}] {
+  lappend region_clusters_sram $group
+}
+
 # Branches of up to six clusters within 500 um, each on its spine above its clusters
 set region_branches {}
 set branches 0
@@ -142,23 +155,13 @@ dict for {region members} $region_clusters {
     incr branches
   }
 }
-
-# SRAM gates on the nearest branch
-set all_branches [concat {*}[dict values $region_branches]]
-foreach gate $sram_gates {
-  lassign [lrange [$gate getAvgXY] 1 2] x y
-  set nearest ""
-  foreach branch $all_branches {
-    lassign [lrange [$branch getAvgXY] 1 2] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $branch
-      set best $distance
-    }
-  }
-  set net [[[$nearest getInst] findITerm X] getNet]
-  $gate disconnect
-  $gate connect $net
+foreach group $region_clusters_sram {
+  set x [lindex [centre_of $group] 0]
+  set offset [expr {$x - $middle}]
+  set half [expr {$offset < 0 ? "west" : "east"}]
+  set region [expr {abs($offset) <= $middle_reach ? "middle" : (abs($offset) <= $inner_reach ? "${half}_inner" : "${half}_end")}]
+  dict lappend region_branches $region [clock_driver $clkbuf clock_branch_$branches $x $spine_y $group]
+  incr branches
 }
 
 # Up to twelve branches on one inverter, neighbours along the spine together

@@ -14,7 +14,8 @@ export POST_RESIZE_TCL        = $(FLOW_DIR)/placement_repair.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placement_padding.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SKIP_REPORT_METRICS    = 0
-# The placement improver is off. On the floorplan with rows in the gaps its own check found 1,989 edge spacing
-# violations in a placement that check_placement passes, mostly in the bank channels, and it then moved cells
-# onto the SRAMs, so legalization failed (DPL-0033). It shortened the wire by about 1% before.
+# The placement improver is off. With rows below the SRAMs its own check found 1,989 edge spacing violations in
+# a placement that check_placement passes, and it then moved cells onto the SRAMs, so legalization failed
+# (DPL-0033, run place-18). Without the row pieces under the macros it moved nothing. Those rows hold the
+# buffers of the SRAMs' bottom pins. In route-10 its global swaps took 3.84% off its wire objective.
 export ENABLE_DPO = 0

@@ -8,27 +8,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set offset [expr {round(6.0 * $dbu)}]
-set row_height [expr {round(2.72 * $dbu)}]
 
-# Location of a cell of the given master outside the macro edge nearest to the pin
-proc beside_pin {iterm master offset row_height} {
-    set macro [[$iterm getInst] getBBox]
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set width [$master getWidth]
-    set distances [list \
-        west [expr {$x - [$macro xMin]}] east [expr {[$macro xMax] - $x}] \
-        south [expr {$y - [$macro yMin]}] north [expr {[$macro yMax] - $y}]]
-    set side [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    switch $side {
-        west {return [list [expr {[$macro xMin] - $offset - $width}] [expr {$y - $row_height / 2}]]}
-        east {return [list [expr {[$macro xMax] + $offset}] [expr {$y - $row_height / 2}]]}
-        south {return [list [expr {$x - $width / 2}] [expr {[$macro yMin] - $offset - $row_height}]]}
-        north {return [list [expr {$x - $width / 2}] [expr {[$macro yMax] + $offset}]]}
-    }
-}
+source $::env(RASTERIZER_ROOT)/flow/macro_pin_location.tcl
 
 set buffers 0
 set ties 0
@@ -57,7 +38,7 @@ foreach inst [$block getInsts] {
             set output X
             incr buffers
         }
-        lassign [beside_pin $iterm [$cell getMaster] $offset $row_height] x y
+        lassign [beside_macro_pin $iterm [$cell getMaster]] x y
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
         set pin_net [odb::dbNet_create $block ${name}_pin]

@@ -100,3 +100,8 @@ eco-31,eco_clock_routes.rst,clock ECO trial on eco-27 (three router iterations),
 eco-32,eco_clock_routes.rst,clock ECO trial on eco-27 (stopped),,,,,,,,eco-31 routed on: 702 to 41 violations in six iterations; then over 30 minutes in the first stubborn-tiles iteration; stopped
 eco-33,eco_clock_routes.rst,clock ECO trial on eco-27,-0.226,,-0.062,0,0,,,taps west_0 and west_2 split by a copy of the tap buffer: clock-path slew pins 63 to 29; skew at ss 0.749 to 0.984 ns; setup -0.226 ns (3 endpoints); hold -0.062 ns at ff (11); 68 antenna nets; not adopted
 release-1,release_run.rst,make signoff from a clean checkout of a281790,0.047,0.0,0.033,0,0,891561,45.8,4 h 37 min with an empty build folder and HOME; netlists of route-10; eco-19 and eco-27 and DEFs of eco-27 and revb-4 reproduced byte for byte; SIGNOFF OPEN rasterizer (27 passed; open: antenna; electrical) and SIGNOFF OPEN rasterizer-revb (28 passed; same opens); every own check passes with the pending rows open
+place-18,flow_release11.rst,3_4 placement repair,,,,,,,,"100 um gaps with rows, 416 SRAM input buffers and 40 tie cells beside their pins; the placement improver then failed legalization (DPL-0033), so it is off"
+cts-15,flow_release11.rst,4_1 tree,,,,,,,,"spine tree; the flow's repair_clock_inverters cloned the spine inverters beside each branch, branch means 3.32 to 4.53 ns, 6,884 padding buffers; stopped"
+cts-16,flow_release11.rst,4_1 tree (padding only),,,,,,,,"inverter cloning skipped, padding window: registers 2.93 to 3.30 ns, SRAM clock pins to 3.47 ns at ss, 465 padding buffers; global routing kept the trunk, branches and clusters on met3 and met4"
+cts-17,flow_release11.rst,4_1 tree (padding only),,,,,,,,"SRAM gates on branches, small middle inverters: register and SRAM clock pins 2.70 to 3.11 ns at ss with placement parasitics, 400 padding buffers"
+cts-18,flow_release11.rst,4_1 tree (padding only),,,,,,,,"a clkbuf_8 beside each clk1, the SRAM gates of each channel on a branch of their own: register and SRAM clock pins 2.62 to 3.14 ns at ss with placement parasitics, 493 padding buffers"

@@ -1,0 +1,135 @@
+Release 1.1: rows in the gaps, SRAM input buffers and the new clk tree
+=====================================================================
+
+Release 1.0 left two causes that no ECO could reach: the gaps between banks
+had no rows, so nothing could drive an SRAM write pin from near it, and the
+clk tree's structure came to 4.9 ns at ss in its own budget. Runs place-18 and
+cts-15 to cts-18 tried the new floorplan and tree on the frozen netlist in a
+work area of their own, from the synthesis of route-10; run route-11 is the
+committed flow from the floorplan on.
+
+Rows in the gaps
+----------------
+
+Release 1.0's ``flow/floorplan.tcl`` made the soft keep-outs over the gaps and
+below the SRAMs before the floorplan's rows, and ``initialize_floorplan`` cut
+the rows away under them. Route-10's row at y = 301.92 um had segments only in
+the channels and the two ends::
+
+    10.12 635.26 / 1062.14 1271.9 / 2195.58 2404.42 / 3328.1 3537.86 / 4461.54 4671.3 / 5098.18 5832.8
+
+The keep-outs are now made in the tap cell step, after the rows, over the
+middle 60 um of each gap and the strip below each SRAM. Place-18's row at the
+same height has a segment in every gap, and the floorplan check counts them::
+
+    row 1698780 1788020 ... row 2851540 2941700 ... row 4004300 4094460
+    pass  254 row segments in the gap before bank 1 beside the SRAMs (at least 200)
+    pass  456 of 456 SRAM inputs driven from a cell within 50 um (456 in all)
+
+On eco-27 the same check fails, as it should::
+
+    MISS  0 row segments in the gap before bank 1 beside the SRAMs (at least 200)
+    MISS  16 of 456 SRAM inputs driven from a cell within 50 um (456 in all): {din0[0] 500 um} ...
+
+``flow/sram_input_buffers.tcl`` added ``SRAM inputs: 416 buffers and 40 tie
+cells beside their pins``. Its first version also set the buffers
+``dont_touch``, and repair_design then stopped on the long net into one of
+them (``RSZ-3006 Failed to insert buffer before loads``, ``Load pin ...
+u_macro_csb1_buffer/A is dont_touch``); only the short net to the pin is kept
+from repair now.
+
+The placement improver
+----------------------
+
+With the new rows, ``improve_placement`` found ``1989 edge spacing violations
+and 69 padding violations`` in a placement that ``check_placement`` passed,
+then moved channel cells onto the SRAMs, and legalization failed
+(``DPL-0004 Placed in rows check failed (1195)``, ``DPL-0033``). The same
+happened with the gap rows or the soft keep-outs removed, so neither is the
+cause; the cause was not found. ``ENABLE_DPO`` is 0 in ``flow/place.mk``.
+In route-10 its global swaps alone took 3.84% off its wire objective, so the
+new placement is somewhat longer in wire.
+
+The clk tree
+------------
+
+Cts-15 was the first build of the spine tree in the flow. The branches' mean
+arrivals came to 3.32 to 4.53 ns, against 2.0 to 2.9 ns when the same tree
+was timed outside the flow. The flow's ``repair_clock_inverters``, which runs
+between the pre-tree hook and the tree builder, had cloned each spine inverter
+beside every branch it drove::
+
+    clk trunk clock_spine_west_head_27448  output arrival 8.425/2.282 ns, slew 0.758 ns, 11 loads
+    clk trunk clock_root                   output arrival 1.144/7.454 ns, slew 1.254 ns, 6 loads
+
+The step is skipped now (``flow/clock_tree.tcl``). Cts-16 built the tree as
+meant, with the gates' padding limited to those more than 0.2 ns under the
+arrival that 95% reach; before that limit the padding put in 6,884 buffers.
+The registers came to 2.93 to 3.30 ns, but the SRAM clock pins, one buffer
+further down behind their gates, to 3.47 ns::
+
+    2.65    3.47 latency     (report_clock_skew, clk)
+    registers 11215: min 2.927 ... median 3.086 ... max 3.302
+
+In cts-17 the SRAM gates hang on the nearest branch instead of a cluster, and
+the middle region's first inverters are small ones at the middle of the strip,
+which took the root's load from 0.29 to about 0.2 pF::
+
+    Balance pass 0: 59 units, means from 2.248 to 2.918 ns, target 2.918
+    Clock padding buffers: 400
+    sinks 11231: min 2.696 p1 2.709 p5 2.728 median 2.865 p95 2.985 p99 3.036 max 3.109
+
+A review of the gaps and the tree (findings G1 to G9 in the design review)
+found that ``clk1``, 29 um above each macro's bottom on its channel side, was
+still driven from the gate's corner through 650 um of met4, the run that broke
+the antenna ratio on three macros in release 1.0, and that its pins had
+0.2 ns of slew at typical. In cts-18 a ``clkbuf_8`` stands beside each
+``clk1``, and since that adds a stage, the two SRAM gates of each channel get
+a branch of their own::
+
+    Balance pass 0: 63 units, means from 2.283 to 2.949 ns, target 2.949
+    Clock padding buffers: 493
+    sinks 11231: min 2.618 p1 2.738 p5 2.759 median 2.897 p95 3.019 p99 3.049 max 3.139
+
+Global routing of cts-16's tree (no flow steps after it, 4 threads) kept every
+net of the trunk, the branches and the clusters on met3 and met4, with the
+same ``set_routing_layers -clock met3-met4`` that did not hold for release
+1.0's feeds in one band::
+
+    TOTAL ^clock_(root|spine|middle) met3 9635 met4 1984
+    TOTAL ^clock_branch_[0-9]+$ met3 10700 met4 20376
+    TOTAL ^clock_cluster_[0-9]+$ met3 28215 met4 29507
+
+The same global routing of route-10's tree gave its feeds 100 to 500 um of
+met1 each (``clock_trunk_east_5_2 ... met1 513``).
+
+.. list-table:: Clock tree at ss, placement parasitics
+   :header-rows: 1
+
+   * - run
+     - tree
+     - register and SRAM clock pins, ns
+     - padding buffers
+   * - cts-10 (release 1.0)
+     - port buffer, twelve feeds, two builder levels, leaves
+     - 4.17 to 4.60
+     - 3,305 (route-10's tree step)
+   * - cts-15
+     - spines, inverters cloned by the flow
+     - branch means 3.32 to 4.53
+     - 6,884 (stopped)
+   * - cts-16
+     - spines, padding window
+     - 2.65 to 3.47
+     - 465
+   * - cts-17
+     - SRAM gates on branches, small middle inverters
+     - 2.70 to 3.11
+     - 400
+   * - cts-18
+     - a buffer beside each ``clk1``, SRAM gates on branches of their own
+     - 2.62 to 3.14
+     - 493
+
+Not yet run: the tree's figures after global and detailed routing, and with
+sign-off's extraction (route-11 and its sign-off).
