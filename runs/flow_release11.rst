@@ -131,5 +131,44 @@ met1 each (``clock_trunk_east_5_2 ... met1 513``).
      - 2.62 to 3.14
      - 493
 
-Not yet run: the tree's figures after global and detailed routing, and with
-sign-off's extraction (route-11 and its sign-off).
+Route-11 to route-13
+--------------------
+
+Route-11, the committed flow from the floorplan on, placed and built the tree
+as place-18 and cts-18 did (the same balance lines, 493 padding buffers), and
+the tree step ended at -0.03 ns WNS and -0.92 ns TNS at ss and +0.05 ns hold,
+with placement parasitics. Global routing then stopped with congestion::
+
+    met2            816309        240937           29.52%             0 /  1 / 29
+    met3            766596        182165           23.76%             3 /  0 / 58
+    Total          2870167        719928           25.08%             5 /  2 / 122
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The 80 congested gcells lie at the top of bank 2's channel (x = 3,300 to
+3,700 um, y = 700 to 800 um), where the channel's wires leave it. The tree's
+242 cluster nets drive gate copies, not registers, so global routing holds
+them to met3 and met4 with the trunk, where release 1.0's leaf nets used every
+layer. Route-12 kept 30% of met2 and 15% of met3 free instead of 35% and 20%,
+and still ended with 67 tracks of overflow, all of it horizontal congestion
+among the crossbar's nets above the channel::
+
+    met3            774698        182913           23.61%             3 /  0 / 38
+    Total          2932052        720928           24.59%             4 /  3 / 67
+    comment: capacity:11 usage:13 overflow:2
+    bbox = (3346.5000, 752.1000) - (3353.4000, 759.0000) on Layer -
+
+Route-13 keeps 40% of met1 and 10% of met3 free, the two horizontal layers.
+Global routing then converged (overflow 668, 67, 17, 4 and 2 at iterations 5
+to 25, none at the end), and the stage ended at -0.137 ns WNS and -0.73 ns
+TNS at ss after the antenna diodes (global-route parasitics; -0.039 ns before
+them). Detailed routing took 1 h 12 min to zero violations, and the antenna
+rounds after it left one net::
+
+    [INFO GRT-0012] Found 121 antenna violations.     (after routing)
+    [INFO GRT-0012] Found 12 antenna violations.      (after the first round)
+    [INFO ANT-0002] Found 1 net violations.           (after the second)
+    Net: net27931   Pin: u_core_reset/stages\[1\]$_DFF_PN0_/RESET_B ... met1 ... 1104.03 ... 400.00 (Side area) (VIOLATED)
+
+No SRAM input is over the ratio, against 61 nets on route-10, most of them
+SRAM inputs. The tree step took 6 min (14 min on route-10), global routing
+22 min and detailed routing 72 min.

@@ -105,3 +105,6 @@ cts-15,flow_release11.rst,4_1 tree,,,,,,,,"spine tree; the flow's repair_clock_i
 cts-16,flow_release11.rst,4_1 tree (padding only),,,,,,,,"inverter cloning skipped, padding window: registers 2.93 to 3.30 ns, SRAM clock pins to 3.47 ns at ss, 465 padding buffers; global routing kept the trunk, branches and clusters on met3 and met4"
 cts-17,flow_release11.rst,4_1 tree (padding only),,,,,,,,"SRAM gates on branches, small middle inverters: register and SRAM clock pins 2.70 to 3.11 ns at ss with placement parasitics, 400 padding buffers"
 cts-18,flow_release11.rst,4_1 tree (padding only),,,,,,,,"a clkbuf_8 beside each clk1, the SRAM gates of each channel on a branch of their own: register and SRAM clock pins 2.62 to 3.14 ns at ss with placement parasitics, 493 padding buffers"
+route-11,flow_release11.rst,5_1 global route,-0.03,-0.92,0.05,122,,,,"the committed flow from the floorplan (rows in the gaps, SRAM input buffers, the spine tree); tree step at placement parasitics; global routing stopped on 122 tracks of overflow at the top of bank 2's channel"
+route-12,flow_release11.rst,5_1 global route,,,,67,,,,"30% of met2 and 15% of met3 kept free: 67 tracks of horizontal overflow among the crossbar's nets above bank 2's channel"
+route-13,flow_release11.rst,5_3 routed,-0.137,-0.73,,0,0,,45,"40/30/10/15% of met1 to met4 kept free in global routing: no overflow; setup -0.137 ns at ss after the antenna diodes (global-route parasitics); detailed routing 1 h 12 min to zero violations; antennas 121 nets after routing, 12 after the first round, 1 after the second (a reset synchronizer's RESET_B, none on an SRAM input); 66 + 37 + 210 + 19 diodes"

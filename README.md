@@ -45,6 +45,13 @@ clock-taps` (a section of `scripts/check_clocks.tcl` that only that target
 turns on) and the clock ECO trials (`make eco-clock-trial`), neither of
 which `make signoff` runs.
 
+## Releases
+
+| release | commit | status |
+|---|---|---|
+| 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
+| 1.1 | in progress on main | rows in the bank gaps with every SRAM input driven from beside its pin, and the clk tree rebuilt to a 3.2 ns budget (`runs/flow_release11.rst`); not yet signed off |
+
 ## Targets
 
 Figures name the run that made them. Runs are recorded in `runs/`, and
