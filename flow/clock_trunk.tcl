@@ -43,10 +43,12 @@ proc centre_of {sinks} {
   return [list [expr {round($x / [llength $sinks])}] [expr {round($y / [llength $sinks])}]]
 }
 
-# A clock cell at (x, y) whose output drives a new net with the given loads; returns its input pin
+# A clock cell at (x, y) whose output drives a new net with the given loads; returns its input pin. The cell's
+# name differs from its net's: with the two the same, the timer read only part of the sign-off SPEF on 394 of
+# these nets (route-13).
 proc clock_driver {master name x y loads} {
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $master $name]
+  set cell [odb::dbInst_create $block $master ${name}_driver]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]

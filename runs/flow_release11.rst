@@ -172,3 +172,17 @@ rounds after it left one net::
 No SRAM input is over the ratio, against 61 nets on route-10, most of them
 SRAM inputs. The tree step took 6 min (14 min on route-10), global routing
 22 min and detailed routing 72 min.
+
+The ECO stage then stopped at its first step, sign-off's extraction of
+route-13::
+
+    fail ff_n40C_1v95: 388 of 101802 loaded nets have no or partial parasitics (unrouted or open?): clock_leaf_0, clock_leaf_1, ...
+    SIGNOFF FAIL rasterizer (not signed off): 0 passed; failed: parasitics
+
+Every net so reported is one that ``flow/clock_trunk.tcl`` made with the same
+name as the cell that drives it (clusters, leaves, branches, the spines and
+the root: 394 at ss). The routed nets are whole; the timer leaves them partly
+unannotated when it reads the SPEF, where a net and an instance share a name.
+Release 1.0's trunk cells had names of their own (``clock_trunk_root_buffer``
+driving ``clock_trunk_root``). The tree's cells are now named ``NAME_driver``,
+and route-14 runs the flow again from the tree.
