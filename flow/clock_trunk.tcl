@@ -195,7 +195,9 @@ if {[dict exists $region_branches middle]} {
   }
 }
 
-# Spines: a head at the middle and its nodes at the end of the run
+# Spines: a head at the middle and its nodes at the end of the run, 20 um off the row of branches, so that the run
+# does not share its met3 tracks with the branches' pins (route-13: the west run took 498 um of met4 in detours)
+set run_y [expr {$spine_y + round(20.0 * $dbu)}]
 foreach half {west east} side {-1 1} {
   set node_x [expr {$middle + $side * $run}]
   set side_nodes {}
@@ -204,13 +206,13 @@ foreach half {west east} side {-1 1} {
       continue
     }
     foreach group [node_groups [dict get $region_branches ${half}_$part]] {
-      lappend side_nodes [clock_driver $clkinv clock_spine_${half}_node_$nodes $node_x $spine_y $group]
+      lappend side_nodes [clock_driver $clkinv clock_spine_${half}_node_$nodes $node_x $run_y $group]
       set node_x [expr {$node_x + $side * $step}]
       incr nodes
     }
   }
   if {[llength $side_nodes]} {
-    lappend root_loads [clock_driver $clkinv clock_spine_${half}_head [expr {$middle + $side * $step}] $spine_y \
+    lappend root_loads [clock_driver $clkinv clock_spine_${half}_head [expr {$middle + $side * $step}] $run_y \
       $side_nodes]
   }
 }

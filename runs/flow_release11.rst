@@ -184,5 +184,40 @@ name as the cell that drives it (clusters, leaves, branches, the spines and
 the root: 394 at ss). The routed nets are whole; the timer leaves them partly
 unannotated when it reads the SPEF, where a net and an instance share a name.
 Release 1.0's trunk cells had names of their own (``clock_trunk_root_buffer``
-driving ``clock_trunk_root``). The tree's cells are now named ``NAME_driver``,
-and route-14 runs the flow again from the tree.
+driving ``clock_trunk_root``). The tree's cells are now named ``NAME_driver``.
+
+To read route-13's clock tree with its extracted parasitics anyway, a copy of
+its database had those cells renamed and a copy of each corner's SPEF had the
+cells' entries in the name map renamed the same way (the nets' entries come
+first). ``make clock-check`` and ``make clock-taps`` on the copies, func mode:
+
+.. list-table:: Route-13's clk tree, extracted
+   :header-rows: 1
+
+   * - figure
+     - ss
+     - target
+   * - insertion delay, latest register or SRAM clock pin
+     - 3.551 ns
+     - 3.5 ns
+   * - skew over register and SRAM clock pins
+     - 0.963 ns (2.587 to 3.551)
+     - 0.6 ns
+   * - worst tree pin slew
+     - 819 ps (the east spine's nodes)
+     - 450 ps
+
+``make clock-taps`` showed the cause of the late east: the east spine head's
+run went over met1, and the west one over met3 with detours on met4::
+
+    clock_spine_east_head_driver at ( 2937,   971) ... output net clock_spine_east_head: met1 1046, met2 8, met3 193, met4 473
+      clock_spine_east_node_6_driver at ( 4186,   971) input arrival 7.681 slew 0.819
+    clock_spine_west_head_driver at ( 2909,   971) ... output net clock_spine_west_head: met1 12, met2 0, met3 1246, met4 498
+      clock_spine_west_node_4_driver at ( 1641,   971) input arrival 7.471 slew 0.466
+
+Global routing alone had kept both spines on met3 and met4 (cts-16). The
+likeliest cause is the flow's incremental routing after each legalization,
+which routes again, with the signal layers, the nets of every cell that moved.
+Route-14 fixes the trunk's cells and the padding buffers in front of the
+branches once the tree step has legalized them, and runs the heads' runs
+20 um off the row of branches, whose pins crowd met3 there.
