@@ -656,11 +656,10 @@ inverters on every path keep the branches in phase with the root. Each half
 has one spine, so no two trunk runs share a band, and the runs lie 20 um off
 the row of branches, whose pins crowd met3 there. The flow's step that clones
 every clock inverter beside its loads is skipped, since it took the spine's
-inverters apart (run cts-15). Once the tree step has legalized them, the
-trunk's cells, the branches and the padding buffers in front of them are
-fixed, so that no later legalization moves them and the flow does not route
-their nets again with the signal layers (on route-13 the east spine's run was
-routed again over 1,046 um of met1).
+inverters apart (run cts-15). On route-13 the east spine's run ended the
+global-routing stage with 1,041 um of met1, though a global routing of the
+same kind on its own kept it on met3; the stage now prints every trunk net's
+routes by layer, and the cause is open.
 
 Release 1.0 used a port buffer and a root in the middle of the strip driving
 twelve feeds side by side in one band, each with up to three repeaters at

@@ -19,3 +19,18 @@ global_route -end_incremental \
 estimate_parasitics -global_routing
 global_route_repair_report "after"
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
+
+# The clk trunk's global routes by layer. The -clock range of global_route_setup.tcl held for the trunk in a
+# global routing of its own, but route-13's east spine run ended up with 1,041 um of met1 after this stage's
+# repairs, so every run is printed here.
+foreach net [[ord::get_db_block] getNets] {
+    if {![regexp {^clock_(root|spine_|middle_)} [$net getName]]} {
+        continue
+    }
+    set lengths {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy]) / 1000}]
+    }
+    puts "clk trunk guides [$net getName]: $lengths"
+}

@@ -162,16 +162,6 @@ set ::padded 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The trunk's cells stay where the tree step legalized them. In route-13 the east spine head's run, 1,250 um, was
-# routed with 1,046 um of met1 though global routing had kept every trunk net on met3 and met4 when run on its own
-# (cts-16); the likeliest cause is the flow's incremental routing after each legalization, which routes again the
-# nets of every cell that moved, so fixed cells keep their nets' first routes.
-foreach inst [$block getInsts] {
-  if {[regexp {^clock_(root|spine_|middle_|branch_).*_driver$} [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
-}
-
 # The clk trunk before padding: arrival and slew at the output of each stage
 foreach inst [$block getInsts] {
   if {![regexp {^clock_(root|middle_|spine_)} [$inst getName]]} {
@@ -230,17 +220,6 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
-# The padding buffers in front of the branches are fixed too, once legalized, from each branch up its chain
-foreach inst [$block getInsts] {
-  if {![string match clock_branch_* [$inst getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  while {$driver ne "NULL" && [string match clock_pad_buffer_* [[$driver getInst] getName]]} {
-    [$driver getInst] setPlacementStatus FIRM
-    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-  }
-}
 estimate_parasitics -placement
 report_tns
 report_wns

@@ -215,9 +215,43 @@ run went over met1, and the west one over met3 with detours on met4::
     clock_spine_west_head_driver at ( 2909,   971) ... output net clock_spine_west_head: met1 12, met2 0, met3 1246, met4 498
       clock_spine_west_node_4_driver at ( 1641,   971) input arrival 7.471 slew 0.466
 
-Global routing alone had kept both spines on met3 and met4 (cts-16). The
-likeliest cause is the flow's incremental routing after each legalization,
-which routes again, with the signal layers, the nets of every cell that moved.
-Route-14 fixes the trunk's cells and the padding buffers in front of the
-branches once the tree step has legalized them, and runs the heads' runs
-20 um off the row of branches, whose pins crowd met3 there.
+Route-13's global routing database already had that met1 (1,041 um in the
+east head's guides), though global routing of cts-16's tree had kept both
+spines on met3 and met4.
+
+Route-14 ran from the tree with the cells renamed, the heads' runs 20 um off
+the row of branches, whose pins crowd met3 there, and the trunk's cells, the
+branches and the padding buffers in front of them fixed after the tree step,
+on the guess that the stage's incremental routing after each legalization
+had routed the east run again. Its global routing had no overflow, but the
+stage's last incremental routing, after setup repair, stopped::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_timing.rpt
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing of route-14's tree on its own (3 threads) gave the east run:
+
+.. list-table:: East spine run in global routing of route-14's tree, um
+   :header-rows: 1
+
+   * - settings
+     - met3
+     - met4
+     - met1
+   * - the flow's (pin access, 40/30/10/15% kept free)
+     - 1,247
+     - 82
+     - 34
+   * - no pin access
+     - 357
+     - 482
+     - 917
+   * - no pin access, release 1.0's 45/35/20/15%
+     - 1,248
+     - 482
+     - 0
+
+So the range is not held as a hard bound, and which of the stage's steps put
+route-13's run on met1 is not known. Route-15 runs from the tree without the
+fixed cells, keeps the names and the 20 um offset, and prints every trunk
+net's global routes by layer at the end of the global-routing stage.

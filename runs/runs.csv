@@ -110,3 +110,4 @@ route-12,flow_release11.rst,5_1 global route,,,,67,,,,"30% of met2 and 15% of me
 route-13,flow_release11.rst,5_3 routed,-0.137,-0.73,,0,0,,45,"40/30/10/15% of met1 to met4 kept free in global routing: no overflow; setup -0.137 ns at ss after the antenna diodes (global-route parasitics); detailed routing 1 h 12 min to zero violations; antennas 121 nets after routing, 12 after the first round, 1 after the second (a reset synchronizer's RESET_B, none on an SRAM input); 66 + 37 + 210 + 19 diodes"
 route-13-eco,flow_release11.rst,sign-off extraction,,,,,,,,"the ECO stage's extraction failed sign-off's parasitics check: 388 to 394 clock nets partly unannotated, each named as its driving cell; the tree's cells are renamed"
 route-13-clock,flow_release11.rst,clock check (extracted),,,,,,,,"route-13 with its cells and SPEF name map renamed: clk insertion 3.551 ns, skew 0.963 ns at ss, worst tree slew 819 ps at the east spine's nodes, whose head's run took 1,046 um of met1"
+route-14,flow_release11.rst,5_1 global route,-0.125,,0.052,0,,,,"tree cells renamed, spine runs 20 um off the branches' row, trunk cells fixed after the tree step; global routing without overflow, but the stage's last incremental routing after setup repair stopped with congestion (GRT-0116)"
