@@ -38,8 +38,9 @@ antenna violation on an SRAM input (one net in all, against 61 on route-10)
 and routed to zero violations, but its sign-off stopped at extraction on a
 naming fault of the new tree, and its tree, read with its extracted
 parasitics, had 3.551 ns of insertion delay and 0.963 ns of skew at ss,
-because the flow routed one spine's run again over met1. Route-14, with
-both faults fixed, was running when these notes were written. The ECO scripts
+because one spine's run was routed over met1. The tree's cells are renamed
+since; route-14 stopped in global routing with the trunk's cells fixed, and
+route-15, without them, was running when these notes were written. The ECO scripts
 now share `flow/eco_session.tcl` (`runs/eco_session.rst`). The summary of
 `make signoff` gives each step's own verdict, and the floorplan check holds
 the layout to the corrected plan of 98,400 cells (the specification,
