@@ -327,12 +327,14 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
        about 370 ohm at the platform's figures, or 0.07 to 0.13 ns on a
        0.35 pF run, with more slew than G4 leaves room for.
      - moderate
-     - Not taken. Global routing of the tree of run cts-16 put every trunk,
-       branch and cluster net on met3 and met4 with the flow's own setting;
-       release 1.0's feeds lay side by side in one band, where met3 and met4
-       ran out.
-     - run cts-16's global routing (``runs/flow_release11.rst``); ``make
-       clock-taps`` on route-11
+     - Not taken at first, since global routing of the tree of run cts-16
+       kept every trunk, branch and cluster net on met3 and met4. The case
+       then held on route-13: its east spine run ended the global-routing
+       stage with 1,041 um of met1, and its nodes saw 819 ps of slew once
+       extracted. The stage now prints each trunk net's global routes by
+       layer; a routing pass of the trunk's own is the open fix.
+     - ``make clock-taps`` on route-13 (``runs/flow_release11.rst``); the
+       trunk lines of route-15's global-routing log
    * - G6
      - The long write runs now end on a ``buf_4`` input with 0.2475 um2 of
        gate. On release 1.0 the longest runs down a gap carried about 590 um
