@@ -255,3 +255,26 @@ So the range is not held as a hard bound, and which of the stage's steps put
 route-13's run on met1 is not known. Route-15 runs from the tree without the
 fixed cells, keeps the names and the 20 um offset, and prints every trunk
 net's global routes by layer at the end of the global-routing stage.
+
+Route-15
+--------
+
+Route-15 ran from the tree with the renamed cells and the 20 um offset, and
+without the fixed cells. Its global routing had no overflow, setup repair
+reached -0.000 ns at ss with global-route parasitics and hold +0.050 ns; the
+antenna diodes took setup to -0.610 ns and the repair after them back to
+-0.042 ns (TNS -0.08 ns), with 8 nets left over the ratio before detailed
+routing. The stage's new trunk lines show the east run on met1 again, while
+the west run kept to met3 (the short li1, met1 and met2 pieces are the pins'
+via stacks)::
+
+    clk trunk guides clock_spine_east_head: li1 18 met1 1037 met2 30 met3 317 met4 475
+    clk trunk guides clock_spine_west_head: li1 24 met1 24 met2 24 met3 1289
+
+Since global routing of the same tree on its own kept the east run on met3
+(route-14's table above), one of the stage's later steps routed it again:
+the legalizations after repair and after the antenna diodes, whose
+incremental routing routes again the nets of every cell that moved. Route-14
+fixed the trunk's cells against that and stopped for other reasons, so the
+cause is likely but not shown. Detailed routing of route-15 was running at
+the end of this record.

@@ -111,3 +111,4 @@ route-13,flow_release11.rst,5_3 routed,-0.137,-0.73,,0,0,,45,"40/30/10/15% of me
 route-13-eco,flow_release11.rst,sign-off extraction,,,,,,,,"the ECO stage's extraction failed sign-off's parasitics check: 388 to 394 clock nets partly unannotated, each named as its driving cell; the tree's cells are renamed"
 route-13-clock,flow_release11.rst,clock check (extracted),,,,,,,,"route-13 with its cells and SPEF name map renamed: clk insertion 3.551 ns, skew 0.963 ns at ss, worst tree slew 819 ps at the east spine's nodes, whose head's run took 1,046 um of met1"
 route-14,flow_release11.rst,5_1 global route,-0.125,,0.052,0,,,,"tree cells renamed, spine runs 20 um off the branches' row, trunk cells fixed after the tree step; global routing without overflow, but the stage's last incremental routing after setup repair stopped with congestion (GRT-0116)"
+route-15,flow_release11.rst,5_1 global route,-0.042,-0.08,0.050,0,,,,"from the tree with renamed cells, 20 um spine offset, no fixed cells: no overflow; the east spine run on met1 again (1,037 um) at the end of the stage, the west on met3; detailed routing running at the record's end"

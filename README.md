@@ -40,7 +40,8 @@ naming fault of the new tree, and its tree, read with its extracted
 parasitics, had 3.551 ns of insertion delay and 0.963 ns of skew at ss,
 because one spine's run was routed over met1. The tree's cells are renamed
 since; route-14 stopped in global routing with the trunk's cells fixed, and
-route-15, without them, was running when these notes were written. The ECO scripts
+route-15, without them, was in detailed routing when these notes were
+written, with its east spine run on met1 again after global routing. The ECO scripts
 now share `flow/eco_session.tcl` (`runs/eco_session.rst`). The summary of
 `make signoff` gives each step's own verdict, and the floorplan check holds
 the layout to the corrected plan of 98,400 cells (the specification,
