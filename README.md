@@ -88,8 +88,10 @@ Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
 The own checks on eco-27 (`make xcheck`, `make reset-domains`, `make
 scan-sim`, `make clock-check` and `make floorplan-check`, with sign-off's
-parasitics of signoff-7) pass, with the cell count, insertion delay, skew and
-clock-path slew at ss listed as open.
+parasitics of signoff-7) passed in release 1.0 with the cell count, insertion
+delay, skew and clock-path slew at ss listed as open. Against the corrected
+plan of 98,400 cells (the specification, section Sizes) the floorplan check
+now passes eco-27's count.
 
 ## Documents
 
