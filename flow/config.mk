@@ -54,4 +54,4 @@ $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/global_route_s
                                   $(FLOW_DIR)/macro_clearance.tcl
 $(FLOW_RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/detail_route_setup.tcl $(FLOW_DIR)/sram_pin_corridors.tcl \
                                     $(FLOW_DIR)/detail_route_done.tcl $(FLOW_DIR)/placement_padding.tcl \
-                                    $(FLOW_DIR)/sram_pin_tracks.tcl
+                                    $(FLOW_DIR)/sram_pin_tracks.tcl $(FLOW_DIR)/trunk_guides.tcl
