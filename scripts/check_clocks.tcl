@@ -13,17 +13,8 @@ set misses 0
 set open_keys {}
 
 # Open items, by the project's own keys
-set pending {}
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-if {[file exists $pending_file]} {
-  set file [open $pending_file]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(\w+)(\s|$)} $line -> key]} {
-      lappend pending $key
-    }
-  }
-  close $file
-}
+source [file join [file dirname [info script]] pending_keys.tcl]
+set pending [pending_keys]
 
 proc verdict {key passed text} {
   global misses open_keys pending
@@ -305,6 +296,8 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 file delete $sdc_name
+# Register and SRAM clock pins at typical (the specification, section Clocking)
+set sink_slew_limit 0.15
 foreach name $clocks {
   set worst_sink 0.0
   set worst_sink_pin ""
@@ -312,7 +305,7 @@ foreach name $clocks {
   dict for {kind pins} $sinks($name) {
     foreach pin $pins {
       set slew [get_property $pin slew_max]
-      if {$slew > 0.15} {
+      if {$slew > $sink_slew_limit && $kind ne "gate"} {
         incr slow_sinks
       }
       if {$slew > $worst_sink} {
@@ -337,8 +330,12 @@ foreach name $clocks {
       lappend over_pins [format "%.0f ps %s" [expr {$slew * 1000}] [get_full_name $pin]]
     }
   }
-  puts [format "%s slew: worst clock pin %.0f ps (%s), %d clock pins over 150 ps, worst of %d tree pins %.0f ps" \
+  puts [format "%s slew: worst clock pin %.0f ps (%s), %d register and SRAM clock pins over 150 ps, worst of %d tree pins %.0f ps" \
     $name [expr {$worst_sink * 1000}] $worst_sink_pin $slow_sinks [llength $tree_pins($name)] [expr {$worst_tree * 1000}]]
+  if {$corner eq "typical"} {
+    verdict clock_pin_slew [expr {$slow_sinks == 0}] [format "%s register and SRAM clock pins within %.0f ps at typical: %d over" \
+      $name [expr {$sink_slew_limit * 1000}] $slow_sinks]
+  }
   foreach line [lrange [lsort -decreasing -dictionary $over_pins] 0 199] {
     puts "       over the clock-path slew limit: $line"
   }

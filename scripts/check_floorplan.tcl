@@ -14,17 +14,8 @@ if {![info exists floorplan_check_running]} {
 }
 
 # Open items, by the project's own keys
-set pending {}
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-if {[file exists $pending_file]} {
-    set file [open $pending_file]
-    foreach line [split [read $file] "\n"] {
-        if {[regexp {^\s*(\w+)(\s|$)} $line -> key]} {
-            lappend pending $key
-        }
-    }
-    close $file
-}
+source [file join [file dirname [info script]] pending_keys.tcl]
+set pending [pending_keys]
 set misses {}
 set open_keys {}
 
