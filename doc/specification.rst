@@ -656,10 +656,7 @@ inverters on every path keep the branches in phase with the root. Each half
 has one spine, so no two trunk runs share a band, and the runs lie 20 um off
 the row of branches, whose pins crowd met3 there. The flow's step that clones
 every clock inverter beside its loads is skipped, since it took the spine's
-inverters apart (run cts-15). On route-13 the east spine's run ended the
-global-routing stage with 1,041 um of met1, though a global routing of the
-same kind on its own kept it on met3; the stage now prints every trunk net's
-routes by layer, and the cause is open.
+inverters apart (run cts-15).
 
 Release 1.0 used a port buffer and a root in the middle of the strip driving
 twelve feeds side by side in one band, each with up to three repeaters at
@@ -730,10 +727,24 @@ With the tree of run cts-18 the register and SRAM clock pins arrive at 2.62
 to 3.14 ns at ss with placement parasitics (0.52 ns of skew), behind 493
 padding buffers.
 
-The spines and branches are routed on met3 and met4. On release 1.0 the flow's
-``set_routing_layers -clock met3-met4`` did not hold: global routing counted
-5,535 clock nets (its GRT-0019 line) and still put 500 to 600 um of the
-eastern feeds on met1, which made their taps 0.15 to 0.45 ns late.
+The spines and branches are routed on met3 and met4. The flow's
+``set_routing_layers -clock met3-met4`` does not hold that by itself. On
+release 1.0 global routing counted 5,535 clock nets (its GRT-0019 line) and
+still put 500 to 600 um of the eastern feeds on met1, which made their taps
+0.15 to 0.45 ns late. On route-15 its first routing of the design sent the
+east spine's run up to the die's top edge and 1,007 um along it on met1, while
+the west run kept to met3. Before detailed routing, every trunk net with more
+than 100 um of met1 and met2 in its guides therefore gets guides of its own:
+a met3 run along its driver's row of routing cells over the span of its pins,
+met4 down to any pin in another row, and a via stack at each pin.
+
+After routing, the ECO balances the ``clk`` tree once more against the
+extracted parasitics at ss. Each cell that drives register or SRAM clock pins
+directly (a gate copy, a leaf or an SRAM pin buffer) is a unit. A unit whose
+earliest pin arrives more than 0.45 ns before the latest pin of ``clk`` gets
+a chain of ``clkbuf_2`` pads in front of its clock input, sized so that it
+ends within that window without its own latest pin passing the latest. The
+latest pin, and with it the insertion delay, does not move.
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock and every flop is a scan flop. The eight scan port pairs

@@ -59,6 +59,15 @@ remove_fillers
 estimate_parasitics -placement
 read_signoff_parasitics $::env(ECO_SPEF_DIR)
 class_figures "before, with placement estimates for changed nets"
+
+# Clock balance first, so that repair sees the padded tree
+source $::env(RASTERIZER_ROOT)/flow/eco_clock_balance.tcl
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_signoff_parasitics $::env(ECO_SPEF_DIR)
+}
+eco_clock_balance $block [expr {[info exists ::env(ECO_CLOCK_WINDOW)] ? $::env(ECO_CLOCK_WINDOW) : 0.45}] eco_parasitics
+class_figures "after the clock balance"
 rename design_is_routed routed_design_check
 proc design_is_routed {args} {
   return 0
