@@ -329,12 +329,14 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
      - moderate
      - Not taken at first, since global routing of the tree of run cts-16
        kept every trunk, branch and cluster net on met3 and met4. The case
-       then held on route-13: its east spine run ended the global-routing
-       stage with 1,041 um of met1, and its nodes saw 819 ps of slew once
-       extracted. The stage now prints each trunk net's global routes by
-       layer; a routing pass of the trunk's own is the open fix.
-     - ``make clock-taps`` on route-13 (``runs/flow_release11.rst``); the
-       trunk lines of route-15's global-routing log
+       then held on route-13 and route-15: the east spine run took about
+       1,040 um of met1 in the stage's first global routing, and its nodes
+       saw 819 ps of slew once extracted. Taken: before detailed routing, a
+       trunk net with more than 100 um of met1 and met2 in its guides gets
+       guides on met3 and met4 (``flow/trunk_guides.tcl``).
+     - ``make clock-taps`` on route-13 and route-16
+       (``runs/flow_release11.rst``): the east run on met3, its nodes at
+       441 ps
    * - G6
      - The long write runs now end on a ``buf_4`` input with 0.2475 um2 of
        gate. On release 1.0 the longest runs down a gap carried about 590 um

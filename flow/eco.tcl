@@ -240,6 +240,8 @@ for {set round 1} {1} {incr round} {
   destroy_wires $crowded
 }
 
+eco_clock_guides $::eco_clock_rerouted
+
 # Detailed routing
 # The router can stop on a pin without an access point on a net that kept its wires (DRT-1231 at a crossbar
 # adder's carry input beside repaired cells, run eco-13). The wires of that pin's instance come off too, and the

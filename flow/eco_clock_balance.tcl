@@ -4,7 +4,7 @@
 # register or SRAM clock pins of clk directly (a gate copy, a leaf, an SRAM pin buffer) is a unit. A unit whose
 # earliest pin arrives more than ECO_CLOCK_WINDOW before the latest pin of clk gets a chain of clock buffers in
 # front of its clock input, so that it ends within the window without its own latest pin passing the latest.
-# The latest pin, and so the insertion delay, stays where it is.
+# The latest pin, and so the insertion delay, stays where it is. Nets over the slew limit are routed again.
 
 # Register and SRAM clock pins of clk, by the cell that drives them
 proc eco_clock_units {net units_name} {
@@ -57,10 +57,114 @@ proc eco_clock_input {inst} {
   return $input
 }
 
+# Clock nets over the clock-path slew limit are routed again on met3 and met4
+# On route-16 the leaf that drives bank 2's second SRAM's clk1 run was routed with 969 um of met3, 825 of met4
+# and 200 of met2 for a 664 um drop down the macro's side (629 ps at the pin buffer's input), and that SRAM
+# pin came 0.43 ns after every other register clock pin. Such a net loses its wires here, and after the ECO's
+# global routing it gets guides along its driver's row on met3 and straight down on met4
+# (eco_clock_guides). The units behind it are left out of the balance, since the parasitics read for it are
+# those of the detour; the next round balances them.
+proc eco_clock_reroutes {block limit} {
+  set ::eco_clock_rerouted {}
+  set behind {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend slow [format "%s %.0f ps" [get_full_name $pin] [expr {1000 * [get_property $pin slew_max]}]]
+        lappend behind [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $slow]} {
+      lappend ::eco_clock_rerouted $net
+      puts "ECO clock balance: [$net getName] routed again, over the limit at $slow"
+    }
+  }
+  foreach net $::eco_clock_rerouted {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $behind
+}
+
+# Guides for the rerouted clock nets, after global routing: a met3 run along the driver's row of routing cells
+# over the span of the pins, met4 from that row to each pin's row at the pin's column, and a via stack at each
+# pin. Detailed routing reads the guides from the database.
+proc eco_clock_guides {nets} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set lines_x [$grid getGridX]
+  set lines_y [$grid getGridY]
+  set die [$block getDieArea]
+  foreach net $nets {
+    set cells {}
+    set driver_row ""
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set cell [list [eco_grid_index $lines_x [$box xMin]] [eco_grid_index $lines_y [$box yMin]] \
+                     [eco_grid_index $lines_x [$box xMax]] [eco_grid_index $lines_y [$box yMax]]]
+      lappend cells $cell
+      if {[$iterm isOutputSignal]} {
+        set driver_row [lindex $cell 1]
+      }
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set guides {}
+    set columns [lsort -integer [concat {*}[lmap cell $cells {list [lindex $cell 0] [lindex $cell 2]}]]]
+    lappend guides [list met3 met3 [lindex $columns 0] $driver_row [lindex $columns end] $driver_row]
+    foreach cell $cells {
+      lassign $cell x0 y0 x1 y1
+      lappend guides [list li1 met1 $x0 $y0 $x1 $y1] [list met1 met2 $x0 $y0 $x1 $y1] [list met2 met3 $x0 $y0 $x1 $y1]
+      if {$y0 <= $driver_row && $driver_row <= $y1} {
+        lappend guides [list met3 met3 $x0 $y0 $x1 $y1]
+      } else {
+        set near [expr {$y0 > $driver_row ? $y0 : $y1}]
+        lappend guides [list met3 met4 $x0 $y0 $x1 $y1] [list met4 met4 $x0 $driver_row $x0 $near] \
+          [list met3 met4 $x0 $driver_row $x0 $driver_row]
+      }
+    }
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1
+      set low_x [lindex $lines_x [expr {min($x0, $x1)}]]
+      set high_x [expr {max($x0, $x1) + 1 < [llength $lines_x] ? [lindex $lines_x [expr {max($x0, $x1) + 1}]] : [$die xMax]}]
+      set low_y [lindex $lines_y [expr {min($y0, $y1)}]]
+      set high_y [expr {max($y0, $y1) + 1 < [llength $lines_y] ? [lindex $lines_y [expr {max($y0, $y1) + 1}]] : [$die yMax]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $low_x $low_y $high_x $high_y] 0
+    }
+    puts "ECO clock balance: [$net getName] given [llength $guides] guides on met3 and met4"
+  }
+}
+
+proc eco_grid_index {lines value} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $value} {
+      set index $i
+    }
+  }
+  return $index
+}
+
 # Pads in front of the early units, in passes; each pass re-times with the new nets estimated
 proc eco_clock_balance {block window reread} {
+  set behind [eco_clock_reroutes $block 0.45]
   set units {}
   eco_clock_units [[$block findBTerm clk] getNet] units
+  foreach name $behind {
+    if {[dict exists $units $name]} {
+      puts "ECO clock balance: $name left out of this round's balance"
+      dict unset units $name
+    }
+  }
   set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set pad_delay 0.20
   set margin 0.02
@@ -92,7 +196,8 @@ proc eco_clock_balance {block window reread} {
       }
       set room [expr {$latest - $margin - $high}]
       set need [expr {min($target + $margin - $low, $room)}]
-      set count [expr {int(floor($need / $pad_delay * ($pass ? 1.0 : 0.8) + ($pass ? 0.25 : 0.0)))}]
+      # Nearest whole number of pads, but never so many that the unit's latest pin would pass the latest
+      set count [expr {min(int(floor($need / $pad_delay + 0.5)), int(floor(($room + $margin) / $pad_delay)))}]
       if {$count < 1} {
         continue
       }

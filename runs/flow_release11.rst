@@ -276,5 +276,68 @@ Since global routing of the same tree on its own kept the east run on met3
 the legalizations after repair and after the antenna diodes, whose
 incremental routing routes again the nets of every cell that moved. Route-14
 fixed the trunk's cells against that and stopped for other reasons, so the
-cause is likely but not shown. Detailed routing of route-15 was running at
-the end of this record.
+cause is likely but not shown. Route-15's detailed routing did not finish
+(the session that ran it ended in its first iteration).
+
+Route-16
+--------
+
+A probe run of route-15's global-routing stage (its script with the east
+spine head's guides printed after every routing and legalization command)
+showed the met1 already after the stage's first, full global routing, so the
+incremental routing after the legalizations is not the cause::
+
+    PROBE after global_route -congestion_report_file ... -verbose: east head runs met4 475 met3 281 met1 1007
+    PROBE after global_route -start_incremental: east head runs met4 475 met3 281 met1 1007
+    PROBE after detailed_placement : east head runs met4 475 met3 281 met1 1007
+
+The run climbs from the head on met4 to the die's top edge (y = 1,218 um),
+where met3 carries two to four routes a routing cell against about six along
+the spine's own row, and runs 1,007 um east on met1. The ``-clock
+met3-met4`` range of ``flow/global_route_setup.tcl`` does not bind this net.
+Route-16 keeps route-15's global routing and, before detailed routing, gives
+every trunk net with more than 100 um of met1 and met2 in its guides new
+guides on met3 and met4 (``flow/trunk_guides.tcl``)::
+
+    clk trunk guides clock_spine_east_head: global routing's runs met4 475 met3 281 met1 1007; new runs met3 1329 met2 60 met1 60 li1 60
+    clk trunk guides: 1 trunk nets given met3 and met4 guides
+
+Detailed routing took 1 h 10 min to zero violations and its two antenna
+rounds left one net (141 nets after routing, 7 after the first round). With
+sign-off's extraction of route-16 (``make clock-taps`` and ``make
+clock-check``, func mode) the east run is on met3 and its nodes are at the
+west's slew:
+
+.. list-table:: Route-16's clk tree, extracted, against route-13's
+   :header-rows: 1
+
+   * - figure at ss
+     - route-13
+     - route-16
+   * - east spine head's run
+     - met1 1,046, met3 193, met4 473 um
+     - met1 6, met3 1,225 um
+   * - east node input slew
+     - 819 ps
+     - 441 ps
+   * - flop clock pins
+     - 2.587 to 3.551 ns
+     - 2.570 to 3.142 ns
+   * - register and SRAM clock pins
+     - 2.587 to 3.551 ns
+     - 2.501 to 3.586 ns
+   * - skew at ss, ff, tt
+     - 0.963, 0.392, 0.598 ns
+     - 1.085, 0.345, 0.570 ns
+   * - tree pins over 0.45 ns at ss
+     - 7
+     - 2
+
+The flops now span 0.572 ns. The SRAM clock pins are what remains: the
+``clk1`` pin of bank 2's second SRAM at 3.586 ns and the ``clk0`` pin of bank
+3's second SRAM at 2.501 ns. The leaf that drives that ``clk1`` run was
+routed with 969 um of met3, 825 um of met4 and 200 um of met2 for a 664 um
+drop down the macro's side (629 ps at its pin buffer's input), where the
+other seven take about 670 um of met4. At typical, seven of the eight
+``clk0`` pins, 375 um along the macro's top from their ``clkbuf_16`` leaf,
+are over 150 ps (worst 259 ps).

@@ -112,3 +112,5 @@ route-13-eco,flow_release11.rst,sign-off extraction,,,,,,,,"the ECO stage's extr
 route-13-clock,flow_release11.rst,clock check (extracted),,,,,,,,"route-13 with its cells and SPEF name map renamed: clk insertion 3.551 ns, skew 0.963 ns at ss, worst tree slew 819 ps at the east spine's nodes, whose head's run took 1,046 um of met1"
 route-14,flow_release11.rst,5_1 global route,-0.125,,0.052,0,,,,"tree cells renamed, spine runs 20 um off the branches' row, trunk cells fixed after the tree step; global routing without overflow, but the stage's last incremental routing after setup repair stopped with congestion (GRT-0116)"
 route-15,flow_release11.rst,5_1 global route,-0.042,-0.08,0.050,0,,,,"from the tree with renamed cells, 20 um spine offset, no fixed cells: no overflow; the east spine run on met1 again (1,037 um) at the end of the stage, the west on met3; detailed routing running at the record's end"
+route-15-probe,flow_release11.rst,5_1 global route (probe),,,,,,,,"route-15's global-routing stage with the east spine head's guides printed after each command: 1,007 um of met1 after the first full global routing, so the incremental routing is not the cause"
+route-16,flow_release11.rst,5_3 routed,,,,0,0,,45,"route-15's global routing with met3 and met4 guides for the east spine head before detailed routing (flow/trunk_guides.tcl): 1 h 10 min to zero violations, 1 antenna net after two rounds; extracted: east run met3 1,225 um, flops 2.570 to 3.142 ns, register and SRAM clock pins 2.501 to 3.586 ns at ss (skew 1.085 ns: bank 2's second SRAM's clk1 run detoured), 7 SRAM clk0 pins over 150 ps at tt"
