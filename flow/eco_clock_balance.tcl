@@ -154,8 +154,55 @@ proc eco_grid_index {lines value} {
   return $index
 }
 
+# SRAM clock pins over ECO_SRAM_CLOCK_SLEW at ss get a clkbuf_8 beside the pin
+# The clk0 pins are driven from a clkbuf_16 leaf at the macro's corner over about 375 um of the top edge, and
+# on route-16 seven of the eight were over the 150 ps that the leaves must keep at typical (worst 259 ps,
+# 417 ps at ss). 0.24 ns at ss is 150 ps at typical by route-16's ratio of the two on those pins. The wire
+# then ends on the buffer's input, as each clk1 run does.
+proc eco_sram_clock_buffers {block limit} {
+  source $::env(RASTERIZER_ROOT)/flow/macro_pin_location.tcl
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set added 0
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach name {clk0 clk1} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins [$inst getName]/$name] slew_max]
+      if {$slew > $limit} {
+        lappend slow [list $iterm $slew]
+      }
+    }
+  }
+  foreach item $slow {
+    lassign $item iterm slew
+    set buffer [odb::dbInst_create $block $master clock_eco_sram_buffer_$added]
+    $buffer setLocation {*}[beside_macro_pin $iterm $master]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_eco_sram_buffer_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    puts [format "ECO clock balance: %s beside %s/%s (%.0f ps)" [$buffer getName] [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [expr {1000 * $slew}]]
+    incr added
+  }
+  return $added
+}
+
 # Pads in front of the early units, in passes; each pass re-times with the new nets estimated
 proc eco_clock_balance {block window reread} {
+  set sram_limit [expr {[info exists ::env(ECO_SRAM_CLOCK_SLEW)] ? $::env(ECO_SRAM_CLOCK_SLEW) : 0.24}]
+  if {[eco_sram_clock_buffers $block $sram_limit]} {
+    {*}$reread
+  }
   set behind [eco_clock_reroutes $block 0.45]
   set units {}
   eco_clock_units [[$block findBTerm clk] getNet] units
