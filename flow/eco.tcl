@@ -240,7 +240,15 @@ for {set round 1} {1} {incr round} {
   destroy_wires $crowded
 }
 
-eco_clock_guides $::eco_clock_rerouted
+# Clock nets that the ECO routes get guides on met3 and met4, since its global routing has no layer range of
+# its own (round 1 of eco-37 ran the clk0 leaf of bank 2's first SRAM to its new pin buffer at 490 ps).
+set clock_routes $::eco_clock_rerouted
+foreach net [dict values $touched] {
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_routes $net] < 0} {
+    lappend clock_routes $net
+  }
+}
+eco_clock_guides $clock_routes
 
 # Detailed routing
 # The router can stop on a pin without an access point on a net that kept its wires (DRT-1231 at a crossbar

@@ -82,7 +82,15 @@ proc eco_clock_reroutes {block limit} {
         lappend behind [[$iterm getInst] getName]
       }
     }
-    if {[llength $slow]} {
+    # Only a detoured net is routed again: guides of more than 1.5 times its pins' half perimeter
+    set box [$net getTermBBox]
+    set span [expr {[$box dx] + [$box dy]}]
+    set guided 0
+    foreach guide [$net getGuides] {
+      set area [$guide getBox]
+      set guided [expr {$guided + max([$area dx], [$area dy])}]
+    }
+    if {[llength $slow] && $guided > 1.5 * $span} {
       lappend ::eco_clock_rerouted $net
       puts "ECO clock balance: [$net getName] routed again, over the limit at $slow"
     }
@@ -184,7 +192,7 @@ proc eco_sram_clock_buffers {block limit} {
     set buffer [odb::dbInst_create $block $master clock_eco_sram_buffer_$added]
     $buffer setLocation {*}[beside_macro_pin $iterm $master]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_eco_sram_buffer_$added]
+    set net [odb::dbNet_create $block clock_eco_sram_net_$added]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$iterm getNet]
     $iterm disconnect
@@ -251,12 +259,16 @@ proc eco_clock_balance {block window reread} {
       dict set padded_before $name $low
       set driver [$block findInst $name]
       set input [eco_clock_input $driver]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        puts "ECO clock balance: $name ([[$driver getMaster] getName]) has no clock input to pad"
+        continue
+      }
       set location [$driver getLocation]
       for {set step 0} {$step < $count} {incr step} {
         set pad [odb::dbInst_create $block $pad_master clock_eco_pad_$padded]
         $pad setLocation {*}$location
         $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_eco_pad_$padded]
+        set net [odb::dbNet_create $block clock_eco_pad_net_$padded]
         $net setSigType CLOCK
         [$pad findITerm A] connect [$input getNet]
         $input disconnect
