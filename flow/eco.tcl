@@ -132,6 +132,38 @@ foreach net [dict values $enable_nets] {
   $net setDoNotTouch 0
 }
 
+# Tie cells that the far-load moves left without a load are removed with their nets. Round 2 of eco-38 left
+# one, whose stale guides missed its moved pin, and detailed routing stopped (DRT-0222).
+set idle_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getITermCount] > 1 || [llength [$net getBTerms]])} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    lappend idle_ties $inst
+  }
+}
+foreach inst $idle_ties {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+puts "ECO: [llength $idle_ties] tie cells without a load removed"
+
 # Wires of every net on a new, resized or moved cell are routed again.
 set touched {}
 foreach inst [$block getInsts] {
