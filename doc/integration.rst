@@ -20,6 +20,13 @@ route-10's database (the ECO moves no port and no flop), and the clock, port
 register, IR drop and power figures come from eco-27. Every figure names its run, and figures that
 rest on the SRAM's typical-only model are marked as estimates.
 
+These notes describe release 1.0. Release 1.1 changes the floorplan inside
+the same outline (gaps of 100 um between banks, with rows) and the ``clk``
+tree, and keeps the ports and their edges. Its base, run eco-38, has not yet
+been signed off, and its views have not been written, so the figures below
+remain release 1.0's until they are. Release 1.1's clock figures on eco-38
+(insertion delay 3.159 ns and skew 0.513 ns at ss) are in the README.
+
 Hand-off views
 --------------
 

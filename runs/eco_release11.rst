@@ -48,3 +48,75 @@ sign-off's annotation as on route-13. Every clock net that the ECO routes
 now gets guides on met3 and met4, only a detoured net (guides over 1.5 times
 its pins' half perimeter) is routed again, and instances and nets are named
 apart.
+
+Eco-38
+------
+
+Eco-38 is the committed ECO stage (flow of commit 7b2a9db). Its first round
+put the ``clkbuf_8`` beside the seven slow ``clk0`` pins, routed the
+detoured leaf run again on met3 and met4 guides, padded 17 units, and gave
+every clock net it routed guides of the same kind. Its second round found
+the tree balanced and padded nothing, removed one tie cell that the
+far-load moves had left without a load, and routed 320 nets to zero
+violations. The clock check with sign-off's parasitics of eco-38 (``make
+clock-check``, run signoff-8's extraction):
+
+.. list-table:: The clk tree before and after the ECO stage
+   :header-rows: 1
+
+   * - figure
+     - route-16 (extracted)
+     - eco-38 (extracted)
+     - target
+   * - register and SRAM clock pins at ss
+     - 2.501 to 3.586 ns
+     - 2.646 to 3.159 ns
+     -
+   * - insertion delay at ss
+     - 3.586 ns
+     - 3.159 ns
+     - 3.5 ns
+   * - skew at ss, typical, ff
+     - 1.085, 0.570, 0.345 ns
+     - 0.513, 0.281, 0.183 ns
+     - 0.6 ns
+   * - register and SRAM clock pins over 150 ps at typical
+     - 7
+     - 0
+     - 0
+   * - tree pins over 0.45 ns at ss
+     - 2 (629 and 555 ps, the detoured leaf)
+     - 3 (452 to 453 ps, the west spine's nodes)
+     - 0
+
+The west spine's nodes were at 449 ps on route-16. The ECO changed nothing
+on that net, so the 3 to 4 ps come from the neighbouring wires that the ECO
+routed again. The setup repair of both rounds ended short of zero in the
+ECO's own estimates (-0.254 and -0.372 ns), on resolve's coverage adder.
+
+Sign-off of eco-38 (signoff-8)
+------------------------------
+
+``signoff run signoff/rasterizer.toml -j 7 --record`` on eco-38, with
+release 1.0's pending rows (renewed after this run)::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 21 nets break an antenna rule: u_lane_crossbar/net22199 on met2 at u_lane_crossbar/_07837_/B (ratio 580.00, at most 400.00), ...
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 39 pins over; worst place24710/A 1.309 ns (at most 1), eco_diode_33/DIODE 1.309 ns (at most 1)
+    FAIL  slack        40 of 42 items passed
+            fail recovery/func/ss_100C_1v60: -0.033507 ns (at least 0), rst_n to u_coverage_output/cov_valid$_DFFE_PN0P_/RESET_B; 1 of 10 endpoints miss
+            fail setup/func/ss_100C_1v60: -0.68565 ns (at least 0), u_resolve/column_offset[0][7]$_DFF_P_/Q to u_resolve/coverage_large[0]$_DFF_P_/D; 9 of 25691 endpoints miss
+
+No antenna finding and no slew finding is on an SRAM input, against 57 and
+27 on release 1.0's eco-27; the SRAM address inputs reach 0.11 ns at ss.
+The antenna findings are standard-cell inputs, 4 of them the SRAM input
+buffers and most of the rest far-load buffers of the second round. The
+setup miss is resolve's coverage adder (two ``fa_4`` carry stages at 1.40
+and 1.02 ns behind a ``buf_16`` driving 0.59 pF), -0.472 ns on route-16
+before the ECO. The recovery miss is ``rst_n``'s repeater chain across the
+strip to ``cov_valid``, which one of the second round's far-load buffers
+(``buf_8`` into 0.24 pF, 1.22 ns) joined. The own checks on eco-38 passed:
+``xcheck``, ``reset-domains``, ``scan-sim``, and ``floorplan-check``
+(103,195 cells against the plan's 98,400, 45.5% utilization); the clock
+check was open on clock-path slew only.

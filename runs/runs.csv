@@ -114,3 +114,8 @@ route-14,flow_release11.rst,5_1 global route,-0.125,,0.052,0,,,,"tree cells rena
 route-15,flow_release11.rst,5_1 global route,-0.042,-0.08,0.050,0,,,,"from the tree with renamed cells, 20 um spine offset, no fixed cells: no overflow; the east spine run on met1 again (1,037 um) at the end of the stage, the west on met3; detailed routing running at the record's end"
 route-15-probe,flow_release11.rst,5_1 global route (probe),,,,,,,,"route-15's global-routing stage with the east spine head's guides printed after each command: 1,007 um of met1 after the first full global routing, so the incremental routing is not the cause"
 route-16,flow_release11.rst,5_3 routed,,,,0,0,,45,"route-15's global routing with met3 and met4 guides for the east spine head before detailed routing (flow/trunk_guides.tcl): 1 h 10 min to zero violations, 1 antenna net after two rounds; extracted: east run met3 1,225 um, flops 2.570 to 3.142 ns, register and SRAM clock pins 2.501 to 3.586 ns at ss (skew 1.085 ns: bank 2's second SRAM's clk1 run detoured), 7 SRAM clk0 pins over 150 ps at tt"
+eco-34,eco_release11.rst,ECO round 1 (stopped),-0.472,,-0.003,,,,,"balance to 0.45 ns below the latest pin: the late clk1 pin of bank 2's second SRAM (3.586 ns) put nearly every flop under the target, 4,151 pads; stopped"
+eco-35,eco_release11.rst,ECO round 1 (stopped),,,,,,,,"a clkbuf_16 halfway along the detoured clk1 leaf run: 3.586 to 3.577 ns in the ECO's estimate; stopped"
+eco-36,eco_release11.rst,ECO round 1 (stopped),-0.252,,0.048,,,,,"the detoured leaf routed again on met3 and met4 guides, its units left out: pins 2.501 to 3.161 ns but 0 pads (counts rounded down); stopped"
+eco-37,eco_release11.rst,ECO rounds 1 and 2,-0.254,,0.048,,0,,,"clkbuf_8 beside seven SRAM clk0 pins over 0.24 ns at ss, 17 pads; round 1 routed to zero violations; round 2 stopped in the balance on a unit without a clock input; pads named as their nets, a new clk0 leaf run at 490 ps"
+eco-38,eco_release11.rst,ECO rounds 1 and 2,-0.372,,0.048,,0,,45.5,"the committed ECO stage (7b2a9db): 7 SRAM clk0 pin buffers, the detoured clk1 leaf rerouted on met3 and met4 guides, 17 pads, clock nets on met3 and met4 guides, 1 idle tie removed; extracted: register and SRAM clock pins 2.646 to 3.159 ns at ss, skew 0.513/0.281/0.183 ns, 0 clock pins over 150 ps at tt, 3 tree pins at 452-453 ps at ss"

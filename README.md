@@ -11,76 +11,70 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![routed layout of the final base, run eco-27 (route-10 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, routing-only gaps between banks](runs/layout.png)
+![routed layout of release 1.1's final base, run eco-38 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
 
-**Status: not signed off, neither revision. Release 1.0 (commit a281790,
-figures below) is the last complete build; main is on its way to release
-1.1, which is not yet built through sign-off.** The RTL is frozen (commit
-f87c85e, record `runs/rtl_freeze.rst`). One `make signoff` from a clean
-checkout of a281790 (run release-1, record `runs/release_run.rst`, 4 h 37 min)
-rebuilt everything from synthesis: the routed base route-10 (record
-`runs/flow_route10.rst`), the ECO stage's two rounds (eco-19 and eco-27,
-records `runs/eco_base.rst` and `runs/eco_round2.rst`), the sign-off, the own
-checks, Revision B and its sign-off and checks. The sign-off of the final
-base (signoff-7, and again in release-1) ended `SIGNOFF OPEN rasterizer: 27
-passed; open: antenna, electrical`, and Revision B's (signoff-revb-3) `SIGNOFF
-OPEN rasterizer-revb: 28 passed; open: antenna, electrical`. Open on both:
-slew (44 pins at ss, SRAM inputs in the gaps between banks), antennas (68
-nets, 57 of them SRAM inputs), and clock insertion delay, skew and
-clock-path slew; each stands in `signoff/pending` with its figure, cause and
-attempts.
+**Status: not signed off, neither revision. Release 1.0 (commit a281790) is
+the last complete build. Main is release 1.1 in progress: its base is built
+and judged (run signoff-8, from main's flow at commit 7b2a9db), but not signed
+off, and Revision B has not yet been signed off on it.** The RTL is frozen
+(commit f87c85e, record `runs/rtl_freeze.rst`).
 
 Release 1.1 puts standard-cell rows in the gaps between banks and drives
 every SRAM input from a cell beside its pin, and rebuilds the `clk` tree to a
 budget of 3.2 ns at ss (the specification, sections Floorplan and Clocking;
-record `runs/flow_release11.rst`). Its routed base so far, route-13, has no
-antenna violation on an SRAM input (one net in all, against 61 on route-10)
-and routed to zero violations, but its sign-off stopped at extraction on a
-naming fault of the new tree, and its tree, read with its extracted
-parasitics, had 3.551 ns of insertion delay and 0.963 ns of skew at ss,
-because one spine's run was routed over met1. The tree's cells are renamed
-since; route-14 stopped in global routing with the trunk's cells fixed, and
-route-15, without them, was in detailed routing when these notes were
-written, with its east spine run on met1 again after global routing. The ECO scripts
-now share `flow/eco_session.tcl` (`runs/eco_session.rst`). The summary of
-`make signoff` gives each step's own verdict, and the floorplan check holds
-the layout to the corrected plan of 98,400 cells (the specification,
-section Sizes).
+record `runs/flow_release11.rst`). Its routed base is route-16. Before
+detailed routing the trunk's nets get guides on met3 and met4, since global
+routing had run the east spine over met1. The ECO stage then balances the
+tree against the extracted parasitics, reroutes a detoured SRAM leaf run and
+puts a buffer beside each slow SRAM clock pin, and repairs the rest (eco-38,
+`runs/eco_release11.rst`). Sign-off of eco-38 (signoff-8) ended `SIGNOFF
+FAIL rasterizer`, failing only on setup (-0.686 ns at ss, resolve's coverage
+adder) and recovery (-0.034 ns, `rst_n` to `cov_valid`), which were not yet
+pending when it ran. Antennas (21 nets, none on an SRAM input) and slew (39
+pins at ss, none on an SRAM input) were open. With sign-off's parasitics the
+own checks pass, and the clock check is open only on clock-path slew (3 pins
+at 452 to 453 ps at ss). Insertion delay (3.159 ns), skew (0.513 ns at ss)
+and the clock pins at typical (none over 150 ps) now meet their targets.
+`signoff/pending` carries each open item with its figure and cause. Release
+1.0's pending rows for the SRAM inputs and the clock tree are gone, and
+setup and recovery are new misses. Release 1.0's one `make signoff` from a
+clean checkout (run release-1, record `runs/release_run.rst`) took 4 h 37
+min; release 1.1's has not been run.
 
 ## Releases
 
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | in progress on main | rows in the bank gaps with every SRAM input driven from beside its pin, and the clk tree rebuilt to a 3.2 ns budget (`runs/flow_release11.rst`); not yet signed off |
+| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B not yet signed off on it |
 
 ## Targets
 
-Figures name the run that made them, and until release 1.1 is signed off
-they are release 1.0's (commit a281790). Runs are recorded in `runs/`, and
-`runs/runs.csv` has a row for each. signoff-7 judged eco-27, the final base
-(route-10 after both ECO rounds).
+Figures name the run that made them. Rows marked 1.1 come from release 1.1's
+base (signoff-8 on eco-38, flow of commit 7b2a9db), the others from release
+1.0 (commit a281790). Runs are recorded in `runs/`, and `runs/runs.csv` has a
+row for each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | WNS +0.047 ns, extracted (met) | signoff-7 on eco-27, ffea459 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | 1.1: WNS -0.686 ns, 9 endpoints, resolve's coverage adder (open); recovery -0.034 ns, `rst_n` to `cov_valid` (open). 1.0: +0.047 ns | signoff-8 on eco-38; signoff-7 on eco-27 |
 | hold at ff | 0.05 ns uncertainty | WNS +0.033 ns (met) | signoff-7 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells | about 37,000 | 98,254 placed, 111,910 on the final layout (not met, about 2.7 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss); the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | route-10, 4bb40c3; eco-27, `make floorplan-check` |
-| utilization | 45% on the final layout | 45.8% | eco-27, `make floorplan-check` |
+| standard cells | about 37,000 | 1.1: 103,195 on the final layout. 1.0: 98,254 placed, 111,910 final. Not met, about 2.8 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss; the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | eco-38, `make floorplan-check` |
+| utilization | 45% on the final layout | 1.1: 45.5% | eco-38, `make floorplan-check` |
 | aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
 | die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
-| clock insertion delay at ss | at most 3.5 ns | 4.61 ns on `clk`, 4.02 ns on `aclk`, at the latest register, extracted (open); 2.56 ns at typical, 1.69 ns at ff | eco-27, `make clock-check` |
-| clock skew over register clock pins | at most 0.6 ns | 0.749 ns at ss (open), 0.407 ns at typical, 0.268 ns at ff, extracted; eastern taps 0.15 to 0.45 ns late, their feeds partly on met1 and met2 (`runs/eco_clock_routes.rst`) | eco-27, `make clock-check`, `make clock-taps` |
-| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | the sign-off's clock checks pass; 63 tree pins over 0.45 ns at ss, worst 600 ps (open); splitting the two 16-load taps gave 29 but skew 0.984 ns and setup and hold misses (eco-33, not adopted) | signoff-7; `make clock-check` |
+| clock insertion delay at ss | at most 3.5 ns | 1.1: 3.159 ns on `clk`, 2.750 ns on `aclk`, extracted (met). 1.0: 4.61 ns | eco-38 with signoff-8's parasitics, `make clock-check` |
+| clock skew over register and SRAM clock pins | at most 0.6 ns | 1.1: 0.513 ns at ss, 0.281 ns at typical, 0.183 ns at ff, extracted (met). 1.0: 0.749 ns at ss | eco-38, `make clock-check` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | 1.1: no register or SRAM clock pin over 150 ps at typical (met); 3 tree pins over 0.45 ns at ss, the west spine's nodes at 452 to 453 ps (open). 1.0: 63 tree pins over | eco-38, `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
 | rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference | signoff-7, and again release-1 |
 | routing | no overflow, no violation | no overflow; zero violations | route-10, eco-27, signoff-7 |
 | DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-7 |
-| antennas | no violation | 68 nets, 57 of them SRAM inputs (open) | signoff-7 |
-| slew and capacitance | 1 ns; Liberty capacitance | 44 slew pins at ss, 1 at typical (open); capacitance passes | signoff-7 |
+| antennas | no violation | 1.1: 21 nets, none on an SRAM input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-8; signoff-7 |
+| slew and capacitance | 1 ns; Liberty capacitance | 1.1: 39 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-8; signoff-7 |
 | static IR drop | 3% per rail | 1.75% on VDD (31.5 mV) and 1.73% on VSS, estimate (SRAM power from Liberty); power 168.5 mW on the workload, estimate | signoff-7 |
 | Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, 9 antenna diodes added (sign-off's goal figure 34); every port path meets its budget (worst coverage output 1.949 ns of slack at ss); the frozen comparison passes (no clock cell or net changed); the base's slew and antenna misses remain (open) | revb-4 and signoff-revb-3 on eco-27, `runs/revb_eco27.rst` |
 
