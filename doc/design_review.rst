@@ -317,8 +317,10 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
        repeater pair on the run adds about 0.45 ns to the latest path; their
        slew is left to the extracted check. The budget table uses the new
        loads.
-     - ``make clock-check`` with extracted parasitics, and the slew check of
-       sign-off, on route-11
+     - ``make clock-check`` with extracted parasitics on eco-38 (run
+       signoff-8's extraction): the case held at the west end, whose three
+       nodes see 452 to 453 ps at ss, the only tree pins over the limit; the
+       root's output is within it
    * - G5
      - The wire row of the budget takes every spine run as met3, about
        190 ohm. Only ``set_routing_layers -clock met3-met4`` holds the tree
@@ -348,7 +350,9 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
      - risk
      - Not taken: the flow's antenna repair puts diodes on those nets, and
        with rows in the gaps it can place them.
-     - the antenna check of sign-off on route-11
+     - the antenna check of sign-off on eco-38 (run signoff-8): 4 of the
+       21 nets over the ratio end on SRAM input buffers (``din0`` of bank 2's
+       first SRAM and bank 3's second), so the case held for a few runs
    * - G7
      - The padding adds 6,884 ``clkbuf_4``, so the tree adds about 10,070
        cells with its 3,180 copies, leaves, clusters, branches and trunk

@@ -744,7 +744,13 @@ directly (a gate copy, a leaf or an SRAM pin buffer) is a unit. A unit whose
 earliest pin arrives more than 0.45 ns before the latest pin of ``clk`` gets
 a chain of ``clkbuf_2`` pads in front of its clock input, sized so that it
 ends within that window without its own latest pin passing the latest. The
-latest pin, and with it the insertion delay, does not move.
+latest pin, and with it the insertion delay, does not move. Before that, an
+SRAM clock pin with more than 0.24 ns of slew at ss gets a ``clkbuf_8``
+beside it, which keeps the SRAM clock pins within 150 ps at typical, and a
+clock net that was routed with a detour and leaves a pin over 0.45 ns is
+routed again. Every clock net that the ECO routes gets guides on met3 and
+met4 as the trunk does. On eco-38 the register and SRAM clock pins arrive
+at 2.646 to 3.159 ns at ss, extracted (run signoff-8).
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock and every flop is a scan flop. The eight scan port pairs

@@ -120,3 +120,24 @@ strip to ``cov_valid``, which one of the second round's far-load buffers
 ``xcheck``, ``reset-domains``, ``scan-sim``, and ``floorplan-check``
 (103,195 cells against the plan's 98,400, 45.5% utilization); the clock
 check was open on clock-path slew only.
+
+The run's last groups::
+
+    FAIL  drc          3 of 4 items passed, 2226 s
+            fail rule/nwell.2a: 1 of 'nwell.2a : min. nwell spacing (merged if less) : 1.27um' at (2065.17, 828.80) in rasterizer
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL rasterizer (not signed off): 25 passed; failed: drc, slack; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The DRC marker lies at the origin of the tie cell that the second round
+removed (2,064.48, 826.88 um), so the removal is the likely cause; it is not
+yet shown which cell or gap makes it. Hold is +0.054 ns at ff, IR drop
+1.64% and power 159.7 mW (estimates, SRAM power from Liberty). The pending
+rows were renewed from this run after it, so it ran against release 1.0's
+rows, and the next sign-off is the first against them.
+
+Revision B on eco-38 (``make eco-revb``) stopped in its first attempt at the
+placement check (DPL-0033 on three edge-setup cells beside tie cells, which
+the base's ECO also meets and passes without padding); ``eco/revb.tcl`` now
+does the same, and the second run of the target was in its third attempt at
+the end of this record, with 3 cells added and 33 moved.

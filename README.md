@@ -28,9 +28,10 @@ routing had run the east spine over met1. The ECO stage then balances the
 tree against the extracted parasitics, reroutes a detoured SRAM leaf run and
 puts a buffer beside each slow SRAM clock pin, and repairs the rest (eco-38,
 `runs/eco_release11.rst`). Sign-off of eco-38 (signoff-8) ended `SIGNOFF
-FAIL rasterizer`, failing only on setup (-0.686 ns at ss, resolve's coverage
-adder) and recovery (-0.034 ns, `rst_n` to `cov_valid`), which were not yet
-pending when it ran. Antennas (21 nets, none on an SRAM input) and slew (39
+FAIL rasterizer: 25 passed; failed: drc, slack; open: antenna, electrical`.
+It failed on setup (-0.686 ns at ss, resolve's coverage adder), recovery
+(-0.034 ns, `rst_n` to `cov_valid`) and one nwell spacing marker where the
+ECO removed a tie cell, none of which was pending when it ran. Antennas (21 nets, none on an SRAM input) and slew (39
 pins at ss, none on an SRAM input) were open. With sign-off's parasitics the
 own checks pass, and the clock check is open only on clock-path slew (3 pins
 at 452 to 453 ps at ss). Insertion delay (3.159 ns), skew (0.513 ns at ss)
@@ -46,7 +47,7 @@ min; release 1.1's has not been run.
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B not yet signed off on it |
+| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), one DRC marker, antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B not yet signed off on it |
 
 ## Targets
 
@@ -58,7 +59,7 @@ row for each.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup at ss, 1.60 V, 100 C | 12.0 ns | 1.1: WNS -0.686 ns, 9 endpoints, resolve's coverage adder (open); recovery -0.034 ns, `rst_n` to `cov_valid` (open). 1.0: +0.047 ns | signoff-8 on eco-38; signoff-7 on eco-27 |
-| hold at ff | 0.05 ns uncertainty | WNS +0.033 ns (met) | signoff-7 |
+| hold at ff | 0.05 ns uncertainty | 1.1: WNS +0.054 ns (met). 1.0: +0.033 ns | signoff-8; signoff-7 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
@@ -71,11 +72,11 @@ row for each.
 | clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | 1.1: no register or SRAM clock pin over 150 ps at typical (met); 3 tree pins over 0.45 ns at ss, the west spine's nodes at 452 to 453 ps (open). 1.0: 63 tree pins over | eco-38, `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
 | rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference | signoff-7, and again release-1 |
-| routing | no overflow, no violation | no overflow; zero violations | route-10, eco-27, signoff-7 |
-| DRC and LVS, kit decks | no marker, no short | no DRC marker; LVS passes | signoff-7 |
+| routing | no overflow, no violation | 1.1: no overflow; zero violations (route-16, eco-38). 1.0: the same | signoff-8; signoff-7 |
+| DRC and LVS, kit decks | no marker, no short | 1.1: one nwell.2a marker where the ECO removed a tie cell (open); LVS passes. 1.0: no marker | signoff-8; signoff-7 |
 | antennas | no violation | 1.1: 21 nets, none on an SRAM input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-8; signoff-7 |
 | slew and capacitance | 1 ns; Liberty capacitance | 1.1: 39 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-8; signoff-7 |
-| static IR drop | 3% per rail | 1.75% on VDD (31.5 mV) and 1.73% on VSS, estimate (SRAM power from Liberty); power 168.5 mW on the workload, estimate | signoff-7 |
+| static IR drop | 3% per rail | 1.1: 1.64% (29.6 mV), estimate (SRAM power from Liberty); power 159.7 mW on the workload, estimate. 1.0: 1.75%, 168.5 mW | signoff-8; signoff-7 |
 | Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, 9 antenna diodes added (sign-off's goal figure 34); every port path meets its budget (worst coverage output 1.949 ns of slack at ss); the frozen comparison passes (no clock cell or net changed); the base's slew and antenna misses remain (open) | revb-4 and signoff-revb-3 on eco-27, `runs/revb_eco27.rst` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
