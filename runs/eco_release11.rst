@@ -141,3 +141,20 @@ placement check (DPL-0033 on three edge-setup cells beside tie cells, which
 the base's ECO also meets and passes without padding); ``eco/revb.tcl`` now
 does the same, and the second run of the target was in its third attempt at
 the end of this record, with 3 cells added and 33 moved.
+
+That second run of ``make eco-revb`` (revb-5) ended in its third attempt
+with 14 cells added and 33 moved, 73 nets routed again, and no rerouted net
+over the antenna ratio. Its sign-off, ``make signoff-revb`` without
+``--record`` (run signoff-revb-4)::
+
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/ss_100C_1v60: -0.68565 ns (at least 0), u_resolve/column_offset[0][7]$_DFF_P_/Q to u_resolve/coverage_large[0]$_DFF_P_/D; 10 of 25691 endpoints miss
+    FAIL  record       10 of 17 items passed
+            fail setup_slack_ns: -0.68565, recorded as 0.047446 (within 0.24)
+    SIGNOFF FAIL rasterizer-revb (not signed off): 27 passed; failed: slack, record; open: antenna, electrical; not applicable: rebuilt, levels, faults
+
+The frozen comparison, the goals and DRC pass. The setup miss is the base's
+(the recovery miss is not among Revision B's findings). Antennas are 22
+nets, the base's 21 and one Revision B hold buffer's input, and slew is 49
+pins at ss. The record fails because runs/signoff.csv still holds release
+1.0's Revision B figures. Revision B's own checks were not run.

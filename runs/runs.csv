@@ -120,3 +120,4 @@ eco-36,eco_release11.rst,ECO round 1 (stopped),-0.252,,0.048,,,,,"the detoured l
 eco-37,eco_release11.rst,ECO rounds 1 and 2,-0.254,,0.048,,0,,,"clkbuf_8 beside seven SRAM clk0 pins over 0.24 ns at ss, 17 pads; round 1 routed to zero violations; round 2 stopped in the balance on a unit without a clock input; pads named as their nets, a new clk0 leaf run at 490 ps"
 eco-38,eco_release11.rst,ECO rounds 1 and 2,-0.372,,0.048,,0,,45.5,"the committed ECO stage (7b2a9db): 7 SRAM clk0 pin buffers, the detoured clk1 leaf rerouted on met3 and met4 guides, 17 pads, clock nets on met3 and met4 guides, 1 idle tie removed; extracted: register and SRAM clock pins 2.646 to 3.159 ns at ss, skew 0.513/0.281/0.183 ns, 0 clock pins over 150 ps at tt, 3 tree pins at 452-453 ps at ss"
 signoff-8,eco_release11.rst,sign-off of eco-38,-0.686,-1.656,0.054,,1,862863,45.5,"SIGNOFF FAIL rasterizer: 25 passed; failed drc (1 nwell.2a marker at a removed tie cell) and slack (setup -0.686 ns, resolve's coverage adder; recovery -0.034 ns, rst_n to cov_valid); open antenna (21 nets, none on an SRAM input) and electrical (39 slew pins at ss, none on an SRAM input); IR 1.64%, power 159.7 mW (estimates); with --record"
+signoff-revb-4,eco_release11.rst,sign-off of revb-5 on eco-38,-0.686,-1.879,,,,862920,,"SIGNOFF FAIL rasterizer-revb: 27 passed; failed slack (the base's setup miss) and record (release 1.0's figures in runs/signoff.csv, run without --record); open antenna (22 nets) and electrical (49 slew pins at ss); frozen, goals and drc pass; revb-5 took three attempts, 14 cells added and 33 moved"

@@ -16,7 +16,7 @@ accumulate while the previous one resolves. The block is one flat level,
 **Status: not signed off, neither revision. Release 1.0 (commit a281790) is
 the last complete build. Main is release 1.1 in progress: its base is built
 and judged (run signoff-8, from main's flow at commit 7b2a9db), but not signed
-off, and Revision B has not yet been signed off on it.** The RTL is frozen
+off. Revision B is made on it (revb-5) but not signed off (signoff-revb-4).** The RTL is frozen
 (commit f87c85e, record `runs/rtl_freeze.rst`).
 
 Release 1.1 puts standard-cell rows in the gaps between banks and drives
@@ -47,7 +47,7 @@ min; release 1.1's has not been run.
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), one DRC marker, antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B not yet signed off on it |
+| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), one DRC marker, antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B made on it (revb-5) and judged (signoff-revb-4: FAIL on the base's setup and on the record, frozen and goals pass) |
 
 ## Targets
 
