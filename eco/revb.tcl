@@ -231,17 +231,9 @@ proc as_in_base {inst} {
   return [expr {[dict exists $before $name]
     && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
 }
-# The base's ECO can leave a cell beside a conb_1 short of its padding (3 edge-setup cells on eco-38); the cells
-# stay legal, and the padding check is then made without the padding, as flow/eco.tcl does.
 proc legalize {} {
   legalize_around as_in_base
-  if {[catch {check_placement -verbose} message]} {
-    puts "Revision B: placement check: $message"
-    set_placement_padding -global -left 0 -right 0
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_placement -verbose
-    source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
-  }
+  check_placement_unpadded_on_failure "Revision B"
 }
 
 # Only the wires of nets on changed cells and moved pins are taken out. Global routing then routes them again.

@@ -50,6 +50,46 @@ if {$eco_round == 2} {
   eco_antenna_diodes $block $::env(ECO_ANTENNA_REPORT) 12
 }
 
+# Tie cells that the far-load moves left without a load are removed with their nets. Round 2 of eco-38 left
+# one, whose stale guides missed its moved pin, and detailed routing stopped (DRT-0222). Removed after the last
+# legalization, its site was left without a filler (the only such gap in eco-38's rows) and sign-off's drc found
+# the break in the n-well there (nwell.2a, signoff-8). The removal therefore comes ahead of legalization, and
+# ahead of repair's estimate too, since nets destroyed after it stop repair (EST-0104, run eco-39); a tie cell
+# that repair leaves without a load is followed by one more legalization.
+proc eco_remove_idle_ties {block} {
+  set idle_ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getITermCount] > 1 || [llength [$net getBTerms]])} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      lappend idle_ties $inst
+    }
+  }
+  foreach inst $idle_ties {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "ECO: [llength $idle_ties] tie cells without a load removed"
+  return [llength $idle_ties]
+}
+eco_remove_idle_ties $block
+
 # Repair estimates each net that it changes from placement, and every other net keeps sign-off's parasitics.
 # On a routed design repair_timing takes detailed routing as the source and rebuilds a changed net from its
 # global route: it stopped on a crossbar net whose global route reached 1 of its 5 pins (RSZ-0074, runs eco-1
@@ -76,6 +116,8 @@ proc design_is_routed {args} {
 if {$eco_round == 2} {
   eco_far_load_buffers $block
   class_figures "round 2 after tie cells and far-load buffers"
+  eco_useful_skew $block
+  class_figures "round 2 after useful skew"
 }
 
 # The clock gates' enable nets keep the buffering that the flow gave them. Each reaches dozens of gate copies
@@ -115,15 +157,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   class_figures "pass $pass after slew and capacitance repair"
 
   legalize_around same_cell
-  # The conb_1 padding can fail beside locked neighbours (2 crossing tree cells in run eco-8); the cells stay
-  # legal and sign-off's drc judges npc.2 where it matters.
-  if {[catch {check_placement -verbose} message]} {
-    puts "ECO: placement check: $message"
-    set_placement_padding -global -left 0 -right 0
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    check_placement -verbose
-    source $::env(RASTERIZER_ROOT)/flow/placement_padding.tcl
-  }
+  check_placement_unpadded_on_failure ECO
   class_figures "pass $pass after legalization"
 }
 rename design_is_routed ""
@@ -131,38 +165,9 @@ rename routed_design_check design_is_routed
 foreach net [dict values $enable_nets] {
   $net setDoNotTouch 0
 }
-
-# Tie cells that the far-load moves left without a load are removed with their nets. Round 2 of eco-38 left
-# one, whose stale guides missed its moved pin, and detailed routing stopped (DRT-0222).
-set idle_ties {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
-    continue
-  }
-  set used 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && ([$net getITermCount] > 1 || [llength [$net getBTerms]])} {
-      set used 1
-    }
-  }
-  if {!$used} {
-    lappend idle_ties $inst
-  }
+if {[eco_remove_idle_ties $block]} {
+  legalize_around same_cell
 }
-foreach inst $idle_ties {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  foreach net $nets {
-    odb::dbNet_destroy $net
-  }
-}
-puts "ECO: [llength $idle_ties] tie cells without a load removed"
 
 # Wires of every net on a new, resized or moved cell are routed again.
 set touched {}
@@ -317,9 +322,16 @@ proc route_detailed {} {
 source $::env(RASTERIZER_ROOT)/flow/sram_pin_corridors.tcl
 route_detailed
 
-# No antenna round follows. After routing, 99 nets broke the rule, and the round's 388 diodes left detailed
-# routing stuck at 110 violations for 20 iterations (run eco-15); the SRAM input nets among them gain nothing
-# from diodes (route-8e: up to 51 on one net).
+# The last round's own new nets are repaired for antennas as the flow's routing step does: the router's diodes,
+# then detailed routing of what they touch. Round 2 of eco-38 left 21 nets over the ratio, mostly on its
+# far-load buffers' new nets, and the round after it is sign-off; with this repair run eco-42 left 6, on nets
+# that already carried diodes (GRT-0243).
+if {$eco_round == 2 && [repair_antennas]} {
+  route_detailed
+}
+
+# The first round has no antenna repair. After its routing on route-8e, 99 nets broke the rule, and the
+# repair's 388 diodes left detailed routing stuck at 110 violations for 20 iterations (run eco-15).
 source $::env(RASTERIZER_ROOT)/flow/detail_route_done.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect

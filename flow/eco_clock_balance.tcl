@@ -189,10 +189,11 @@ proc eco_sram_clock_buffers {block limit} {
   }
   foreach item $slow {
     lassign $item iterm slew
-    set buffer [odb::dbInst_create $block $master clock_eco_sram_buffer_$added]
+    set index [eco_free_index $block clock_eco_sram_buffer clock_eco_sram_net]
+    set buffer [odb::dbInst_create $block $master clock_eco_sram_buffer_$index]
     $buffer setLocation {*}[beside_macro_pin $iterm $master]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_eco_sram_net_$added]
+    set net [odb::dbNet_create $block clock_eco_sram_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [$iterm getNet]
     $iterm disconnect
@@ -203,6 +204,31 @@ proc eco_sram_clock_buffers {block limit} {
     incr added
   }
   return $added
+}
+
+# The first free index for a new cell PREFIX_N and its net NET_PREFIX_N. The first round's cells keep their
+# names, and the second round's first pad would have been named as one of them (dbInst_create returned NULL in
+# a trial of the balance on eco1).
+proc eco_free_index {block prefix net_prefix} {
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${net_prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# A clock buffer in front of a unit's clock input
+proc eco_clock_pad {block input master location} {
+  set index [eco_free_index $block clock_eco_pad clock_eco_pad_net]
+  set pad [odb::dbInst_create $block $master clock_eco_pad_$index]
+  $pad setLocation {*}$location
+  $pad setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_eco_pad_net_$index]
+  $net setSigType CLOCK
+  [$pad findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$pad findITerm X] connect $net
 }
 
 # Pads in front of the early units, in passes; each pass re-times with the new nets estimated
@@ -265,15 +291,7 @@ proc eco_clock_balance {block window reread} {
       }
       set location [$driver getLocation]
       for {set step 0} {$step < $count} {incr step} {
-        set pad [odb::dbInst_create $block $pad_master clock_eco_pad_$padded]
-        $pad setLocation {*}$location
-        $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_eco_pad_net_$padded]
-        $net setSigType CLOCK
-        [$pad findITerm A] connect [$input getNet]
-        $input disconnect
-        $input connect $net
-        [$pad findITerm X] connect $net
+        eco_clock_pad $block $input $pad_master $location
         incr padded
         incr inserted
       }
@@ -287,5 +305,115 @@ proc eco_clock_balance {block window reread} {
   puts [format "ECO clock balance: %d pads, register clock pins %.3f to %.3f ns at ss" $padded \
     [tcl::mathfunc::min {*}[lmap spread $spreads {lindex $spread 0}]] \
     [tcl::mathfunc::max {*}[lmap spread $spreads {lindex $spread 1}]]]
+  return $padded
+}
+
+# Useful skew for the setup misses that repair cannot reach (second round only)
+# On eco-38 sign-off's worst setup paths (-0.686 ns, resolve's coverage adder; -0.25 ns, the crossbar's
+# near-request registers) cross 2 to 3 mm of the strip and end on units whose clock arrives 0.2 to 0.5 ns
+# before the latest register clock pin, and repair had left them at -0.37 ns in its own estimate. A unit whose
+# registers capture a setup miss gets pads in front of its clock input, as many as its misses need, but never
+# so many that its latest pin would pass the latest register clock pin (insertion delay and skew stay where the
+# balance left them), that a path that its registers launch would fail setup, or that a path into them would
+# fail hold at ff, where a pad is counted at half its ss delay (about twice the ff delay). Units that drive SRAM
+# clock pins are left as they are. The pads are made by the resizer, which estimates their nets; the extraction
+# is not read again, since it would give the nets that the far-load buffers changed their old wires back (76
+# slew pins over in run eco-39), and pads made in the database alone leave repair without an estimate for
+# their nets (EST-0104, eco-39).
+proc eco_pin_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {[string is double -strict $value] && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# A unit's data inputs (its registers' and its gate's) and its registers' outputs
+proc eco_unit_pins {driver sinks} {
+  set capture {}
+  set launch {}
+  set clock [[[eco_clock_input $driver] getMTerm] getName]
+  foreach iterm [$driver getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $name ne $clock && [$iterm getNet] ne "NULL"} {
+      lappend capture [get_pins [$driver getName]/$name]
+    }
+  }
+  foreach sink $sinks {
+    set cell [get_cells -of_objects $sink]
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_full_name $pin] eq [get_full_name $sink]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend capture $pin
+      } else {
+        lappend launch $pin
+      }
+    }
+  }
+  return [list $capture $launch]
+}
+
+proc eco_useful_skew {block} {
+  set units {}
+  eco_clock_units [[$block findBTerm clk] getNet] units
+  set pad_delay 0.20
+  set margin 0.02
+  set hold_margin 0.03
+  set padded 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set latest 0.0
+    dict for {name sinks} $units {
+      set latest [expr {max($latest, [lindex [eco_clock_spread $sinks] 1])}]
+    }
+    set inserted 0
+    dict for {name sinks} $units {
+      set driver [$block findInst $name]
+      set sram 0
+      foreach pin $sinks {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          set sram 1
+        }
+      }
+      if {$sram} {
+        continue
+      }
+      lassign [eco_unit_pins $driver $sinks] capture launch
+      set setup [eco_pin_slack $capture slack_max]
+      if {$setup >= 0.0} {
+        continue
+      }
+      set high [lindex [eco_clock_spread $sinks] 1]
+      set hold [eco_pin_slack $capture slack_min]
+      set out [eco_pin_slack $launch slack_max]
+      set count [expr {min(int(ceil((-$setup + $margin) / $pad_delay)), int(floor(($latest - $high) / $pad_delay)),
+                           int(floor(($out - $margin) / $pad_delay)), int(floor(($hold - $hold_margin) / (0.5 * $pad_delay))))}]
+      if {$count < 1} {
+        continue
+      }
+      set clock_pin [get_pins $name/[[[eco_clock_input $driver] getMTerm] getName]]
+      puts [format "ECO useful skew: %d pads before %s (setup %.3f, launch %.3f, hold %.3f, latest pin %.3f of %.3f ns)" \
+        $count $name $setup $out $hold $high $latest]
+      for {set step 0} {$step < $count} {incr step} {
+        lassign [$driver getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        # The resizer appends a number of its own to the names given.
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -net [get_nets -of_objects $clock_pin] \
+          -load_pins $clock_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_eco_skew_$padded -net_name clock_eco_skew_net_$padded
+        [[sta::sta_to_db_pin $clock_pin] getNet] setSigType CLOCK
+        incr padded
+        incr inserted
+      }
+    }
+    if {!$inserted} {
+      break
+    }
+  }
+  puts "ECO useful skew: $padded pads"
   return $padded
 }

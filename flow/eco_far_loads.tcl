@@ -244,7 +244,10 @@ proc eco_far_load_buffers {block} {
     if {![llength $moved]} {
       set moved $far
     }
-    set cell [expr {[llength $moved] > 16 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    # A buf_8 halfway along a buf_16's long run added 1.22 ns to the reset's path to cov_valid, which then
+    # missed its recovery check by 0.034 ns (eco-38, signoff-8): the buffer is at least as strong as the driver.
+    set strong [regexp {__(clk)?buf_1[26]$} [get_property [get_cells -of_objects $driver] ref_name]]
+    set cell [expr {[llength $moved] > 16 || $strong ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
     incr added
     insert_buffer -buffer_cell $cell -net $net -load_pins $moved \
       -location [list [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]] \
