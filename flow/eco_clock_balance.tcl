@@ -189,16 +189,8 @@ proc eco_sram_clock_buffers {block limit} {
   }
   foreach item $slow {
     lassign $item iterm slew
-    set index [eco_free_index $block clock_eco_sram_buffer clock_eco_sram_net]
-    set buffer [odb::dbInst_create $block $master clock_eco_sram_buffer_$index]
-    $buffer setLocation {*}[beside_macro_pin $iterm $master]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_eco_sram_net_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    [$buffer findITerm X] connect $net
+    set buffer [eco_clock_buffer $block $iterm $master [beside_macro_pin $iterm $master] \
+                  clock_eco_sram_buffer clock_eco_sram_net]
     puts [format "ECO clock balance: %s beside %s/%s (%.0f ps)" [$buffer getName] [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] [expr {1000 * $slew}]]
     incr added
@@ -217,18 +209,20 @@ proc eco_free_index {block prefix net_prefix} {
   return $index
 }
 
-# A clock buffer in front of a unit's clock input
-proc eco_clock_pad {block input master location} {
-  set index [eco_free_index $block clock_eco_pad clock_eco_pad_net]
-  set pad [odb::dbInst_create $block $master clock_eco_pad_$index]
-  $pad setLocation {*}$location
-  $pad setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_eco_pad_net_$index]
+# A clock buffer in front of a clock input (a unit's pad, an SRAM clock pin's buffer), named PREFIX_N and its
+# output net NET_PREFIX_N
+proc eco_clock_buffer {block input master location prefix net_prefix} {
+  set index [eco_free_index $block $prefix $net_prefix]
+  set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${net_prefix}_$index]
   $net setSigType CLOCK
-  [$pad findITerm A] connect [$input getNet]
+  [$buffer findITerm A] connect [$input getNet]
   $input disconnect
   $input connect $net
-  [$pad findITerm X] connect $net
+  [$buffer findITerm X] connect $net
+  return $buffer
 }
 
 # Pads in front of the early units, in passes; each pass re-times with the new nets estimated
@@ -291,7 +285,7 @@ proc eco_clock_balance {block window reread} {
       }
       set location [$driver getLocation]
       for {set step 0} {$step < $count} {incr step} {
-        eco_clock_pad $block $input $pad_master $location
+        eco_clock_buffer $block $input $pad_master $location clock_eco_pad clock_eco_pad_net
         incr padded
         incr inserted
       }
