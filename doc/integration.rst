@@ -493,7 +493,7 @@ In scan shift, ``scan_en`` and ``test_mode`` are high and both clock ports
 carry the 25 MHz test clock. Every flop is a scan flop and every clock gate
 passes the clock. In functional use both test controls must be held at 0.
 
-.. list-table:: Scan chains in run route-10
+.. list-table:: Scan chains in run route-16
    :header-rows: 1
 
    * - chain
@@ -504,58 +504,60 @@ passes the clock. In functional use both test controls must be held at 0.
    * - 0
      - ``clk``
      - 1,594
-     - (750.3, 1,200.9)
-     - (750.3, 1,124.7)
+     - (784.8, 1,160.1)
+     - (777.9, 1,141.0)
    * - 1
      - ``clk``
      - 1,593
-     - (740.1, 1,103.0)
-     - (777.9, 1,054.0)
+     - (778.3, 1,089.4)
+     - (789.8, 1,064.9)
    * - 2
      - ``clk``
      - 1,594
-     - (934.0, 1,021.4)
-     - (1,041.9, 967.0)
+     - (1,002.6, 1,029.5)
+     - (1,006.7, 991.4)
    * - 3
      - ``clk``
      - 1,593
-     - (1,024.9, 953.4)
-     - (1,052.9, 920.7)
+     - (1,144.2, 926.2)
+     - (946.5, 920.7)
    * - 4
      - ``clk``
      - 1,594
-     - (1,113.4, 877.2)
-     - (636.4, 841.8)
+     - (43.9, 871.8)
+     - (1,602.4, 828.2)
    * - 5
      - ``clk``
      - 1,593
-     - (32.9, 795.6)
-     - (41.2, 703.1)
+     - (40.7, 773.8)
+     - (44.9, 599.8)
    * - 6
      - ``clk``
      - 1,594
-     - (36.1, 616.1)
-     - (24.1, 450.2)
+     - (43.5, 575.3)
+     - (24.6, 374.0)
    * - 7
      - ``aclk``
      - 60
-     - (19.1, 588.9)
-     - (17.7, 548.1)
+     - (17.2, 575.3)
+     - (24.1, 520.9)
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and a flop's position is
 the centre of its cell. The seven ``clk`` chains hold 11,155 flops and the
 ``aclk`` chain 60, which is every flop of the block (11,215). A chain holds at
 most 1,600 flops, so a full load or unload takes at most 64 us at 25 MHz
-(1,594 cycles, 63.76 us, in route-10). The chains are stitched by location
+(1,594 cycles, 63.76 us, in route-16). The chains are stitched by location
 after global placement, so their order is that of the delivered netlist, and
 the flow writes each chain's clock, length and end flops to
 ``scan_chains.txt`` beside its results.
 
 The ends of a chain lie among its own flops, not at the scan pins, which sit
-40 to 186 um up the west edge. Both ends of chains 5 to 7 lie within 45 um of
-the west edge. Chains 0 to 4 start and end in segment input and edge setup,
-about 640 to 1,110 um east of the west edge, so their ends lie 1.4 to 1.9 mm
-from their scan pins (Manhattan distance).
+40 to 186 um up the west edge. Both ends of chains 5 to 7, and the first flop
+of chain 4, lie within 45 um of the west edge. Chains 0 to 3 start and end in
+segment input and edge setup, about 780 to 1,150 um east of the west edge,
+and chain 4 ends in edge setup 1,602 um east of it, so those ends lie 1.7 to
+2.4 mm from their scan pins (Manhattan distance). The positions are read from
+the final base's database (run eco-44), since the ECO moves no flop.
 
 Power
 -----

@@ -158,3 +158,95 @@ The frozen comparison, the goals and DRC pass. The setup miss is the base's
 nets, the base's 21 and one Revision B hold buffer's input, and slew is 49
 pins at ss. The record fails because runs/signoff.csv still holds release
 1.0's Revision B figures. Revision B's own checks were not run.
+
+Second-round repairs on eco1 (eco-39 to eco-44)
+-----------------------------------------------
+
+Signoff-8 left five misses on eco-38 that the second ECO round can reach:
+the nwell.2a marker, the recovery miss, 21 antenna nets, 39 slew pins and
+the setup miss, and the west spine's three nodes at 452 to 453 ps. Each
+trial below is the second round alone, run by the make recipe's commands on
+eco1 and eco1's extraction (``build/signoff-eco2-input``), in a variant of
+its own, and judged by ``signoff run signoff/rasterizer.toml -D variant=V
+--only parasitics,timing`` (and ``--only antenna``, ``--only drc``) into a
+folder of its own.
+
+The DRC marker. Filler placement left the removed tie cell's site empty: in
+eco-38's rows it is the only gap under 5 um without a cell (a scan of every
+row by ``dbRow`` and instance boxes), at (2,064.48, 826.88) um, and the
+marker lies in it. The removal now comes ahead of the estimate and of
+legalization.
+
+The recovery miss. The far-load buffer that joined ``rst_n``'s repeater
+chain was a ``buf_8`` halfway along a ``buf_16``'s run. A far-load buffer
+is now a ``buf_16`` where its driver is a ``buf_12`` or ``buf_16``.
+
+The antennas. The second round now ends with the router's own repair, as
+the flow's routing step does: ``repair_antennas`` on the detailed routes,
+then detailed routing again.
+
+The setup miss. Resolve's offset register ``column_offset[0]`` lies along
+2.6 mm of the strip (bits 0 to 6 at x = 1,245 um beside the prefix
+registers that feed them, bit 7 at 2,261 um beside its adder bit, bit 20 at
+3,833 um), and the coverage adder that reads bits 4 to 7 through a
+``nor4``/``and2`` at x = 1,257 um stands at 3,420 to 4,050 um. The path runs
+east 1 mm, back west, then 2.2 mm east through three repeaters before the
+two ``fa_4`` carries. Repair cannot shorten that. The ECO's placement
+estimate is not the cause either: with every net estimated, eco-38's worst
+path reads -0.788 ns, against -0.686 ns with sign-off's extraction. The
+second round now gives useful skew: a unit whose registers capture a setup
+miss gets ``clkbuf_2`` pads in front of its clock input, never past the
+latest register clock pin of ``clk`` (so insertion delay and skew stay),
+and only where the paths that its registers launch keep their setup slack
+and the paths into them their hold slack at ff.
+
+The spine nodes. The west head drives 0.281 pF of wire and 0.108 pF of
+pins, and gives 422 ps at its own output.
+
+.. list-table:: Second-round trials on eco1
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - eco-39
+     - tie removal ahead of legalization, ``buf_16`` far-load buffers, useful
+       skew with the extraction read again after each pass, antenna repair
+       after routing
+     - stopped in setup repair (EST-0104): the tie removal now came after
+       the estimate; reading the extraction again gave the far-load nets
+       their old wires back (2 to 76 slew pins over in the estimate)
+   * - eco-40
+     - as eco-39, and each spine head split: a copy beside it takes half
+       its loads
+     - stopped by hand in the balance (pins 2.169 to 3.203 ns, target
+       2.753): the copy's new net had no wire in the estimate, its nodes
+       came 0.25 ns early (120 ps of slew), and the balance would have
+       padded the units under them
+   * - trial
+     - the split on eco1 with the old net's wire capacitance (0.281 pF) set
+       as a load on the new net
+     - west nodes 452 to 453 ps before, 367 and 382 ps after, in the
+       estimate; the tree's pins spread to 2.588 to 3.203 ns (2.644 to
+       3.160 before), which the balance pads against
+   * - eco-41
+     - the split with that load
+     - stopped in the balance: its first pad took the name of one of round
+       1's (``dbInst_create`` returned NULL); second-round clock cells now
+       take the first free index
+   * - eco-42
+     - the two spine heads' nets routed again with a non-default rule of
+       twice the spacing, in place of the split; pads by the resizer
+       (``insert_buffer``), so that repair keeps its estimate
+     - routed clean; the east run came out on met1 394 um, met2 301 um and
+       met3 674 um, and the spine nodes at 836 to 950 ps; clk skew 0.894
+       ns, insertion delay 3.627 ns, hold -0.100 ns at ff (37 endpoints),
+       setup -0.669 ns (66 endpoints); recovery met, antennas 6 nets, slew
+       20 pins (worst 1.747 ns at a far-load buffer whose input net was
+       routed 2,200 um for a 425 um span), one SRAM output (``dout1[3]`` of
+       bank 3) at 28.76 fF against 27.56
+   * - eco-43
+     - as eco-42, with the ECO's wire estimate at 2.0 times met1 (1.5 in
+       the flow)
+     - stopped by hand: setup repair's own estimate went from -0.377 to
+       -1.364 ns in its first pass

@@ -121,3 +121,8 @@ eco-37,eco_release11.rst,ECO rounds 1 and 2,-0.254,,0.048,,0,,,"clkbuf_8 beside 
 eco-38,eco_release11.rst,ECO rounds 1 and 2,-0.372,,0.048,,0,,45.5,"the committed ECO stage (7b2a9db): 7 SRAM clk0 pin buffers, the detoured clk1 leaf rerouted on met3 and met4 guides, 17 pads, clock nets on met3 and met4 guides, 1 idle tie removed; extracted: register and SRAM clock pins 2.646 to 3.159 ns at ss, skew 0.513/0.281/0.183 ns, 0 clock pins over 150 ps at tt, 3 tree pins at 452-453 ps at ss"
 signoff-8,eco_release11.rst,sign-off of eco-38,-0.686,-1.656,0.054,,1,862863,45.5,"SIGNOFF FAIL rasterizer: 25 passed; failed drc (1 nwell.2a marker at a removed tie cell) and slack (setup -0.686 ns, resolve's coverage adder; recovery -0.034 ns, rst_n to cov_valid); open antenna (21 nets, none on an SRAM input) and electrical (39 slew pins at ss, none on an SRAM input); IR 1.64%, power 159.7 mW (estimates); with --record"
 signoff-revb-4,eco_release11.rst,sign-off of revb-5 on eco-38,-0.686,-1.879,,,,862920,,"SIGNOFF FAIL rasterizer-revb: 27 passed; failed slack (the base's setup miss) and record (release 1.0's figures in runs/signoff.csv, run without --record); open antenna (22 nets) and electrical (49 slew pins at ss); frozen, goals and drc pass; revb-5 took three attempts, 14 cells added and 33 moved"
+eco-39,eco_release11.rst,ECO round 2 on eco1 (stopped),-0.380,,0.048,,,,,"trial: tie removal ahead of legalization, buf_16 far-load buffers, useful skew with the extraction read again (2 pads), antenna repair after routing; the estimate's slew pins went from 2 to 76 after the re-read; stopped in setup repair, EST-0104 (tie removal after the estimate)"
+eco-40,eco_release11.rst,ECO round 2 on eco1 (stopped),,,,,,,,"trial: as eco-39 with each spine head split by a copy; the copy's net had no wire in the estimate, register clock pins 2.169 to 3.203 ns against 2.644 to 3.160; stopped by hand in the balance"
+eco-41,eco_release11.rst,ECO round 2 on eco1 (stopped),,,,,,,,"trial: the split with the old net's wire capacitance (0.281 pF) as a load on the new net; stopped in the balance, its first pad named as one of round 1's (dbInst_create NULL)"
+eco-42,eco_release11.rst,ECO round 2 on eco1,-0.669,-11.71,-0.100,,0,,,"trial: spine head nets routed again at twice the spacing, useful skew pads by insert_buffer (2), antenna repair after routing (22 nets, 96 diodes); extracted: east spine run 394 um met1, 301 met2, 674 met3, spine nodes 836 to 950 ps, clk skew 0.894 ns, insertion 3.627 ns; recovery met, antennas 6, slew 20 pins (worst 1.747 ns), SRAM dout1[3] 28.76 fF; DRC clean (no nwell.2a); figures from signoff --only runs, not adopted"
+eco-43,eco_release11.rst,ECO round 2 on eco1 (stopped),-1.364,,0.048,,,,,"trial: as eco-42 with the ECO's wire estimate at 2.0 times met1; its own setup estimate went from -0.377 to -1.364 ns in the first repair pass; stopped by hand"

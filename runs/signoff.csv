@@ -1,6 +1,6 @@
 name,figure,value
 rasterizer,bench_walker_rate,0.8837
-rasterizer,cell_area_um2,862863
+rasterizer,cell_area_um2,863218
 rasterizer,core_area_um2,7.07945e+06
 rasterizer,die_area_um2,7.24522e+06
 rasterizer,excepted_endpoints,2520
@@ -8,11 +8,11 @@ rasterizer,exceptions,8
 rasterizer,hold_slack_ns,0.053861
 rasterizer,max_delays_ns,26
 rasterizer,period_ns,12
-rasterizer,power_mw,159.676
-rasterizer,setup_slack_ns,-0.685649
+rasterizer,power_mw,159.649
+rasterizer,setup_slack_ns,-0.5048
 rasterizer,synth_cells,88988
 rasterizer,timed_endpoints,51589
-rasterizer,wire_length_um,4.95886e+06
+rasterizer,wire_length_um,4.9493e+06
 rasterizer-revb,bench_walker_rate,0.8837
 rasterizer-revb,cell_area_um2,891584
 rasterizer-revb,core_area_um2,7.07945e+06

@@ -11,7 +11,7 @@ accumulate while the previous one resolves. The block is one flat level,
 `rasterizer`, in sky130hd at 83.3 MHz, with eight
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros in a 4:1 to 5:1 strip.
 
-![routed layout of release 1.1's final base, run eco-38 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
+![routed layout of release 1.1's final base, run eco-44 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
 
 **Status: not signed off, neither revision. Release 1.0 (commit a281790) is
 the last complete build. Main is release 1.1 in progress: its base is built
