@@ -320,7 +320,10 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
      - ``make clock-check`` with extracted parasitics on eco-38 (run
        signoff-8's extraction): the case held at the west end, whose three
        nodes see 452 to 453 ps at ss, the only tree pins over the limit; the
-       root's output is within it
+       root's output is within it. On eco-44 (signoff-9's extraction) the
+       same nodes see 452 to 454 ps; routing the two spine runs again at twice
+       the spacing (eco-42) put the east run on met1 and met2 and its nodes
+       at 950 ps, so the ECO leaves the spine as the tree step built it
    * - G5
      - The wire row of the budget takes every spine run as met3, about
        190 ohm. Only ``set_routing_layers -clock met3-met4`` holds the tree
@@ -352,7 +355,9 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
        with rows in the gaps it can place them.
      - the antenna check of sign-off on eco-38 (run signoff-8): 4 of the
        21 nets over the ratio end on SRAM input buffers (``din0`` of bank 2's
-       first SRAM and bank 3's second), so the case held for a few runs
+       first SRAM and bank 3's second), so the case held for a few runs; on
+       eco-44 (signoff-9), after the second ECO round's own antenna repair,
+       one of 3 does (``addr1[5]`` of bank 3's second SRAM, on met2)
    * - G7
      - The padding adds 6,884 ``clkbuf_4``, so the tree adds about 10,070
        cells with its 3,180 copies, leaves, clusters, branches and trunk

@@ -12,20 +12,16 @@ The base revision has the coverage pins on the east edge. Revision B moves them
 to the eastmost 600 um of the south edge and tightens the segment and coverage
 budgets, by an ECO on the base's routed database.
 
-The block is not signed off. The final base layout is run route-10, the
-frozen RTL routed on the 45% outline (die 5,842.92 x 1,240 um) to zero router
-violations, repaired by the ECO stage in two rounds into run eco-27 and judged
-by sign-off run signoff-7. The pins and scan chains below are read from
-route-10's database (the ECO moves no port and no flop), and the clock, port
-register, IR drop and power figures come from eco-27. Every figure names its run, and figures that
-rest on the SRAM's typical-only model are marked as estimates.
-
-These notes describe release 1.0. Release 1.1 changes the floorplan inside
-the same outline (gaps of 100 um between banks, with rows) and the ``clk``
-tree, and keeps the ports and their edges. Its base, run eco-38, has not yet
-been signed off, and its views have not been written, so the figures below
-remain release 1.0's until they are. Release 1.1's clock figures on eco-38
-(insertion delay 3.159 ns and skew 0.513 ns at ss) are in the README.
+The block is not signed off. These notes describe release 1.1. Its final
+base layout is run route-16, the frozen RTL routed on the 45% outline (die
+5,842.92 x 1,240 um, gaps of 100 um between banks, with rows) to zero router
+violations, repaired by the ECO stage in two rounds into run eco-44 and judged
+by sign-off run signoff-9. The pins and scan chains below are read from
+eco-44's database (the ECO moves no port and no flop), and the clock, port
+register, IR drop and power figures come from eco-44 with the parasitics
+that signoff-9 extracted. Every figure names its run, and figures that rest
+on the SRAM's typical-only model are marked as estimates. Release 1.0 had
+the same ports, pins and budgets on another floorplan and ``clk`` tree.
 
 Hand-off views
 --------------
@@ -70,8 +66,8 @@ driver is not counted twice.
        south edges and north to south along the west and east edges
 
 The views of both revisions were written from their final databases with
-the parasitics of their sign-off runs (``make views``; eco-27 with signoff-7,
-and Revision B's revb-4 with signoff-revb-3) and tried as a new user would
+the parasitics of their sign-off runs (``make views``; eco-44 with signoff-9,
+and Revision B's revb-6 with signoff-revb-5) and tried as a new user would
 (``tests/views/trial.tcl``, one corner a session): the LEF and each model
 load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
 flop into the block's segment port and one from the block's ``cov_valid``
@@ -131,8 +127,8 @@ itself is part of Revision B's hand-off.
      - base
      - the flow's final database, GDS and synthesized netlist, with
        ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - SIGNOFF OPEN on eco-27 (run signoff-7): open only on antennas and slew,
-       both pending
+     - SIGNOFF OPEN on eco-44 (run signoff-9): open only on antennas (3
+       nets), setup (-0.505 ns at ss) and slew (33 pins at ss), all pending
    * - ``signoff/rasterizer_revb.toml``
      - Revision B
      - the ECO's database, with Revision B's SDCs, the same limits, its own
@@ -182,13 +178,12 @@ from a to b as follows.
      - y = 300 down to 20 um
 
 The spans do not depend on the die's width, except for ``clk``. The tables
-below give the pins of run route-10, the final base layout (die 5,842.92 x
-1,240 um), as read from its routed database. The ECO stage moves no port, so
-the base's final database has the same pins. A bus runs from bit 0 at the
-first centre given to its last bit at the second, and the pin order view
-lists every bit.
+below give the pins of the final base layout (die 5,842.92 x 1,240 um), as
+read from the database of run eco-44; release 1.0's route-10 had the same.
+A bus runs from bit 0 at the first centre given to its last bit at the
+second, and the pin order view lists every bit.
 
-.. list-table:: North edge, met2, west to east, run route-10
+.. list-table:: North edge, met2, west to east, run eco-44
    :header-rows: 1
 
    * - port
@@ -202,7 +197,7 @@ lists every bit.
    * - ``clk``
      - 2,921.69
 
-.. list-table:: West edge, met3, north to south, run route-10
+.. list-table:: West edge, met3, north to south, run eco-44
    :header-rows: 1
 
    * - port
@@ -260,7 +255,7 @@ lists every bit.
 
 Neighbouring pins on the west edge are 9.52 or 10.20 um apart.
 
-.. list-table:: East edge, met3, north to south, run route-10
+.. list-table:: East edge, met3, north to south, run eco-44
    :header-rows: 1
 
    * - port
@@ -291,7 +286,7 @@ In run revb-4 on eco-27, as in revb-1, they lie at x = 5,542.77 um
    * - south
      - met2, 0.28 x 1.0 um
      - 300 um to 20 um west of the south-east corner, inside the eastmost
-       600 um (x = 5,542.92 to 5,822.92 um on the die of route-10)
+       600 um (x = 5,542.92 to 5,822.92 um on the die of route-16)
      - west to east: ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to
        ``cov_data[31]``, about 8.5 um apart
 
@@ -361,26 +356,26 @@ arrival, at every corner and in both modes. The bound is 2% of the period or
 3% or 500 ps. That is 0.5 ns for ``clk`` and 0.72 ns for ``aclk`` in func,
 and 1.2 ns for both in shift.
 
-.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-7 on eco-27
+.. list-table:: Largest distance of a port register from its clock's mean arrival, run signoff-9 on eco-44
    :header-rows: 1
 
    * - corner
-     - ``clk``, 170 port registers
+     - ``clk``, 169 port registers
      - ``aclk``, 56 port registers
    * - ss_100C_1v60
-     - 0.314 ns
-     - 0.111 ns
+     - 0.233 ns
+     - 0.131 ns
    * - tt_025C_1v80
-     - 0.202 ns
-     - 0.075 ns
+     - 0.099 ns
+     - 0.064 ns
    * - ff_n40C_1v95
-     - 0.137 ns
-     - 0.054 ns
+     - 0.061 ns
+     - 0.049 ns
 
 The figures are the same in shift, since the tree is the same. The worst
-``clk`` register at ss is ``u_core_status/counter_clear_ack``, 0.31 ns ahead
-of the mean, and at typical and ff ``u_coverage_output/cov_data[21]``, behind
-it.
+``clk`` register at ss is ``u_core_status/tile_count[0]``, 0.23 ns ahead of
+the mean, and at typical and ff ``u_segment_input/port_data[60]``, also ahead
+of it.
 
 Clocks
 ------
@@ -411,13 +406,13 @@ clocks in both directions, in both modes.
      - 0.20 ns
 
 The top balances the neighbours' trees to the block's insertion delay. The
-figures below are the project's clock check (``make clock-check``) on eco-27,
-the final base, with the parasitics that sign-off extracted in run signoff-7,
-over the register clock pins of each clock. The SRAM clock pins arrive within
-the ``clk`` spread, and their figures rest on the SRAM's typical-only model.
-Revision B keeps the tree.
+figures below are the project's clock check (``make clock-check``) on eco-44,
+the final base, with the parasitics that sign-off extracted in run signoff-9,
+over the register and SRAM clock pins of each clock. The SRAM clock pins
+(2.683 to 3.162 ns at ss) set the latest ``clk`` figure at ss, and their
+figures rest on the SRAM's typical-only model. Revision B keeps the tree.
 
-.. list-table:: Clock arrival from the clock pin, and skew, run eco-27
+.. list-table:: Clock arrival from the clock pin, and skew, run eco-44
    :header-rows: 1
 
    * - corner
@@ -427,26 +422,29 @@ Revision B keeps the tree.
      - ``aclk`` latest
      - ``clk`` skew
    * - ss_100C_1v60
-     - 4.199 ns
-     - 4.606 ns
-     - 3.908 ns
-     - 4.024 ns
-     - 0.749 ns
+     - 2.907 ns
+     - 3.162 ns
+     - 2.613 ns
+     - 2.750 ns
+     - 0.518 ns
    * - tt_025C_1v80
-     - 2.325 ns
-     - 2.564 ns
-     - 2.100 ns
-     - 2.179 ns
-     - 0.407 ns
+     - 1.627 ns
+     - 1.771 ns
+     - 1.409 ns
+     - 1.473 ns
+     - 0.280 ns
    * - ff_n40C_1v95
-     - 1.534 ns
-     - 1.690 ns
-     - 1.382 ns
-     - 1.439 ns
-     - 0.268 ns
+     - 1.078 ns
+     - 1.175 ns
+     - 0.929 ns
+     - 0.981 ns
+     - 0.183 ns
 
-Note that the specification limits the insertion delay to 3.5 ns at ss and
-the skew to 0.6 ns, and both are open (see Open items).
+The specification limits the insertion delay to 3.5 ns at ss and the skew to
+0.6 ns, and both are met. No register or SRAM clock pin is over 150 ps of
+slew at typical (the worst, 135 ps, in sign-off's own check). Three pins of
+the tree, the west spine's node inverters, are at 452 to 454 ps at ss against
+the 0.45 ns clock-path limit (see Open items).
 
 Resets
 ------
@@ -570,30 +568,30 @@ lies over each pair of bars along the whole macro row.
 
 The met5 straps run the length of the strip and end at the west and east edges
 of the die in 1.6 x 1.6 um supply pins. The top connects there, on met5, at
-both ends. In route-10 that is 47 pins of each net on each edge, 94 per net,
+both ends. In eco-44 that is 47 pins of each net on each edge, 94 per net,
 and their positions are in the abstract LEF. met5 is the kit's top metal, so
 the chip's grid cannot pass over the block. Both ends must be fed, because the
 block's drop was analysed with every one of these pins held at the supply.
 
-.. list-table:: Static IR drop and power, run signoff-7 on eco-27
+.. list-table:: Static IR drop and power, run signoff-9 on eco-44
    :header-rows: 1
 
    * - figure
      - value
    * - drop on VDD, the block's own
-     - 1.75% (31.5 mV), estimate
+     - 1.63% (29.4 mV), estimate
    * - drop on VSS, the block's own
-     - 1.73% (31.1 mV), estimate
+     - 1.64% (29.6 mV), estimate
    * - worst point
-     - the SRAM of ``bank[2]``, buffer 0, at (3,114.66, 383.86) um
+     - the SRAM of ``bank[2]``, buffer 0, at (3,155.14, 383.86) um
    * - power on the sustained workload, tt_025C_1v80, func, 12.0 ns
-     - 168.5 mW (about 94 mA at 1.8 V), estimate
+     - 159.6 mW (about 89 mA at 1.8 V), estimate
    * - clock tree
-     - 47.0 mW
+     - 38.4 mW
    * - SRAMs
      - 60.1 mW, estimate
    * - other sequential and combinational cells
-     - 25.9 mW and 35.5 mW
+     - 26.2 mW and 35.0 mW
    * - leakage
      - 0.14 mW
 
@@ -605,7 +603,7 @@ macro at full load, so the SRAM figure, the total and the drop are estimates.
 The specification limits the drop to 3% per rail. In the chip, the drop of
 the top's grid up to the block's pins adds to the block's own, so the limit is
 shared out between the levels. If the chip holds 3% per rail at the cells, its
-own grid may drop at most 1.25% (22.5 mV) on VDD and 1.27% (22.9 mV) on VSS
+own grid may drop at most 1.37% (24.6 mV) on VDD and 1.36% (24.4 mV) on VSS
 up to the block's met5 pins, on this layout.
 
 SRAM timing view
@@ -616,10 +614,9 @@ the typical corner (TT, 1.8 V, 25 C). The flow and sign-off use that view at
 every corner, so every path that starts or ends at an SRAM pin is an estimate.
 To cover this, both SDCs derate the SRAM's own delays by 10% (0.90 early and
 1.10 late), twice the 5% that the kit's cells get. The worst setup path of
-eco-27 (run signoff-7, +0.047 ns at ss) runs inside edge walker 1 and touches
-no SRAM,
-but every path through an SRAM is an estimate, and so is the block's setup
-slack where such a path is the worst.
+eco-44 (run signoff-9, -0.505 ns at ss) runs inside resolve and touches no
+SRAM, but every path through an SRAM is an estimate, and so is the block's
+setup slack where such a path is the worst.
 
 Every port of the block is registered, so the arcs of the hand-off timing
 models do not pass through an SRAM. The estimate reaches the top only through
@@ -627,55 +624,52 @@ the clock skew, the power and the IR drop.
 
 The view limits the SRAM's address and mask inputs to a transition of 0.04 ns,
 which no kit cell meets at ss. The flow reads a copy without that limit, and
-the SDCs hold those pins to 1.0 ns instead. Each SRAM clock pin has a leaf
-buffer of its own. The worst of them, ``clk1`` of bank 0's first SRAM,
-reaches 293 ps of slew at typical and 469 ps at ss (clock check on eco-27
-with the parasitics of run signoff-7). These figures are estimates.
+the SDCs hold those pins to 1.0 ns instead. Each SRAM input is driven from a
+cell beside its pin, and reaches 0.11 ns at most at ss (run signoff-9). Each
+``clk1`` pin has a ``clkbuf_8`` beside it, and so has each ``clk0`` pin that
+the ECO found over 0.24 ns at ss. No SRAM clock pin is over 150 ps at typical
+(clock check on eco-44 with the parasitics of run signoff-9). These figures
+are estimates.
 
 Open items
 ----------
 
-The block is not signed off. Sign-off of the final base (run signoff-7 on
-eco-27, and again in the clean-checkout run release-1) ended ``SIGNOFF
-OPEN``, open only on the antenna and slew checks, with every miss listed as
-open in ``signoff/pending`` with its figure, its cause and its attempts.
-Revision B's state is given in the README. A top that balances its tree to
-this block's should take the clock figures above as they stand; a rebuilt
-tree would move them.
+The block is not signed off. Sign-off of the final base (run signoff-9 on
+eco-44) ended ``SIGNOFF OPEN``, open only on the antenna, slack and slew
+checks, with every miss listed as open in ``signoff/pending`` with its figure,
+its cause and its attempts. Revision B's state is given in the README. A top
+that balances its tree to this block's should take the clock figures above as
+they stand; a rebuilt tree would move them.
 
-.. list-table:: Misses of the final base, eco-27
+.. list-table:: Misses of the final base, eco-44
    :header-rows: 1
 
    * - item
      - figure, against its limit
      - run
+   * - setup at ss
+     - -0.505 ns, 3 endpoints, in resolve's coverage adder, whose inputs cross
+       2 to 3 mm of the strip; the block's ports are not on these paths
+     - signoff-9
    * - slew
-     - 44 pins over 1 ns at ss, 1 at typical, none at ff: 27 SRAM inputs in
-       the gaps between banks up to 1.95 ns (``addr0[8]`` of bank 2's second
-       SRAM, 1.32 ns at typical), 11 antenna diodes on that address net at
-       1.46 ns, 6 pins at 1.00 to 1.02 ns
-     - signoff-7
+     - 33 pins over 1 ns at ss, none at typical or ff, none an SRAM input;
+       the worst is the port ``scan_out[4]`` at 1.172 ns, then 1.09 ns and
+       less inside the block
+     - signoff-9
    * - antennas
-     - 68 nets over the ratio, 57 of them SRAM inputs on the gaps' met4
-     - signoff-7
-   * - clock insertion delay at ss
-     - 4.606 ns on ``clk`` and 4.024 ns on ``aclk`` against 3.5 ns
-     - eco-27, ``make clock-check``
-   * - clock skew at ss
-     - 0.749 ns against 0.6 ns; the eastern taps arrive 0.15 to 0.45 ns
-       after the western ones, whose feeds run on met3 and met4 where the
-       eastern ones partly run on met1 and met2, and registers within a tap
-       spread by 0.2 to 0.37 ns
-     - eco-27, ``make clock-check``, ``make clock-taps``
+     - 3 nets over the ratio, one of them an SRAM input buffer's input
+     - signoff-9
    * - clock-path slew at ss
-     - 63 tree pins over 0.45 ns, worst 600 ps, below three taps
-     - eco-27, ``make clock-check``
+     - 3 tree pins at 452 to 454 ps against 0.45 ns, the west spine's node
+       inverters
+     - eco-44, ``make clock-check``
    * - standard cells
-     - 98,254 placed and 111,910 on the final layout against about 37,000
-     - route-10, eco-27
+     - 103,294 on the final layout against about 37,000
+     - eco-44, ``make floorplan-check``
 
-Setup, hold, capacitance, routing, DRC, LVS, the comparison with the RTL, IR drop,
-the port register skew and the clock pin slew at typical pass. The cell count
-follows from edge setup's dividers and products at one segment a cycle (the
-specification, section Sizes), and the final layout is sized for 45% on its
-own cell area (the specification, section Floorplan).
+Hold, recovery, capacitance, routing, DRC, LVS, the comparison with the RTL,
+IR drop, the port register skew, clock insertion delay, skew and the clock
+pin slew at typical pass. The cell count follows from edge setup's dividers
+and products at one segment a cycle (the specification, section Sizes), holds
+within the corrected plan of 98,400 cells, and the final layout is sized for
+45% on its own cell area (the specification, section Floorplan).

@@ -250,3 +250,81 @@ pins, and gives 422 ps at its own output.
        the flow)
      - stopped by hand: setup repair's own estimate went from -0.377 to
        -1.364 ns in its first pass
+
+Eco-44 and its sign-off (signoff-9)
+-----------------------------------
+
+Eco-44 is the committed ECO stage (flow of commit 456c001): eco-42 without
+the spacing rule. Its second round was run by the make recipe's commands
+(``ORFS ... FLOW_VARIANT=eco run RUN_SCRIPT=build/flow/src/flow/eco.tcl
+ECO_ROUND=2 ...``, then the report and GDS targets) on eco1 and eco1's
+extraction as they stood; eco-38's results were moved aside. The first round
+was not run again: the commits since it change round 1 only in names made
+from the first free index (the same names on a base without ECO cells), in
+the place of the tie removal (round 1 removes none) and in a shared
+procedure for the placement check. eco1's and eco's databases were then
+marked newer than the flow's mirror (``touch``) so that ``make`` would take
+them as built; the clean-checkout run rebuilds both. The round's own lines::
+
+    ECO: tie cells beside their far loads, 8 moved and 29 added; 0 antenna diodes follow a new tie's load
+    ECO: 1 tie cells without a load removed
+    ECO before, with placement estimates for changed nets: setup -0.537 ns, hold 0.048 ns, 317 slew and 1 capacitance pins over
+    ECO: 71 nets over the slew limit, 71 far-load buffers, 0 left to repair:
+    ECO useful skew: 1 pads before u_resolve/u_coverage_gate/u_cell_clone10 (setup -0.537, launch 6.242, hold 0.199, latest pin 2.931 of 3.160 ns)
+    ECO useful skew: 1 pads before walker\[1\].u_edge_walker/u_clock_gate/u_cell_clone43 (setup -0.089, launch 0.560, hold 0.176, latest pin 2.854 of 3.160 ns)
+    ECO round 2 after useful skew: setup -0.377 ns, hold 0.048 ns, 2 slew and 0 capacitance pins over
+    ECO pass 2 after legalization: setup -0.212 ns, hold 0.048 ns, 2 slew and 0 capacitance pins over
+    ECO: 287 nets to route again
+    [INFO GRT-0012] Found 23 antenna violations.
+    [INFO GRT-0015] Inserted 98 diodes.
+
+Both detailed routings ended with zero violations. ``make signoff JOBS=7``
+with ``SIGNOFF_RUN`` set to ``signoff run signoff/rasterizer.toml -j 7
+--record`` then judged it (run signoff-9), with the pending rows of the
+recovery and DRC misses removed and the others as signoff-8 left them::
+
+    OPEN  antenna      0 of 1 items passed, 458 s
+            fail nets: 3 nets break an antenna rule: bank[3].u_accumulator_bank/u_buffer1/sram_read_address[5] on met2 at bank[3].u_accumulator_bank/u_buffer1/u_sram/u_macro_addr1_5_buffer/A (ratio 773.92, at most 400.00), net20112 on met3 at place20113/A (ratio 2945.52, at most 2773.88), ...
+    OPEN  electrical   17 of 19 items passed, 679 s
+            fail slew/func/ss_100C_1v60: 33 pins over; worst scan_out[4] 1.172 ns (at most 1), eco_far_4429275/A 1.093 ns (at most 1)
+    OPEN  slack        41 of 42 items passed, 680 s
+            fail setup/func/ss_100C_1v60: -0.5048 ns (at least 0), u_resolve/column_offset[0][7]$_DFF_P_/Q to u_resolve/coverage_large[0]$_DFF_P_/D; 3 of 25691 endpoints miss, by 0.7732 ns in all
+    SIGNOFF OPEN rasterizer (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: The final base before and after the second-round repairs
+   :header-rows: 1
+
+   * - figure
+     - eco-38 (signoff-8)
+     - eco-44 (signoff-9)
+   * - setup at ss
+     - -0.686 ns, 9 endpoints, 1.656 ns in all
+     - -0.505 ns, 3 endpoints, 0.773 ns in all
+   * - recovery at ss
+     - -0.034 ns
+     - +0.257 ns
+   * - hold at ff
+     - +0.054 ns
+     - +0.054 ns
+   * - DRC
+     - 1 nwell.2a marker
+     - none
+   * - antennas
+     - 21 nets
+     - 3 nets
+   * - slew at ss
+     - 39 pins, worst 1.309 ns
+     - 33 pins, worst 1.172 ns
+   * - IR drop, power (estimates)
+     - 1.64%, 159.7 mW
+     - 1.64%, 159.6 mW
+
+The useful skew's pad before resolve's coverage gate moved the capture clock
+of ``coverage_large[0]`` from 2.656 to 2.818 ns; the path itself is as on
+eco-38. The own checks in the same ``make signoff`` run passed: ``XCHECK
+PASS``, ``RESET DOMAINS PASS``, ``SCAN PASS`` (8 chains, 1,867 cycles),
+``FLOORPLAN CHECK PASS`` (103,294 cells, 45.5%), and ``CLOCK CHECK OPEN:
+clock_slew`` with insertion delay 3.162 ns on ``clk`` and 2.750 ns on
+``aclk``, skew 0.518 / 0.280 / 0.183 ns at ss / typical / ff, no register
+or SRAM clock pin over 150 ps at typical, and the west spine's nodes at 452
+to 454 ps at ss.

@@ -126,3 +126,5 @@ eco-40,eco_release11.rst,ECO round 2 on eco1 (stopped),,,,,,,,"trial: as eco-39 
 eco-41,eco_release11.rst,ECO round 2 on eco1 (stopped),,,,,,,,"trial: the split with the old net's wire capacitance (0.281 pF) as a load on the new net; stopped in the balance, its first pad named as one of round 1's (dbInst_create NULL)"
 eco-42,eco_release11.rst,ECO round 2 on eco1,-0.669,-11.71,-0.100,,0,,,"trial: spine head nets routed again at twice the spacing, useful skew pads by insert_buffer (2), antenna repair after routing (22 nets, 96 diodes); extracted: east spine run 394 um met1, 301 met2, 674 met3, spine nodes 836 to 950 ps, clk skew 0.894 ns, insertion 3.627 ns; recovery met, antennas 6, slew 20 pins (worst 1.747 ns), SRAM dout1[3] 28.76 fF; DRC clean (no nwell.2a); figures from signoff --only runs, not adopted"
 eco-43,eco_release11.rst,ECO round 2 on eco1 (stopped),-1.364,,0.048,,,,,"trial: as eco-42 with the ECO's wire estimate at 2.0 times met1; its own setup estimate went from -0.377 to -1.364 ns in the first repair pass; stopped by hand"
+eco-44,eco_release11.rst,ECO round 2 on eco1,-0.212,,0.048,,0,,45.5,"the committed ECO stage (456c001), round 2 run by the recipe's commands on eco1: 1 idle tie removed ahead of legalization, 71 far-load buffers (buf_16 behind buf_12/16 drivers), 2 useful-skew pads, repair to -0.212 ns in its estimate, 287 nets routed, the router's antenna repair (23 nets, 98 diodes), zero violations"
+signoff-9,eco_release11.rst,sign-off of eco-44,-0.505,-0.773,0.054,,0,863218,45.5,"SIGNOFF OPEN rasterizer: 26 passed; open antenna (3 nets), slack (setup -0.505 ns, 3 endpoints, resolve's coverage adder) and electrical (33 slew pins at ss); DRC, LVS, recovery (+0.257 ns) and IR (1.64%) pass; power 159.6 mW (estimate); own checks pass, clock check open on clock-path slew (452 to 454 ps); with --record"

@@ -14,10 +14,11 @@ accumulate while the previous one resolves. The block is one flat level,
 ![routed layout of release 1.1's final base, run eco-44 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
 
 **Status: not signed off, neither revision. Release 1.0 (commit a281790) is
-the last complete build. Main is release 1.1 in progress: its base is built
-and judged (run signoff-8, from main's flow at commit 7b2a9db), but not signed
-off. Revision B is made on it (revb-5) but not signed off (signoff-revb-4).** The RTL is frozen
-(commit f87c85e, record `runs/rtl_freeze.rst`).
+the last complete build. Main is release 1.1's candidate: both revisions are
+built and judged from main's flow (commit 456c001; runs eco-44, signoff-9,
+revb-6 and signoff-revb-5), and its one clean-checkout `make signoff` (run
+release-2, started on commit 1cfac01) had not ended when this was written.**
+The RTL is frozen (commit f87c85e, record `runs/rtl_freeze.rst`).
 
 Release 1.1 puts standard-cell rows in the gaps between banks and drives
 every SRAM input from a cell beside its pin, and rebuilds the `clk` tree to a
@@ -26,67 +27,66 @@ record `runs/flow_release11.rst`). Its routed base is route-16. Before
 detailed routing the trunk's nets get guides on met3 and met4, since global
 routing had run the east spine over met1. The ECO stage then balances the
 tree against the extracted parasitics, reroutes a detoured SRAM leaf run and
-puts a buffer beside each slow SRAM clock pin, and repairs the rest (eco-38,
-`runs/eco_release11.rst`). Sign-off of eco-38 (signoff-8) ended `SIGNOFF
-FAIL rasterizer: 25 passed; failed: drc, slack; open: antenna, electrical`.
-It failed on setup (-0.686 ns at ss, resolve's coverage adder), recovery
-(-0.034 ns, `rst_n` to `cov_valid`) and one nwell spacing marker where the
-ECO removed a tie cell, none of which was pending when it ran. Antennas (21 nets, none on an SRAM input) and slew (39
-pins at ss, none on an SRAM input) were open. With sign-off's parasitics the
-own checks pass, and the clock check is open only on clock-path slew (3 pins
-at 452 to 453 ps at ss). Insertion delay (3.159 ns), skew (0.513 ns at ss)
-and the clock pins at typical (none over 150 ps) now meet their targets.
-`signoff/pending` carries each open item with its figure and cause. Release
-1.0's pending rows for the SRAM inputs and the clock tree are gone, and
-setup and recovery are new misses. Release 1.0's one `make signoff` from a
-clean checkout (run release-1, record `runs/release_run.rst`) took 4 h 37
-min; release 1.1's has not been run.
+puts a buffer beside each slow SRAM clock pin, and repairs the rest; its
+second round adds useful skew for the setup misses and ends with the
+router's antenna repair (eco-44, `runs/eco_release11.rst`). Sign-off of
+eco-44 (signoff-9) ended `SIGNOFF OPEN rasterizer: 26 passed; open: antenna,
+slack, electrical`: setup -0.505 ns at ss (3 endpoints in resolve's
+coverage adder, whose inputs cross 2 to 3 mm of the strip), 3 antenna nets
+and 33 slew pins at ss, all pending. DRC, LVS, hold, recovery and IR pass.
+The own checks pass, and the clock check is open only on clock-path slew (3
+pins at 452 to 454 ps at ss); insertion delay (3.162 ns), skew (0.518 ns at
+ss) and the clock pins at typical (none over 150 ps) meet their targets.
+`signoff/pending` carries each open item with its figure, its cause and its
+three attempts on the new floorplan or tree. Release 1.0's one `make signoff`
+from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
+37 min.
 
 ## Releases
 
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | in progress on main | base built and judged (signoff-8 on eco-38, flow of 7b2a9db): open on setup (-0.686 ns), recovery (-0.034 ns), one DRC marker, antennas (21 nets), slew (39 pins) and clock-path slew (3 pins); clock insertion delay, skew and clock pin slew met; Revision B made on it (revb-5) and judged (signoff-revb-4: FAIL on the base's setup and on the record, frozen and goals pass) |
+| 1.1 | candidate on main (flow of 456c001) | not signed off: both revisions built and judged (signoff-9 on eco-44, signoff-revb-5 on revb-6); the base is open on setup (-0.505 ns), antennas (3 nets), slew (33 pins) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, recovery and hold met; clean-checkout run release-2 not yet recorded |
 
 ## Targets
 
 Figures name the run that made them. Rows marked 1.1 come from release 1.1's
-base (signoff-8 on eco-38, flow of commit 7b2a9db), the others from release
-1.0 (commit a281790). Runs are recorded in `runs/`, and `runs/runs.csv` has a
+candidate (signoff-9 on eco-44, flow of commit 456c001), the others from
+release 1.0 (commit a281790). Runs are recorded in `runs/`, and `runs/runs.csv` has a
 row for each.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at ss, 1.60 V, 100 C | 12.0 ns | 1.1: WNS -0.686 ns, 9 endpoints, resolve's coverage adder (open); recovery -0.034 ns, `rst_n` to `cov_valid` (open). 1.0: +0.047 ns | signoff-8 on eco-38; signoff-7 on eco-27 |
-| hold at ff | 0.05 ns uncertainty | 1.1: WNS +0.054 ns (met). 1.0: +0.033 ns | signoff-8; signoff-7 |
+| setup at ss, 1.60 V, 100 C | 12.0 ns | 1.1: WNS -0.505 ns, 3 endpoints, resolve's coverage adder (open); recovery +0.257 ns (met). 1.0: +0.047 ns | signoff-9 on eco-44; signoff-7 on eco-27 |
+| hold at ff | 0.05 ns uncertainty | 1.1: WNS +0.054 ns (met). 1.0: +0.033 ns | signoff-9; signoff-7 |
 | walker rate, dense UI workload | at least 0.6 | 0.884 | bench `+test=workload`, f87c85e |
 | segment in to first SRAM write | at most 24 cycles | 23 cycles | bench `+test=rate`, e9361a3 |
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
-| standard cells | about 37,000 | 1.1: 103,195 on the final layout. 1.0: 98,254 placed, 111,910 final. Not met, about 2.8 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss; the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | eco-38, `make floorplan-check` |
-| utilization | 45% on the final layout | 1.1: 45.5% | eco-38, `make floorplan-check` |
+| standard cells | about 37,000 | 1.1: 103,294 on the final layout (eco-44). 1.0: 98,254 placed, 111,910 final. Not met, about 2.8 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss; the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | eco-44, `make floorplan-check` |
+| utilization | 45% on the final layout | 1.1: 45.5% | eco-44, `make floorplan-check` |
 | aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
 | die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
-| clock insertion delay at ss | at most 3.5 ns | 1.1: 3.159 ns on `clk`, 2.750 ns on `aclk`, extracted (met). 1.0: 4.61 ns | eco-38 with signoff-8's parasitics, `make clock-check` |
-| clock skew over register and SRAM clock pins | at most 0.6 ns | 1.1: 0.513 ns at ss, 0.281 ns at typical, 0.183 ns at ff, extracted (met). 1.0: 0.749 ns at ss | eco-38, `make clock-check` |
-| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | 1.1: no register or SRAM clock pin over 150 ps at typical (met); 3 tree pins over 0.45 ns at ss, the west spine's nodes at 452 to 453 ps (open). 1.0: 63 tree pins over | eco-38, `make clock-check` |
-| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-27 |
+| clock insertion delay at ss | at most 3.5 ns | 1.1: 3.162 ns on `clk`, 2.750 ns on `aclk`, extracted (met). 1.0: 4.61 ns | eco-44 with signoff-9's parasitics, `make clock-check` |
+| clock skew over register and SRAM clock pins | at most 0.6 ns | 1.1: 0.518 ns at ss, 0.280 ns at typical, 0.183 ns at ff, extracted (met). 1.0: 0.749 ns at ss | eco-44, `make clock-check` |
+| clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | 1.1: no register or SRAM clock pin over 150 ps at typical (met); 3 tree pins over 0.45 ns at ss, the west spine's nodes at 452 to 454 ps (open). 1.0: 63 tree pins over | eco-44, `make clock-check` |
+| scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-44 |
 | rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference | signoff-7, and again release-1 |
-| routing | no overflow, no violation | 1.1: no overflow; zero violations (route-16, eco-38). 1.0: the same | signoff-8; signoff-7 |
-| DRC and LVS, kit decks | no marker, no short | 1.1: one nwell.2a marker where the ECO removed a tie cell (open); LVS passes. 1.0: no marker | signoff-8; signoff-7 |
-| antennas | no violation | 1.1: 21 nets, none on an SRAM input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-8; signoff-7 |
-| slew and capacitance | 1 ns; Liberty capacitance | 1.1: 39 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-8; signoff-7 |
-| static IR drop | 3% per rail | 1.1: 1.64% (29.6 mV), estimate (SRAM power from Liberty); power 159.7 mW on the workload, estimate. 1.0: 1.75%, 168.5 mW | signoff-8; signoff-7 |
+| routing | no overflow, no violation | 1.1: no overflow; zero violations (route-16, eco-44). 1.0: the same | signoff-9; signoff-7 |
+| DRC and LVS, kit decks | no marker, no short | 1.1: no marker; LVS passes. 1.0: the same | signoff-9; signoff-7 |
+| antennas | no violation | 1.1: 3 nets, one an SRAM input buffer's input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-9; signoff-7 |
+| slew and capacitance | 1 ns; Liberty capacitance | 1.1: 33 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-9; signoff-7 |
+| static IR drop | 3% per rail | 1.1: 1.64% (29.6 mV), estimate (SRAM power from Liberty); power 159.6 mW on the workload, estimate. 1.0: 1.75%, 168.5 mW | signoff-9; signoff-7 |
 | Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 34 pins and 34 cells moved, 9 antenna diodes added (sign-off's goal figure 34); every port path meets its budget (worst coverage output 1.949 ns of slack at ss); the frozen comparison passes (no clock cell or net changed); the base's slew and antenna misses remain (open) | revb-4 and signoff-revb-3 on eco-27, `runs/revb_eco27.rst` |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
-The own checks on eco-27 (`make xcheck`, `make reset-domains`, `make
+The own checks on eco-44 (`make xcheck`, `make reset-domains`, `make
 scan-sim`, `make clock-check` and `make floorplan-check`, with sign-off's
-parasitics of signoff-7) passed in release 1.0 with the cell count, insertion
-delay, skew and clock-path slew at ss listed as open. Against the corrected
-plan of 98,400 cells (the specification, section Sizes) the floorplan check
-now passes eco-27's count.
+parasitics of signoff-9, in the `make signoff` run that made signoff-9) pass,
+with clock-path slew at ss open in the clock check. In release 1.0 they passed
+on eco-27 with the cell count, insertion delay, skew and clock-path slew at
+ss listed as open.
 
 ## Documents
 
