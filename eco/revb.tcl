@@ -44,8 +44,11 @@ report_worst_slack -max
 report_worst_slack -min
 port_slacks "before, on the base with Revision B's budgets and sign-off parasitics"
 
-# The repair that a port's worst paths ask for: the port buffer with its next size where setup misses the margin,
-# and the input pin that gets a delay cell where hold misses it
+# The repair that a port's worst paths ask for: the slowest buffer on the path with its next size where setup
+# misses the margin, and the input pin that gets a delay cell where hold misses it. Sizing only the buffer on the
+# port's own net left cov_ready at -0.223 ns against its 6.6 ns budget on eco-44 (signoff-revb-5): the port's
+# buf_16 was as strong as it gets, and the stage that took the time, a buf_4 into 0.18 pF (0.85 ns), came two
+# buffers later.
 set setup_margin 0.1
 set hold_margin 0.05
 set stronger {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
@@ -59,6 +62,32 @@ for {set bit 0} {$bit < 128} {incr bit} {
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend revb_ports "cov_data\[$bit\]"
 }
+# The buffer on a path that takes the longest from its input to its output and has a larger size to go to
+proc slowest_buffer {path} {
+  global stronger
+  set slowest ""
+  set longest 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[catch {sta::sta_to_db_pin $pin} iterm]} {
+      set iterm ""
+    }
+    if {$iterm ne "NULL" && $iterm ne "" && [$iterm isOutputSignal] && $previous ne ""} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $stronger $master] && [dict get $stronger $master] ne $master
+          && $arrival - $previous > $longest} {
+        set longest [expr {$arrival - $previous}]
+        set slowest $inst
+      }
+    }
+    set previous $arrival
+  }
+  return $slowest
+}
+
 proc port_repairs {name} {
   global block stronger setup_margin hold_margin
   set port [get_ports $name]
@@ -71,11 +100,16 @@ proc port_repairs {name} {
   }
   set resize ""
   foreach path [find_timing_paths $direction $port -path_delay max] {
-    if {[get_property $path slack] < $setup_margin && $buffer ne ""} {
-      set master [dict get $stronger [[$buffer getMaster] getName]]
-      if {$master ne [[$buffer getMaster] getName]} {
-        set resize [list [$buffer getName] $master]
-      }
+    if {[get_property $path slack] >= $setup_margin} {
+      continue
+    }
+    set slowest [slowest_buffer $path]
+    if {$slowest eq "" && $buffer ne "" &&
+        [dict get $stronger [[$buffer getMaster] getName]] ne [[$buffer getMaster] getName]} {
+      set slowest $buffer
+    }
+    if {$slowest ne ""} {
+      set resize [list [$slowest getName] [dict get $stronger [[$slowest getMaster] getName]]]
     }
   }
   set hold_pin ""
