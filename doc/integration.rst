@@ -73,7 +73,7 @@ load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
 flop into the block's segment port and one from the block's ``cov_valid``
 into a wrapper flop are timed at 12.0 ns.
 
-.. list-table:: Wrapper trial of the views, slack at 12.0 ns
+.. list-table:: Wrapper trial of the views, slack at 12.0 ns (``make views-trial`` on the views of eco-44 and revb-7)
    :header-rows: 1
 
    * - corner
@@ -81,17 +81,17 @@ into a wrapper flop are timed at 12.0 ns.
      - ``cov_valid`` to wrapper flop, base
      - ``cov_valid`` to wrapper flop, Revision B
    * - ss_100C_1v60
-     - 10.416 ns
-     - 10.413 ns
-     - 10.298 ns
+     - 10.311 ns
+     - 10.649 ns
+     - 10.531 ns
    * - tt_025C_1v80
-     - 11.207 ns
-     - 11.198 ns
-     - 11.137 ns
+     - 11.157 ns
+     - 11.328 ns
+     - 11.267 ns
    * - ff_n40C_1v95
-     - 11.503 ns
-     - 11.484 ns
-     - 11.447 ns
+     - 11.471 ns
+     - 11.565 ns
+     - 11.528 ns
 
 Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``) so
 that port budgets count from the mean clock arrival at the registers. A tool
@@ -134,8 +134,10 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF OPEN on revb-4 (run signoff-revb-3): only the base's antenna
-       and slew misses, pending under its own name
+     - SIGNOFF OPEN on revb-7 (run signoff-revb-6): the base's antenna, setup
+       and slew misses, one hold buffer's antenna and Revision B's own
+       ``cov_ready`` path at -0.223 ns against its 6.6 ns budget, all pending
+       under its own name
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
@@ -271,7 +273,7 @@ In Revision B the 34 coverage pins leave the east edge for the south edge,
 and every other pin stays where the base has it. ``eco/revb.tcl`` spreads them
 over the span below and moves each to the nearest met2 track, as in the base,
 so their order from west to east is the base's order from north to south.
-In run revb-4 on eco-27, as in revb-1, they lie at x = 5,542.77 um
+In run revb-7 on eco-44, as in revb-4 on release 1.0, they lie at x = 5,542.77 um
 (``cov_valid``), 5,551.51 um (``cov_ready``) and 5,559.79 um
 (``cov_data[0]``) up to ``cov_data[31]`` at 5,822.91 um, all at y = 0.5 um;
 ``rasterizer_pins.csv`` of Revision B's views lists every one.
@@ -666,6 +668,12 @@ they stand; a rebuilt tree would move them.
    * - standard cells
      - 103,294 on the final layout against about 37,000
      - eco-44, ``make floorplan-check``
+
+Revision B has the base's misses, one more antenna net (a hold buffer's
+input) and three more slew pins, and one of its own: ``cov_ready`` misses
+its 6.6 ns budget by 0.223 ns at ss (run signoff-revb-6 on revb-7), so until
+that is closed a top should give ``cov_ready`` no more than 6.37 ns outside
+the block at ss. Every other port path of both revisions meets its budget.
 
 Hold, recovery, capacitance, routing, DRC, LVS, the comparison with the RTL,
 IR drop, the port register skew, clock insertion delay, skew and the clock

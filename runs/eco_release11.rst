@@ -328,3 +328,102 @@ clock_slew`` with insertion delay 3.162 ns on ``clk`` and 2.750 ns on
 ``aclk``, skew 0.518 / 0.280 / 0.183 ns at ss / typical / ff, no register
 or SRAM clock pin over 150 ps at typical, and the west spine's nodes at 452
 to 454 ps at ss.
+
+Revision B on eco-44 (revb-6 and revb-7)
+----------------------------------------
+
+``make signoff`` went on from the base's own checks to Revision B. Its ECO
+(revb-6, ``eco/revb.tcl`` of commit 456c001) took three attempts, as revb-5
+did: the first stopped with 10 findings for the next, the second with 1, and
+the third added 14 cells and moved 33, and routed 73 nets again. Its own
+figure for ``cov_ready`` after routing, on the flow's extraction, was -0.156
+ns::
+
+    Port slacks after routing, on the flow's extraction
+      segment input    setup 2.762  hold 0.044
+      seg_ready        setup 3.669  hold 0.596
+      coverage output  setup 2.855  hold 0.364
+      cov_ready        setup -0.156  hold 0.933
+
+Its sign-off (signoff-revb-5, with ``--record``) was stopped by hand in the
+DRC deck, after every other group had run, since it had shown a miss of
+Revision B's own budget::
+
+    OPEN  antenna      0 of 1 items passed, 198 s
+            fail nets: 4 nets break an antenna rule: net1981 on met3 at revb_hold_3/A (ratio 3659.30, at most 3125.96), bank[3].u_accumulator_bank/u_buffer1/sram_read_address[5] on met2 at ..., net20112 on me...
+    OPEN  electrical   17 of 19 items passed, 624 s
+            fail slew/func/ss_100C_1v60: 36 pins over; worst scan_out[4] 1.172 ns (at most 1), eco_far_4429275/A 1.093 ns (at most 1)
+    OPEN  slack        41 of 42 items passed, 625 s
+            fail setup/func/ss_100C_1v60: -0.5048 ns (at least 0), u_resolve/column_offset[0][7]$_DFF_P_/Q to u_resolve/coverage_large[0]$_DFF_P_/D; 4 of 25691 endpoints miss, by 0.9967 ns in all
+
+The fourth endpoint is ``cov_ready`` to ``u_coverage_output/beat_count[8]``
+at -0.223 ns against the 6.6 ns budget. The path runs from the port's
+``buf_16`` through a second ``buf_16`` to ``input1853``, a ``buf_4`` that
+drives 0.18 pF in 0.85 ns, then through a ``buf_16`` into the coverage
+output slice. The script sized only the buffer on the port's own net, which
+was already a ``buf_16``. It now sizes the slowest buffer on the failing path
+(``input1853`` in a trial on revb-6's database), a step a round.
+
+Revb-7 ran that script (commit a4dfc8a) by Revision B's steps of ``make
+signoff`` (``make eco-revb``, ``make signoff-revb`` with ``--record``,
+``make revb-checks``). It came out as revb-6 did: three attempts, 14 cells
+added and 33 moved, 73 nets routed again, and ``cov_ready`` at -0.156 ns on
+the flow's extraction. The new sizing was not called, because the script
+judges the moved ports after the pin move by global-routing estimates of
+every net, and those gave ``cov_ready`` +2.166 ns::
+
+    Port slacks before, on the base with Revision B's budgets and sign-off parasitics
+      cov_ready        setup -0.436  hold 0.902
+    Port slacks after the pin move, on global routing
+      cov_ready        setup 2.166  hold 0.492
+    Timing repair round 1: 0 port buffers sized up, 3 delay cells
+
+Its sign-off (signoff-revb-6, ``make signoff-revb`` with ``--record``)::
+
+    PASS  frozen       4 of 4 items passed, 361 s
+    OPEN  antenna      0 of 1 items passed, 384 s
+            fail nets: 4 nets break an antenna rule: net1981 on met3 at revb_hold_3/A (ratio 3659.30, at most 3125.96), ...
+    OPEN  electrical   17 of 19 items passed, 655 s
+            fail slew/func/ss_100C_1v60: 36 pins over; worst scan_out[4] 1.172 ns (at most 1), eco_far_4429275/A 1.093 ns (at most 1)
+    OPEN  slack        41 of 42 items passed, 658 s
+            fail setup/func/ss_100C_1v60: -0.5048 ns (at least 0), u_resolve/column_offset[0][7]$_DFF_P_/Q to u_resolve/coverage_large[0]$_DFF_P_/D; 4 of 25691 endpoints miss, by 0.9967 ns in all
+    PASS  drc          3 of 3 items passed, 2143 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN rasterizer-revb (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
+
+The goal figure for cells added or moved is 36 against 800. The second
+failing setup endpoint is ``cov_ready`` at -0.223 ns, as on revb-6; the
+pending row for Revision B's setup carries it with its cause.
+
+Revision B's own checks (``make revb-checks``) on revb-7 with signoff-revb-6's
+parasitics: ``REVISION B CHECKS OPEN: clock_slew (xcheck PASS, scan-sim PASS,
+clock-check OPEN, floorplan-check PASS)``. Its tree is the base's (3.162 ns,
+skew 0.518 / 0.280 / 0.183 ns, the same three spine nodes at 452 to 454 ps).
+The summary of the steps of this ``make signoff`` (``make
+signoff-summary``, with Revision B's three steps run again by hand after
+revb-6)::
+
+    signoff          OPEN  SIGNOFF OPEN rasterizer (not signed off): 26 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+    xcheck           pass  XCHECK PASS: control outputs known at clk edges 1 to 700 (irq from 2), 8394.0 ns
+    reset-domains    pass  RESET DOMAINS PASS: /work/main/build/flow/results/sky130hd/rasterizer/eco/6_final.v
+    scan-sim         pass  SCAN PASS: 8 chains shift every bit through exactly their length, 1867 cycles
+    clock-check      open  pending clock_slew
+    floorplan-check  pass  FLOORPLAN CHECK PASS: every target met
+    eco-revb         pass  Revision B: cells added 14, cells moved 33, cells resized 0, cells removed 0, 14 + 33 against the limit of 800
+    signoff-revb     OPEN  SIGNOFF OPEN rasterizer-revb (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: rebuilt, levels, faults, record
+    revb-checks      open  pending clock_slew
+
+The views of both revisions were written again (``make views``, eco-44 with
+signoff-9's parasitics and revb-7 with signoff-revb-6's) and tried (``make
+views-trial``); the slacks are in the integration notes.
+
+Release run
+-----------
+
+Run release-2, one ``make signoff JOBS=7`` from a fresh clone of main at
+commit 1cfac01 into an empty build folder with an empty HOME, as release-1
+was run, started at 17:18 on the same machine while the runs above went on.
+It had reached detailed routing of the base at 18:51. It is not recorded
+here: its results are to be compared with eco-44, signoff-9, revb-7 and
+signoff-revb-6 when it has ended. Commit 1cfac01 has the flow of 456c001 and
+Revision B's script before a4dfc8a, whose change was not called on revb-7.

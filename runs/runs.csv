@@ -128,3 +128,7 @@ eco-42,eco_release11.rst,ECO round 2 on eco1,-0.669,-11.71,-0.100,,0,,,"trial: s
 eco-43,eco_release11.rst,ECO round 2 on eco1 (stopped),-1.364,,0.048,,,,,"trial: as eco-42 with the ECO's wire estimate at 2.0 times met1; its own setup estimate went from -0.377 to -1.364 ns in the first repair pass; stopped by hand"
 eco-44,eco_release11.rst,ECO round 2 on eco1,-0.212,,0.048,,0,,45.5,"the committed ECO stage (456c001), round 2 run by the recipe's commands on eco1: 1 idle tie removed ahead of legalization, 71 far-load buffers (buf_16 behind buf_12/16 drivers), 2 useful-skew pads, repair to -0.212 ns in its estimate, 287 nets routed, the router's antenna repair (23 nets, 98 diodes), zero violations"
 signoff-9,eco_release11.rst,sign-off of eco-44,-0.505,-0.773,0.054,,0,863218,45.5,"SIGNOFF OPEN rasterizer: 26 passed; open antenna (3 nets), slack (setup -0.505 ns, 3 endpoints, resolve's coverage adder) and electrical (33 slew pins at ss); DRC, LVS, recovery (+0.257 ns) and IR (1.64%) pass; power 159.6 mW (estimate); own checks pass, clock check open on clock-path slew (452 to 454 ps); with --record"
+revb-6,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of 456c001 in make signoff: three attempts (10, then 1 finding), 14 cells added and 33 moved, 73 nets routed again; cov_ready -0.156 ns on the flow's extraction"
+signoff-revb-5,eco_release11.rst,sign-off of revb-6 (stopped),-0.505,-0.997,,,,,,"stopped by hand in the DRC deck after every other group: open antenna (4 nets), electrical (36 slew pins) and slack (setup -0.505 ns; 4 endpoints, the fourth Revision B's own cov_ready to beat_count[8] at -0.223 ns against its 6.6 ns budget)"
+revb-7,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of a4dfc8a (slowest buffer on a failing port path sized up): not called, since cov_ready read +2.166 ns on global-routing estimates after the pin move; otherwise as revb-6: three attempts, 14 added, 33 moved, cov_ready -0.156 ns on the flow's extraction"
+signoff-revb-6,eco_release11.rst,sign-off of revb-7,-0.505,-0.997,0.054,,0,863280,,"SIGNOFF OPEN rasterizer-revb: 27 passed; open antenna (4 nets: the base's 3 and revb_hold_3/A), slack (setup -0.505 ns, 4 endpoints, cov_ready -0.223 ns against its budget) and electrical (36 slew pins); frozen, goals (36 cells) and DRC pass; with --record"
