@@ -749,8 +749,13 @@ SRAM clock pin with more than 0.24 ns of slew at ss gets a ``clkbuf_8``
 beside it, which keeps the SRAM clock pins within 150 ps at typical, and a
 clock net that was routed with a detour and leaves a pin over 0.45 ns is
 routed again. Every clock net that the ECO routes gets guides on met3 and
-met4 as the trunk does. On eco-38 the register and SRAM clock pins arrive
-at 2.646 to 3.159 ns at ss, extracted (run signoff-8).
+met4 as the trunk does. In its second round the ECO also gives useful skew: a
+unit whose registers capture a setup miss gets pads in front of its clock
+input, never past the latest register clock pin, and only where the paths
+that its registers launch keep their setup slack and the paths into them
+their hold slack at ff. On eco-44 the register and SRAM clock pins arrive at
+2.644 to 3.162 ns at ss, extracted (run signoff-9), and two units carry
+such a pad.
 
 In shift (``scan_en`` and ``test_mode`` high) both clock ports carry the
 25 MHz test clock and every flop is a scan flop. The eight scan port pairs

@@ -70,13 +70,13 @@ row for each.
 | line and branch coverage | 90% | 99.8% and 99.6% | `make bench`, f87c85e |
 | standard cells | about 37,000 | 1.1: 103,294 on the final layout (eco-44). 1.0: 98,254 placed, 111,910 final. Not met, about 2.8 times, because edge setup's two dividers and two crossing products run at one segment a cycle, and they, the dispatcher and the walkers keep prefix trees for ss; the plan corrected to the placed design, 98,400 cells (the specification, section Sizes), holds within the floorplan check's 93,480 to 116,112 | eco-44, `make floorplan-check` |
 | utilization | 45% on the final layout | 1.1: 45.5% | eco-44, `make floorplan-check` |
-| aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-10 |
-| die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-10 |
+| aspect ratio | 4:1 to 5:1 | 4.71 (5,842.92 x 1,240 um) | route-16 (the same outline as route-10) |
+| die area (locked goal) | at most 7,500,000 um2 | 7,245,221 um2 | route-16, signoff-9 |
 | clock insertion delay at ss | at most 3.5 ns | 1.1: 3.162 ns on `clk`, 2.750 ns on `aclk`, extracted (met). 1.0: 4.61 ns | eco-44 with signoff-9's parasitics, `make clock-check` |
 | clock skew over register and SRAM clock pins | at most 0.6 ns | 1.1: 0.518 ns at ss, 0.280 ns at typical, 0.183 ns at ff, extracted (met). 1.0: 0.749 ns at ss | eco-44, `make clock-check` |
 | clock pin slew | at most 150 ps at typical; clock paths at most 0.45 ns | 1.1: no register or SRAM clock pin over 150 ps at typical (met); 3 tree pins over 0.45 ns at ss, the west spine's nodes at 452 to 454 ps (open). 1.0: 63 tree pins over | eco-44, `make clock-check` |
 | scan chains | eight, each in one domain, at most 1,600 flops | eight, 1,593 or 1,594 on `clk`, 60 on `aclk`; every chain shifts (`make scan-sim`) | eco-44 |
-| rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference | signoff-7, and again release-1 |
+| rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference; 11,399 of 11,415 registers' next states proved | signoff-9 (1.1); signoff-7 and release-1 (1.0) |
 | routing | no overflow, no violation | 1.1: no overflow; zero violations (route-16, eco-44). 1.0: the same | signoff-9; signoff-7 |
 | DRC and LVS, kit decks | no marker, no short | 1.1: no marker; LVS passes. 1.0: the same | signoff-9; signoff-7 |
 | antennas | no violation | 1.1: 3 nets, one an SRAM input buffer's input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-9; signoff-7 |
