@@ -385,6 +385,7 @@ for {set round 1} {$round <= 3} {incr round} {
 set findings $::env(RESULTS_DIR)/revb_reroute.txt
 set diodes {}
 set extra_nets {}
+set sizes {}
 if {[file exists $findings]} {
   set file [open $findings]
   foreach line [split [read $file] "\n"] {
@@ -392,9 +393,20 @@ if {[file exists $findings]} {
       dict set diodes [lindex $line 1] [lindex $line 2]
     } elseif {[lindex $line 0] eq "net"} {
       dict set extra_nets [lindex $line 1] 1
+    } elseif {[lindex $line 0] eq "size"} {
+      dict set sizes [lindex $line 1] [lindex $line 2]
     }
   }
   close $file
+}
+if {[dict size $sizes]} {
+  global_route -start_incremental
+  dict for {name master} $sizes {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "Timing: [dict size $sizes] port path buffers sized up from earlier attempts"
+  legalize
+  reroute
 }
 if {[dict size $diodes]} {
   global_route -start_incremental
@@ -516,3 +528,26 @@ report_worst_slack -max
 report_worst_slack -min
 port_slacks "after routing, on the flow's extraction"
 file delete $extracted
+
+# A port path under the setup margin on the routed extraction gets its slowest buffer as a buf_16 in the next
+# attempt. The repair before routing judges the moved ports by global-routing estimates of every net, which gave
+# cov_ready +2.166 ns where this extraction gave -0.156 ns and sign-off -0.223 ns (revb-7, signoff-revb-6).
+set found {}
+foreach name [concat $moved_ports [dict keys $missed_before]] {
+  set port [get_ports $name]
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach path [find_timing_paths $direction $port -path_delay max] {
+    if {[get_property $path slack] < $setup_margin} {
+      set slowest [slowest_buffer $path]
+      if {$slowest ne ""} {
+        lappend found "size [list [$slowest getName]] sky130_fd_sc_hd__buf_16"
+      }
+    }
+  }
+}
+if {[llength $found]} {
+  set file [open $findings a]
+  puts $file [join [lsort -unique $found] "\n"]
+  close $file
+  error "Revision B: [llength [lsort -unique $found]] port path buffers to size up, written to $findings for the next attempt"
+}
