@@ -67,13 +67,13 @@ driver is not counted twice.
 
 The views of both revisions were written from their final databases with
 the parasitics of their sign-off runs (``make views``; eco-44 with signoff-9,
-and Revision B's revb-6 with signoff-revb-5) and tried as a new user would
+and Revision B's revb-8 with signoff-revb-7) and tried as a new user would
 (``tests/views/trial.tcl``, one corner a session): the LEF and each model
 load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
 flop into the block's segment port and one from the block's ``cov_valid``
 into a wrapper flop are timed at 12.0 ns.
 
-.. list-table:: Wrapper trial of the views, slack at 12.0 ns (``make views-trial`` on the views of eco-44 and revb-7)
+.. list-table:: Wrapper trial of the views, slack at 12.0 ns (``make views-trial`` on the views of eco-44 and revb-8)
    :header-rows: 1
 
    * - corner
@@ -134,10 +134,9 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF OPEN on revb-7 (run signoff-revb-6): the base's antenna, setup
-       and slew misses, one hold buffer's antenna and Revision B's own
-       ``cov_ready`` path at -0.223 ns against its 6.6 ns budget, all pending
-       under its own name
+     - SIGNOFF OPEN on revb-8 (run signoff-revb-7): the base's antenna, setup
+       and slew misses and one hold buffer's antenna, all pending under its
+       own name
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
@@ -273,7 +272,7 @@ In Revision B the 34 coverage pins leave the east edge for the south edge,
 and every other pin stays where the base has it. ``eco/revb.tcl`` spreads them
 over the span below and moves each to the nearest met2 track, as in the base,
 so their order from west to east is the base's order from north to south.
-In run revb-7 on eco-44, as in revb-4 on release 1.0, they lie at x = 5,542.77 um
+In run revb-8 on eco-44, as in revb-4 on release 1.0, they lie at x = 5,542.77 um
 (``cov_valid``), 5,551.51 um (``cov_ready``) and 5,559.79 um
 (``cov_data[0]``) up to ``cov_data[31]`` at 5,822.91 um, all at y = 0.5 um;
 ``rasterizer_pins.csv`` of Revision B's views lists every one.
@@ -670,10 +669,9 @@ they stand; a rebuilt tree would move them.
      - eco-44, ``make floorplan-check``
 
 Revision B has the base's misses, one more antenna net (a hold buffer's
-input) and three more slew pins, and one of its own: ``cov_ready`` misses
-its 6.6 ns budget by 0.223 ns at ss (run signoff-revb-6 on revb-7), so until
-that is closed a top should give ``cov_ready`` no more than 6.37 ns outside
-the block at ss. Every other port path of both revisions meets its budget.
+input) and three more slew pins. Every port path of both revisions meets its
+budget; in Revision B the closest is ``cov_ready`` at +0.317 ns at ss (run
+signoff-revb-7 on revb-8).
 
 Hold, recovery, capacitance, routing, DRC, LVS, the comparison with the RTL,
 IR drop, the port register skew, clock insertion delay, skew and the clock

@@ -417,6 +417,33 @@ The views of both revisions were written again (``make views``, eco-44 with
 signoff-9's parasitics and revb-7 with signoff-revb-6's) and tried (``make
 views-trial``); the slacks are in the integration notes.
 
+Revb-8: sizing from the routed extraction
+-----------------------------------------
+
+``eco/revb.tcl`` (commit 26da766) now ends each attempt by timing the port
+paths on its own extraction of the routed layout: a moved or missed port
+whose path is under the 0.1 ns setup margin there gets its slowest buffer as
+a ``buf_16``, as a finding for the next attempt, which applies it before
+routing. ``make eco-revb`` allows six attempts. Run revb-8 was one attempt of
+that script with revb-7's eleven findings and the one that revb-7's
+extraction gives (``size input1853 sky130_fd_sc_hd__buf_16``) written into
+the findings file beforehand, which are the findings that the fourth attempt
+of ``make eco-revb`` reads (not shown by a run of the target)::
+
+    Antennas: 11 diodes from earlier attempts
+    Timing: 1 port path buffers sized up from earlier attempts
+    Revision B: cells added 14, cells moved 33, cells resized 1, cells removed 0, 14 + 33 against the limit of 800
+    Port slacks after routing, on the flow's extraction
+      segment input    setup 2.762  hold 0.044
+      seg_ready        setup 3.669  hold 0.596
+      coverage output  setup 2.918  hold 0.364
+      cov_ready        setup 0.429  hold 0.838
+
+``signoff run signoff/rasterizer_revb.toml --only timing,antenna`` on revb-8
+found the base's three setup endpoints and no other, with ``cov_ready`` to
+``beat_count[8]`` at +0.317 ns at ss (-0.223 on revb-7); antennas and slew
+as on revb-7 (4 nets, 36 pins).
+
 Release run
 -----------
 
@@ -424,6 +451,8 @@ Run release-2, one ``make signoff JOBS=7`` from a fresh clone of main at
 commit 1cfac01 into an empty build folder with an empty HOME, as release-1
 was run, started at 17:18 on the same machine while the runs above went on.
 It had reached detailed routing of the base at 18:51. It is not recorded
-here: its results are to be compared with eco-44, signoff-9, revb-7 and
-signoff-revb-6 when it has ended. Commit 1cfac01 has the flow of 456c001 and
-Revision B's script before a4dfc8a, whose change was not called on revb-7.
+here: its results are to be compared with eco-44, signoff-9, revb-8 and
+signoff-revb-7 when it has ended. Commit 1cfac01 has the flow of 456c001 and
+Revision B's script before a4dfc8a and 26da766, so its Revision B is made as
+revb-7 was, not as revb-8; Revision B's steps must be run again in that
+clone at main's later commit.

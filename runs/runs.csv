@@ -132,3 +132,4 @@ revb-6,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of 456c0
 signoff-revb-5,eco_release11.rst,sign-off of revb-6 (stopped),-0.505,-0.997,,,,,,"stopped by hand in the DRC deck after every other group: open antenna (4 nets), electrical (36 slew pins) and slack (setup -0.505 ns; 4 endpoints, the fourth Revision B's own cov_ready to beat_count[8] at -0.223 ns against its 6.6 ns budget)"
 revb-7,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of a4dfc8a (slowest buffer on a failing port path sized up): not called, since cov_ready read +2.166 ns on global-routing estimates after the pin move; otherwise as revb-6: three attempts, 14 added, 33 moved, cov_ready -0.156 ns on the flow's extraction"
 signoff-revb-6,eco_release11.rst,sign-off of revb-7,-0.505,-0.997,0.054,,0,863280,,"SIGNOFF OPEN rasterizer-revb: 27 passed; open antenna (4 nets: the base's 3 and revb_hold_3/A), slack (setup -0.505 ns, 4 endpoints, cov_ready -0.223 ns against its budget) and electrical (36 slew pins); frozen, goals (36 cells) and DRC pass; with --record"
+revb-8,eco_release11.rst,Revision B ECO on eco-44 (trial),,,,,0,,,"eco/revb.tcl of 26da766, one attempt with revb-7's 11 findings and the size finding for input1853 seeded (the inputs of make eco-revb's fourth attempt): 14 added, 33 moved, 1 resized; cov_ready +0.429 ns on the flow's extraction; sign-off --only timing,antenna: cov_ready +0.317 ns at ss, only the base's 3 setup endpoints"
