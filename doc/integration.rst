@@ -134,9 +134,11 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF OPEN on revb-8 (run signoff-revb-7): the base's antenna, setup
-       and slew misses and one hold buffer's antenna, all pending under its
-       own name
+     - SIGNOFF OPEN on revb-7 (run signoff-revb-6): the base's antenna, setup
+       and slew misses, one hold buffer's antenna and ``cov_ready`` 0.223 ns
+       short of its budget, all pending under its own name; on revb-8 the
+       budget is met, and its sign-off (signoff-revb-7) ran 22 groups before
+       it was killed for memory, routing, LVS, DRC and IR not among them
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
@@ -670,8 +672,9 @@ they stand; a rebuilt tree would move them.
 
 Revision B has the base's misses, one more antenna net (a hold buffer's
 input) and three more slew pins. Every port path of both revisions meets its
-budget; in Revision B the closest is ``cov_ready`` at +0.317 ns at ss (run
-signoff-revb-7 on revb-8).
+budget on revb-8; in Revision B the closest is ``cov_ready`` at +0.317 ns at
+ss (run signoff-revb-7 on revb-8, whose routing, LVS, DRC and IR were not
+judged), where revb-7 missed it by 0.223 ns (signoff-revb-6).
 
 Hold, recovery, capacitance, routing, DRC, LVS, the comparison with the RTL,
 IR drop, the port register skew, clock insertion delay, skew and the clock

@@ -442,7 +442,21 @@ of ``make eco-revb`` reads (not shown by a run of the target)::
 ``signoff run signoff/rasterizer_revb.toml --only timing,antenna`` on revb-8
 found the base's three setup endpoints and no other, with ``cov_ready`` to
 ``beat_count[8]`` at +0.317 ns at ss (-0.223 on revb-7); antennas and slew
-as on revb-7 (4 nets, 36 pins).
+as on revb-7 (4 nets, 36 pins). Revb-8's full sign-off (run signoff-revb-7,
+``make signoff-revb`` with ``--record``) was killed by the machine's
+out-of-memory killer (``Out of memory: Killed process ... (python3)``) while
+the release run's own sign-off and another job ran beside it, after 22
+groups: equiv, frozen, rtl, gatesim, crossings and power passed, and
+antenna, electrical and slack were open as above; routing, LVS, DRC, IR,
+clocks, sdc, goals and the record did not run, so ``runs/signoff.csv``
+keeps signoff-revb-6's figures. Revision B's own checks ran on revb-8 with
+signoff-revb-7's parasitics: ``REVISION B CHECKS
+OPEN: clock_slew (xcheck PASS, scan-sim PASS, clock-check OPEN,
+floorplan-check PASS)``. Its views were written again and tried (``make
+views-revb``, ``make views-trial``); the slacks that the integration notes
+list are those of revb-7, and the trial's path from the wrapper into
+``cov_ready``, which the notes do not list, went from 7.468 to 7.983 ns at
+ss.
 
 Release run
 -----------
@@ -450,9 +464,17 @@ Release run
 Run release-2, one ``make signoff JOBS=7`` from a fresh clone of main at
 commit 1cfac01 into an empty build folder with an empty HOME, as release-1
 was run, started at 17:18 on the same machine while the runs above went on.
-It had reached detailed routing of the base at 18:51. It is not recorded
-here: its results are to be compared with eco-44, signoff-9, revb-8 and
-signoff-revb-7 when it has ended. Commit 1cfac01 has the flow of 456c001 and
+It had reached detailed routing of the base at 18:51, and by 20:38 it had
+made the base to GDS, both ECO rounds and the base's sign-off, and was in the
+base's own checks. At that point the final netlists of base, eco1 and eco
+were byte for byte those of route-16, eco1 and eco-44 as built for the runs
+above (``cmp``),
+so eco1 rebuilt from scratch equals the eco1 that eco-44 was made from, and
+its sign-off gave ``SIGNOFF OPEN rasterizer (not signed off): 26 passed;
+open: antenna, slack, electrical`` with signoff-9's figures (setup
+-0.5048 ns, hold 0.053861 ns, 159.65 mW, 3 antenna nets, 33 slew pins;
+``lock`` not applicable in the clone). The rest of the run is not recorded
+here. Commit 1cfac01 has the flow of 456c001 and
 Revision B's script before a4dfc8a and 26da766, so its Revision B is made as
 revb-7 was, not as revb-8; Revision B's steps must be run again in that
 clone at main's later commit.

@@ -133,3 +133,4 @@ signoff-revb-5,eco_release11.rst,sign-off of revb-6 (stopped),-0.505,-0.997,,,,,
 revb-7,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of a4dfc8a (slowest buffer on a failing port path sized up): not called, since cov_ready read +2.166 ns on global-routing estimates after the pin move; otherwise as revb-6: three attempts, 14 added, 33 moved, cov_ready -0.156 ns on the flow's extraction"
 signoff-revb-6,eco_release11.rst,sign-off of revb-7,-0.505,-0.997,0.054,,0,863280,,"SIGNOFF OPEN rasterizer-revb: 27 passed; open antenna (4 nets: the base's 3 and revb_hold_3/A), slack (setup -0.505 ns, 4 endpoints, cov_ready -0.223 ns against its budget) and electrical (36 slew pins); frozen, goals (36 cells) and DRC pass; with --record"
 revb-8,eco_release11.rst,Revision B ECO on eco-44 (trial),,,,,0,,,"eco/revb.tcl of 26da766, one attempt with revb-7's 11 findings and the size finding for input1853 seeded (the inputs of make eco-revb's fourth attempt): 14 added, 33 moved, 1 resized; cov_ready +0.429 ns on the flow's extraction; sign-off --only timing,antenna: cov_ready +0.317 ns at ss, only the base's 3 setup endpoints"
+signoff-revb-7,eco_release11.rst,sign-off of revb-8 (stopped),-0.505,-0.773,0.054,,,,,"killed by the machine's out-of-memory killer after 22 groups (a second sign-off of the release run and detailed routing ran beside it): open antenna (4 nets), slack (setup -0.505 ns, the base's 3 endpoints; cov_ready +0.317 ns) and electrical (36 slew pins); equiv, frozen, rtl, gatesim, crossings and power pass; routing, LVS, DRC, IR, clocks, sdc, goals and the record not run"

@@ -16,9 +16,11 @@ accumulate while the previous one resolves. The block is one flat level,
 **Status: not signed off, neither revision. Release 1.0 (commit a281790) is
 the last complete build. Main is release 1.1's candidate: both revisions are
 built and judged from main's flow (commit 456c001, and Revision B's script
-of commit 26da766; runs eco-44, signoff-9, revb-8 and signoff-revb-7), and
+of commit 26da766; runs eco-44, signoff-9, revb-7 with signoff-revb-6, and
+revb-8 with the part of signoff-revb-7 that ran), and
 its one clean-checkout `make signoff` (run release-2, started on commit
-1cfac01) had not ended when this was written.**
+1cfac01) had rebuilt the base byte for byte and repeated signoff-9's verdict
+and figures, but had not ended, when this was written.**
 The RTL is frozen (commit f87c85e, record `runs/rtl_freeze.rst`).
 
 Release 1.1 puts standard-cell rows in the gaps between banks and drives
@@ -38,12 +40,15 @@ and 33 slew pins at ss, all pending. DRC, LVS, hold, recovery and IR pass.
 The own checks pass, and the clock check is open only on clock-path slew (3
 pins at 452 to 454 ps at ss); insertion delay (3.162 ns), skew (0.518 ns at
 ss) and the clock pins at typical (none over 150 ps) meet their targets.
-Revision B on eco-44 (revb-8, signoff-revb-7) ended `SIGNOFF OPEN
+Revision B on eco-44 (revb-7, signoff-revb-6) ended `SIGNOFF OPEN
 rasterizer-revb: 27 passed; open: antenna, slack, electrical`, with the
-base's misses and one hold buffer's antenna; frozen, goals and DRC pass.
-`cov_ready`, which missed its 6.6 ns budget by 0.223 ns on revb-7, meets it
-by 0.317 ns on revb-8, whose script sizes the slowest buffer of a port path
-that misses on the routed extraction.
+base's misses, one hold buffer's antenna and `cov_ready` 0.223 ns short of
+its 6.6 ns budget; frozen, goals and DRC passed. Revb-8, made by the script
+that now sizes the slowest buffer of a port path that misses on the routed
+extraction, meets that budget by 0.317 ns, but its full sign-off
+(signoff-revb-7) was killed by the machine's out-of-memory killer after 22
+of its groups; routing, LVS, DRC, IR, goals and the record were not judged
+on it.
 `signoff/pending` carries each open item with its figure, its cause and its
 three attempts on the new floorplan or tree. Release 1.0's one `make signoff`
 from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
@@ -54,7 +59,7 @@ from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | candidate on main (flow of 456c001, Revision B script of 26da766) | not signed off: both revisions built and judged (signoff-9 on eco-44, signoff-revb-7 on revb-8); both open on setup (-0.505 ns, resolve), antennas (3 nets, 4 in Revision B), slew (33 pins, 36 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, recovery, hold and Revision B's budgets met; clean-checkout run release-2 not yet recorded |
+| 1.1 | candidate on main (flow of 456c001, Revision B script of 26da766) | not signed off: both revisions built and judged (signoff-9 on eco-44; signoff-revb-6 on revb-7, and in part signoff-revb-7 on revb-8); both open on setup (-0.505 ns, resolve), antennas (3 nets, 4 in Revision B), slew (33 pins, 36 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, recovery and hold met, and Revision B's budgets on revb-8; clean-checkout run release-2 not yet recorded |
 
 ## Targets
 
@@ -84,7 +89,7 @@ row for each.
 | antennas | no violation | 1.1: 3 nets, one an SRAM input buffer's input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-9; signoff-7 |
 | slew and capacitance | 1 ns; Liberty capacitance | 1.1: 33 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-9; signoff-7 |
 | static IR drop | 3% per rail | 1.1: 1.64% (29.6 mV), estimate (SRAM power from Liberty); power 159.6 mW on the workload, estimate. 1.0: 1.75%, 168.5 mW | signoff-9; signoff-7 |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 1.1: 34 pins moved, 14 cells added, 33 moved and 1 resized by the script's count; every port path meets its budget (`cov_ready` +0.317 ns at ss; -0.223 ns on revb-7 before the sizing from the routed extraction); the frozen comparison passes (no clock cell or net changed); the base's misses remain (open). 1.0: every port path met its budget (worst coverage output 1.949 ns of slack) | revb-8 and signoff-revb-7 on eco-44; revb-4 and signoff-revb-3 on eco-27 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 1.1: 34 pins moved; revb-7 added 14 cells and moved 33 (sign-off's goal figure 36, against 800) and left `cov_ready` at -0.223 ns; revb-8 also resizes one buffer and meets every port budget (`cov_ready` +0.317 ns at ss), but its sign-off stopped before the goals; the frozen comparison passes on both (no clock cell or net changed); the base's misses remain (open). 1.0: every port path met its budget (worst coverage output 1.949 ns of slack) | revb-7 with signoff-revb-6, revb-8 with signoff-revb-7 (partial), on eco-44; revb-4 and signoff-revb-3 on eco-27 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
