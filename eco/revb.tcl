@@ -494,11 +494,15 @@ if {!$failed} {
     }
   }
 }
-if {[llength $found]} {
-  set file [open $findings a]
+# Findings are added to the file, and the attempt stops so that make runs the next one
+proc stop_with_findings {found what} {
+  set file [open $::findings a]
   puts $file [join [lsort -unique $found] "\n"]
   close $file
-  error "Revision B: [llength [lsort -unique $found]] findings written to $findings for the next attempt"
+  error "Revision B: [llength [lsort -unique $found]] $what written to $::findings for the next attempt"
+}
+if {[llength $found]} {
+  stop_with_findings $found findings
 }
 puts "Antennas: no rerouted net breaks the rule"
 
@@ -546,8 +550,5 @@ foreach name [concat $moved_ports [dict keys $missed_before]] {
   }
 }
 if {[llength $found]} {
-  set file [open $findings a]
-  puts $file [join [lsort -unique $found] "\n"]
-  close $file
-  error "Revision B: [llength [lsort -unique $found]] port path buffers to size up, written to $findings for the next attempt"
+  stop_with_findings $found "port path buffers to size up,"
 }
