@@ -381,48 +381,91 @@ for {set round 1} {$round <= 3} {incr round} {
 # The router runs once in a session, because a second detailed_route in the same session counted about 2,000
 # violations more than the first. What an attempt finds is listed in revb_reroute.txt, and make starts the ECO
 # again from the base: a gate on a rerouted net that broke the antenna rule gets a diode, and a net on whose pin
-# the router stopped is routed again.
+# the router stopped is routed again. A finding "diode GATE NET K" is the gate's K-th diode (K is 1 when left out).
 set findings $::env(RESULTS_DIR)/revb_reroute.txt
 set diodes {}
 set extra_nets {}
 set sizes {}
+set buffers {}
 if {[file exists $findings]} {
   set file [open $findings]
   foreach line [split [read $file] "\n"] {
     if {[lindex $line 0] eq "diode"} {
-      dict set diodes [lindex $line 1] [lindex $line 2]
+      set index [expr {[llength $line] > 3 ? [lindex $line 3] : 1}]
+      dict set diodes [list [lindex $line 1] $index] [lindex $line 2]
     } elseif {[lindex $line 0] eq "net"} {
       dict set extra_nets [lindex $line 1] 1
     } elseif {[lindex $line 0] eq "size"} {
       dict set sizes [lindex $line 1] [lindex $line 2]
+    } elseif {[lindex $line 0] eq "buffer"} {
+      dict set buffers [lindex $line 1] [lindex $line 2]
     }
   }
   close $file
 }
+
+# Buffers beside registers
+# A register keeps its size, since a new size would reroute its clock pin. Its output net is split by a buffer
+# beside it that takes every load. A diode found earlier for a gate on that net goes on the buffer's output net.
+set split {}
+if {[dict size $buffers]} {
+  global_route -start_incremental
+  set count 0
+  dict for {net_name master} $buffers {
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] revb_slew_buffer_[incr count]]
+    set output [odb::dbNet_create $block revb_slew_net_$count]
+    dict set split $net_name [$output getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+      } else {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $output
+    }
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+  }
+  puts "Slew: $count buffers beside registers from earlier attempts"
+  legalize
+  reroute
+}
+
 if {[dict size $sizes]} {
   global_route -start_incremental
   dict for {name master} $sizes {
     [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
   }
-  puts "Timing: [dict size $sizes] port path buffers sized up from earlier attempts"
+  puts "Timing: [dict size $sizes] cells sized up from earlier attempts"
   legalize
   reroute
 }
+
 if {[dict size $diodes]} {
   global_route -start_incremental
   set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set count 0
-  dict for {gate_name net_name} $diodes {
+  dict for {key net_name} $diodes {
+    set gate_name [lindex $key 0]
     set gate [$block findInst $gate_name]
     set diode [odb::dbInst_create $block $diode_master revb_antenna_diode_[incr count]]
     $diode setLocation {*}[$gate getLocation]
     $diode setPlacementStatus PLACED
+    if {[dict exists $split $net_name]} {
+      set net_name [dict get $split $net_name]
+    }
     [$diode findITerm DIODE] connect [$block findNet $net_name]
   }
   puts "Antennas: $count diodes from earlier attempts"
   legalize
   reroute
 }
+
 dict for {name flag} $extra_nets {
   set net [$block findNet $name]
   if {[dict exists $clock_nets $name]} {
@@ -469,7 +512,20 @@ if {$failed} {
 # Antennas on the rerouted nets
 # repair_antennas works on every net of the design, and the base's own nets must stay as they are, so a rerouted
 # net that breaks the rule is listed for a diode at each of its gates. A diode at the violating gate alone moved
-# the violation to the next gate of the same net once the net was routed again.
+# the violation to the next gate of the same net once the net was routed again. Where the gates have their diodes
+# and the net still breaks the rule, more are listed at once, up to eight a gate. On metal the kit's required ratio
+# grows by 400 per um2 of diffusion, 173.88 for each diode_2: revb_hold_3's input on met3 was at 3,659 against
+# 3,126 with one diode and at 3,627 against 3,300 with two (revb-8, then the trial revb-9).
+proc diodes_at_every_gate {gates index} {
+  global diodes
+  foreach gate $gates {
+    if {![dict exists $diodes [list $gate $index]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set unrepaired {}
 if {!$failed} {
   set antenna_report $::env(REPORTS_DIR)/revb_antennas.rpt
   check_antennas -report_file $antenna_report
@@ -481,15 +537,34 @@ if {!$failed} {
       continue
     } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst_name]} {
       dict lappend gates $net_name $inst_name
-    } elseif {[string match *VIOLATED* $line] && [dict exists $rerouted $net_name]} {
-      dict set violating $net_name 1
+    } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      continue
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required]
+              && [dict exists $rerouted $net_name]} {
+      set missing [expr {int(ceil(($ratio - $required) / 173.88)) + 1}]
+      if {![dict exists $violating $net_name] || [dict get $violating $net_name] < $missing} {
+        dict set violating $net_name $missing
+      }
     }
   }
   close $file
-  foreach net_name [dict keys $violating] {
-    foreach gate [lsort -unique [dict get $gates $net_name]] {
-      if {![dict exists $diodes $gate]} {
-        lappend found "diode [list $gate] [list $net_name]"
+  dict for {net_name missing} $violating {
+    set net_gates [lsort -unique [dict get $gates $net_name]]
+    set next 1
+    while {$next <= 8 && [diodes_at_every_gate $net_gates $next]} {
+      incr next
+    }
+    if {$next > 8} {
+      lappend unrepaired $net_name
+      continue
+    }
+    set last [expr {$next == 1 ? 1 : min($next + $missing - 1, 8)}]
+    for {set index $next} {$index <= $last} {incr index} {
+      foreach gate $net_gates {
+        if {![dict exists $diodes [list $gate $index]]} {
+          lappend found [expr {$index == 1 ? "diode [list $gate] [list $net_name]"
+                                           : "diode [list $gate] [list $net_name] $index"}]
+        }
       }
     }
   }
@@ -504,7 +579,11 @@ proc stop_with_findings {found what} {
 if {[llength $found]} {
   stop_with_findings $found findings
 }
-puts "Antennas: no rerouted net breaks the rule"
+if {[llength $unrepaired]} {
+  puts "Antennas: [llength $unrepaired] rerouted nets break the rule with eight diodes at each gate: $unrepaired"
+} else {
+  puts "Antennas: no rerouted net breaks the rule"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -549,6 +628,66 @@ foreach name [concat $moved_ports [dict keys $missed_before]] {
     }
   }
 }
+
+# A pin of a rerouted net over the slew limit less 0.1 ns on the routed extraction gets its net's driver at the
+# strongest size of its kind in the next attempt, or a buf_8 beside it where the driver is a register. The flops
+# that drive the coverage pins' buffers at the south edge are sdfxtp_1, and cov_data[0]'s 420 um to its buffer came
+# out at 1.014 ns against 1.0 at sign-off (revb-8, signoff-revb-7). The limit is lowered after the constraints were
+# written, for this report only.
+set pins_rerouted {}
+dict for {name flag} $rerouted {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict set pins_rerouted [string map {\\ {}} $pin] $net
+  }
+}
+proc strongest {master} {
+  set stem [regsub {_[0-9]+$} $master {}]
+  set best $master
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" $name -> drive]
+          && $drive > [regsub {.*_} $best {}]} {
+        set best $name
+      }
+    }
+  }
+  return $best
+}
+set slew_limit 0.9
+set_max_transition $slew_limit [current_design]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+set slow_pins {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]
+      || $limit != $slew_limit || ![dict exists $pins_rerouted $pin]} {
+    continue
+  }
+  if {[dict exists $slow_pins $pin]} {
+    continue
+  }
+  dict set slow_pins $pin $slew
+  foreach iterm [[dict get $pins_rerouted $pin] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[dict exists $clock_cells [$driver getName]] || [regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)} $master]} {
+        puts "Slew: $pin at $slew ns, its driver [$driver getName] is a clock cell"
+      } elseif {[[$driver getMaster] isSequential]} {
+        lappend found "buffer [list [[$iterm getNet] getName]] sky130_fd_sc_hd__buf_8"
+      } elseif {[strongest $master] ne $master} {
+        lappend found "size [list [$driver getName]] [strongest $master]"
+      } else {
+        puts "Slew: $pin at $slew ns, its driver [$driver getName] already $master"
+      }
+    }
+  }
+}
+puts "Slew: [dict size $slow_pins] pins of rerouted nets over $slew_limit ns on the flow's extraction"
 if {[llength $found]} {
-  stop_with_findings $found "port path buffers to size up,"
+  stop_with_findings $found "cells to size up or buffers to add for port paths and slew,"
 }
