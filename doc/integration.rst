@@ -66,14 +66,14 @@ driver is not counted twice.
        south edges and north to south along the west and east edges
 
 The views of both revisions were written from their final databases with
-the parasitics of their sign-off runs (``make views``; eco-44 with signoff-9,
-and Revision B's revb-8 with signoff-revb-7) and tried as a new user would
+the parasitics of their sign-off runs (``make views`` after run release-3;
+eco-44 and revb-10 with that run's two sign-offs) and tried as a new user would
 (``tests/views/trial.tcl``, one corner a session): the LEF and each model
 load into OpenROAD as a macro in a small wrapper, and a path from a wrapper
 flop into the block's segment port and one from the block's ``cov_valid``
 into a wrapper flop are timed at 12.0 ns.
 
-.. list-table:: Wrapper trial of the views, slack at 12.0 ns (``make views-trial`` on the views of eco-44 and revb-8)
+.. list-table:: Wrapper trial of the views, slack at 12.0 ns (``make views-trial`` on the views of eco-44 and revb-10)
    :header-rows: 1
 
    * - corner
@@ -83,15 +83,15 @@ into a wrapper flop are timed at 12.0 ns.
    * - ss_100C_1v60
      - 10.311 ns
      - 10.649 ns
-     - 10.531 ns
+     - 10.529 ns
    * - tt_025C_1v80
      - 11.157 ns
      - 11.328 ns
-     - 11.267 ns
+     - 11.266 ns
    * - ff_n40C_1v95
      - 11.471 ns
      - 11.565 ns
-     - 11.528 ns
+     - 11.527 ns
 
 Both SDCs source the sign-off command's helper (``/opt/signoff/sdc.tcl``) so
 that port budgets count from the mean clock arrival at the registers. A tool
@@ -134,11 +134,9 @@ itself is part of Revision B's hand-off.
      - the ECO's database, with Revision B's SDCs, the same limits, its own
        port budgets and a ``[frozen]`` table that holds the clock tree to the
        base database
-     - SIGNOFF OPEN on revb-7 (run signoff-revb-6): the base's antenna, setup
-       and slew misses, one hold buffer's antenna and ``cov_ready`` 0.223 ns
-       short of its budget, all pending under its own name; on revb-8 the
-       budget is met, and its sign-off (signoff-revb-7) ran 22 groups before
-       it was killed for memory, routing, LVS, DRC and IR not among them
+     - SIGNOFF OPEN on revb-10 (run signoff-revb-8, after release-3): open only on the base's
+       antenna, setup and slew misses, all pending under its own name; every
+       port budget is met
 
 The two are run as ``signoff run signoff/rasterizer.toml`` and ``signoff
 run signoff/rasterizer_revb.toml`` from the checkout's root. Revision B must
@@ -274,7 +272,7 @@ In Revision B the 34 coverage pins leave the east edge for the south edge,
 and every other pin stays where the base has it. ``eco/revb.tcl`` spreads them
 over the span below and moves each to the nearest met2 track, as in the base,
 so their order from west to east is the base's order from north to south.
-In run revb-8 on eco-44, as in revb-4 on release 1.0, they lie at x = 5,542.77 um
+In run revb-10 on eco-44, as in revb-4 on release 1.0, they lie at x = 5,542.77 um
 (``cov_valid``), 5,551.51 um (``cov_ready``) and 5,559.79 um
 (``cov_data[0]``) up to ``cov_data[31]`` at 5,822.91 um, all at y = 0.5 um;
 ``rasterizer_pins.csv`` of Revision B's views lists every one.
@@ -670,11 +668,11 @@ they stand; a rebuilt tree would move them.
      - 103,294 on the final layout against about 37,000
      - eco-44, ``make floorplan-check``
 
-Revision B has the base's misses, one more antenna net (a hold buffer's
-input) and three more slew pins. Every port path of both revisions meets its
-budget on revb-8; in Revision B the closest is ``cov_ready`` at +0.317 ns at
-ss (run signoff-revb-7 on revb-8, whose routing, LVS, DRC and IR were not
-judged), where revb-7 missed it by 0.223 ns (signoff-revb-6).
+Revision B (revb-10, run release-3) has the base's misses and none of its
+own: 3 antenna nets, setup -0.505 ns in resolve and 32 slew pins, the base's
+less ``cov_data[2]``. Every port path of both revisions meets its budget,
+and in Revision B the closest is ``cov_ready`` at +0.422 ns on the flow's
+extraction at ss.
 
 Hold, recovery, capacitance, routing, DRC, LVS, the comparison with the RTL,
 IR drop, the port register skew, clock insertion delay, skew and the clock

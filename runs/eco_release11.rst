@@ -458,23 +458,90 @@ list are those of revb-7, and the trial's path from the wrapper into
 ``cov_ready``, which the notes do not list, went from 7.468 to 7.983 ns at
 ss.
 
+Revb-9: more diodes, and buffers for slew (trial)
+-------------------------------------------------
+
+Revb-8's complete sign-off (release-2, ``runs/release_run.rst``) left two
+misses of Revision B's own beside the base's. The input of the hold buffer
+``revb_hold_3`` was over the antenna ratio with the one diode that the
+script had put beside it::
+
+    fail nets: 4 nets break an antenna rule: net1981 on met3 at revb_hold_3/A (ratio 3659.30, at most 3125.96), ...
+
+The script asked for a diode only at a gate that had none, so it printed
+``Antennas: no rerouted net breaks the rule`` on a net that its own
+``check_antennas`` report marked ``VIOLATED``. Four slew pins at ss lay on
+one net, ``cov_data[0]``'s register output (``sdfxtp_1``) to its pin buffer
+420 um away at the south edge, at 1.014 ns against 1.0.
+
+The fix (commit 1673a00):
+
+- A net whose gates have their diodes and that still breaks the rule gets
+  more at once, up to eight a gate. On metal the kit's required ratio grows
+  by 400 per um2 of diffusion, 173.88 for each ``diode_2``, so the script
+  asks for one diode for each 173.88 of excess and one more.
+- After routing, each attempt reports slew on its own extraction with the
+  limit lowered to 0.9 ns. A rerouted net with a pin over it gets a
+  ``buf_8`` beside its driver where that is a register, and otherwise its
+  driver at the strongest size of its kind, for the next attempt. A
+  register is not resized, because the new size puts its clock pin, and so
+  its clock net, in the edit set.
+- ``make eco-revb`` allows eight attempts.
+
+Trial revb-9 ran the script in a variant of its own at four threads, from
+revb-8's findings, while the script was being written, so its attempts
+show each step once. The lines of each attempt, shortened:
+
+::
+
+    attempt 1-3   Antennas: 11 to 13 diodes from earlier attempts    (one more at revb_hold_3 each time)
+    attempt 4     net1981: Partial area ratio: 3647.62  Required ratio: 3647.60 (Side area) (VIOLATED)   four diodes
+    attempt 5     Antennas: no rerouted net breaks the rule
+                  Slew: 15 pins of rerouted nets over 0.9 ns on the flow's extraction
+    attempt 6     Error: ... the edit set reaches the frozen clock tree: {clock net clock_leaf_116} ...   three registers resized
+    attempt 7     the same 15 pins, three buffers asked for
+    attempt 8     buffers in: three diodes asked for on the first buffer's output net
+    attempt 9     [ERROR ODB-0440] Attempt to connect iterm revb_antenna_diode_17/DIODE to a null net
+    attempt 10    Slew: 7 pins of rerouted nets over 0.9 ns   (on net1993, a fourth register's output: one more buffer)
+    attempt 11    Antennas: no rerouted net breaks the rule
+                  Revision B: cells added 26, cells moved 33, cells resized 1, cells removed 0, 26 + 33 against the limit of 800
+                    cov_ready        setup 0.462  hold 0.824
+                  Slew: 0 pins of rerouted nets over 0.9 ns on the flow's extraction
+
+Attempt 6 showed that a register cannot be resized within the frozen tree,
+so registers get a buffer. Attempt 9 showed that a diode asked for on a net
+that a buffer creates must be placed after the buffers, and diodes found
+on a net before its split now follow their gates to the buffer's output.
+Revb-9 needed six diodes at ``revb_hold_3``.
+
+.. list-table:: Revision B's own misses, revb-8 against revb-9
+   :header-rows: 1
+
+   * - figure
+     - revb-8 (release-2's sign-off)
+     - revb-9 (the flow's extraction and check)
+   * - ``revb_hold_3/A`` antenna ratio on met3
+     - 3,659 against 3,126 (one diode)
+     - under the rule with six diodes
+   * - rerouted nets' pins over 0.9 ns at ss
+     - 4 over 1.0 ns at sign-off
+     - none over 0.9 ns
+   * - ``cov_ready`` setup on the flow's extraction
+     - +0.429 ns
+     - +0.462 ns
+   * - cells added and moved (the script's count, diodes included)
+     - 14 and 33
+     - 26 and 33
+
+Revb-9 had no sign-off of its own. The script, from an empty findings file,
+is what the release run after it runs.
+
 Release run
 -----------
 
-Run release-2, one ``make signoff JOBS=7`` from a fresh clone of main at
-commit 1cfac01 into an empty build folder with an empty HOME, as release-1
-was run, started at 17:18 on the same machine while the runs above went on.
-It had reached detailed routing of the base at 18:51, and by 20:38 it had
-made the base to GDS, both ECO rounds and the base's sign-off, and was in the
-base's own checks. At that point the final netlists of base, eco1 and eco
-were byte for byte those of route-16, eco1 and eco-44 as built for the runs
-above (``cmp``),
-so eco1 rebuilt from scratch equals the eco1 that eco-44 was made from, and
-its sign-off gave ``SIGNOFF OPEN rasterizer (not signed off): 26 passed;
-open: antenna, slack, electrical`` with signoff-9's figures (setup
--0.5048 ns, hold 0.053861 ns, 159.65 mW, 3 antenna nets, 33 slew pins;
-``lock`` not applicable in the clone). The rest of the run is not recorded
-here. Commit 1cfac01 has the flow of 456c001 and
-Revision B's script before a4dfc8a and 26da766, so its Revision B is made as
-revb-7 was, not as revb-8; Revision B's steps must be run again in that
-clone at main's later commit.
+The clean-checkout ``make signoff`` runs of release 1.1 are recorded in
+``runs/release_run.rst``. Release-2 rebuilt base, eco1 and eco byte for byte
+as route-16, eco1 and eco-44, repeated signoff-9, and made revb-8 again and
+gave it its first complete sign-off. Release-3 ran the same clone at commit
+1673a00, whose script made revb-10 in four attempts with none of Revision B's
+own misses left: its antenna and slew misses are the base's.

@@ -134,3 +134,8 @@ revb-7,eco_release11.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of a4dfc
 signoff-revb-6,eco_release11.rst,sign-off of revb-7,-0.505,-0.997,0.054,,0,863280,,"SIGNOFF OPEN rasterizer-revb: 27 passed; open antenna (4 nets: the base's 3 and revb_hold_3/A), slack (setup -0.505 ns, 4 endpoints, cov_ready -0.223 ns against its budget) and electrical (36 slew pins); frozen, goals (36 cells) and DRC pass; with --record"
 revb-8,eco_release11.rst,Revision B ECO on eco-44 (trial),,,,,0,,,"eco/revb.tcl of 26da766, one attempt with revb-7's 11 findings and the size finding for input1853 seeded (the inputs of make eco-revb's fourth attempt): 14 added, 33 moved, 1 resized; cov_ready +0.429 ns on the flow's extraction; sign-off --only timing,antenna: cov_ready +0.317 ns at ss, only the base's 3 setup endpoints"
 signoff-revb-7,eco_release11.rst,sign-off of revb-8 (stopped),-0.505,-0.773,0.054,,,,,"killed by the machine's out-of-memory killer after 22 groups (a second sign-off of the release run and detailed routing ran beside it): open antenna (4 nets), slack (setup -0.505 ns, the base's 3 endpoints; cov_ready +0.317 ns) and electrical (36 slew pins); equiv, frozen, rtl, gatesim, crossings and power pass; routing, LVS, DRC, IR, clocks, sdc, goals and the record not run"
+release-2,release_run.rst,make signoff from a clean checkout of 1cfac01 (stages) and 476abbc (every step),-0.505,-0.773,0.054,0,0,863218,45.5,"base, eco1 and eco netlists of route-16, eco1 and eco-44 byte for byte; SIGNOFF OPEN rasterizer: 26 passed, signoff-9's figures; Revision B's netlist and DEF those of revb-8, and its first complete sign-off: SIGNOFF OPEN rasterizer-revb: 27 passed; open antenna (4 nets, revb_hold_3/A with one diode), slack (the base's 3 endpoints) and electrical (36 slew pins, 4 on cov_data[0]'s register output); goals (36 cells), frozen, DRC, LVS pass"
+revb-9,eco_release11.rst,Revision B ECO on eco-44 (trial),,,,,0,,,"eco/revb.tcl of 1673a00 from revb-8's findings, eleven attempts while the script was written: six diodes at revb_hold_3, buf_8 beside four registers whose rerouted nets were over 0.9 ns of slew; 26 added, 33 moved, 1 resized; antennas clean on the flow's check, no rerouted pin over 0.9 ns, cov_ready +0.462 ns on the flow's extraction; no sign-off"
+release-3,release_run.rst,make signoff in release-2's clone at 1673a00 (every step),-0.505,-0.773,0.054,0,0,863353,45.5,"base stages up to date, base sign-off as signoff-9 (SIGNOFF OPEN, 26 passed); Revision B made as revb-10 and judged: SIGNOFF FAIL rasterizer-revb, failed only record (eco_cells 39 against revb-7's recorded 36), open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins, each also in the base); own checks of both open only on clock_slew; 2 h 5 min"
+revb-10,release_run.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of 1673a00 in make signoff (release-3): four attempts (10 diodes; 6 more, five at revb_hold_3; 3 buffers beside registers and input1853 sized up; clean), 22 added, 33 moved, 1 resized; no rerouted net over the antenna rule or 0.9 ns of slew; cov_ready +0.422 ns on the flow's extraction"
+signoff-revb-8,release_run.rst,sign-off of revb-10 with --record,-0.505,-0.773,0.054,,0,863353,45.5,"make signoff-revb with --record in release-3's clone: SIGNOFF OPEN rasterizer-revb: 26 passed; open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins); frozen, goals (39 cells), DRC, LVS, IR pass; record not applicable; runs/signoff.csv renewed from it"

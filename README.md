@@ -13,14 +13,12 @@ accumulate while the previous one resolves. The block is one flat level,
 
 ![routed layout of release 1.1's final base, run eco-44 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
 
-**Status: not signed off, neither revision. Release 1.0 (commit a281790) is
-the last complete build. Main is release 1.1's candidate: both revisions are
-built and judged from main's flow (commit 456c001, and Revision B's script
-of commit 26da766; runs eco-44, signoff-9, revb-7 with signoff-revb-6, and
-revb-8 with the part of signoff-revb-7 that ran), and
-its one clean-checkout `make signoff` (run release-2, started on commit
-1cfac01) had rebuilt the base byte for byte and repeated signoff-9's verdict
-and figures, but had not ended, when this was written.**
+**Status: not signed off, neither revision. Release 1.1 is main at the
+commit that records run release-3. Its figures come from two clean-checkout
+runs of `make signoff` in one clone (`runs/release_run.rst`): release-2
+built the base from an empty build folder, byte for byte as eco-44 (flow of
+commit 456c001), and release-3 ran every step of `make signoff` again at
+commit 1673a00, whose Revision B script made revb-10.**
 The RTL is frozen (commit f87c85e, record `runs/rtl_freeze.rst`).
 
 Release 1.1 puts standard-cell rows in the gaps between banks and drives
@@ -33,22 +31,25 @@ tree against the extracted parasitics, reroutes a detoured SRAM leaf run and
 puts a buffer beside each slow SRAM clock pin, and repairs the rest; its
 second round adds useful skew for the setup misses and ends with the
 router's antenna repair (eco-44, `runs/eco_release11.rst`). Sign-off of
-eco-44 (signoff-9) ended `SIGNOFF OPEN rasterizer: 26 passed; open: antenna,
+eco-44 (signoff-9, repeated with the same figures by release-2 and
+release-3) ended `SIGNOFF OPEN rasterizer: 26 passed; open: antenna,
 slack, electrical`: setup -0.505 ns at ss (3 endpoints in resolve's
 coverage adder, whose inputs cross 2 to 3 mm of the strip), 3 antenna nets
 and 33 slew pins at ss, all pending. DRC, LVS, hold, recovery and IR pass.
 The own checks pass, and the clock check is open only on clock-path slew (3
 pins at 452 to 454 ps at ss); insertion delay (3.162 ns), skew (0.518 ns at
 ss) and the clock pins at typical (none over 150 ps) meet their targets.
-Revision B on eco-44 (revb-7, signoff-revb-6) ended `SIGNOFF OPEN
-rasterizer-revb: 27 passed; open: antenna, slack, electrical`, with the
-base's misses, one hold buffer's antenna and `cov_ready` 0.223 ns short of
-its 6.6 ns budget; frozen, goals and DRC passed. Revb-8, made by the script
-that now sizes the slowest buffer of a port path that misses on the routed
-extraction, meets that budget by 0.317 ns, but its full sign-off
-(signoff-revb-7) was killed by the machine's out-of-memory killer after 22
-of its groups; routing, LVS, DRC, IR, goals and the record were not judged
-on it.
+Revision B on eco-44 (revb-10, made by release-3) adds no miss of its own.
+Its ECO added 22 cells, moved 33 and resized 1 (the sign-off's count 39
+against 800), and every port path meets its budget (`cov_ready` +0.422 ns on
+the flow's extraction). Release-3's sign-off of it failed only the record
+check, because `runs/signoff.csv` still held revb-7's count of 36. With the
+figures recorded from revb-10 (run signoff-revb-8, `make signoff-revb` with
+`--record`, under which the record check does not apply) it ended `SIGNOFF
+OPEN rasterizer-revb: 26 passed; open: antenna, slack, electrical`, on the
+base's 3 antenna nets, setup miss and 32 of its slew pins. Frozen,
+goals, DRC and LVS pass, and its own checks are open only on the base's
+clock-path slew.
 `signoff/pending` carries each open item with its figure, its cause and its
 three attempts on the new floorplan or tree. Release 1.0's one `make signoff`
 from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
@@ -59,12 +60,13 @@ from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 | release | commit | status |
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
-| 1.1 | candidate on main (flow of 456c001, Revision B script of 26da766) | not signed off: both revisions built and judged (signoff-9 on eco-44; signoff-revb-6 on revb-7, and in part signoff-revb-7 on revb-8); both open on setup (-0.505 ns, resolve), antennas (3 nets, 4 in Revision B), slew (33 pins, 36 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, recovery and hold met, and Revision B's budgets on revb-8; clean-checkout run release-2 not yet recorded |
+| 1.1 | main at the commit that records run release-3 (flow of 456c001, Revision B script of 1673a00) | not signed off: both revisions built and judged by clean-checkout `make signoff` runs (release-2 and release-3, then signoff-revb-8 with `--record`); both open on setup (-0.505 ns, resolve), antennas (3 nets), slew (33 pins, 32 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, LVS, recovery, hold and Revision B's budgets met |
 
 ## Targets
 
-Figures name the run that made them. Rows marked 1.1 come from release 1.1's
-candidate (signoff-9 on eco-44, flow of commit 456c001), the others from
+Figures name the run that made them. Rows marked 1.1 come from release 1.1
+(signoff-9 on eco-44, flow of commit 456c001, repeated with the same figures
+by runs release-2 and release-3; Revision B from release-3), the others from
 release 1.0 (commit a281790). Runs are recorded in `runs/`, and `runs/runs.csv` has a
 row for each.
 
@@ -86,10 +88,10 @@ row for each.
 | rtl comparison | every register proved | passes, but not a full proof: 16 of 34,473 compare points (carry, sum and sign registers of edge setup's `u_ax`, `u_ay`, `u_x_crossings` and `u_y_crossings`) rest on 64 random runs of 20,000 cycles without a difference; 11,399 of 11,415 registers' next states proved | signoff-9 (1.1); signoff-7 and release-1 (1.0) |
 | routing | no overflow, no violation | 1.1: no overflow; zero violations (route-16, eco-44). 1.0: the same | signoff-9; signoff-7 |
 | DRC and LVS, kit decks | no marker, no short | 1.1: no marker; LVS passes. 1.0: the same | signoff-9; signoff-7 |
-| antennas | no violation | 1.1: 3 nets, one an SRAM input buffer's input (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-9; signoff-7 |
-| slew and capacitance | 1 ns; Liberty capacitance | 1.1: 33 slew pins at ss, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-9; signoff-7 |
+| antennas | no violation | 1.1: 3 nets, one an SRAM input buffer's input, the same 3 in Revision B (open). 1.0: 68 nets, 57 of them SRAM inputs | signoff-9, release-3; signoff-7 |
+| slew and capacitance | 1 ns; Liberty capacitance | 1.1: 33 slew pins at ss, 32 of them in Revision B, none on an SRAM input, none at typical (open); capacitance passes. 1.0: 44 pins at ss | signoff-9, release-3; signoff-7 |
 | static IR drop | 3% per rail | 1.1: 1.64% (29.6 mV), estimate (SRAM power from Liberty); power 159.6 mW on the workload, estimate. 1.0: 1.75%, 168.5 mW | signoff-9; signoff-7 |
-| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 1.1: 34 pins moved; revb-7 added 14 cells and moved 33 (sign-off's goal figure 36, against 800) and left `cov_ready` at -0.223 ns; revb-8 also resizes one buffer and meets every port budget (`cov_ready` +0.317 ns at ss), but its sign-off stopped before the goals; the frozen comparison passes on both (no clock cell or net changed); the base's misses remain (open). 1.0: every port path met its budget (worst coverage output 1.949 ns of slack) | revb-7 with signoff-revb-6, revb-8 with signoff-revb-7 (partial), on eco-44; revb-4 and signoff-revb-3 on eco-27 |
+| Revision B budgets | segment 6.0 ns, coverage 6.6 ns, at most 800 cells added or moved | 1.1: 34 pins moved; 22 cells added (diodes, hold and slew buffers), 33 moved and 1 resized (sign-off's goal figure 39, against 800); every port path meets its budget (`cov_ready` +0.422 ns on the flow's extraction; -0.223 ns on revb-7 before the ECO sized port path buffers from its routed extraction); the frozen comparison passes (no clock cell or net changed); Revision B adds no miss of its own, and the base's remain (open). 1.0: every port path met its budget (worst coverage output 1.949 ns of slack) | revb-10 with release-3's sign-off, on eco-44; revb-4 and signoff-revb-3 on eco-27 |
 
 Figures that involve the SRAMs rest on their typical-only Liberty, so they
 are estimates. Clock figures of the cts runs come from placement parasitics.
@@ -179,8 +181,12 @@ routed database and never by rebuilding: `make eco` patches copies of the
 mode constraints with `eco/revb_constraints.patch` and runs `eco/revb.tcl`
 on the base's final database (`eco/6_final.odb`), which moves the pins, moves or adds only the cells on the
 coverage port paths, repairs them against Revision B's budgets, and routes
-again only the nets that changed. The script stops if its edits would touch a
-clock buffer, clock gate or clock net. Its sign-off configuration is
+again only the nets that changed. Each attempt then checks the rerouted nets
+for antennas and slew and the port paths on its own extraction, and what it
+finds (diodes, a buffer beside a register, a larger size) is applied by the
+next attempt, which starts again from the base; `make eco-revb` allows eight.
+The script stops if its edits would touch a clock buffer, clock gate or
+clock net. Its sign-off configuration is
 `signoff/rasterizer_revb.toml`, whose own targets
 (`signoff/rasterizer_revb.targets.toml`, ahead of the locked limits) hold the
 new budgets and at most 800 cells added or moved, and whose `[frozen]` table
