@@ -332,4 +332,7 @@ cause and its attempts. Revision B adds no miss of its own. Revision B's record 
 release-3 only because the recorded figures were revb-7's; signoff-revb-8
 recorded revb-10's (``SIGNOFF OPEN rasterizer-revb (not signed off): 26
 passed; open: antenna, slack, electrical``, the record check not applicable
-under ``--record``), and a later ``make signoff`` compares against them.
+under ``--record``). ``make signoff-revb`` in the clone at 72c0126, which
+commits them, then gave ``SIGNOFF OPEN rasterizer-revb (not signed off): 27
+passed; open: antenna, slack, electrical``, with ``PASS  record  17 of 17
+items passed`` (run signoff-revb-9, 01:43 to 02:18).

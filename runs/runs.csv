@@ -139,3 +139,4 @@ revb-9,eco_release11.rst,Revision B ECO on eco-44 (trial),,,,,0,,,"eco/revb.tcl 
 release-3,release_run.rst,make signoff in release-2's clone at 1673a00 (every step),-0.505,-0.773,0.054,0,0,863353,45.5,"base stages up to date, base sign-off as signoff-9 (SIGNOFF OPEN, 26 passed); Revision B made as revb-10 and judged: SIGNOFF FAIL rasterizer-revb, failed only record (eco_cells 39 against revb-7's recorded 36), open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins, each also in the base); own checks of both open only on clock_slew; 2 h 5 min"
 revb-10,release_run.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of 1673a00 in make signoff (release-3): four attempts (10 diodes; 6 more, five at revb_hold_3; 3 buffers beside registers and input1853 sized up; clean), 22 added, 33 moved, 1 resized; no rerouted net over the antenna rule or 0.9 ns of slew; cov_ready +0.422 ns on the flow's extraction"
 signoff-revb-8,release_run.rst,sign-off of revb-10 with --record,-0.505,-0.773,0.054,,0,863353,45.5,"make signoff-revb with --record in release-3's clone: SIGNOFF OPEN rasterizer-revb: 26 passed; open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins); frozen, goals (39 cells), DRC, LVS, IR pass; record not applicable; runs/signoff.csv renewed from it"
+signoff-revb-9,release_run.rst,sign-off of revb-10 at 72c0126,-0.505,-0.773,0.054,,0,863353,45.5,"make signoff-revb in release-3's clone after the record was committed: SIGNOFF OPEN rasterizer-revb: 27 passed, record 17 of 17; open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins)"

@@ -47,7 +47,9 @@ check, because `runs/signoff.csv` still held revb-7's count of 36. With the
 figures recorded from revb-10 (run signoff-revb-8, `make signoff-revb` with
 `--record`, under which the record check does not apply) it ended `SIGNOFF
 OPEN rasterizer-revb: 26 passed; open: antenna, slack, electrical`, on the
-base's 3 antenna nets, setup miss and 32 of its slew pins. Frozen,
+base's 3 antenna nets, setup miss and 32 of its slew pins, and once more at
+the commit that records them, with the record check passing (`27 passed`,
+run signoff-revb-9). Frozen,
 goals, DRC and LVS pass, and its own checks are open only on the base's
 clock-path slew.
 `signoff/pending` carries each open item with its figure, its cause and its
