@@ -563,6 +563,85 @@ the coverage pins, where Revision B moves the pins to the south edge without
 moving a flop. Edge setup, dispatch, the walkers and the crossbar fill the
 band north of the macros.
 
+Resolve has a region of its own at the east end, beside the macro row: from
+the east macro's halo (x = 5,158 um) to the core's east edge, and from 260 um
+above the core's south edge, just over the coverage output slice, to the
+macros' top edge (y = 725 um), 675 by 454 um. Each cycle resolve reads one word
+from the word register of each bank and writes one beat into its FIFO for the
+coverage output slice, so the region lies between the two, level with the
+word registers in the channels. Left to itself the global placer follows
+resolve's pins along the strip. On eco-44 the cover stage's ``column_offset``
+register of column 0 lay over 2.6 mm (bits 0 to 6 at x = 1,245 um, bit 7 at
+2,261 um, bit 20 at 3,833 um) and the coverage adder at 3,420 to 4,050 um, so
+one add and a compare crossed the strip twice, and setup missed by 0.505 ns at
+sign-off (run signoff-9).
+
+Two places were weighed. The east end holds only taps (2% of its area after
+global placement in run place-s12a) and lies beside the coverage output
+slice and the pins that Revision B moves to the south edge. The return path
+from ``cov_ready`` through the slice's skid buffer to resolve's read issue,
+which has 7.2 ns after the port's 4.8 ns input delay, stays inside the east
+end. The cost is the word transport from bank 0, about 4 mm. The middle
+of the strip, above the gap between banks 1 and 2, would halve the longest
+transport, but the band there holds dispatch, the walkers and the crossbar
+at the placement density, which resolve would have to push out, and the beats
+and the ready path would then cross 2.9 mm to the slice. The east end is
+therefore used.
+
+.. list-table:: Word transport from bank 0 to resolve at ss
+   :header-rows: 1
+
+   * - part
+     - budget, ns
+     - place-s12b, ns
+   * - clock to output of the word register (``sdfxtp_2``)
+     - 0.64
+     - 0.81
+   * - 4,000 um of wire, a ``buf_8`` every 500 um, at the platform's met3
+       figures (0.157 ohm/um, 0.215 fF/um)
+     - 3.42
+     - 2.01 (3,650 um, five repair buffers)
+   * - 15-bit pair adder into the prefix register
+     - 4.43
+     - 4.43
+   * - setup and uncertainty
+     - 0.88
+     - 0.88
+   * - total against the 12.0 ns period
+     - 9.37
+     - 8.13
+
+The budget's wire figure comes from a timing run of a repeated line with those
+figures. The placed path (``resolve_data[0]`` of bank 0 into
+``prefix_low[8]``) meets setup by 3.87 ns at placement, so the transport
+keeps its single register stage, in the bank's channel, and needs no second
+one near its middle.
+
+Resolve places to 42,600 um2 after global placement (run place-s12b) and to
+about 55,000 um2 once the tree and repair are in (eco-44), 14 to 18% of the
+region's 306,800 um2. The global placer's region accounting sets aside about
+240,000 um2 of any region as fixed area, so a region 300 um wide drove its
+target density negative (GPL-0302 in trial rw300), and the region takes the
+whole band. The placement sets resolve's local density instead. After global
+placement of the whole design, ``flow/channels.tcl`` moves resolve's cells
+into the region in the placer's order and then runs the global placer once
+more on resolve alone, at a target density of 0.95, with every other cell
+held in place. Nine tenths of its cells then lie within 548 by 364 um, at a
+local density of about 21%, with the capture stage and the pair adders on
+the region's west side, facing the banks, and the FIFO to the south-east,
+facing the slice. Moved in the placer's order alone, without that second
+placement, each stage kept the spread of the whole strip, scaled down to the
+region, and the coverage compare of column 3 had only 0.05 ns of slack at
+placement (run place-s12a) against 2.50 ns now. The buffers that repair puts
+on resolve's long nets lie along those nets, outside the region.
+
+The backdrop table stays where the placer puts it, between edge setup, which
+writes it, and resolve (x = 4,030 to 4,325 um on place-s12b). Its read value
+is a register of its own, so the row select crosses from resolve's sample
+stage to the table's read mux in one cycle and the value crosses back to the
+capture stage's adder in the next, each about 1 mm. At placement the two
+have 2.92 and 4.84 ns of slack.
+
 .. list-table:: Pins
    :header-rows: 1
 
@@ -642,14 +721,20 @@ pins through one or two buffers of their own, so the two gates of each
 channel get a branch of their own instead of a cluster, which drives only
 their wires from the spine down to the macros' corners.
 
-Fourth, the trunk. The port drives the root, a ``clkbuf_16`` beside the pin,
-with no port buffer in front. The root drives, at the middle of the strip on
-the spine's height (the median height of the clusters above the macro row),
-a spine head for each half and a small inverter for each group of up to
-twelve branches of the middle region. Each spine head, a ``clkinv_16``,
-drives one met3 run of 1,250 um to the second inverters of its half, one
-``clkinv_16`` for each group of up to twelve branches of the inner or the
-end region. Each middle group's second inverter stands beside the middle of
+Fourth, the trunk. The port drives two roots, a ``clkbuf_16`` for each half
+beside the pin, with no port buffer in front. Each root drives, at the middle
+of the strip on the spine's height (the median height of the clusters above
+the macro row), the spine heads of its half and a small inverter for each
+group of up to twelve branches of the middle region on its side. The second
+inverters of each half are ``clkinv_16`` cells at the end of a 1,250 um run,
+one for each group of up to twelve branches of the inner or the end region,
+and each has a spine head of its own, a ``clkinv_16`` that drives its own met3
+run. The run's wire is most of a head's load: on eco-44 one head drove the west
+run's three inverters, 0.281 pF of met3 and 0.108 pF of pins, and gave 422 ps
+of slew at its output and 452 to 454 ps at the inverters at ss. A head for
+each inverter sees 0.31 pF (340 ps at its output in the Liberty at ss), and a
+root for each half keeps each root's load near the 0.2 pF of release 1.1's
+single root, where six heads on one root would have been 0.35 pF. Each middle group's second inverter stands beside the middle of
 its branches. An inverter takes a longer run than a ``clkbuf_16`` within the
 slew limit and passes it faster (0.41 against 0.66 ns at 0.33 pF), and two
 inverters on every path keep the branches in phase with the root. Each half
@@ -682,13 +767,13 @@ the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
      - 0.15
    * - root
      - ``clkbuf_16``
-     - two spine heads, two small inverters and 300 um down to the spine,
-       0.19 pF
+     - its half's spine heads (up to three), one small inverter and 300 um
+       down to the spine, 0.20 pF
      - 0.52
    * - spine head
      - ``clkinv_16``
-     - 1,250 um of met3 and two inverters, 0.35 pF
-     - 0.43
+     - 1,250 um of met3 and one inverter, 0.31 pF
+     - 0.40
    * - end node
      - ``clkinv_16``
      - 1,250 um of met3 and up to twelve branches, 0.36 pF
@@ -712,7 +797,7 @@ the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
    * - total
      -
      -
-     - 3.20
+     - 3.17
 
 The middle region's path is about 0.6 ns shorter, since its branches hang one
 run nearer the root, and the inner regions' paths equal the ends' within the

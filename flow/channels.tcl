@@ -1,6 +1,6 @@
-# Accumulator buffers into their bank channels and the coverage output slice into its corner, after global
-# placement. Legalization follows in detailed placement. Fences are not used because the global placer
-# misjudges the density of a region when fixed macros cover most of the die (GPL-0302).
+# Accumulator buffers into their bank channels, the coverage output slice into its corner and resolve into its
+# region, after global placement. Legalization follows in detailed placement. Fences are not used because the
+# global placer misjudges the density of a region when fixed macros cover most of the die (GPL-0302).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(5.0 * $dbu)}]
@@ -136,6 +136,16 @@ set moved [gather u_coverage_output/ [expr {[$core xMax] - $corner}] [$core yMin
     [expr {[$core yMin] + $corner}]]
 puts "Coverage output slice: $moved cells moved into the south-east corner"
 
+# Resolve
+# The placer follows resolve's pins and spreads its columns with their banks: in eco-44 the cover stage's
+# column_offset[0] lay over 2.6 mm of the strip and its coverage adder at x = 3,420 to 4,050 um, so one add and a
+# compare crossed the strip twice. Resolve takes its own region at the east end, between the banks' word
+# registers and the coverage output slice. Its cells go there first in the placer's order, and are placed again
+# below.
+source $::env(RASTERIZER_ROOT)/flow/resolve_region.tcl
+set moved [gather u_resolve/ {*}[resolve_region $block]]
+puts "Resolve: $moved cells moved into its region at the east end"
+
 # Placer buffers on those nets lie off the new routes, so each is taken out by joining its output net's
 # loads to its input net, and the resizer buffers the nets again. A buffer that drives a port stays.
 set removed 0
@@ -156,3 +166,30 @@ foreach buffer [dict keys $stale] {
     incr removed
 }
 puts "Placer buffers taken out of the moved cells' nets: $removed"
+
+# Resolve placed alone in its region
+# Moved in the placer's order, a stage's adder and compare kept the spread of the whole strip, scaled to the
+# region, and the coverage compare of column 3 had 0.05 ns of slack at placement (run place-s12a). The global
+# placer, run on resolve alone with every other cell held, keeps each stage together: 1.45 ns (trial rd95). The
+# placer's region accounting takes about 240,000 um2 of any region as fixed area, so a smaller box drives its
+# target density negative (GPL-0302, trial rw300), and the target of 0.95 leaves the spread to that accounting.
+set region [odb::dbRegion_create $block resolve]
+odb::dbBox_create $region {*}[resolve_region $block]
+set group [odb::dbGroup_create $region resolve]
+set held {}
+set members 0
+foreach inst [$block getInsts] {
+    if {[resolve_member $inst]} {
+        $group addInst $inst
+        incr members
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+global_placement -density 0.95 -skip_initial_place -pad_left 0 -pad_right 0
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+odb::dbRegion_destroy $region
+puts "Resolve: $members cells placed in its region"

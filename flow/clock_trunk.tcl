@@ -1,9 +1,9 @@
 # clk tree above the gate copies: root, spines, branches and clusters
-# The port drives the root beside the pin. The root drives the middle region's inverter pairs and a spine head
-# for each half, all at the middle of the strip on the spine's height. Each head, a clkinv_16, drives one met3
-# run of 1,250 um to the second inverters of its half, one for each group of up to twelve branches of the inner
-# or the end region. An inverter takes a longer run than a clkbuf_16 within the 0.45 ns slew limit and passes
-# it faster, and two inverters on every path keep the branches in phase with the root. Each branch is a
+# The port drives a root for each half beside the pin. Each root drives its half's middle inverter pairs and
+# spine heads, all at the middle of the strip on the spine's height. Each head, a clkinv_16, drives its own met3
+# run of 1,250 um to one second inverter of its half; there is one for each group of up to twelve branches of
+# the inner or the end region. An inverter takes a longer run than a clkbuf_16 within the 0.45 ns slew limit and
+# passes it faster, and two inverters on every path keep the branches in phase with the root. Each branch is a
 # clkbuf_16 on the spine that drives up to six clusters, and each cluster a clkbuf_16 that drives up to 16 gate
 # copies or leaves within 250 um. The stage budget is in the specification's Clocking section.
 set block [ord::get_db_block]
@@ -182,20 +182,21 @@ proc node_groups {branches} {
 # The middle pairs: a small inverter at the middle of the strip, since the middle region arrives early anyway,
 # and a clkinv_16 beside the middle of its branches. Both keep the root's load down.
 set step [expr {round(15.0 * $dbu)}]
-set root_loads {}
+set root_loads {west {} east {}}
 set nodes 0
 if {[dict exists $region_branches middle]} {
   foreach group [node_groups [dict get $region_branches middle]] {
     set x [lindex [centre_of $group] 0]
     set node [clock_driver $clkinv clock_middle_node_$nodes $x [expr {$spine_y + $step}] $group]
+    set half [expr {$x < $middle ? "west" : "east"}]
     set head_x [expr {$middle + ($x < $middle ? -2 : 2) * $step}]
-    lappend root_loads [clock_driver $small_clkinv clock_middle_head_$nodes $head_x [expr {$spine_y + $step}] \
-      [list $node]]
+    dict lappend root_loads $half [clock_driver $small_clkinv clock_middle_head_$nodes $head_x \
+      [expr {$spine_y + $step}] [list $node]]
     incr nodes
   }
 }
 
-# Spines: a head at the middle and its nodes at the end of the run, 20 um off the row of branches, so that the run
+# Spines: heads at the middle and their nodes at the end of the run, 20 um off the row of branches, so that the run
 # does not share its met3 tracks with the branches' pins (route-13: the west run took 498 um of met4 in detours)
 set run_y [expr {$spine_y + round(20.0 * $dbu)}]
 foreach half {west east} side {-1 1} {
@@ -211,18 +212,31 @@ foreach half {west east} side {-1 1} {
       incr nodes
     }
   }
-  if {[llength $side_nodes]} {
-    lappend root_loads [clock_driver $clkinv clock_spine_${half}_head [expr {$middle + $side * $step}] $run_y \
-      $side_nodes]
+  # A head for each node, each with its own run: one clkinv_16 on the west run's three nodes drove 0.281 pF of
+  # met3 and 0.108 pF of node pins and gave 422 ps at its output and 452 to 454 ps at the nodes at ss (eco-44).
+  # The run's wire is most of the load, so the nodes' own pins are all that a copy takes off it.
+  set head_x [expr {$middle + $side * $step}]
+  set heads 0
+  foreach node $side_nodes {
+    set name clock_spine_${half}_head[expr {$heads ? "_$heads" : ""}]
+    dict lappend root_loads $half [clock_driver $clkinv $name $head_x $run_y [list $node]]
+    set head_x [expr {$head_x + $side * $step}]
+    incr heads
   }
 }
 
-# Root beside the pin
+# A root for each half beside the pin
+# With a head for each node, one root would drive six heads (0.35 pF, about 0.5 ns of slew at ss).
 set pin_box [[$block findBTerm clk] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_y [expr {[$core yMax] - round(10.0 * $dbu)}]
-set root [clock_driver $clkbuf clock_root $root_x $root_y $root_loads]
-$root connect $clk_net
+foreach half {west east} side {-1 1} {
+  if {![llength [dict get $root_loads $half]]} {
+    continue
+  }
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 + $side * $step}]
+  set root [clock_driver $clkbuf clock_root_$half $root_x $root_y [dict get $root_loads $half]]
+  $root connect $clk_net
+}
 global_connect
 puts [format "clk tree: %d leaves, %d clusters, %d branches, spines at y = %.1f um" $leaves [llength $clusters] \
   $branches [expr {$spine_y / double($dbu)}]]

@@ -44,7 +44,7 @@ $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/floorplan.mk $(FLOW_DIR)/floo
 $(FLOW_RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(FLOW_RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/place.mk $(FLOW_DIR)/global_place_done.tcl $(FLOW_DIR)/channels.tcl \
-                                      $(FLOW_DIR)/scan_enable_tree.tcl $(FLOW_DIR)/scan_chains.tcl \
+                                      $(FLOW_DIR)/scan_enable_tree.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/resolve_region.tcl \
                                       $(FLOW_DIR)/sram_input_buffers.tcl $(FLOW_DIR)/macro_pin_location.tcl
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_DIR)/placement_repair.tcl
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/placement_padding.tcl
@@ -54,4 +54,5 @@ $(FLOW_RESULTS_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/global_route_s
                                   $(FLOW_DIR)/macro_clearance.tcl
 $(FLOW_RESULTS_DIR)/5_2_route.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/detail_route_setup.tcl $(FLOW_DIR)/sram_pin_corridors.tcl \
                                     $(FLOW_DIR)/detail_route_done.tcl $(FLOW_DIR)/placement_padding.tcl \
-                                    $(FLOW_DIR)/sram_pin_tracks.tcl $(FLOW_DIR)/trunk_guides.tcl
+                                    $(FLOW_DIR)/sram_pin_tracks.tcl $(FLOW_DIR)/trunk_guides.tcl \
+                                    $(FLOW_DIR)/clock_guides.tcl

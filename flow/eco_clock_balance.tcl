@@ -101,65 +101,13 @@ proc eco_clock_reroutes {block limit} {
   return $behind
 }
 
-# Guides for the rerouted clock nets, after global routing: a met3 run along the driver's row of routing cells
-# over the span of the pins, met4 from that row to each pin's row at the pin's column, and a via stack at each
-# pin. Detailed routing reads the guides from the database.
+# Guides for the rerouted clock nets, after global routing, on met3 along the driver's row and met4 down to
+# each pin (clock_net_guides). Detailed routing reads the guides from the database.
+source $::env(RASTERIZER_ROOT)/flow/clock_guides.tcl
 proc eco_clock_guides {nets} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set grid [$block getGCellGrid]
-  set lines_x [$grid getGridX]
-  set lines_y [$grid getGridY]
-  set die [$block getDieArea]
   foreach net $nets {
-    set cells {}
-    set driver_row ""
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set cell [list [eco_grid_index $lines_x [$box xMin]] [eco_grid_index $lines_y [$box yMin]] \
-                     [eco_grid_index $lines_x [$box xMax]] [eco_grid_index $lines_y [$box yMax]]]
-      lappend cells $cell
-      if {[$iterm isOutputSignal]} {
-        set driver_row [lindex $cell 1]
-      }
-    }
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
-    }
-    set guides {}
-    set columns [lsort -integer [concat {*}[lmap cell $cells {list [lindex $cell 0] [lindex $cell 2]}]]]
-    lappend guides [list met3 met3 [lindex $columns 0] $driver_row [lindex $columns end] $driver_row]
-    foreach cell $cells {
-      lassign $cell x0 y0 x1 y1
-      lappend guides [list li1 met1 $x0 $y0 $x1 $y1] [list met1 met2 $x0 $y0 $x1 $y1] [list met2 met3 $x0 $y0 $x1 $y1]
-      if {$y0 <= $driver_row && $driver_row <= $y1} {
-        lappend guides [list met3 met3 $x0 $y0 $x1 $y1]
-      } else {
-        set near [expr {$y0 > $driver_row ? $y0 : $y1}]
-        lappend guides [list met3 met4 $x0 $y0 $x1 $y1] [list met4 met4 $x0 $driver_row $x0 $near] \
-          [list met3 met4 $x0 $driver_row $x0 $driver_row]
-      }
-    }
-    foreach guide $guides {
-      lassign $guide layer via x0 y0 x1 y1
-      set low_x [lindex $lines_x [expr {min($x0, $x1)}]]
-      set high_x [expr {max($x0, $x1) + 1 < [llength $lines_x] ? [lindex $lines_x [expr {max($x0, $x1) + 1}]] : [$die xMax]}]
-      set low_y [lindex $lines_y [expr {min($y0, $y1)}]]
-      set high_y [expr {max($y0, $y1) + 1 < [llength $lines_y] ? [lindex $lines_y [expr {max($y0, $y1) + 1}]] : [$die yMax]}]
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $low_x $low_y $high_x $high_y] 0
-    }
-    puts "ECO clock balance: [$net getName] given [llength $guides] guides on met3 and met4"
+    puts "ECO clock balance: [$net getName] given [clock_net_guides $net] guides on met3 and met4"
   }
-}
-
-proc eco_grid_index {lines value} {
-  set index 0
-  for {set i 0} {$i < [llength $lines]} {incr i} {
-    if {[lindex $lines $i] <= $value} {
-      set index $i
-    }
-  }
-  return $index
 }
 
 # SRAM clock pins over ECO_SRAM_CLOCK_SLEW at ss get a clkbuf_8 beside the pin

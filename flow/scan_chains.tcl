@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set far_buffer_master [$db findMaster sky130_fd_sc_hd__buf_8]
 
 # Chains 0 to 6 shift on clk and chain 7 on aclk, as the shift constraints assume
 set chains_by_clock {clk {0 1 2 3 4 5 6} aclk {7}}
@@ -187,11 +188,32 @@ foreach chain [lsort -integer [dict keys $chains]] {
         }
     }
     # The output buffer stands beside the last flop, so that the flop's own paths do not see the wire to the pin.
-    set output_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
-    $output_buffer setLocation {*}[[lindex $flops end] getLocation]
+    # A chain that ends more than 300 um from its port gets a buf_8 there and a second buffer beside the port pin,
+    # so that the long run has a strong driver and ends on a cell: in eco-44 chain 4 ended 1,602 um from its port,
+    # driven by a buf_2, and scan_out[4] reached 1.172 ns of slew at ss.
+    lassign [[lindex $flops end] getLocation] last_x last_y
+    set pin_box [$scan_out getBBox]
+    set pin_x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
+    set pin_y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
+    set far [expr {abs($last_x - $pin_x) + abs($last_y - $pin_y) > 300 * [$block getDbUnitsPerMicron]}]
+    set output_buffer [odb::dbInst_create $block [expr {$far ? $far_buffer_master : $port_buffer_master}] \
+        "scan_out_buffer_$chain"]
+    $output_buffer setLocation $last_x $last_y
     $output_buffer setPlacementStatus PLACED
     [$output_buffer findITerm A] connect $previous
-    [$output_buffer findITerm X] connect $port_net
+    if {$far} {
+        set pin_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_pin_buffer_$chain"]
+        $pin_buffer setLocation $pin_x $pin_y
+        $pin_buffer setPlacementStatus PLACED
+        set run [odb::dbNet_create $block "scan_chain_out_$chain"]
+        [$output_buffer findITerm X] connect $run
+        [$pin_buffer findITerm A] connect $run
+        [$pin_buffer findITerm X] connect $port_net
+        puts [format "Scan chain %d ends %.0f um from its port: buf_8 at its end, buffer beside the pin" $chain \
+            [expr {(abs($last_x - $pin_x) + abs($last_y - $pin_y)) / double([$block getDbUnitsPerMicron])}]]
+    } else {
+        [$output_buffer findITerm X] connect $port_net
+    }
 
     puts $lengths_file "$chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
     puts "Scan chain $chain on $clock: [llength $flops] flops"

@@ -9,25 +9,9 @@ set mode [file rootname [file tail $sdc]]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set gap_limit [expr {[info exists ::env(CLOCK_GAP_LIMIT)] ? $::env(CLOCK_GAP_LIMIT) : 0.6}]
-set misses 0
-set open_keys {}
 
 # Open items, by the project's own keys
 source [file join [file dirname [info script]] pending_keys.tcl]
-set pending [pending_keys]
-
-proc verdict {key passed text} {
-  global misses open_keys pending
-  if {$passed} {
-    puts "pass  $text"
-  } elseif {$key in $pending} {
-    puts "OPEN  $text ($key is pending)"
-    lappend open_keys $key
-  } else {
-    puts "MISS  $text"
-    incr misses
-  }
-}
 
 # Views of the corner
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
@@ -191,7 +175,7 @@ foreach name $clocks {
     }
   }
 }
-verdict clock_tree [expr {[llength $idle] == 0}] "[llength $idle] clock tree nets drive nothing [lrange $idle 0 2]"
+check clock_tree [expr {[llength $idle] == 0}] "[llength $idle] clock tree nets drive nothing [lrange $idle 0 2]"
 
 # Register and SRAM clock pins that no tree reaches
 set reached {}
@@ -243,7 +227,7 @@ foreach name $clocks {
       [expr {$high - $low}]]
   }
   if {![llength $register_times]} {
-    verdict clock_sinks 0 "$name reaches no register or SRAM clock pin"
+    check clock_sinks 0 "$name reaches no register or SRAM clock pin"
     continue
   }
   set mean($name) [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
@@ -259,24 +243,24 @@ foreach name $clocks {
 puts ""
 
 # Limits
-verdict clock_sinks [expr {![llength $unclocked]}] [format "%d register clock pins off every clock tree%s" [llength $unclocked] \
+check clock_sinks [expr {![llength $unclocked]}] [format "%d register clock pins off every clock tree%s" [llength $unclocked] \
   [expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]]
 foreach name $clocks {
   if {![info exists skew($name)]} {
     continue
   }
-  verdict clock_skew [expr {$skew($name) <= $skew_limit}] [format "%s skew %.3f ns (limit %.2f)" $name $skew($name) $skew_limit]
+  check clock_skew [expr {$skew($name) <= $skew_limit}] [format "%s skew %.3f ns (limit %.2f)" $name $skew($name) $skew_limit]
   if {$corner eq "slow"} {
-    verdict clock_insertion_delay [expr {$insertion($name) <= $insertion_limit}] \
+    check clock_insertion_delay [expr {$insertion($name) <= $insertion_limit}] \
       [format "%s insertion delay %.3f ns (limit %.2f at the slow corner)" $name $insertion($name) $insertion_limit]
   }
 }
 if {[info exists mean(clk)] && [info exists mean(aclk)]} {
   set gap [expr {abs($mean(clk) - $mean(aclk))}]
-  verdict clock_balance [expr {$gap <= $gap_limit}] [format "clk and aclk mean latencies %.3f and %.3f ns, %.3f apart (limit %.2f)" \
+  check clock_balance [expr {$gap <= $gap_limit}] [format "clk and aclk mean latencies %.3f and %.3f ns, %.3f apart (limit %.2f)" \
     $mean(clk) $mean(aclk) $gap $gap_limit]
 } else {
-  verdict clock_balance 0 "clk and aclk are not both clocks in the $mode mode"
+  check clock_balance 0 "clk and aclk are not both clocks in the $mode mode"
 }
 
 # Slew on the tree
@@ -333,14 +317,14 @@ foreach name $clocks {
   puts [format "%s slew: worst clock pin %.0f ps (%s), %d register and SRAM clock pins over 150 ps, worst of %d tree pins %.0f ps" \
     $name [expr {$worst_sink * 1000}] $worst_sink_pin $slow_sinks [llength $tree_pins($name)] [expr {$worst_tree * 1000}]]
   if {$corner eq "typical"} {
-    verdict clock_pin_slew [expr {$slow_sinks == 0}] [format "%s register and SRAM clock pins within %.0f ps at typical: %d over" \
+    check clock_pin_slew [expr {$slow_sinks == 0}] [format "%s register and SRAM clock pins within %.0f ps at typical: %d over" \
       $name [expr {$sink_slew_limit * 1000}] $slow_sinks]
   }
   foreach line [lrange [lsort -decreasing -dictionary $over_pins] 0 199] {
     puts "       over the clock-path slew limit: $line"
   }
   if {$limit ne ""} {
-    verdict clock_slew [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
+    check clock_slew [expr {$over == 0}] [format "%s clock-path slew limit %.3f ns: %d pins over%s" $name $limit $over \
       [expr {$over ? ", first $first_over" : ""}]]
   }
 }
@@ -350,13 +334,5 @@ if {[info exists ::env(CLOCK_TAP_REPORT)]} {
   source [file join [file dirname [info script]] clock_taps.tcl]
 }
 
-set open_keys [lsort -unique $open_keys]
-if {$misses} {
-  puts "CLOCKS FAIL at the $corner corner in the $mode mode: $misses misses"
-  exit 1
-}
-if {[llength $open_keys]} {
-  puts "CLOCKS OPEN at the $corner corner in the $mode mode: $open_keys"
-} else {
-  puts "CLOCKS PASS at the $corner corner in the $mode mode"
-}
+check_verdict "CLOCKS FAIL at the $corner corner in the $mode mode: %count misses" \
+  "CLOCKS OPEN at the $corner corner in the $mode mode:" "CLOCKS PASS at the $corner corner in the $mode mode"

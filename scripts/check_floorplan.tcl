@@ -15,22 +15,6 @@ if {![info exists floorplan_check_running]} {
 
 # Open items, by the project's own keys
 source [file join [file dirname [info script]] pending_keys.tcl]
-set pending [pending_keys]
-set misses {}
-set open_keys {}
-
-proc check {key passed figure} {
-    global misses open_keys pending
-    if {$passed} {
-        puts "pass  $figure"
-    } elseif {$key in $pending} {
-        puts "OPEN  $figure ($key is pending)"
-        lappend open_keys $key
-    } else {
-        puts "MISS  $figure"
-        lappend misses $key
-    }
-}
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -260,6 +244,39 @@ if {$slice} {
     check floorplan_slice 0 "coverage output slice: no cells found"
 }
 
+# Resolve in its own region at the east end, apart from the buffers on its long nets
+source [file join [file dirname [info script]] .. flow resolve_region.tcl]
+lassign [resolve_region $block] region_x0 region_y0 region_x1 region_y1
+# Legalization puts cells in whole rows, so the region runs to the edges of the rows that it cuts.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set region_y0 [expr {[$core yMin] + ($region_y0 - [$core yMin]) / $row_height * $row_height}]
+set region_y1 [expr {[$core yMin] + ($region_y1 - [$core yMin] + $row_height - 1) / $row_height * $row_height}]
+set resolve_cells 0
+set outside 0
+set worst_distance 0
+set worst_cell ""
+foreach inst [$block getInsts] {
+    if {![resolve_member $inst]} {
+        continue
+    }
+    incr resolve_cells
+    set box [$inst getBBox]
+    set dx [expr {max(0, $region_x0 - [$box xMin], [$box xMax] - $region_x1)}]
+    set dy [expr {max(0, $region_y0 - [$box yMin], [$box yMax] - $region_y1)}]
+    if {$dx + $dy > 0} {
+        incr outside
+        if {$dx + $dy > $worst_distance} {
+            set worst_distance [expr {$dx + $dy}]
+            set worst_cell [$inst getName]
+        }
+    }
+}
+check floorplan_resolve [expr {$resolve_cells > 0 && $outside == 0}] \
+    [format "%d of %d resolve cells outside its region (x %.0f to %.0f um, y %.0f to %.0f um)%s" $outside $resolve_cells \
+        [expr {$region_x0 / double($dbu)}] [expr {$region_x1 / double($dbu)}] [expr {$region_y0 / double($dbu)}] \
+        [expr {$region_y1 / double($dbu)}] \
+        [expr {$outside ? [format ", worst %s %.0f um out" $worst_cell [expr {$worst_distance / double($dbu)}]] : ""}]]
+
 # Pins by interface
 # Every port bit of the top module's RTL must have a pin on its side, and no other pin may exist.
 set expected {}
@@ -444,13 +461,4 @@ dict for {clock chains} $chain_clocks {
 check scan_chains [expr {$longest > 0 && $longest <= 1600}] "longest chain $longest flops (at most 1600, 64 us at 25 MHz)"
 check scan_chains [expr {$chained == $flops}] "$chained flops on the chains, $flops in the design"
 
-set open_keys [lsort -unique $open_keys]
-if {[llength $misses]} {
-    puts "FLOORPLAN CHECK FAIL: [llength $misses] misses ([lsort -unique $misses])"
-    exit 1
-}
-if {[llength $open_keys]} {
-    puts "FLOORPLAN CHECK OPEN: $open_keys"
-} else {
-    puts "FLOORPLAN CHECK PASS: every target met"
-}
+check_verdict "FLOORPLAN CHECK FAIL: %count misses (%keys)" "FLOORPLAN CHECK OPEN:" "FLOORPLAN CHECK PASS: every target met"
