@@ -390,3 +390,136 @@ positions, the two ``addr1[8:7]`` buffers 0.68 um apart included.
      - minor
      - Taken: the Clocking section and its budget follow the script.
      - the Clocking section read against ``flow/clock_trunk.tcl``
+
+Resolve's region at the east end
+--------------------------------
+
+A fifth set (H1 to H14) came from a review of resolve's region, the word
+transport budget and the text of the Floorplan, Pipeline and Resolve sections,
+worked on run place-s12b's placement, clock tree and global routing at ss and
+ff. Nothing that the region itself causes failed. The rows marked held are
+cases that were worked and passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The coverage port buffers stayed where global placement left them, in
+       bank 3's channel: ``cov_ready``'s input buffer 1,129 um from its pin
+       and ten ``cov_data`` output buffers 1,141 to 1,265 um from theirs,
+       since only cells named ``u_coverage_output/*`` move with the slice. A
+       repair buffer then put ``cov_ready`` on 2.2 mm of wire for loads 30 um
+       from its pin. On global routing ``cov_ready`` had 1.21 ns in the base
+       and -0.59 ns against Revision B's 6.6 ns budget before the pins move.
+     - moderate
+     - Taken: ``flow/channels.tcl`` moves every port buffer of a ``cov_*``
+       pin beside the pin and drops the placer's buffers on its nets.
+     - run place-s12c (global routing)
+   * - H2
+     - The backdrop table's ``busy`` reaches the enables of the copies of
+       dispatch's ``slot[3]`` clock gate through ``update_ready`` and one
+       enable net with eleven repair buffers in series (4.85 ns): 5.88 ns of
+       slack at placement, 0.29 ns after the tree and 0.06 ns on global
+       routing. The table and dispatch stand where they stood on eco-44.
+     - moderate
+     - Open: a buffer tree for the enables of a gate's copies in the step
+       that makes the copies. Until then repair after routing is relied on.
+     - sign-off timing of the next routed layout
+   * - H3
+     - The region began at the east macro's halo, beside its write pins
+       (``din0`` at y = 429 to 610 um, ``wmask0``, ``addr0``), with
+       resolve's pair adders and read issue 47 to 100 um from them and no
+       column kept for the pins' buffers and wires as the gaps keep.
+     - minor
+     - Taken: the region starts 40 um past the halo.
+     - run place-s12c; detailed routing with no violation at those pins
+   * - H4
+     - The east end's branches reach down into the region: branch 59 drives
+       five clusters up to 814 um away with 0.270 pF and gave 0.418 ns of
+       slew after the tree (0.355 ns on global routing), against 0.45 ns.
+     - minor
+     - Open: a branch at the region's height, or a bound on a branch's reach
+       to its clusters.
+     - the clock check's slew at ss on the next routed layout
+   * - H5
+     - The Floorplan section said that ``cov_ready`` reaches resolve's read
+       issue. It ends in the slice, and the slice's ready to resolve starts
+       at its ``skid_valid`` flop, with a whole cycle.
+     - minor
+     - Taken: the sentence is rewritten.
+     - reading of ``rtl/coverage_output.sv``
+   * - H6
+     - The transport table named the word register ``sdfxtp_2`` (it is
+       ``sdfxtp_4``), gave ``prefix_low[8]`` where ``prefix_low[9]`` is the
+       worst endpoint, and had no clock skew or global-routing figures. On
+       global routing bank 0's word into ``prefix_low[9]`` has 2.56 ns, with
+       1.34 ns from clock to output (0.180 pF before the first buffer) and
+       0.25 ns of skew against it.
+     - minor
+     - Taken: the table gives the placed and global-routed figures of the
+       worst endpoint and a skew row.
+     - run place-s12c
+   * - H7
+     - The 2.92 ns given for the backdrop row select was the table's own
+       update path. The crossing from ``backdrop_row`` has 4.11 ns at
+       placement and 3.18 ns on global routing, and the value back into
+       resolve 4.84 and 4.26 ns.
+     - minor
+     - Taken: the crossing's figures are quoted.
+     - run place-s12b
+   * - H8
+     - Runs place-s12a and place-s12b and trials rw300 and rd95 were cited
+       with no row or record.
+     - minor
+     - Taken: rows in the run table and a record of the region's runs.
+     - the run table
+   * - H9
+     - The Pipeline table's rows add up to 22 cycles, its total says at most
+       23, and the bench measures 23.
+     - minor
+     - Open: the row that lacks a cycle has not been traced.
+     - bench ``+test=rate``
+   * - H10
+     - Bank 0's word into resolve: 3.76, 3.53 and 2.56 ns at placement,
+       after the tree and on global routing. Banks 1 to 3 have 3.14, 3.97 and
+       5.24 ns on global routing.
+     - held
+     - none
+     - run place-s12b
+   * - H11
+     - Resolve's read issue back to bank 0 over 4 mm: 3.92 ns into the SRAM
+       clock gate of buffer 0, 4.10 ns into buffer 1's, 4.89 ns into the zero
+       write's registers and 5.40 ns into the bank's resolve gate on global
+       routing.
+     - held
+     - none
+     - run place-s12b
+   * - H12
+     - Hold at ff on global routing: 0.27 ns on the words into resolve,
+       0.42 ns on the read issue into the banks, 0.51 and 0.61 ns on the
+       backdrop crossings.
+     - held
+     - none
+     - run place-s12b
+   * - H13
+     - The region after the tree holds resolve's 41,301 um2, 158 clock gates
+       and copies, 36 tree cells and its taps, 17.3% of its area, with 41% in
+       the densest 50 um bin. Global routing used at most 62% of met1, 54% of
+       met2, 22% of met3 and 46% of met4 in any 50 um bin of it.
+     - held
+     - none
+     - run place-s12b
+   * - H14
+     - Revision B's pins (x = 5,543 to 5,823 um on the south edge) overlap
+       neither the region nor the FIFO. With the pins moved, the coverage
+       outputs have 2.89 ns against 6.6 ns after the tree, and the start
+       handshake from resolve to buffer control 3.37 ns on global routing.
+     - held
+     - none
+     - run place-s12b, with Revision B's pin move made on a copy

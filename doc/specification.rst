@@ -578,10 +578,12 @@ sign-off (run signoff-9).
 
 Two places were weighed. The east end holds only taps (2% of its area after
 global placement in run place-s12a) and lies beside the coverage output
-slice and the pins that Revision B moves to the south edge. The return path
-from ``cov_ready`` through the slice's skid buffer to resolve's read issue,
-which has 7.2 ns after the port's 4.8 ns input delay, stays inside the east
-end. The cost is the word transport from bank 0, about 4 mm. The middle
+slice and the pins that Revision B moves to the south edge. ``cov_ready``
+ends in the slice, whose port register, skid buffer and tile counter it
+loads, and the slice's ready to resolve comes from its ``skid_valid`` flop, so
+the FIFO's pop and resolve's read issue take a whole cycle inside the east
+end. The port buffers of the ``cov_*`` pins are moved beside their pins with
+the slice. The cost is the word transport from bank 0, about 4 mm. The middle
 of the strip, above the gap between banks 1 and 2, would halve the longest
 transport, but the band there holds dispatch, the walkers and the crossbar
 at the placement density, which resolve would have to push out, and the beats
@@ -639,8 +641,8 @@ The backdrop table stays where the placer puts it, between edge setup, which
 writes it, and resolve (x = 4,030 to 4,325 um on place-s12b). Its read value
 is a register of its own, so the row select crosses from resolve's sample
 stage to the table's read mux in one cycle and the value crosses back to the
-capture stage's adder in the next, each about 1 mm. At placement the two
-have 2.92 and 4.84 ns of slack.
+capture stage's adder in the next, each about 1 mm. On global routing the two
+had 3.18 and 4.26 ns of slack (run place-s12b).
 
 .. list-table:: Pins
    :header-rows: 1

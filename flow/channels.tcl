@@ -87,7 +87,13 @@ proc gather {prefix x0 y0 x1 y1} {
         }
     }
 
-    # Whole chains of placer buffers are followed from the moved cells' nets.
+    note_stale $nets
+    return $moved
+}
+
+# Whole chains of placer buffers are followed from the moved cells' nets.
+proc note_stale {nets} {
+    upvar stale stale
     set walked {}
     for {set i 0} {$i < [llength $nets]} {incr i} {
         set net [lindex $nets $i]
@@ -97,14 +103,17 @@ proc gather {prefix x0 y0 x1 y1} {
         dict set walked $net 1
         foreach iterm [$net getITerms] {
             set buffer [$iterm getInst]
-            if {![dict exists $stale $buffer] && [regexp {(^|/)(place|wire|load_slew|max_cap|max_length)\d+$} [$buffer getName]]
-                && [regexp {^sky130_fd_sc_hd__buf_\d+$} [[$buffer getMaster] getName]]} {
+            if {[placer_buffer $buffer] && ![dict exists $stale $buffer]} {
                 dict set stale $buffer 1
                 lappend nets [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]
             }
         }
     }
-    return $moved
+}
+
+proc placer_buffer {inst} {
+    return [expr {[regexp {(^|/)(place|wire|load_slew|max_cap|max_length)\d+$} [$inst getName]]
+                  && [regexp {^sky130_fd_sc_hd__buf_\d+$} [[$inst getMaster] getName]]}]
 }
 
 # Bank channels
@@ -145,6 +154,69 @@ puts "Coverage output slice: $moved cells moved into the south-east corner"
 source $::env(RASTERIZER_ROOT)/flow/resolve_region.tcl
 set moved [gather u_resolve/ {*}[resolve_region $block]]
 puts "Resolve: $moved cells moved into its region at the east end"
+
+# The coverage ports' buffers go beside their pins. The placer left cov_ready's input buffer and ten cov_data
+# output buffers in bank 3's channel, 1.1 to 1.3 mm from their pins (place-s12b).
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match cov_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {max([$core xMin], min([$core xMax] - round(10.0 * $dbu), [$pin xMin]))}]
+    set pin_y [expr {max([$core yMin], min([$core yMax] - round(3.0 * $dbu), [$pin yMin]))}]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {[regexp {^(input|output)\d+$} [$buffer getName]]} {
+            $buffer setLocation $pin_x $pin_y
+            note_stale [lmap pin_iterm [$buffer getITerms] {
+                set net [$pin_iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+                set net
+            }]
+            incr moved
+        }
+    }
+}
+puts "Coverage ports: $moved port buffers moved beside their pins"
+
+# Crossbar transport
+# The merged request of each bank is registered twice on its way to the channel, first beside the merge and then
+# at the bank. The placer pulls the first register toward its bank: in release 1.1's placement near_request[0]
+# lay at x = 1,630 to 3,229 um, so the merge's last wire took 1 mm and 2.7 ns at ss, and the path from the lane
+# grant missed setup by 0.343 ns at global routing (run place-s12b). Each first register therefore goes beside
+# the cell that drives its data, past any placer buffers, and the wire to the bank is left to the second.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match {u_lane_crossbar/near_request*} [$inst getName]] || [$inst findITerm D] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set driver NULL
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![placer_buffer $driver]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    $inst setLocation {*}[$driver getLocation]
+    note_stale [lmap iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set net
+    }]
+    incr moved
+}
+puts "Crossbar transport: $moved first-stage registers moved beside their merge"
 
 # Placer buffers on those nets lie off the new routes, so each is taken out by joining its output net's
 # loads to its input net, and the resizer buffers the nets again. A buffer that drives a port stays.
@@ -191,5 +263,6 @@ global_placement -density 0.95 -skip_initial_place -pad_left 0 -pad_right 0
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 puts "Resolve: $members cells placed in its region"

@@ -140,3 +140,10 @@ release-3,release_run.rst,make signoff in release-2's clone at 1673a00 (every st
 revb-10,release_run.rst,Revision B ECO on eco-44,,,,,0,,,"eco/revb.tcl of 1673a00 in make signoff (release-3): four attempts (10 diodes; 6 more, five at revb_hold_3; 3 buffers beside registers and input1853 sized up; clean), 22 added, 33 moved, 1 resized; no rerouted net over the antenna rule or 0.9 ns of slew; cov_ready +0.422 ns on the flow's extraction"
 signoff-revb-8,release_run.rst,sign-off of revb-10 with --record,-0.505,-0.773,0.054,,0,863353,45.5,"make signoff-revb with --record in release-3's clone: SIGNOFF OPEN rasterizer-revb: 26 passed; open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins); frozen, goals (39 cells), DRC, LVS, IR pass; record not applicable; runs/signoff.csv renewed from it"
 signoff-revb-9,release_run.rst,sign-off of revb-10 at 72c0126,-0.505,-0.773,0.054,,0,863353,45.5,"make signoff-revb in release-3's clone after the record was committed: SIGNOFF OPEN rasterizer-revb: 27 passed, record 17 of 17; open antenna (the base's 3 nets), slack (the base's 3 endpoints) and electrical (32 slew pins)"
+place-s12a,flow_resolve_region.rst,3_5 detailed placement,-0.03,-0.05,,,,,,"resolve moved by rank into its region at the east end after global placement; every cell in the region but column 3's coverage compare at +0.05 ns at placement (func.sdc, ss, placement parasitics)"
+rgn,flow_resolve_region.rst,3_3 global placement (trial),,,,,,,,"resolve's region as a group for the main global placement: wire length 6.08e9 against 3.62e9 dbu at the timing-driven point after 2,134 iterations against 862; stopped"
+rgp,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second global placement of resolve alone in its region, others held, target density 0.55 (0.64 by GPL-0302): coverage compare +0.41 ns"
+rw300,flow_resolve_region.rst,3_3 global placement (trial),,,,,,,,"the same in a region 300 um wide: GPL-0302 set the density to -0.41 and GPL-0305 stopped the placer (239,462 um2 of fixed area in any region)"
+rd85,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second placement at target density 0.85: coverage compare +1.34 ns"
+rd95,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second placement at target density 0.95: coverage compare +1.45 ns"
+place-s12b,flow_resolve_region.rst,5_1 global routing,-0.343,,0.051,0,,,,"commit 8786508: resolve placed in its region by the second placement, +2.11 ns at placement; spine head for each node and a root for each half (head slew 0.333 ns at CTS); no overflow at global routing (6.79 m); worst group the crossbar's grant to near_request at -0.343 ns, the merge's last wire pulled 1 mm toward bank 0"

@@ -244,6 +244,26 @@ if {$slice} {
     check floorplan_slice 0 "coverage output slice: no cells found"
 }
 
+# Coverage port buffers beside their pins
+set farthest 0.0
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match cov_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![regexp {^(input|output)\d+$} [[$iterm getInst] getName]]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, (abs($x - [$pin xMin]) + abs($y - [$pin yMin])) / double($dbu))}]
+        incr port_buffers
+    }
+}
+check floorplan_slice [expr {$farthest <= 100.0}] \
+    [format "%d coverage port buffers, the farthest %.0f um from its pin (at most 100)" $port_buffers $farthest]
+
 # Resolve in its own region at the east end, apart from the buffers on its long nets
 source [file join [file dirname [info script]] .. flow resolve_region.tcl]
 lassign [resolve_region $block] region_x0 region_y0 region_x1 region_y1
