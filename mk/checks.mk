@@ -62,3 +62,23 @@ sram-antennas:
 	CHECK_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	CHECK_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	openroad -no_init -no_splash -threads 4 -exit scripts/sram_antenna_diffusion.tcl
+
+# Placement picture coloured by unit, for the run records
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_5_place_dp.odb
+PICTURE_OUT ?= runs/placement_units.png
+
+.PHONY: placement-picture
+placement-picture:
+	openroad -python -no_init -no_splash scripts/placement_units.py $(PICTURE_ODB) $(PICTURE_OUT) \
+	    $(if $(PICTURE_TITLE),--title "$(PICTURE_TITLE)")
+
+# Ten worst setup path groups at the slow corner and five hold groups at the fast corner, by unit and register, on a
+# global-routed database. The script runs under the flow's config, which exports CORNERS and each corner's Liberty
+# files.
+PATH_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+PATH_SDC ?= $(basename $(PATH_ODB)).sdc
+PATH_GROUPS_RUN = PATH_ODB=$(PATH_ODB) PATH_SDC=$(PATH_SDC) openroad -no_init -no_splash -threads 4 -exit scripts/path_groups.tcl
+
+.PHONY: path-groups
+path-groups:
+	@$(MAKE) -s --no-print-directory -f flow/config.mk WORK_HOME=$(FLOW_WORK) --eval 'path-groups: ; $(PATH_GROUPS_RUN)' path-groups
