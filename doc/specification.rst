@@ -563,10 +563,22 @@ the coverage pins, where Revision B moves the pins to the south edge without
 moving a flop. Edge setup, dispatch, the walkers and the crossbar fill the
 band north of the macros.
 
+The crossbar registers each bank's merged request twice on its way to the
+channel, first beside the merge and then at the bank. The placer pulled the
+first register toward its bank (on place-s12b ``near_request`` of bank 0 lay
+at x = 1,630 to 3,229 um while its merge stood at about 3,400 um), so the
+merge's last wire took 1 mm and 2.7 ns at ss and the path from the lane grant
+missed setup by 0.343 ns at global routing. ``flow/channels.tcl`` therefore
+moves each first register beside the cell that drives it, past the placer's
+buffers, and leaves the wire to the bank to the second. With that move the
+worst path at global routing was -0.025 ns (run place-s12c).
+
 Resolve has a region of its own at the east end, beside the macro row: from
-the east macro's halo (x = 5,158 um) to the core's east edge, and from 260 um
-above the core's south edge, just over the coverage output slice, to the
-macros' top edge (y = 725 um), 675 by 454 um. Each cycle resolve reads one word
+40 um past the east macro's halo (x = 5,198 um) to the core's east edge, and
+from 260 um above the core's south edge, just over the coverage output slice,
+to the macros' top edge (y = 725 um), 635 by 454 um. The 40 um column beside
+the halo stays free for the buffers and wires of that macro's write pins,
+which face the region, as the gaps between banks keep one. Each cycle resolve reads one word
 from the word register of each bank and writes one beat into its FIFO for the
 coverage output slice, so the region lies between the two, level with the
 word registers in the channels. Left to itself the global placer follows
@@ -595,46 +607,58 @@ therefore used.
 
    * - part
      - budget, ns
-     - place-s12b, ns
-   * - clock to output of the word register (``sdfxtp_2``)
+     - placement, ns
+     - global routing, ns
+   * - clock to output of the word register (``sdfxtp_4``)
      - 0.64
-     - 0.81
+     - 0.83
+     - 1.30
    * - 4,000 um of wire, a ``buf_8`` every 500 um, at the platform's met3
        figures (0.157 ohm/um, 0.215 fF/um)
      - 3.42
-     - 2.01 (3,650 um, five repair buffers)
+     - 1.97
+     - 3.29
    * - 15-bit pair adder into the prefix register
-     - 4.43
-     - 4.43
+     - 4.71
+     - 4.71
+     - 3.63
+   * - clock skew, launch against capture
+     - 0.30
+     - 0 (ideal)
+     - 0.03
    * - setup and uncertainty
-     - 0.88
-     - 0.88
+     - 0.89
+     - 0.89
+     - 0.86
    * - total against the 12.0 ns period
-     - 9.37
-     - 8.13
+     - 9.96
+     - 8.40
+     - 9.11
 
 The budget's wire figure comes from a timing run of a repeated line with those
-figures. The placed path (``resolve_data[0]`` of bank 0 into
-``prefix_low[8]``) meets setup by 3.87 ns at placement, so the transport
-keeps its single register stage, in the bank's channel, and needs no second
-one near its middle.
+figures, and its skew row is half the specification's skew limit. The placed
+and global-routed figures are those of run place-s12c's worst word path,
+``resolve_data`` of bank 0 into ``prefix_low[9]``, which meets setup by 3.60
+and 2.89 ns. The transport therefore keeps its single register stage, in the
+bank's channel, and needs no second one near its middle.
 
-Resolve places to 42,600 um2 after global placement (run place-s12b) and to
-about 55,000 um2 once the tree and repair are in (eco-44), 14 to 18% of the
-region's 306,800 um2. The global placer's region accounting sets aside about
+Resolve places to 41,500 um2 after global placement (run place-s12c) and to
+about 55,000 um2 once the tree and repair are in (eco-44), 14 to 19% of the
+region's 288,600 um2. The global placer's region accounting sets aside about
 240,000 um2 of any region as fixed area, so a region 300 um wide drove its
 target density negative (GPL-0302 in trial rw300), and the region takes the
 whole band. The placement sets resolve's local density instead. After global
 placement of the whole design, ``flow/channels.tcl`` moves resolve's cells
 into the region in the placer's order and then runs the global placer once
 more on resolve alone, at a target density of 0.95, with every other cell
-held in place. Nine tenths of its cells then lie within 548 by 364 um, at a
-local density of about 21%, with the capture stage and the pair adders on
-the region's west side, facing the banks, and the FIFO to the south-east,
-facing the slice. Moved in the placer's order alone, without that second
+held in place. Nine tenths of its cells then lie within 544 by 370 um, at a
+local density of about 21%, with the prefix stage and the pair adders on the
+region's west side (x = 5,213 to 5,406 um), facing the banks, and the FIFO to
+the south-east (x = 5,506 to 5,784 um, y = 285 to 524 um), facing the slice. Moved in the placer's order alone, without that second
 placement, each stage kept the spread of the whole strip, scaled down to the
 region, and the coverage compare of column 3 had only 0.05 ns of slack at
-placement (run place-s12a) against 2.50 ns now. The buffers that repair puts
+placement (run place-s12a). With the second placement resolve's worst path
+has 1.73 ns at placement (run place-s12c). The buffers that repair puts
 on resolve's long nets lie along those nets, outside the region.
 
 The backdrop table stays where the placer puts it, between edge setup, which

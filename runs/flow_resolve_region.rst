@@ -100,9 +100,70 @@ of slew, against 0.41 ns for the single west head before::
     clk trunk clock_spine_west_head_driver output arrival 7.432/0.977 ns, slew 0.333 ns, 1 loads
     clk trunk clock_root_west_driver       output arrival 0.567/7.091 ns, slew 0.308 ns, 4 loads
 
-Global routing
+Global routing of place-s12b ended with no overflow (23.5% of the resources
+used, 6.79 m of wire against 6.56 m for release 1.1's base), but after the
+router's antenna repair the crossbar's grant-to-merge paths missed setup::
+
+    Post-antenna repair, after: WNS -0.343 ns, TNS -0.51 ns at ss
+       -0.343   164  u_lane_crossbar  g_lane.granted_slot  3688.7  u_lane_crossbar  near_request  2412.0
+
+The merge's adders stood beside the grant registers at about x = 3,400 um,
+but the placer had pulled each first transport register toward its bank,
+so the merge's last wire to ``near_request[0][29]`` (x = 2,407 um) took 1 mm
+and 2.7 ns. A review of the region at this point (the design review, H1 to
+H14) also found the coverage port buffers left 1.1 to 1.3 mm from their pins
+in bank 3's channel, and the region starting right at the east macro's write
+pins.
+
+Run place-s12c
 --------------
 
-Global routing ended with no overflow (23.5% of the resources used, 6.79 m
-of wire against 6.56 m for release 1.1's base), and setup repair left
--0.017 ns on one endpoint of the walkers in the flow's SDC.
+Place-s12c (commit 6a448f0) moves each ``near_request`` register beside the
+cell that drives it and the coverage port buffers beside their pins after
+global placement, and starts the region 40 um past the east macro's halo::
+
+    Coverage ports: 10 port buffers moved beside their pins
+    Crossbar transport: 164 first-stage registers moved beside their merge
+    Resolve: 3910 cells placed in its region
+
+It ran as a variant beside place-s12b's detailed routing, which was stopped
+once its global routing was in, and its databases became the base's. At
+placement resolve's worst path has 1.73 ns (column 2's coverage compare) and
+the floorplan check passes, with every resolve cell in the region and the
+coverage port buffers within 20 um of their pins. Global routing used 23.6%
+of the resources with no overflow (6.80 m of wire), and after the router's
+antenna repair::
+
+    Post-antenna repair, after: WNS -0.025 ns, TNS -0.04 ns at ss
+
+The ten worst setup path groups at global routing (``make path-groups``, ss,
+global-routing parasitics, propagated clocks, the flow's SDC)::
+
+    slack  ends  start unit                  start register                     x um  end unit                    end register                        x um
+   -0.025     5  walker[0].u_edge_walker     out_valid                        3451.6  walker[0].u_edge_walker     current_column                    3575.8
+   -0.012     6  walker[2].u_edge_walker     cell_exit_x                      3442.4  walker[2].u_edge_walker     out_contribution                  3301.7
+    0.000    32  bank[0].u_accumulator_bank  u_buffer1/u_sram/u_macro/dout1   1485.3  bank[0].u_accumulator_bank  u_buffer1/sum                     1260.9
+    0.003     4  walker[0].u_edge_walker     out_valid                        3451.6  walker[1].u_edge_walker     current_row                       3321.0
+    0.004    14  walker[0].u_edge_walker     out_valid                        3451.6  walker[1].u_edge_walker     current_px                        3765.3
+    0.004    32  bank[2].u_accumulator_bank  u_buffer0/u_sram/u_macro/dout1   3155.1  bank[2].u_accumulator_bank  u_buffer0/sum                     3407.2
+    0.006    29  walker[0].u_edge_walker     out_valid                        3451.6  walker[1].u_edge_walker     current_ax                        3838.5
+    0.007    14  u_edge_setup                u_y_crossings/carry_q            1921.9  u_edge_setup                u_y_crossings/near                2550.2
+    0.009    13  u_edge_setup                u_x_crossings/sum_q              2333.8  u_edge_setup                u_x_crossings/far                 2659.0
+    0.014    32  bank[3].u_accumulator_bank  u_buffer1/u_sram/u_macro/dout1   4944.5  bank[3].u_accumulator_bank  u_buffer1/sum                     4722.4
+
+Resolve and the crossbar's transport no longer appear. The walker groups are
+between walkers in the walker band (x = 3,300 to 3,840 um), the bank groups
+are the accumulator buffers' read-add loops from the SRAM's ``dout1`` in
+their channels, and the edge setup groups lie inside edge setup. The worst
+hold group at ff has 0.051 ns.
+
+The placement picture coloured by unit (``runs/placement_units.png``,
+``make placement-picture``) shows each bank's buffers in its channel,
+resolve in its region and the coverage output slice in the corner. Edge
+setup, the largest unit (42,323 cells), fills x = 1,100 to 3,100 um of the
+north band between segment input at its west end, which feeds it, and
+dispatch at its east end, which it feeds, and spills a few hundred cells into
+the top of bank 1's channel. The walkers and dispatch lie between edge setup
+and the crossbar, and the crossbar's first transport registers stand beside
+its merge (the median of each bank's 41 at x = 3,399 to 3,515 um). No other unit is spread along the strip without a data-flow
+reason, so none gets a region of its own.

@@ -147,3 +147,4 @@ rw300,flow_resolve_region.rst,3_3 global placement (trial),,,,,,,,"the same in a
 rd85,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second placement at target density 0.85: coverage compare +1.34 ns"
 rd95,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second placement at target density 0.95: coverage compare +1.45 ns"
 place-s12b,flow_resolve_region.rst,5_1 global routing,-0.343,,0.051,0,,,,"commit 8786508: resolve placed in its region by the second placement, +2.11 ns at placement; spine head for each node and a root for each half (head slew 0.333 ns at CTS); no overflow at global routing (6.79 m); worst group the crossbar's grant to near_request at -0.343 ns, the merge's last wire pulled 1 mm toward bank 0"
+place-s12c,flow_resolve_region.rst,5_1 global routing,-0.025,-0.04,0.051,0,,,,"commit 6a448f0: near_request beside its merge, coverage port buffers beside their pins, resolve's region 40 um past the east macro's halo; resolve +1.73 ns at placement; global routing with no overflow (6.80 m), -0.025 ns after antenna repair on walker out_valid paths; its databases became the base's and were routed"
