@@ -2,6 +2,7 @@
 # coverage budgets tighten. Run by mk/revb.mk's eco-revb target inside the flow's environment, where FLOW_SDC
 # reads the Revision B constraints.
 source $::env(RASTERIZER_ROOT)/flow/eco_session.tcl
+source $::env(RASTERIZER_ROOT)/flow/eco_routed_repair.tcl
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -412,24 +413,9 @@ if {[dict size $buffers]} {
   global_route -start_incremental
   set count 0
   dict for {net_name master} $buffers {
-    set net [$block findNet $net_name]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] revb_slew_buffer_[incr count]]
-    set output [odb::dbNet_create $block revb_slew_net_$count]
+    set output [buffer_beside_driver $block [$block findNet $net_name] $master revb_slew_buffer_[incr count] \
+      revb_slew_net_$count]
     dict set split $net_name [$output getName]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
-      } else {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      $bterm connect $output
-    }
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
   }
   puts "Slew: $count buffers beside registers from earlier attempts"
   legalize
@@ -448,18 +434,12 @@ if {[dict size $sizes]} {
 
 if {[dict size $diodes]} {
   global_route -start_incremental
-  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
   set count 0
   dict for {key net_name} $diodes {
-    set gate_name [lindex $key 0]
-    set gate [$block findInst $gate_name]
-    set diode [odb::dbInst_create $block $diode_master revb_antenna_diode_[incr count]]
-    $diode setLocation {*}[$gate getLocation]
-    $diode setPlacementStatus PLACED
     if {[dict exists $split $net_name]} {
       set net_name [dict get $split $net_name]
     }
-    [$diode findITerm DIODE] connect [$block findNet $net_name]
+    antenna_diode $block [$block findInst [lindex $key 0]] [$block findNet $net_name] revb_antenna_diode_[incr count]
   }
   puts "Antennas: $count diodes from earlier attempts"
   legalize
@@ -513,9 +493,9 @@ if {$failed} {
 # repair_antennas works on every net of the design, and the base's own nets must stay as they are, so a rerouted
 # net that breaks the rule is listed for a diode at each of its gates. A diode at the violating gate alone moved
 # the violation to the next gate of the same net once the net was routed again. Where the gates have their diodes
-# and the net still breaks the rule, more are listed at once, up to eight a gate. On metal the kit's required ratio
-# grows by 400 per um2 of diffusion, 173.88 for each diode_2: revb_hold_3's input on met3 was at 3,659 against
-# 3,126 with one diode and at 3,627 against 3,300 with two (revb-8, then the trial revb-9).
+# and the net still breaks the rule, more are listed at once by the ratio, up to eight a gate: revb_hold_3's input
+# on met3 was at 3,659 against 3,126 with one diode and at 3,627 against 3,300 with two (revb-8, then the trial
+# revb-9).
 proc diodes_at_every_gate {gates index} {
   global diodes
   foreach gate $gates {
@@ -529,27 +509,11 @@ set unrepaired {}
 if {!$failed} {
   set antenna_report $::env(REPORTS_DIR)/revb_antennas.rpt
   check_antennas -report_file $antenna_report
-  set gates {}
-  set violating {}
-  set file [open $antenna_report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+  dict for {net_name item} [antenna_excess $antenna_report] {
+    if {![dict exists $rerouted $net_name]} {
       continue
-    } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+\s} $line -> inst_name]} {
-      dict lappend gates $net_name $inst_name
-    } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
-      continue
-    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> required]
-              && [dict exists $rerouted $net_name]} {
-      set missing [expr {int(ceil(($ratio - $required) / 173.88)) + 1}]
-      if {![dict exists $violating $net_name] || [dict get $violating $net_name] < $missing} {
-        dict set violating $net_name $missing
-      }
     }
-  }
-  close $file
-  dict for {net_name missing} $violating {
-    set net_gates [lsort -unique [dict get $gates $net_name]]
+    lassign $item missing net_gates
     set next 1
     while {$next <= 8 && [diodes_at_every_gate $net_gates $next]} {
       incr next
@@ -642,47 +606,19 @@ dict for {name flag} $rerouted {
     dict set pins_rerouted [string map {\\ {}} $pin] $net
   }
 }
-proc strongest {master} {
-  set stem [regsub {_[0-9]+$} $master {}]
-  set best $master
-  foreach lib [[ord::get_db] getLibs] {
-    foreach candidate [$lib getMasters] {
-      set name [$candidate getName]
-      if {[regexp "^[string map {. \\.} $stem]_(\[0-9\]+)\$" $name -> drive]
-          && $drive > [regsub {.*_} $best {}]} {
-        set best $name
-      }
-    }
-  }
-  return $best
-}
 set slew_limit 0.9
 set_max_transition $slew_limit [current_design]
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set slew_report [utl::redirectStringEnd]
 set slow_pins {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]
-      || $limit != $slew_limit || ![dict exists $pins_rerouted $pin]} {
-    continue
-  }
-  if {[dict exists $slow_pins $pin]} {
+dict for {pin slew} [slew_violators $slew_limit] {
+  if {![dict exists $pins_rerouted $pin]} {
     continue
   }
   dict set slow_pins $pin $slew
   foreach iterm [[dict get $pins_rerouted $pin] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      set master [[$driver getMaster] getName]
-      if {[dict exists $clock_cells [$driver getName]] || [regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)} $master]} {
-        puts "Slew: $pin at $slew ns, its driver [$driver getName] is a clock cell"
-      } elseif {[[$driver getMaster] isSequential]} {
-        lappend found "buffer [list [[$iterm getNet] getName]] sky130_fd_sc_hd__buf_8"
-      } elseif {[strongest $master] ne $master} {
-        lappend found "size [list [$driver getName]] [strongest $master]"
-      } else {
-        puts "Slew: $pin at $slew ns, its driver [$driver getName] already $master"
+      set finding [slew_repair $pin $slew $iterm $clock_cells]
+      if {$finding ne ""} {
+        lappend found $finding
       }
     }
   }

@@ -26,10 +26,14 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc placement_snapshot {block} {
+  set snapshot {}
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $snapshot
 }
+set before [placement_snapshot $block]
 set connections {}
 foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
@@ -170,19 +174,27 @@ if {[eco_remove_idle_ties $block]} {
 }
 
 # Wires of every net on a new, resized or moved cell are routed again.
-set touched {}
-foreach inst [$block getInsts] {
+proc as_placed {snapshot inst} {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  return [expr {[dict exists $snapshot $name]
+    && [dict get $snapshot $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]}]
+}
+proc changed_nets {block snapshot} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[as_placed $snapshot $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
 }
+set touched [changed_nets $block $before]
 
 # Buffer removal, gate cloning and pin swaps change nets whose cells stay as they were.
 foreach net [$block getNets] {
@@ -259,23 +271,26 @@ proc wires_through {box limit} {
   return [lmap item [lrange [lsort -real -index 0 $found] 0 [expr {$limit - 1}]] {lindex $item 1}]
 }
 
-set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
-for {set round 1} {1} {incr round} {
-  file delete -force $congestion
-  if {![catch {global_route -congestion_report_file $congestion -verbose} message]} {
-    break
+proc route_global {} {
+  set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
+  for {set round 1} {1} {incr round} {
+    file delete -force $congestion
+    if {![catch {global_route -congestion_report_file $congestion -verbose} message]} {
+      return
+    }
+    if {$round == 4 || ![file exists $congestion]} {
+      error "ECO: global routing still congested after $round rounds ($message), see $congestion"
+    }
+    set crowded {}
+    foreach box [report_boxes $congestion] {
+      lappend crowded {*}[wires_through $box [expr {10 * $round}]]
+    }
+    set crowded [lsort -unique $crowded]
+    puts "ECO: congested global routing, [llength $crowded] routed nets there are routed again"
+    destroy_wires $crowded
   }
-  if {$round == 4 || ![file exists $congestion]} {
-    error "ECO: global routing still congested after $round rounds ($message), see $congestion"
-  }
-  set crowded {}
-  foreach box [report_boxes $congestion] {
-    lappend crowded {*}[wires_through $box [expr {10 * $round}]]
-  }
-  set crowded [lsort -unique $crowded]
-  puts "ECO: congested global routing, [llength $crowded] routed nets there are routed again"
-  destroy_wires $crowded
 }
+route_global
 
 # Clock nets that the ECO routes get guides on met3 and met4, since its global routing has no layer range of
 # its own (round 1 of eco-37 ran the clk0 leaf of bank 2's first SRAM to its new pin buffer at 490 ps).
@@ -328,6 +343,211 @@ route_detailed
 # that already carried diodes (GRT-0243).
 if {$eco_round == 2 && [repair_antennas]} {
   route_detailed
+}
+
+# Antennas and slew on the round's own routing
+# The router's repair skips a net that carries diodes already (GRT-0243), which left 3 nets over the ratio on
+# eco-44, and the estimate that placed the far-load buffers does not see the routed detours (eco-42: 2,200 um of
+# wire for a 425 um span). Each pass checks the antennas and extracts the layout with the flow's rules. A gate
+# over the ratio gets diodes by the ratio, and a net with a pin over 0.98 ns gets a buffer beside its register
+# driver or its driver at the strongest size. The nets that changed are then routed again, and after three
+# passes a last check reports what is left. The slew margin is small because repair leaves many pins just
+# under 1 ns: on eco-44 the flow's extraction found 38 pins over 1 ns (sign-off 33), 69 over 0.98 ns and 1,256
+# over 0.9 ns.
+if {$eco_round == 2} {
+  source $::env(RASTERIZER_ROOT)/flow/eco_routed_repair.tcl
+  set extracted $::env(RESULTS_DIR)/6_0_eco_routed.spef
+  set routed_copy $::env(RESULTS_DIR)/6_0_eco_routed.odb
+  set slew_limit 0.98
+  set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  if {![file readable $extraction_rules]} {
+    error "ECO: no extraction rules at $extraction_rules"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_diodes {}
+  set count 0
+  proc gate_pin {gate net} {
+    foreach iterm [$gate getITerms] {
+      if {[$iterm getNet] eq $net && ![$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+  }
+  proc routed_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {[llength $previous]} {
+          set length [expr {$length + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        }
+        set previous [list $x $y]
+      } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                                   $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+      }
+    }
+    return $length
+  }
+  for {set pass 1} {1} {incr pass} {
+    set antenna_report $::env(REPORTS_DIR)/eco_routed_antennas_$pass.log
+    check_antennas -report_file $antenna_report
+    set excess [antenna_excess $antenna_report]
+
+    # The extraction runs in a session of its own on a copy of the database, because extract_parasitics
+    # orders every net's wires and leaves joints that detailed routing then refuses (DRT-1010). It uses the
+    # kit's maximum rules, as sign-off does at ss: with the platform's rules the trial on eco1 of release 1.1
+    # left 9 pins that sign-off put at 1.006 to 1.021 ns under 0.98 ns.
+    write_db $routed_copy
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
+      read_db $routed_copy
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $extraction_rules
+      write_spef $extracted
+    " >@ stdout 2>@ stderr
+    file delete $routed_copy
+    read_spef -corner slow $extracted
+    read_spef -corner fast $extracted
+    # The limit is lowered for this report only and set back to the constraints' 1 ns for the written SDC.
+    set_max_transition $slew_limit [current_design]
+    set slow [slew_violators $slew_limit]
+    set_max_transition 1.0 [current_design]
+    file delete $extracted
+    puts "ECO routed check $pass: [dict size $excess] nets over the antenna ratio, [dict size $slow] pins over\
+      $slew_limit ns, [sta::max_slew_violation_count] over 1 ns"
+    foreach {pin slew} [lrange [lsort -stride 2 -index 1 -real -decreasing $slow] 0 39] {
+      puts "ECO routed check $pass: $pin at $slew ns"
+    }
+    if {(![dict size $excess] && ![dict size $slow]) || $pass == 4} {
+      break
+    }
+    set snapshot [placement_snapshot $block]
+    set reroute {}
+
+    # Diodes by the ratio at the gates over it, up to eight a gate over the passes
+    # A gate that needs more gets a buf_8 beside it instead, which takes the gate off the long wire: the
+    # buffer's input has 0.7425 um2 of gate against 0.126 um2 at a flop's D, so the ratio on the wire falls by
+    # as much, and the gate keeps only the short run from the buffer.
+    set diodes {}
+    set gate_buffers {}
+    dict for {net_name item} $excess {
+      lassign $item missing all_gates gates
+      set net [$block findNet $net_name]
+      foreach gate_name $gates {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL" || $net eq "NULL"} {
+          puts "ECO routed check $pass: $gate_name on $net_name is not in the database"
+          continue
+        }
+        set placed [expr {[dict exists $gate_diodes $gate_name] ? [dict get $gate_diodes $gate_name] : 0}]
+        if {$placed + $missing > 8 && [$net getSigType] eq "SIGNAL"} {
+          dict set gate_buffers $gate_name [gate_pin $gate $net]
+          continue
+        }
+        for {set index 0} {$index < $missing} {incr index} {
+          lappend diodes [antenna_diode $block $gate $net eco_routed_diode_[incr count]] $gate
+        }
+        dict set gate_diodes $gate_name [expr {$placed + $missing}]
+      }
+    }
+
+    # Slew: stronger drivers, and detours routed again
+    # A driver at the strongest size of its kind gets a buf_16 beside it that takes its loads. A net whose wire
+    # is over twice its pins' span and 200 um longer is routed again as well.
+    set findings {}
+    foreach {pin slew} $slow {
+      if {[catch {sta::sta_to_db_pin [get_pins -quiet $pin]} iterm] || $iterm in {"" NULL} || [$iterm getNet] eq "NULL"} {
+        puts "ECO routed check $pass: $pin at $slew ns is a port or has no net"
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$net getTermBBox]
+      set span [expr {[$box dx] + [$box dy]}]
+      set length [routed_length $net]
+      if {![dict exists $reroute [$net getName]] && $length > max(2 * $span, $span + 200 * $dbu)} {
+        puts "ECO routed check $pass: [$net getName] has [expr {$length / $dbu}] um of wire for a\
+          [expr {$span / $dbu}] um span, routed again"
+        dict set reroute [$net getName] $net
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+          puts "ECO routed check $pass: $pin at $slew ns, its driver is the macro [[$driver getInst] getName]"
+        } elseif {[$driver isOutputSignal]} {
+          set finding [slew_repair $pin $slew $driver {}]
+          set master [[[$driver getInst] getMaster] getName]
+          if {$finding eq "" && ![regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp|buf_16|conb)} $master]} {
+            set finding "buffer [list [$net getName]] sky130_fd_sc_hd__buf_16"
+          }
+          lappend findings $finding
+        }
+      }
+    }
+    set buffers 0
+    set sizes 0
+    foreach finding [lsort -unique $findings] {
+      lassign $finding kind name master
+      if {$kind eq "buffer"} {
+        buffer_beside_driver $block [$block findNet $name] $master eco_slew_buffer_[incr count] eco_slew_net_$count
+        incr buffers
+      } elseif {$kind eq "size"} {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        incr sizes
+      }
+    }
+    legalize_around [list as_placed $snapshot]
+
+    # Where legalization took a diode more than 10 um from its gate, the diode is removed and the gate gets
+    # the buffer, because a diode off the gate's own metal piece earns it no credit.
+    set far 0
+    foreach {diode gate} $diodes {
+      set distance [expr {abs([lindex [$diode getLocation] 0] - [lindex [$gate getLocation] 0])
+                          + abs([lindex [$diode getLocation] 1] - [lindex [$gate getLocation] 1])}]
+      if {$distance > 10 * $dbu} {
+        set net [[$diode findITerm DIODE] getNet]
+        odb::dbInst_destroy $diode
+        incr far
+        if {[$net getSigType] eq "SIGNAL"} {
+          dict set gate_buffers [$gate getName] [gate_pin $gate $net]
+        }
+      }
+    }
+    dict for {gate_name pin} $gate_buffers {
+      if {$pin eq ""} {
+        continue
+      }
+      set net [$pin getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] eco_antenna_buffer_[incr count]]
+      set output [odb::dbNet_create $block eco_antenna_net_$count]
+      $pin disconnect
+      $pin connect $output
+      $buffer setLocation {*}[[$pin getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      dict set reroute [$net getName] $net
+    }
+    if {[dict size $gate_buffers]} {
+      legalize_around [list as_placed $snapshot]
+    }
+    check_placement_unpadded_on_failure ECO
+    puts "ECO routed repair $pass: [expr {[llength $diodes] / 2 - $far}] diodes, [dict size $gate_buffers] gate buffers,\
+      $buffers buffers beside drivers, $sizes drivers sized up"
+
+    set reroute [dict merge $reroute [changed_nets $block $snapshot]]
+    destroy_wires [dict values $reroute]
+    route_global
+    route_detailed
+  }
 }
 
 # The first round has no antenna repair. After its routing on route-8e, 99 nets broke the rule, and the

@@ -107,7 +107,7 @@ $(ECO1_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tc
 
 $(ECO_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_final.odb $(FLOW_SRC)/flow/eco.tcl $(FLOW_SRC)/flow/eco_far_loads.tcl \
                             $(FLOW_SRC)/flow/eco_clock_balance.tcl $(FLOW_SRC)/flow/clock_guides.tcl \
-                            $(FLOW_SRC)/flow/eco_session.tcl
+                            $(FLOW_SRC)/flow/eco_session.tcl $(FLOW_SRC)/flow/eco_routed_repair.tcl
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco1 -j $(JOBS) --only parasitics --out $(ECO2_INPUT)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SRC)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_ROUND=2 ECO_INPUT_ODB=$(ECO1_RESULTS)/6_final.odb ECO_SPEF_DIR=$(abspath $(ECO2_INPUT))/parasitics \

@@ -21,7 +21,7 @@ revb-src:
 # Each attempt starts from the base. One that stops with findings for the next (revb_reroute.txt grew) is run
 # again, up to eight in all. The final stage's own targets (gds among them) would rebuild the variant from
 # synthesis, since it has no earlier results, so the report and the GDS are made by their do- targets.
-eco-revb: flow-kit revb-src flow/eco_session.tcl
+eco-revb: flow-kit revb-src flow/eco_session.tcl flow/eco_routed_repair.tcl
 	rm -f $(REVB_RESULTS)/6_1_fill.odb $(REVB_RESULTS)/6_1_fill.sdc $(REVB_RESULTS)/revb_reroute.txt
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 	    before=$$(cat $(REVB_RESULTS)/revb_reroute.txt 2>/dev/null | wc -l); \
