@@ -879,7 +879,11 @@ all) and 60 on ``aclk``. The chains are stitched by location
 after global placement, each running east along the north half of its band
 and back west. Their ends do not lie at the scan pins: in route-10 chains 0
 to 4 begin and end 1.4 to 1.9 mm from them, in segment input and edge setup,
-so the scan ports' paths are long wires, timed in the shift mode.
+so the scan ports' paths are long wires, timed in the shift mode. A chain
+whose last flop lies more than 300 um from its ``scan_out`` pin ends on a
+``buf_8`` beside that flop, which drives the run to a ``buf_2`` beside the
+pin. On eco-44 chain 4 ended 1,602 um from its pin behind a ``buf_2`` alone,
+and ``scan_out[4]`` had 1.172 ns of slew at ss.
 ``scan_en`` reaches the flops through a tree of buffers built after global
 placement, each driving at most 64 neighbouring flops.
 
