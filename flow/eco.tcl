@@ -304,8 +304,9 @@ eco_clock_guides $clock_routes
 
 # Detailed routing
 # The router can stop on a pin without an access point on a net that kept its wires (DRT-1231 at a crossbar
-# adder's carry input beside repaired cells, run eco-13). The wires of that pin's instance come off too, and the
-# router runs again.
+# adder's carry input beside repaired cells, run eco-13). The wires of that pin's instance come off too, clock
+# nets included, the instance is mirrored, and the router runs again. Round 1 of eco-45 stopped four times on the
+# clock pin of a gate copy that legalization had abutted to another copy, with its signal nets routed again.
 proc route_detailed {} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -324,8 +325,12 @@ proc route_detailed {} {
       if {$inst eq "NULL"} {
         error "ECO: detailed routing stopped at $pin, which is not in the database"
       }
+      # The cell is also mirrored in its row, which moves its pins away from the neighbour that blocks them.
+      lassign [$inst getLocation] x y
+      $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+      $inst setLocation $x $y
       foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
           lappend nets [$iterm getNet]
         }
       }

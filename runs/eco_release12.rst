@@ -1,0 +1,85 @@
+ECO stage of release 1.2
+========================
+
+The ECO repairs the routed base in two rounds against the parasitics that
+sign-off extracts (``make eco-base``, ``flow/eco.tcl``). Release 1.1's last
+base, eco-44, kept 3 antenna nets and 33 slew pins at sign-off: the router's
+antenna repair skips a net that already carries diodes (GRT-0243), and the
+estimate that sizes and places the far-load buffers does not see the routed
+detours (eco-42 routed a 425 um span over 2,200 um of wire).
+
+Round 2 judges its own routing
+------------------------------
+
+After its routing and the router's antenna repair, round 2 now runs up to
+three passes on its own result. Each pass checks the antennas and extracts
+the layout in a session of its own (in the ECO's session the extraction
+reordered the wires, and detailed routing then refused 104 nets with
+DRT-1010). A gate over the ratio gets ``diode_2`` cells by the ratio, up to
+eight (or a ``buf_8`` beside it where eight are not enough or no site is
+near). A pin over 0.98 ns of slew gets a ``buf_8`` beside its register
+driver, or its driver at the strongest size, and a net routed at more than
+twice its pins' span is routed again. The diode count and the slew choices
+are one copy shared with Revision B's script (``flow/eco_routed_repair.tcl``).
+
+Trial r2d ran round 2 on release 1.1's eco1 with the platform's extraction
+rules. Up to the new passes it repeated eco-44 line for line, then::
+
+    ECO routed check 1: 3 nets over the antenna ratio, 69 pins over 0.98 ns, 38 over 1 ns
+    ECO routed repair 1: 4 diodes, 1 gate buffers, 11 buffers beside drivers, 8 drivers sized up
+    ECO routed check 2: 5 nets over the antenna ratio, 5 pins over 0.98 ns, 5 over 1 ns
+    ECO routed repair 2: 12 diodes, 0 gate buffers, 0 buffers beside drivers, 1 drivers sized up
+    ECO routed check 3: 0 nets over the antenna ratio, 0 pins over 0.98 ns, 0 over 1 ns
+
+Sign-off's parasitics, timing and antenna groups on that result (not a full
+sign-off):
+
+.. list-table:: Round 2 on release 1.1's eco1
+   :header-rows: 1
+
+   * - figure
+     - eco-44 (signoff-9)
+     - trial r2d
+   * - antenna nets
+     - 3
+     - 0
+   * - slew pins over 1 ns at ss
+     - 33, worst ``scan_out[4]`` 1.172 ns
+     - 10, worst ``scan_out[4]`` 1.172 ns, the others 1.006 to 1.021 ns
+   * - setup at ss
+     - -0.505 ns, 3 endpoints
+     - -0.507 ns, 4 endpoints
+   * - hold at ff
+     - +0.054 ns
+     - +0.054 ns
+
+``scan_out[4]`` is fixed in the placement stage of release 1.2. The other
+nine pins were under 0.98 ns on the ECO's extraction, which used the
+platform's rules, while sign-off extracts with the kit's maximum rules at
+ss. The ECO's extraction now uses the kit's maximum rules too. Revision B's
+script, run once with release-3's findings in place, gave release-3's fourth
+attempt again (22 cells added, 33 moved, 1 resized, ``cov_ready`` +0.422 ns).
+
+Eco-45, the ECO on place-s12c
+-----------------------------
+
+Before the ECO, with the parasitics that sign-off extracted from the routed
+base, the ``clk`` tree had no pin over 0.45 ns of slew at ss (worst 439 ps)
+and its flops arrived at 2.560 to 3.258 ns, the SRAM clock pins at 2.557 to
+3.367 ns, with eight ``clk0`` pins over 150 ps at typical (``make
+clock-check`` on ``base/6_final.odb``). Setup at ss stood at -0.10 ns on a
+walker path and the enables of dispatch's ``slot[5]`` gate copies (the
+design review's H2), hold at +0.043 ns.
+
+Round 1 put a ``clkbuf_8`` beside the eight slow ``clk0`` pins and padded
+the early units toward the late SRAM pin (840 pads, register clock pins
+2.847 to 3.367 ns at ss), and then stopped in detailed routing::
+
+    [ERROR DRT-1231] Pin u_walker_dispatch/slot\[6\].u_clock_gate/u_cell_clone46/CLK does not have access point
+    ECO: no access point at {u_walker_dispatch/slot\[6\].u_clock_gate/u_cell_clone46/CLK}, 2 nets routed again
+
+four times. Legalization had abutted that gate copy to another copy, and the
+ECO routed only the instance's signal nets again. It now also takes the
+wires of the instance's clock net off and mirrors the instance in its row,
+which keeps its place legal (``check_placement`` on the placed database), and
+round 1 was started again.

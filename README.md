@@ -13,47 +13,53 @@ accumulate while the previous one resolves. The block is one flat level,
 
 ![routed layout of release 1.1's final base, run eco-44 (route-16 after the ECO), north up: logic band above the row of eight SRAMs, each bank's buffers in its channel between its two macros, rows of buffers in the gaps between banks](runs/layout.png)
 
-**Status: not signed off, neither revision. Release 1.1 is main at the
-commit that records run release-3. Its figures come from two clean-checkout
-runs of `make signoff` in one clone (`runs/release_run.rst`): release-2
-built the base from an empty build folder, byte for byte as eco-44 (flow of
-commit 456c001), and release-3 ran every step of `make signoff` again at
-commit 1673a00, whose Revision B script made revb-10.**
-The RTL is frozen (commit f87c85e, record `runs/rtl_freeze.rst`).
+![placed cells of release 1.2's base by unit, run place-s12c: resolve in its region at the east end, each bank's buffers in its channel, edge setup, dispatch, the walkers and the crossbar in the north band](runs/placement_units.png)
 
-Release 1.1 puts standard-cell rows in the gaps between banks and drives
-every SRAM input from a cell beside its pin, and rebuilds the `clk` tree to a
-budget of 3.2 ns at ss (the specification, sections Floorplan and Clocking;
-record `runs/flow_release11.rst`). Its routed base is route-16. Before
-detailed routing the trunk's nets get guides on met3 and met4, since global
-routing had run the east spine over met1. The ECO stage then balances the
-tree against the extracted parasitics, reroutes a detoured SRAM leaf run and
-puts a buffer beside each slow SRAM clock pin, and repairs the rest; its
-second round adds useful skew for the setup misses and ends with the
-router's antenna repair (eco-44, `runs/eco_release11.rst`). Sign-off of
-eco-44 (signoff-9, repeated with the same figures by release-2 and
-release-3) ended `SIGNOFF OPEN rasterizer: 26 passed; open: antenna,
-slack, electrical`: setup -0.505 ns at ss (3 endpoints in resolve's
-coverage adder, whose inputs cross 2 to 3 mm of the strip), 3 antenna nets
-and 33 slew pins at ss, all pending. DRC, LVS, hold, recovery and IR pass.
-The own checks pass, and the clock check is open only on clock-path slew (3
-pins at 452 to 454 ps at ss); insertion delay (3.162 ns), skew (0.518 ns at
-ss) and the clock pins at typical (none over 150 ps) meet their targets.
-Revision B on eco-44 (revb-10, made by release-3) adds no miss of its own.
-Its ECO added 22 cells, moved 33 and resized 1 (the sign-off's count 39
-against 800), and every port path meets its budget (`cov_ready` +0.422 ns on
-the flow's extraction). Release-3's sign-off of it failed only the record
-check, because `runs/signoff.csv` still held revb-7's count of 36. With the
-figures recorded from revb-10 (run signoff-revb-8, `make signoff-revb` with
-`--record`, under which the record check does not apply) it ended `SIGNOFF
-OPEN rasterizer-revb: 26 passed; open: antenna, slack, electrical`, on the
-base's 3 antenna nets, setup miss and 32 of its slew pins, and once more at
-the commit that records them, with the record check passing (`27 passed`,
-run signoff-revb-9). Frozen,
-goals, DRC and LVS pass, and its own checks are open only on the base's
-clock-path slew.
-`signoff/pending` carries each open item with its figure, its cause and its
-three attempts on the new floorplan or tree. Release 1.0's one `make signoff`
+**Status: not signed off, neither revision. Release 1.1 (main at the commit
+that records run release-3) is the last declared release. Release 1.2 is in
+progress on main: its base is placed, routed and in the ECO stage, and its
+Revision B has not been made again.** The RTL is frozen (commit f87c85e,
+record `runs/rtl_freeze.rst`).
+
+Release 1.2 gives resolve a region of its own at the east end, between the
+banks' word registers and the coverage output slice, where the global placer
+places it a second time on its own (the specification, section Floorplan,
+with the word transport budgeted at ss; record `runs/flow_resolve_region.rst`).
+In release 1.1 the placer had spread resolve along the strip with its banks,
+and its coverage compare missed setup by 0.505 ns at sign-off. After global
+placement the flow also moves the crossbar's first transport register beside
+its merge, the coverage port buffers beside their pins, and ends a scan chain
+that stops far from its port on a `buf_8`. The tree step gives each spine
+node a head of its own and each half a root. A review of resolve's place
+(the design review, H1 to H14) found the port buffers and the region's edge
+at the east macro's write pins, both fixed before routing.
+
+On the new base (run place-s12c, commit 6a448f0) resolve's worst path has
+1.73 ns of slack at placement and the longest word transport 3.60 ns (2.89 ns
+on global routing). Global routing ended with no overflow and -0.025 ns
+after the router's antenna repair, on two walker paths. Detailed routing
+reached zero violations with 2 antenna nets, and with sign-off's extraction
+the routed base stands at -0.10 ns (a walker path and the enables of one
+dispatch clock gate's copies) before the ECO, with no tree pin over 0.45 ns of
+slew at ss (worst 439 ps, against 452 to 454 ps at the west spine's nodes on
+eco-44). The ECO's second round now repairs its own antennas by the ratio and
+its slew on its own extraction (record `runs/eco_release12.rst`). The ECO
+stage of the new base and its sign-off had not finished when this was
+written, so none of release 1.2's sign-off figures exist yet.
+
+Release 1.1 puts standard-cell rows in the gaps between banks, drives every
+SRAM input from a cell beside its pin, rebuilds the `clk` tree to a budget of
+3.2 ns at ss and balances it in the ECO (records `runs/flow_release11.rst`
+and `runs/eco_release11.rst`). Sign-off of its final base, eco-44 (signoff-9,
+repeated with the same figures by release-2 and release-3), ended `SIGNOFF
+OPEN rasterizer: 26 passed; open: antenna, slack, electrical`: setup
+-0.505 ns at ss (resolve's coverage compare), 3 antenna nets and 33 slew
+pins at ss. DRC, LVS, hold, recovery and IR pass, and the own checks pass
+with clock-path slew open (3 pins at 452 to 454 ps). Revision B on eco-44
+(revb-10) adds no miss of its own (`SIGNOFF OPEN rasterizer-revb: 27
+passed`, run signoff-revb-9). `signoff/pending` still carries release 1.1's
+open items with their figures, causes and three attempts each, since no
+sign-off of release 1.2's base has run. Release 1.0's one `make signoff`
 from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 37 min.
 
@@ -63,6 +69,7 @@ from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
 | 1.1 | main at the commit that records run release-3 (flow of 456c001, Revision B script of 1673a00) | not signed off: both revisions built and judged by clean-checkout `make signoff` runs (release-2 and release-3, then signoff-revb-8 with `--record`); both open on setup (-0.505 ns, resolve), antennas (3 nets), slew (33 pins, 32 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, LVS, recovery, hold and Revision B's budgets met |
+| 1.2 | in progress on main | not built by a clean-checkout run; base placed, routed and in the ECO stage (place-s12c), Revision B not made again |
 
 ## Targets
 
