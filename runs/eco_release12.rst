@@ -83,3 +83,23 @@ ECO routed only the instance's signal nets again. It now also takes the
 wires of the instance's clock net off and mirrors the instance in its row,
 which keeps its place legal (``check_placement`` on the placed database), and
 round 1 was started again.
+
+With the instance mirrored the router found the pin on its second attempt,
+but round 1's detailed routing then ended with 4,772 violations (4,267
+shorts and 501 spacing violations, most of them between rerouted clock nets
+and signal wires, spread over the whole strip) and 67 antenna nets. Its 840
+pads had put far more clock nets into the ECO's routing than release 1.1's
+17 (eco-38), each on the met3 and met4 guides that the ECO gives clock nets.
+Round 2 was stopped while it extracted round 1's result, since it routes only
+the nets that it changes and cannot clear that round's shorts. No sign-off
+of eco-45 was run.
+
+The balance padded so much because the window runs from the latest register
+or SRAM clock pin, and on the routed base that was bank 2's ``clk1`` pair at
+3.367 and 3.353 ns, with the latest flops at 3.258 ns in ``walker[2]``
+(x = 2,954 to 2,996 um, the middle region of the tree), against 2.560 ns for
+the earliest. The flops spread over 0.698 ns against 0.572 ns on route-16,
+and the late units lie in the middle of the strip, not in resolve's region.
+Before the ECO is run again, the tree step's balance of the middle region and
+of the SRAM ``clk1`` branches has to be read against the extracted tree, and
+the ECO's balance has to stop where it would pad hundreds of units.

@@ -148,3 +148,5 @@ rd85,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second place
 rd95,flow_resolve_region.rst,3_5 detailed placement (trial),,,,,,,,"second placement at target density 0.95: coverage compare +1.45 ns"
 place-s12b,flow_resolve_region.rst,5_1 global routing,-0.343,,0.051,0,,,,"commit 8786508: resolve placed in its region by the second placement, +2.11 ns at placement; spine head for each node and a root for each half (head slew 0.333 ns at CTS); no overflow at global routing (6.79 m); worst group the crossbar's grant to near_request at -0.343 ns, the merge's last wire pulled 1 mm toward bank 0"
 place-s12c,flow_resolve_region.rst,5_1 global routing,-0.025,-0.04,0.051,0,,,,"commit 6a448f0: near_request beside its merge, coverage port buffers beside their pins, resolve's region 40 um past the east macro's halo; resolve +1.73 ns at placement; global routing with no overflow (6.80 m), -0.025 ns after antenna repair on walker out_valid paths; its databases became the base's and were routed"
+route-s12c,flow_resolve_region.rst,5_3 routed with fill,-0.10,-0.44,0.043,0,0,,,"place-s12c's global routing detailed-routed to zero violations in 32 min, then 2 antenna nets after the router's repair; with sign-off's extraction (signoff-eco-input) -0.10 ns at ss on a walker path and dispatch slot[5]'s gate copy enables, no clock tree pin over 0.45 ns at ss (worst 439 ps), flops 2.560 to 3.258 ns and SRAM clock pins to 3.367 ns"
+eco-45,eco_release12.rst,ECO round 1 on route-s12c (stopped in round 2),,,,,4772,,,"flow of 7a4f219: 8 clkbuf_8 beside slow clk0 pins, 840 pads toward the late SRAM clk1 pins (window 2.917 to 3.367 ns); DRT-1231 at a gate copy's clock pin four times on 6513b3f, passed on the second attempt once the instance was mirrored; round 1 routed with 4,772 violations (4,267 shorts) and 67 antenna nets; round 2 stopped; no sign-off"

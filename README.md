@@ -17,8 +17,8 @@ accumulate while the previous one resolves. The block is one flat level,
 
 **Status: not signed off, neither revision. Release 1.1 (main at the commit
 that records run release-3) is the last declared release. Release 1.2 is in
-progress on main: its base is placed, routed and in the ECO stage, and its
-Revision B has not been made again.** The RTL is frozen (commit f87c85e,
+progress on main: its base is placed and routed, its ECO stage does not yet
+complete, and its Revision B has not been made again.** The RTL is frozen (commit f87c85e,
 record `runs/rtl_freeze.rst`).
 
 Release 1.2 gives resolve a region of its own at the east end, between the
@@ -43,9 +43,11 @@ the routed base stands at -0.10 ns (a walker path and the enables of one
 dispatch clock gate's copies) before the ECO, with no tree pin over 0.45 ns of
 slew at ss (worst 439 ps, against 452 to 454 ps at the west spine's nodes on
 eco-44). The ECO's second round now repairs its own antennas by the ratio and
-its slew on its own extraction (record `runs/eco_release12.rst`). The ECO
-stage of the new base and its sign-off had not finished when this was
-written, so none of release 1.2's sign-off figures exist yet.
+its slew on its own extraction (record `runs/eco_release12.rst`). On the new
+base its first round padded 840 units toward two late SRAM `clk1` pins and
+routed them with 4,772 violations, so it was stopped (run eco-45). No
+sign-off of release 1.2's base has run, and none of its sign-off figures
+exist yet.
 
 Release 1.1 puts standard-cell rows in the gaps between banks, drives every
 SRAM input from a cell beside its pin, rebuilds the `clk` tree to a budget of
@@ -69,7 +71,7 @@ from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
 | 1.1 | main at the commit that records run release-3 (flow of 456c001, Revision B script of 1673a00) | not signed off: both revisions built and judged by clean-checkout `make signoff` runs (release-2 and release-3, then signoff-revb-8 with `--record`); both open on setup (-0.505 ns, resolve), antennas (3 nets), slew (33 pins, 32 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, LVS, recovery, hold and Revision B's budgets met |
-| 1.2 | in progress on main | not built by a clean-checkout run; base placed, routed and in the ECO stage (place-s12c), Revision B not made again |
+| 1.2 | in progress on main | not built by a clean-checkout run; base placed and routed (place-s12c, route-s12c), ECO stage not complete (eco-45 stopped with 4,772 routing violations after padding 840 units), Revision B not made again |
 
 ## Targets
 
