@@ -103,3 +103,13 @@ and the late units lie in the middle of the strip, not in resolve's region.
 Before the ECO is run again, the tree step's balance of the middle region and
 of the SRAM ``clk1`` branches has to be read against the extracted tree, and
 the ECO's balance has to stop where it would pad hundreds of units.
+
+Counted on the routed base with sign-off's extraction at ss, the 2,920
+units that drive flop clock pins have their earliest flop at 2.539 to
+3.256 ns (median 2.905 ns). Against the latest flop alone (3.258 ns), 475
+units lie more than 0.45 ns early, 134 more than 0.56 ns and 60 more than
+0.61 ns, so a window taken from the flops instead of the SRAM pins still pads
+hundreds of units at the ECO's 0.45 ns. The spread comes from the tree step,
+whose balance at placement parasitics does not hold once the tree is
+extracted.
+
