@@ -151,7 +151,8 @@ parasitics, one class at a time, into the `eco1` variant; `eco1` is extracted
 in turn, its tie cells are put beside their far loads, diodes beside the gates
 over the antenna ratio and buffers before the loads over the slew limit, and
 it is repaired again into the `eco` variant, which is the base's final
-database), `make eco` (Revision B, below), `make sram-antennas` (a diagnostic
+database; the second round then checks its own routing for antennas and, on
+its own extraction, for slew, in up to three passes), `make eco` (Revision B, below), `make sram-antennas` (a diagnostic
 for the antenna row: each SRAM input over the ratio with the ratio that its
 net's diffusion would allow),
 `make clock-taps` (a diagnostic for the clock rows: register clock arrival
@@ -163,7 +164,10 @@ and tap nets split; record `runs/eco_clock_routes.rst`),
 `make views` (GDS, abstract LEF, netlist, pin order, a Liberty model and SPEF
 for each corner and the mode SDCs of each revision, in `build/views`),
 `make views-trial` (each revision's LEF and Liberty timed in a small
-wrapper) and `make mutants`. The flow reads a mirror of `rtl/`, `flow/` and
+wrapper), `make placement-picture` (the placed cells coloured by unit,
+`PICTURE_ODB`, into `runs/placement_units.png`), `make path-groups` (the ten
+worst setup and five worst hold path groups of a global-routed database by
+unit, register and x position, `PATH_ODB`) and `make mutants`. The flow reads a mirror of `rtl/`, `flow/` and
 `constraints/` under `build/flow/src` in which only files whose content
 changed get new dates, and each stage's settings sit in a file of their own
 (`flow/synth.mk`, `floorplan.mk`, `place.mk`, `cts.mk`, `route.mk`) that its
@@ -179,8 +183,10 @@ skew and the slew at every pin of the clock trees at every corner and mode
 design). `make floorplan-check` holds a database (`FLOORPLAN_CHECK_ODB`) to
 the size, floorplan and scan targets: placed cells, utilization without fill
 and decap (44% to 46% on the routed layout), aspect ratio, die area, the macro
-row, keep-outs, the edge of every port bit, and the scan chains (eight, each
-in one clock, at most 1,600 flops, balanced within a clock). A miss whose key
+row, keep-outs, the edge of every port bit, the coverage port buffers within
+100 um of their pins, every resolve cell in resolve's region, and the scan
+chains (eight, each in one clock, at most 1,600 flops, balanced within a
+clock). A miss whose key
 stands in `signoff/pending` is printed as open and does not fail.
 
 ## Revision B
