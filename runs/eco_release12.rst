@@ -113,3 +113,12 @@ hundreds of units at the ECO's 0.45 ns. The spread comes from the tree step,
 whose balance at placement parasitics does not hold once the tree is
 extracted.
 
+On the same extraction the tree's branch drivers put out their edge at 1.77
+to 2.36 ns, where the tree step had padded them to within 0.05 ns of each
+other at placement parasitics. The middle region's east node is driven by a
+``clkinv_4`` head 360 um away (0.439 ns of slew at its output, against 0.32 to
+0.37 ns for the spine heads), and its branches at x = 2,999 to 3,269 um put
+out their edge at 2.20 to 2.25 ns, while the east end's branches over resolve's
+region do so at 1.84 to 2.05 ns. The latest flops (``walker[2]``) hang on that
+middle node.
+
