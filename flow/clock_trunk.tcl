@@ -12,7 +12,7 @@ set core [$block getCoreArea]
 set middle [expr {[$core xMin] + [$core dx] / 2}]
 set clkbuf [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set clkinv [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set small_clkinv [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_4]
+set middle_clkinv [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 
 # Median cuts along the longer side until each group is small and close enough
 proc clock_groups {sinks limit reach} {
@@ -179,8 +179,10 @@ proc node_groups {branches} {
   return $groups
 }
 
-# The middle pairs: a small inverter at the middle of the strip, since the middle region arrives early anyway,
-# and a clkinv_16 beside the middle of its branches. Both keep the root's load down.
+# The middle pairs: a clkinv_8 at the middle of the strip and a clkinv_16 beside the middle of its branches. A
+# clkinv_4 there drove the east node 360 um away at 439 ps of slew at ss and made the east middle region the
+# latest of the tree (route-s12c), which every other branch was then padded up to; the clkinv_8 still keeps the
+# root's load down.
 set step [expr {round(15.0 * $dbu)}]
 set root_loads {west {} east {}}
 set nodes 0
@@ -190,7 +192,7 @@ if {[dict exists $region_branches middle]} {
     set node [clock_driver $clkinv clock_middle_node_$nodes $x [expr {$spine_y + $step}] $group]
     set half [expr {$x < $middle ? "west" : "east"}]
     set head_x [expr {$middle + ($x < $middle ? -2 : 2) * $step}]
-    dict lappend root_loads $half [clock_driver $small_clkinv clock_middle_head_$nodes $head_x \
+    dict lappend root_loads $half [clock_driver $middle_clkinv clock_middle_head_$nodes $head_x \
       [expr {$spine_y + $step}] [list $node]]
     incr nodes
   }

@@ -292,11 +292,15 @@ proc route_global {} {
 }
 route_global
 
-# Clock nets that the ECO routes get guides on met3 and met4, since its global routing has no layer range of
-# its own (round 1 of eco-37 ran the clk0 leaf of bank 2's first SRAM to its new pin buffer at 490 ps).
+# Clock nets that the ECO routes over more than 100 um get guides on met3 and met4, since its global routing has
+# no layer range of its own (round 1 of eco-37 ran the clk0 leaf of bank 2's first SRAM to its new pin buffer at
+# 490 ps). A pad's net of a few microns keeps its global route: with every pad net taken up to met3 and down
+# again among the gate copies, round 1 of eco-45 routed with 4,267 shorts, mostly on clock nets.
 set clock_routes $::eco_clock_rerouted
+set guide_span [expr {100 * [$block getDbUnitsPerMicron]}]
 foreach net [dict values $touched] {
-  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_routes $net] < 0} {
+  set box [$net getTermBBox]
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $clock_routes $net] < 0 && [$box dx] + [$box dy] > $guide_span} {
     lappend clock_routes $net
   }
 }

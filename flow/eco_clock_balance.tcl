@@ -5,6 +5,10 @@
 # earliest pin arrives more than ECO_CLOCK_WINDOW before the latest pin of clk gets a chain of clock buffers in
 # front of its clock input, so that it ends within the window without its own latest pin passing the latest.
 # The latest pin, and so the insertion delay, stays where it is. Nets over the slew limit are routed again.
+# Whole branches come first: extraction moves a region of the strip as one (route-s12c: the branches of the two
+# end regions 0.14 and 0.18 ns earlier than the tree step's estimate, those of the east middle region 0.08 ns
+# later), and padding that region unit by unit padded 840 units in round 1 of eco-45, whose routing then ended
+# with 4,772 violations. A pad in front of a branch moves its 200 to 400 pins at once.
 
 # Register and SRAM clock pins of clk, by the cell that drives them
 proc eco_clock_units {net units_name} {
@@ -173,7 +177,95 @@ proc eco_clock_buffer {block input master location prefix net_prefix} {
   return $buffer
 }
 
-# Pads in front of the early units, in passes; each pass re-times with the new nets estimated
+# Register and SRAM clock pins of clk below each branch of the tree, by branch driver
+proc eco_branch_sinks {block} {
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_branch_*_driver [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set units {}
+    eco_clock_units [$output getNet] units
+    set sinks [concat {*}[dict values $units]]
+    if {[llength $sinks]} {
+      dict set branches [$inst getName] $sinks
+    }
+  }
+  return $branches
+}
+
+# A branch's arrival: the mean of its pins, or the latest where it drives SRAM clock pins, whose clk1 comes a
+# stage after clk0 (as in the tree step's balance, flow/post_cts.tcl)
+proc eco_branch_arrival {sinks} {
+  set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+  foreach pin $sinks {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      return [tcl::mathfunc::max {*}$arrivals]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Pads in front of the branches whose arrival lies more than half a pad before the latest branch's, in two
+# passes, never so many that a branch's latest pin would pass the latest register clock pin
+proc eco_branch_balance {block reread} {
+  set branches [eco_branch_sinks $block]
+  set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+  set pad_delay 0.20
+  set margin 0.02
+  set padded 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set arrivals {}
+    set latest 0.0
+    dict for {name sinks} $branches {
+      dict set arrivals $name [eco_branch_arrival $sinks]
+      set latest [expr {max($latest, [lindex [eco_clock_spread $sinks] 1])}]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    puts [format "ECO branch balance pass %d: %d branches from %.3f to %.3f ns at ss, latest pin %.3f" $pass \
+      [dict size $branches] [tcl::mathfunc::min {*}[dict values $arrivals]] $target $latest]
+    if {$pass > 0} {
+      set gain 0.0
+      dict for {name before} $padded_before {
+        set gain [expr {$gain + [dict get $arrivals $name] - $before}]
+      }
+      set pad_delay [expr {max(0.05, $gain / $inserted)}]
+      puts [format "ECO branch balance: %.3f ns a pad in pass 0" $pad_delay]
+    }
+    set inserted 0
+    set padded_before {}
+    dict for {name arrival} $arrivals {
+      set high [lindex [eco_clock_spread [dict get $branches $name]] 1]
+      set count [expr {min(int(floor(($target - $arrival) / $pad_delay + 0.5)),
+                           int(floor(($latest - $margin - $high) / $pad_delay)))}]
+      if {$count < 1} {
+        continue
+      }
+      dict set padded_before $name $arrival
+      set driver [$block findInst $name]
+      for {set step 0} {$step < $count} {incr step} {
+        eco_clock_buffer $block [$driver findITerm A] $pad_master [$driver getLocation] clock_eco_pad clock_eco_pad_net
+        incr padded
+        incr inserted
+      }
+      puts [format "ECO branch balance: %d pads before %s (%.3f ns, latest pin %.3f)" $count $name $arrival $high]
+    }
+    if {!$inserted} {
+      break
+    }
+    {*}$reread
+  }
+  puts "ECO branch balance: $padded pads"
+  return $padded
+}
+
+# Pads in front of the early units, in passes; each pass re-times with the new nets estimated. At most
+# ECO_CLOCK_PAD_LIMIT units are padded in a round, the earliest first: the branch balance above moves regions,
+# and what is left for units is their spread inside a branch.
 proc eco_clock_balance {block window reread} {
   set sram_limit [expr {[info exists ::env(ECO_SRAM_CLOCK_SLEW)] ? $::env(ECO_SRAM_CLOCK_SLEW) : 0.24}]
   if {[eco_sram_clock_buffers $block $sram_limit]} {
@@ -188,10 +280,19 @@ proc eco_clock_balance {block window reread} {
       dict unset units $name
     }
   }
+  if {[eco_branch_balance $block $reread]} {
+    set units {}
+    eco_clock_units [[$block findBTerm clk] getNet] units
+    foreach name $behind {
+      dict unset units $name
+    }
+  }
+  set unit_limit [expr {[info exists ::env(ECO_CLOCK_PAD_LIMIT)] ? $::env(ECO_CLOCK_PAD_LIMIT) : 150}]
   set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
   set pad_delay 0.20
   set margin 0.02
   set padded 0
+  set padded_units {}
   for {set pass 0} {$pass < 3} {incr pass} {
     set spreads {}
     dict for {name sinks} $units {
@@ -212,9 +313,16 @@ proc eco_clock_balance {block window reread} {
     }
     set inserted 0
     set padded_before {}
-    dict for {name spread} $spreads {
-      lassign $spread low high
+    set early [lsort -real -index 1 [lmap {name spread} $spreads {list $name [lindex $spread 0]}]]
+    set left 0
+    foreach item $early {
+      set name [lindex $item 0]
+      lassign [dict get $spreads $name] low high
       if {$low >= $target} {
+        continue
+      }
+      if {![dict exists $padded_units $name] && [dict size $padded_units] >= $unit_limit} {
+        incr left
         continue
       }
       set room [expr {$latest - $margin - $high}]
@@ -225,6 +333,7 @@ proc eco_clock_balance {block window reread} {
         continue
       }
       dict set padded_before $name $low
+      dict set padded_units $name 1
       set driver [$block findInst $name]
       set input [eco_clock_input $driver]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -237,6 +346,9 @@ proc eco_clock_balance {block window reread} {
         incr padded
         incr inserted
       }
+    }
+    if {$left} {
+      puts "ECO clock balance: $left units before the target left as they are (limit of $unit_limit units padded)"
     }
     if {!$inserted} {
       break

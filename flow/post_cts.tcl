@@ -65,12 +65,23 @@ proc iterm_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# A unit's arrival: the mean of its sinks, or the latest of them where it drives an SRAM clock pin. An SRAM's
+# clk1 is reached through one buffer more than its clk0 (clock_gate_clones.tcl), and with the mean the branch
+# of bank 2's SRAM gates was padded until its clk1 pins came 0.1 ns after every flop (3.367 ns at ss on
+# route-s12c, with the flops up to 3.258); clk0 is padded up to it later as a unit of its own.
 proc unit_mean {sinks} {
   set sum 0.0
+  set latest 0.0
+  set sram 0
   foreach iterm $sinks {
-    set sum [expr {$sum + [get_property [iterm_pin $iterm] arrival_max_rise]}]
+    set arrival [get_property [iterm_pin $iterm] arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set latest [expr {max($latest, $arrival)}]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sram 1
+    }
   }
-  return [expr {$sum / [llength $sinks]}]
+  return [expr {$sram ? $latest : $sum / [llength $sinks]}]
 }
 
 # Leaves: the sinks on each net below the gates, as units of their own
@@ -94,6 +105,25 @@ proc leaf_units {net units_name} {
   if {[llength $sinks]} {
     dict set units $sinks $sinks
   }
+}
+
+# Where a unit's pads go: in front of its sinks, or, for an SRAM clock pin, in front of the buffer that drives
+# the pin's wire, beside that buffer. A pad in front of the pin itself stood at the macro's origin, and the
+# leaves' pass of place-s12c's rerun made clk0 pins 0.5 ns later than any other pin that way (3.758 ns).
+proc pad_inputs {head} {
+  set sink [lindex $head 0]
+  if {[llength $head] > 1 || ![[[$sink getInst] getMaster] isBlock]} {
+    return $head
+  }
+  foreach iterm [[$sink getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL"} {
+        return [list $input]
+      }
+    }
+  }
+  return $head
 }
 
 # Chains of clock buffers in front of each unit, in passes, up to the target
@@ -126,13 +156,18 @@ proc pad_units {units target {window 0.0}} {
         continue
       }
       set aim [expr {$target - $window / 2.0}]
-      set count [expr {int(floor(($aim - $mean) / $pad_delay * ($pass ? 1.0 : 0.8) + ($pass ? 0.25 : 0.0)))}]
+      # With a window of a pad or so, the first pass rounds four fifths of the gap to the nearest pad: with floor
+      # alone, no unit within one pad of the aim was padded in the leaves' single pass (place-s12c: 2.630 to
+      # 3.263 ns, no pad added). The branches' narrow window keeps floor, so as not to pass the target.
+      set first_round [expr {$window >= 0.2 ? 0.5 : 0.0}]
+      set count [expr {int(floor(($aim - $mean) / $pad_delay * ($pass ? 1.0 : 0.8) + ($pass ? 0.25 : $first_round)))}]
       if {$count < 1} {
         continue
       }
       dict set padded_means $head $mean
-      set location [[[lindex $head 0] getInst] getLocation]
-      set load_cell [expr {[llength $head] > 1 ? $leaf_cell : $pad_cell}]
+      set inputs [pad_inputs $head]
+      set location [[[lindex $inputs 0] getInst] getLocation]
+      set load_cell [expr {[llength $inputs] > 1 ? $leaf_cell : $pad_cell}]
       for {set step 0} {$step < $count} {incr step} {
         set master [expr {$step == $count - 1 ? $load_cell : $pad_cell}]
         set buffer [odb::dbInst_create $block $master clock_pad_buffer_$::padded]
@@ -140,8 +175,8 @@ proc pad_units {units target {window 0.0}} {
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block clock_pad_$::padded]
         $net setSigType CLOCK
-        [$buffer findITerm A] connect [[lindex $head 0] getNet]
-        foreach iterm $head {
+        [$buffer findITerm A] connect [[lindex $inputs 0] getNet]
+        foreach iterm $inputs {
           $iterm disconnect
           $iterm connect $net
         }
