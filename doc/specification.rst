@@ -750,8 +750,10 @@ their wires from the spine down to the macros' corners.
 Fourth, the trunk. The port drives two roots, a ``clkbuf_16`` for each half
 beside the pin, with no port buffer in front. Each root drives, at the middle
 of the strip on the spine's height (the median height of the clusters above
-the macro row), the spine heads of its half and a small inverter for each
-group of up to twelve branches of the middle region on its side. The second
+the macro row), the spine heads of its half and a ``clkinv_8`` for each
+group of up to twelve branches of the middle region on its side (a
+``clkinv_4`` there drove its second inverter 360 um away at 439 ps of slew at
+ss on route-s12c, and made the east middle region the latest of the tree). The second
 inverters of each half are ``clkinv_16`` cells at the end of a 1,250 um run,
 one for each group of up to twelve branches of the inner or the end region,
 and each has a spine head of its own, a ``clkinv_16`` that drives its own met3
@@ -828,15 +830,21 @@ the platform's met3 and met4 figures, 0.215 and 0.148 fF/um):
 The middle region's path is about 0.6 ns shorter, since its branches hang one
 run nearer the root, and the inner regions' paths equal the ends' within the
 wire between their branches. Every branch is then padded with clock buffers
-to within 0.05 ns of the latest branch's mean arrival. Then every gate copy
+to within 0.05 ns of the latest branch's mean arrival. A branch that drives
+SRAM gates counts its latest pin instead of its mean, since each SRAM's
+``clk1`` is reached through one buffer more than its ``clk0``: counted by the
+mean, bank 2's ``clk1`` pins came 0.1 ns after every flop (3.367 against
+3.258 ns at ss, extracted, on route-s12c). The ``clk0`` pins are then padded
+as units of their own, with the pad in front of the buffer that drives the
+pin's wire, beside it. Then every gate copy
 and leaf of both clocks whose mean lies more than 0.2 ns under the arrival
 that 95% of them reach is padded to 0.1 ns under it, which brings ``aclk`` to
 the same target. The latest units are left, so the padding adds nothing to
 the insertion delay. The budget leaves 0.1 ns to 3.3 ns at placement
 parasitics, and 0.3 ns more to the specification's 3.5 ns for extraction.
-With the tree of run cts-18 the register and SRAM clock pins arrive at 2.62
-to 3.14 ns at ss with placement parasitics (0.52 ns of skew), behind 493
-padding buffers.
+With the tree of run cts-s13a the flops' clock pins arrive at 2.872 to
+3.229 ns at ss with placement parasitics and the SRAM clock pins at 2.835 to
+3.035 ns (0.394 ns of skew), behind 450 padding buffers.
 
 The spines and branches are routed on met3 and met4. The flow's
 ``set_routing_layers -clock met3-met4`` does not hold that by itself. On
@@ -850,17 +858,25 @@ a met3 run along its driver's row of routing cells over the span of its pins,
 met4 down to any pin in another row, and a via stack at each pin.
 
 After routing, the ECO balances the ``clk`` tree once more against the
-extracted parasitics at ss. Each cell that drives register or SRAM clock pins
+extracted parasitics at ss. Extraction moves whole regions of the strip: on
+route-s12c the branches of the two end regions came 0.14 and 0.18 ns earlier
+than the tree step's estimate, and those of the east middle region 0.08 ns
+later. The ECO therefore first pads whole branches, a ``clkbuf_2`` in front of
+a branch for each 0.2 ns or so that its mean lies before the latest branch's,
+never so that its latest pin passes the latest register clock pin. Then each cell that drives register or SRAM clock pins
 directly (a gate copy, a leaf or an SRAM pin buffer) is a unit. A unit whose
 earliest pin arrives more than 0.45 ns before the latest pin of ``clk`` gets
 a chain of ``clkbuf_2`` pads in front of its clock input, sized so that it
 ends within that window without its own latest pin passing the latest. The
-latest pin, and with it the insertion delay, does not move. Before that, an
+latest pin, and with it the insertion delay, does not move. At most 150
+units are padded in a round, the earliest first; on route-s12c, padding unit
+by unit alone took 840 pads in round 1 of eco-45. Before that, an
 SRAM clock pin with more than 0.24 ns of slew at ss gets a ``clkbuf_8``
 beside it, which keeps the SRAM clock pins within 150 ps at typical, and a
 clock net that was routed with a detour and leaves a pin over 0.45 ns is
-routed again. Every clock net that the ECO routes gets guides on met3 and
-met4 as the trunk does. In its second round the ECO also gives useful skew: a
+routed again. Every clock net that the ECO routes over more than 100 um gets
+guides on met3 and met4 as the trunk does; a pad's short net keeps its global
+route. In its second round the ECO also gives useful skew: a
 unit whose registers capture a setup miss gets pads in front of its clock
 input, never past the latest register clock pin, and only where the paths
 that its registers launch keep their setup slack and the paths into them
