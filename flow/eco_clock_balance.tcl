@@ -219,11 +219,15 @@ proc eco_branch_balance {block reread} {
   set margin 0.02
   set padded 0
   for {set pass 0} {$pass < 2} {incr pass} {
+    # Every branch is timed before the first pad goes in: timed after it, a branch's latest pin read early, and in
+    # round 1 of eco-46 the pads that followed made the latest pin 0.07 ns later (3.254 to 3.323 ns).
     set arrivals {}
+    set highs {}
     set latest 0.0
     dict for {name sinks} $branches {
       dict set arrivals $name [eco_branch_arrival $sinks]
-      set latest [expr {max($latest, [lindex [eco_clock_spread $sinks] 1])}]
+      dict set highs $name [lindex [eco_clock_spread $sinks] 1]
+      set latest [expr {max($latest, [dict get $highs $name])}]
     }
     set target [tcl::mathfunc::max {*}[dict values $arrivals]]
     puts [format "ECO branch balance pass %d: %d branches from %.3f to %.3f ns at ss, latest pin %.3f" $pass \
@@ -239,7 +243,7 @@ proc eco_branch_balance {block reread} {
     set inserted 0
     set padded_before {}
     dict for {name arrival} $arrivals {
-      set high [lindex [eco_clock_spread [dict get $branches $name]] 1]
+      set high [dict get $highs $name]
       set count [expr {min(int(floor(($target - $arrival) / $pad_delay + 0.5)),
                            int(floor(($latest - $margin - $high) / $pad_delay)))}]
       if {$count < 1} {

@@ -122,3 +122,90 @@ out their edge at 2.20 to 2.25 ns, while the east end's branches over resolve's
 region do so at 1.84 to 2.05 ns. The latest flops (``walker[2]``) hang on that
 middle node.
 
+
+The tree against its extraction (route-s12c)
+--------------------------------------------
+
+Every clock pin of the tree step's database (``4_cts.odb``, placement
+parasitics, the ss Liberty alone) was compared with the same pin on the
+routed base with sign-off's extraction at ss (``signoff-eco-input``). The
+placement estimate is close on average, -0.010 ns over all register and SRAM
+clock pins with a standard deviation of 0.081 ns, but it errs by region.
+Averaged over each node's branches, extraction minus estimate was:
+
+.. list-table:: Extracted against estimated arrivals, by tree node
+   :header-rows: 1
+
+   * - node
+     - branches
+     - mean, ns
+     - range, ns
+   * - west end (``clock_spine_west_node_3``)
+     - 9
+     - -0.144
+     - -0.171 to -0.090
+   * - west inner (``node_2``)
+     - 12
+     - -0.027
+     - -0.052 to +0.020
+   * - middle west (``clock_middle_node_0``)
+     - 10
+     - +0.027
+     - -0.009 to +0.046
+   * - middle east (``clock_middle_node_1``)
+     - 10
+     - +0.076
+     - +0.056 to +0.105
+   * - east inner (``node_4``)
+     - 11
+     - -0.011
+     - -0.043 to +0.014
+   * - east end (``node_5``)
+     - 8
+     - -0.183
+     - -0.217 to -0.118
+
+The end nodes' nets are where the estimate is furthest off: 0.356 and
+0.324 pF of wire estimated against 0.269 and 0.192 pF extracted, while the
+west inner node's net came out at 0.229 against 0.232 pF. Estimating the
+clock nets on met4's or met5's figures instead of met3's narrowed the nodes'
+spread only to 0.15 ns, so no single wire figure makes the tree step's
+balance hold after routing. The region-wide part of the error is therefore
+left to the ECO, which now pads whole branches on the extraction before it
+pads units.
+
+Three faults of the tree step itself showed in the same comparison:
+
+- Bank 2's ``clk1`` pins were the latest of all, at 3.270 and 3.282 ns
+  estimated and 3.367 and 3.353 ns extracted. Each SRAM's ``clk1`` is reached
+  through one buffer more than its ``clk0``, and the branch of a bank's two
+  SRAM gates was padded by the mean of its four pins. Such a branch now counts
+  its latest pin.
+- The leaves' pass added no pad at all (``Balance pass 0: 2936 units, means
+  from 2.630 to 3.263 ns``, then nothing), since its first pass rounded four
+  fifths of each gap down. With a window of a pad or more, the first pass now
+  rounds to the nearest pad.
+- The middle east node hung on a ``clkinv_4`` head 360 um away, at 0.439 ns of
+  slew extracted, and its branches were the latest of the tree. The middle
+  heads are now ``clkinv_8`` cells.
+
+The first rerun of the tree step with these changes showed a fourth fault:
+its leaves' pass, now adding pads, put an SRAM ``clk0`` pin's pad at the
+macro's origin, and that pin came at 3.758 ns
+(``Balance pass 1: 2936 units, means from 2.868 to 3.758 ns``). It was
+stopped during timing repair. An SRAM pin's pad now goes in front of the
+buffer that drives the pin's wire, beside that buffer.
+
+Run cts-s13a (commit afdc56e) then gave::
+
+    Balance pass 3: 60 units, means from 2.914 to 3.131 ns, target 3.092
+    Balance pass 3: 2928 units, means from 2.868 to 3.215 ns, target 3.129
+    Balance pass 1: 2936 units, means from 2.832 to 3.215 ns, target 3.129
+    Clock padding buffers: 450
+
+With placement parasitics at ss its flops' clock pins arrive at 2.872 to
+3.229 ns and its SRAM clock pins at 2.835 to 3.035 ns, against 2.760 to
+3.157 ns and up to 3.282 ns for place-s12c's tree. The middle heads' output
+slew is 0.175 and 0.224 ns (0.296 and 0.391 ns with the ``clkinv_4``). Its
+global routing (run route-s13a) had no overflow and stood at -0.058 ns after
+antenna repair (place-s12c: -0.025 ns).
