@@ -76,6 +76,7 @@ proc eco_clock_reroutes {block limit} {
       continue
     }
     set slow {}
+    set slow_cells {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
         continue
@@ -83,10 +84,22 @@ proc eco_clock_reroutes {block limit} {
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
       if {[get_property $pin slew_max] > $limit} {
         lappend slow [format "%s %.0f ps" [get_full_name $pin] [expr {1000 * [get_property $pin slew_max]}]]
-        lappend behind [[$iterm getInst] getName]
+        lappend slow_cells [[$iterm getInst] getName]
       }
     }
-    # Only a detoured net is routed again: guides of more than 1.5 times its pins' half perimeter
+    # Only a detoured net with one load is routed again: guides of more than 1.5 times its pins' half perimeter.
+    # A branch's net reaches six clusters, so its guides are longer than that by shape, and the comb of met4
+    # drops that its new guides give it took clock_branch_28 from 0.453 to 0.776 ns of slew and its pins 0.4 ns
+    # later (round 1 of eco-46).
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      continue
+    }
     set box [$net getTermBBox]
     set span [expr {[$box dx] + [$box dy]}]
     set guided 0
@@ -96,6 +109,7 @@ proc eco_clock_reroutes {block limit} {
     }
     if {[llength $slow] && $guided > 1.5 * $span} {
       lappend ::eco_clock_rerouted $net
+      lappend behind {*}$slow_cells
       puts "ECO clock balance: [$net getName] routed again, over the limit at $slow"
     }
   }
