@@ -209,3 +209,43 @@ With placement parasitics at ss its flops' clock pins arrive at 2.872 to
 slew is 0.175 and 0.224 ns (0.296 and 0.391 ns with the ``clkinv_4``). Its
 global routing (run route-s13a) had no overflow and stood at -0.058 ns after
 antenna repair (place-s12c: -0.025 ns).
+
+Route-s13a and eco-46
+---------------------
+
+Route-s13a is cts-s13a's global routing detailed-routed: zero violations
+after 32 minutes, then the router's antenna repair (99 nets found, 10 left
+after the first repair, none in its last check). With sign-off's extraction
+(``signoff-eco-input``) its flops' clock pins arrive at 2.690 to 3.254 ns at
+ss and its SRAM clock pins at 2.780 to 3.113 ns, 0.564 ns in all, against
+2.557 to 3.367 ns (0.809 ns) on route-s12c. The region-wide error stays:
+extraction minus estimate is -0.163 ns on the east end's branches and
+-0.097 ns on the west end's, +0.055 ns on the middle east's. Two pins of
+``clock_branch_28``, which drops from the spine to six clusters 340 to
+650 um below it in the gap between banks 1 and 2, stand at 0.453 ns of slew.
+
+Eco-46's first attempt ran round 1 with commit afdc56e's balance::
+
+    ECO branch balance pass 0: 60 branches from 2.764 to 3.165 ns at ss, latest pin 3.254
+    ECO branch balance pass 1: 60 branches from 2.907 to 3.323 ns at ss, latest pin 3.323
+    ECO branch balance: 36 pads
+    ECO clock balance pass 0: 2921 units, register clock pins 2.852 to 3.323 ns at ss, target 2.873
+    ECO clock balance: 0 pads, register clock pins 2.852 to 3.323 ns at ss
+
+The latest pin rose by 0.07 ns in the first pass because each branch's latest
+pin was read after the pads before it had gone in. Round 1 routed 774 nets
+again to zero violations, but it had also routed ``clock_branch_28`` again on
+the trunk's guides, since its guides were longer than 1.5 times its pins'
+half perimeter, which any net to six clusters is by shape. Its new guides
+drop on met4 to each pin, and on eco1's extraction the net had 0.776 ns of
+slew and its pins came 0.4 ns later (``stage_cover`` of bank 2's second
+buffer at 3.654 ns, against 3.254 ns before). Round 2 then read branches from
+2.983 to 3.550 ns and padded them toward that pin, which would have broken
+the 3.5 ns insertion delay, so it was stopped. Now every branch is timed before
+the first pad, and only a detoured net with one load is routed again; the
+attempt was then started again from the routed base.
+
+Round 1's setup repair also went from -0.196 to -0.806 ns in its own estimate
+in its first ten moves, on the enables of the crossbar's stage gate copies
+(the design review's H2), and stayed there; the routed result is judged by
+round 2's extraction and by sign-off.
