@@ -213,9 +213,10 @@ antenna repair (place-s12c: -0.025 ns).
 Route-s13a and eco-46
 ---------------------
 
-Route-s13a is cts-s13a's global routing detailed-routed: zero violations
-after 32 minutes, then the router's antenna repair (99 nets found, 10 left
-after the first repair, none in its last check). With sign-off's extraction
+Route-s13a is cts-s13a's global routing detailed-routed: zero violations,
+then the router's antenna repair in two rounds (99 nets, then 10), each
+routed again to zero violations, and 3 antenna nets left in the final
+check (ANT-0002). With sign-off's extraction
 (``signoff-eco-input``) its flops' clock pins arrive at 2.690 to 3.254 ns at
 ss and its SRAM clock pins at 2.780 to 3.113 ns, 0.564 ns in all, against
 2.557 to 3.367 ns (0.809 ns) on route-s12c. The region-wide error stays:
