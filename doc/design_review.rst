@@ -428,9 +428,13 @@ cases that were worked and passed.
        slack at placement, 0.29 ns after the tree and 0.06 ns on global
        routing. The table and dispatch stand where they stood on eco-44.
      - moderate
-     - Open: a buffer tree for the enables of a gate's copies in the step
-       that makes the copies. Until then repair after routing is relied on.
-     - sign-off timing of the next routed layout
+     - Taken: ``flow/clock_gate_clones.tcl`` gives a gate with more than
+       one instance a ``buf_4`` for each group of at most twelve instances
+       within 250 um, which drives their enables (617 buffers on
+       place-s14a). On eco-46, before this, round 1's setup repair took the
+       crossbar's stage gate copies from -0.196 to -0.806 ns in its own
+       estimate.
+     - sign-off timing of the routed layout of place-s14a
    * - H3
      - The region began at the east macro's halo, beside its write pins
        (``din0`` at y = 429 to 610 um, ``wmask0``, ``addr0``), with
@@ -444,9 +448,13 @@ cases that were worked and passed.
        five clusters up to 814 um away with 0.270 pF and gave 0.418 ns of
        slew after the tree (0.355 ns on global routing), against 0.45 ns.
      - minor
-     - Open: a branch at the region's height, or a bound on a branch's reach
-       to its clusters.
-     - the clock check's slew at ss on the next routed layout
+     - Taken: a branch group whose half perimeter with its driver on the
+       spine is over 750 um is cut in two (``flow/clock_trunk.tcl``). On
+       route-s13a, before this, ``clock_branch_28`` (six clusters, 781 um)
+       had two pins at 0.453 ns at ss, extracted. On place-s14a two groups
+       are cut and the latest branch pin's estimated slew after the tree
+       step falls from 0.421 to 0.345 ns.
+     - the clock check's slew at ss on the routed layout of place-s14a
    * - H5
      - The Floorplan section said that ``cov_ready`` reaches resolve's read
        issue. It ends in the slice, and the slice's ready to resolve starts

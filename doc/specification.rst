@@ -737,10 +737,26 @@ a ``clkbuf_16`` beside the gate that drives its own wire to the pin. ``clk1``,
 ends on a cell and not on the pin (on release 1.0 that run broke the antenna
 ratio and gave the pin 0.2 ns of slew at typical).
 
+The copies of a gate share its enable. A gate with more than one instance
+gets a ``buf_4`` for each group of at most twelve of its instances within
+250 um, at the group's centre, and the enable reaches each group through its
+own buffer. Without them one enable net ran to every copy of a gate across
+the strip: dispatch's ``slot[3]`` copies were reached through eleven repair
+buffers in series (4.85 ns, the design review's H2), and in round 1 of eco-46
+the ECO's setup repair took the crossbar's stage gate copies from -0.196 to
+-0.806 ns in its own estimate. On place-s14a's placement the step adds 617
+such buffers for 121 gates and 2,685 copies.
+
 Second, the gate copies and leaves are gathered into clusters of up to 16
 within 250 um, each driven by a ``clkbuf_16`` at its centre. Third, the
 clusters are gathered by region into branches of up to six within 500 um,
-each a ``clkbuf_16`` on the spine above its clusters. The regions are the
+each a ``clkbuf_16`` on the spine above its clusters. The 500 um count only
+the clusters, so a group whose half perimeter with its driver on the spine
+is over 750 um is cut in two: ``clock_branch_28`` of route-s13a dropped
+650 um from the spine to six clusters (781 um with its driver) and gave two
+pins 0.453 ns of slew at ss, extracted. On place-s14a's placement two groups
+are cut, and the latest branch pin's slew estimated at ss with placement
+parasitics falls from 0.421 to 0.345 ns. The regions are the
 middle of the strip (within 600 um of the ``clk`` pin), an inner region on
 each side (600 to 1,700 um) and the two ends. The SRAMs' gates reach their
 pins through one or two buffers of their own, so the two gates of each

@@ -56,6 +56,7 @@ set pin_reach [expr {round(50.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 source $::env(RASTERIZER_ROOT)/flow/macro_pin_location.tcl
 set gates [lmap inst [$block getInsts] {if {[$inst findITerm GCLK] eq "NULL"} continue; set inst}]
 set clones 0
+set gate_copies {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$gated getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
@@ -91,6 +92,7 @@ foreach gate $gates {
       [$copy findITerm GCLK] connect $net
       incr clones
     }
+    dict lappend gate_copies $gate $copy
     lassign [group_centre $group] x y
     if {$index < $own_groups && [llength $macro_pins]} {
       lassign [macro_corner [lindex $macro_pins 0]] x y
@@ -132,5 +134,45 @@ foreach gate $gates {
     incr index
   }
 }
+
+# The copies of a gate share its enable, which reached dispatch's slot[3] copies through eleven repair buffers in
+# series (4.85 ns, the design review's H2) and the crossbar's stage gate copies at -0.8 ns in the ECO's setup
+# repair (eco-46). A gate with more than one instance therefore gets a buf_4 for each group of at most twelve of
+# its instances within 250 um, at the group's centre, and the enable reaches each group through its buffer.
+set enable_limit 12
+set enable_reach [expr {round(250.0 * [$block getDbUnitsPerMicron])}]
+set enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set enable_buffers 0
+foreach gate $gates {
+  set enable [[$gate findITerm GATE] getNet]
+  if {$enable eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach copy [dict get $gate_copies $gate] {
+    if {[$copy findITerm GATE] ni $pins} {
+      lappend pins [$copy findITerm GATE]
+    }
+  }
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set group_index 0
+  foreach group [sink_groups $pins $enable_limit $enable_reach] {
+    lassign [group_centre $group] x y
+    set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable$group_index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "[$gate getName]_enable$group_index"]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm X] connect $net
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $net
+    }
+    incr group_index
+    incr enable_buffers
+  }
+}
 global_connect
-puts "Clock gates: [llength $gates], copies added: $clones"
+puts "Clock gates: [llength $gates], copies added: $clones, enable buffers: $enable_buffers"

@@ -147,11 +147,30 @@ foreach group [expr {[llength $sram_gates] ? [clock_groups $sram_gates 2 [expr {
   lappend region_clusters_sram $group
 }
 
-# Branches of up to six clusters within 500 um, each on its spine above its clusters
+# Branches of up to six clusters within 500 um, each on its spine above its clusters. The 500 um count only the
+# clusters, not the drop from the spine: clock_branch_28 of route-s13a dropped 650 um to six clusters (781 um half
+# perimeter with its driver) and gave two pins 0.453 ns of slew at ss on extracted parasitics, 0.401 ns estimated
+# at placement. A group whose half perimeter with its driver is over 750 um is therefore cut in two.
+proc branch_groups {members spine_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set groups {}
+  foreach group [clock_groups $members 6 [expr {round(500.0 * $dbu)}]] {
+    set xs [lmap sink $group {lindex [$sink getAvgXY] 1}]
+    set ys [concat $spine_y [lmap sink $group {lindex [$sink getAvgXY] 2}]]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] > 1 && $span > 750.0 * $dbu} {
+      lappend groups {*}[clock_groups $group [expr {int(ceil([llength $group] / 2.0))}] $span]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
 set region_branches {}
 set branches 0
 dict for {region members} $region_clusters {
-  foreach group [clock_groups $members 6 [expr {round(500.0 * $dbu)}]] {
+  foreach group [branch_groups $members $spine_y] {
     set x [lindex [centre_of $group] 0]
     dict lappend region_branches $region [clock_driver $clkbuf clock_branch_$branches $x $spine_y $group]
     incr branches
