@@ -491,8 +491,18 @@ cases that were worked and passed.
      - The Pipeline table's rows add up to 22 cycles, its total says at most
        23, and the bench measures 23.
      - minor
-     - Open: the row that lacks a cycle has not been traced.
-     - bench ``+test=rate``
+     - Taken: edge setup has eleven stages, the last of them ``out_setup``,
+       where the table gave ten. The walker takes three cycles to its first
+       contribution, through ``current_valid``, ``cell_valid`` and
+       ``out_valid``, where the table gave two. The accumulator row counted
+       the edge at which the SRAM samples the write as a cycle of its own.
+       That edge ends the total, so the row has two cycles. Each row now
+       counts from the edge at which a segment enters its unit, and the rows
+       add up to 23.
+     - bench ``+test=rate`` (23 cycles from acceptance to the first write)
+       and the trace of the path's registers, from ``port_data`` through
+       ``out_setup``, the walker's ``out_contribution`` and the crossbar's
+       ``request`` to the buffer's ``sum``
    * - H10
      - Bank 0's word into resolve: 3.76, 3.53 and 2.56 ns at placement,
        after the tree and on global routing. Banks 1 to 3 have 3.14, 3.97 and
@@ -531,3 +541,11 @@ cases that were worked and passed.
      - held
      - none
      - run place-s12b, with Revision B's pin move made on a copy
+   * - H15
+     - Tracing H9 showed that the Pipeline table and the Segment input
+       section named a skid buffer behind the port register, which
+       ``segment_input`` does not have. Its ready flop is raised only while
+       the FIFO keeps room for the segment in the port register and one more.
+     - minor
+     - Taken: the text and the Sizes table are corrected.
+     - reading of ``rtl/segment_input.sv``

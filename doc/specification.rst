@@ -256,24 +256,29 @@ word address k in all four banks.
 Pipeline
 --------
 
+Each row counts the cycles from the edge at which a segment enters the unit to
+the edge at which it enters the next. The first row starts at the edge that
+loads the port register, and the last ends at the edge at which the SRAM
+samples the first write.
+
 .. list-table::
    :header-rows: 1
 
    * - stage
      - unit
      - cycles (no contention)
-   * - port register, skid buffer and 4-entry FIFO
+   * - port register and 4-entry FIFO
      - ``segment_input``
      - 2
    * - orientation, slopes (two pipelined dividers), clipping, walker start values, group tracking
      - ``edge_setup``
-     - up to 10
+     - 11
    * - 8-entry dispatch window, backdrop update
      - ``walker_dispatch``
      - 1
    * - next-segment register, one cell per cycle
      - ``edge_walker`` (``WALKERS`` copies)
-     - 2 to the first cell
+     - 3 to the first cell
    * - 8-entry lane queue, same-pixel merge, bank arbitration
      - ``lane_crossbar``
      - 2
@@ -282,7 +287,7 @@ Pipeline
      - 2
    * - read, forward and add, write
      - ``accumulator_buffer``
-     - 3
+     - 2
    * - segment accepted to first SRAM write sample
      -
      - at most 23 (limit 24)
@@ -291,8 +296,10 @@ Segment input
 ~~~~~~~~~~~~~
 
 ``seg_valid`` and ``seg_data`` are registered at the port, and ``seg_ready``
-comes from a flop. A skid buffer and a 4-entry FIFO lie behind the port
-register. The port accepts a segment only when the post-reset clear has
+comes from a flop. A 4-entry FIFO lies behind the port register, and
+``seg_ready`` is raised only while the FIFO keeps room for the segment in the
+port register and the one that the raised ready may still bring, so no skid
+buffer is needed. The port accepts a segment only when the post-reset clear has
 finished and either the enable is set or a group is open, so clearing the
 enable stops the input at the next group boundary.
 
@@ -968,7 +975,7 @@ that placement adds are listed apart.
      - 1,295
      - 1,221
      - 1,200
-     - port register, skid buffer and 4-entry FIFO of 128-bit segments
+     - port register and 4-entry FIFO of 128-bit segments
    * - ``edge_setup``
      - 7,000
      - 39,324

@@ -150,3 +150,6 @@ place-s12b,flow_resolve_region.rst,5_1 global routing,-0.343,,0.051,0,,,,"commit
 place-s12c,flow_resolve_region.rst,5_1 global routing,-0.025,-0.04,0.051,0,,,,"commit 6a448f0: near_request beside its merge, coverage port buffers beside their pins, resolve's region 40 um past the east macro's halo; resolve +1.73 ns at placement; global routing with no overflow (6.80 m), -0.025 ns after antenna repair on walker out_valid paths; its databases became the base's and were routed"
 route-s12c,flow_resolve_region.rst,5_3 routed with fill,-0.10,-0.44,0.043,0,0,,,"place-s12c's global routing detailed-routed to zero violations in 32 min, then 2 antenna nets after the router's repair; with sign-off's extraction (signoff-eco-input) -0.10 ns at ss on a walker path and dispatch slot[5]'s gate copy enables, no clock tree pin over 0.45 ns at ss (worst 439 ps), flops 2.560 to 3.258 ns and SRAM clock pins to 3.367 ns"
 eco-45,eco_release12.rst,ECO round 1 on route-s12c (stopped in round 2),,,,,4772,,,"flow of 7a4f219: 8 clkbuf_8 beside slow clk0 pins, 840 pads toward the late SRAM clk1 pins (window 2.917 to 3.367 ns); DRT-1231 at a gate copy's clock pin four times on 6513b3f, passed on the second attempt once the instance was mirrored; round 1 routed with 4,772 violations (4,267 shorts) and 67 antenna nets; round 2 stopped; no sign-off"
+cts-s13a,eco_release12.rst,4_1 clock tree,,,,,,,,"commit afdc56e: SRAM branches judged by their latest pin, leaf pass rounded to the nearest pad, SRAM pads in front of their pin's buffer, clkinv_8 middle heads; 450 pads; at ss on placement parasitics flops 2.872 to 3.229 ns, SRAM clock pins 2.835 to 3.035 ns"
+route-s13a,eco_release12.rst,5_3 routed with fill,-0.058,,,0,0,,,"cts-s13a's tree routed: no overflow at global routing (-0.058 ns after antenna repair), zero violations after two antenna rounds (99 nets, then 10), 3 antenna nets left (ANT-0002); extracted (signoff-eco-input) flops 2.690 to 3.254 ns and SRAM clock pins 2.780 to 3.113 ns at ss; two pins of clock_branch_28 at 0.453 ns of slew"
+eco-46,eco_release12.rst,ECO rounds 1 and 2 on route-s13a (not finished),,,,,0,,,"first attempt stopped after round 1 (clock_branch_28 routed again, 0.776 ns, pins to 3.654 ns); second attempt (commits bc941f4, 317ed0e): 36 branch pads, no unit pad, round 1 routed to zero violations, eco1 extracted flops 2.846 to 3.291 ns and SRAM pins 2.983 to 3.351 ns at ss, clock_branch_28 at 0.4545 ns; round 1's setup repair went from -0.196 to -0.806 ns in its own estimate on the crossbar's stage gate enables; round 2 began at -0.176 ns and its detailed routing reached zero violations, then the session ended and the machine was replaced before its report; no sign-off"
