@@ -250,3 +250,61 @@ Round 1's setup repair also went from -0.196 to -0.806 ns in its own estimate
 in its first ten moves, on the enables of the crossbar's stage gate copies
 (the design review's H2), and stayed there; the routed result is judged by
 round 2's extraction and by sign-off.
+
+The second attempt of eco-46 (commits bc941f4 and 317ed0e) padded 36
+branches and no unit in round 1 and routed to zero violations. On eco1's
+extraction the flops' clock pins came at 2.846 to 3.291 ns and the SRAM
+clock pins at 2.983 to 3.351 ns, and two pins of ``clock_branch_28`` stayed
+at 0.4545 ns. Round 2 began at -0.176 ns and its detailed routing reached
+zero violations, but the session ended before its report and GDS, and the
+machine and its build folder were then replaced. Nothing of eco-46 was
+signed off.
+
+Place-s14a, cts-s14a and route-s14a
+-----------------------------------
+
+The flow was built again from an empty build folder at commit 145a181,
+which adds two changes to the tree step:
+
+- A gate with more than one instance gets a ``buf_4`` for each group of up
+  to twelve instances within 250 um, which drives their enables (the design
+  review's H2). The step reports
+  ``Clock gates: 121, copies added: 2685, enable buffers: 617``.
+- A branch group whose half perimeter with its driver on the spine is over
+  750 um is cut in two (H4). Two groups were cut (``clk tree: 120 leaves,
+  253 clusters, 62 branches``). The tree step run alone on place-s14a's
+  placement gave the latest branch pin 0.345 ns of slew at ss with
+  placement parasitics, against 0.421 ns without the cut (``clock_branch_28``
+  0.401 ns, now 0.301 ns on its larger half).
+
+The placement inputs are those of place-s12c. The tree step then gave::
+
+    Balance pass 3: 62 units, means from 2.920 to 3.142 ns, target 3.092
+    Balance pass 3: 2928 units, means from 2.869 to 3.216 ns, target 3.134
+    Balance pass 1: 2936 units, means from 2.841 to 3.216 ns, target 3.134
+    Clock padding buffers: 481
+
+and the stage ended at -0.02 ns of setup and +0.05 ns of hold at ss and ff
+on placement parasitics. Global routing needed ten extra iterations to
+remove its overflow and ended with none (6.853 m of wire), then stood at
+-0.021 ns after antenna repair (-0.080 ns before it, route-s13a -0.058 ns).
+Detailed routing reached zero violations, then the router's antenna repair
+ran two rounds (107 nets, then 6), each routed again to zero violations,
+and left 1 antenna net. The stage took 58 min on eight threads. The flow's
+own final report gives +0.04 ns of setup at ss.
+
+.. list-table:: The routed base before the ECO
+   :header-rows: 1
+
+   * - figure
+     - route-s13a
+     - route-s14a
+   * - setup at ss after global routing's antenna repair
+     - -0.058 ns
+     - -0.021 ns
+   * - antenna nets after detailed routing
+     - 3
+     - 1
+   * - detailed routing, to the last antenna round
+     - 46 min
+     - 58 min (eight threads)
