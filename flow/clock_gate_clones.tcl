@@ -138,7 +138,9 @@ foreach gate $gates {
 # The copies of a gate share its enable, which reached dispatch's slot[3] copies through eleven repair buffers in
 # series (4.85 ns, the design review's H2) and the crossbar's stage gate copies at -0.8 ns in the ECO's setup
 # repair (eco-46). A gate with more than one instance therefore gets a buf_4 for each group of at most twelve of
-# its instances within 250 um, at the group's centre, and the enable reaches each group through its buffer.
+# its instances within 250 um, at the group's centre, and the enable reaches each group through its buffer. The
+# buffer is named apart from its net, since sign-off's parasitics left 559 such nets unread when the two names
+# were the same (route-s14a's first build, as for the tree's cells on route-13).
 set enable_limit 12
 set enable_reach [expr {round(250.0 * [$block getDbUnitsPerMicron])}]
 set enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -160,7 +162,7 @@ foreach gate $gates {
   set group_index 0
   foreach group [sink_groups $pins $enable_limit $enable_reach] {
     lassign [group_centre $group] x y
-    set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable$group_index"]
+    set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable${group_index}_buffer"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "[$gate getName]_enable$group_index"]

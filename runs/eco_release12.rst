@@ -277,6 +277,23 @@ which adds two changes to the tree step:
   placement parasitics, against 0.421 ns without the cut (``clock_branch_28``
   0.401 ns, now 0.301 ns on its larger half).
 
+The first build named each enable buffer like the net it drives, and
+sign-off's extraction of that base for the ECO (``signoff run ... --only
+parasitics``) failed::
+
+    fail ss_100C_1v60: 559 of 101529 loaded nets have no or partial parasitics (unrouted or open?):
+    bank\[0\].u_accumulator_bank/u_buffer0/u_clock_gate/u_cell_enable0, ...
+
+This is the fault that route-13 met on the tree's own cells. The buffers are
+now named ``*_enableN_buffer`` and the stages from the tree onwards were run
+again. The first build's routed base, read with its own sign-off parasitics
+by ``make clock-check`` (the unread nets are enables, none on the tree),
+gave 3.272 ns of insertion delay and 0.601 ns of skew at ss before the ECO,
+no tree pin over the 0.45 ns clock-path limit (worst 396 ps, where
+route-s13a had two at 0.453 ns), and eight SRAM ``clk0`` pins at 152 to
+189 ps at typical, which the ECO's ``clkbuf_8`` beside each slow SRAM clock
+pin is there to take.
+
 The placement inputs are those of place-s12c. The tree step then gave::
 
     Balance pass 3: 62 units, means from 2.920 to 3.142 ns, target 3.092
