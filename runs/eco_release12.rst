@@ -302,7 +302,9 @@ The placement inputs are those of place-s12c. The tree step then gave::
     Clock padding buffers: 481
 
 and the stage ended at -0.02 ns of setup and +0.05 ns of hold at ss and ff
-on placement parasitics. Global routing needed ten extra iterations to
+on placement parasitics. The second build, with the buffers named apart,
+printed the same lines and figures through global routing and the same
+antenna counts after detailed routing. Global routing needed ten extra iterations to
 remove its overflow and ended with none (6.853 m of wire), then stood at
 -0.021 ns after antenna repair (-0.080 ns before it, route-s13a -0.058 ns).
 Detailed routing reached zero violations, then the router's antenna repair
@@ -325,3 +327,44 @@ own final report gives +0.04 ns of setup at ss.
    * - detailed routing, to the last antenna round
      - 46 min
      - 58 min (eight threads)
+
+Eco-47
+------
+
+``make eco-base`` on route-s14a (the flow of commit 829041d; the ECO scripts are
+those of eco-46's second attempt). Round 1::
+
+    ECO before: setup -0.303 ns, hold 0.036 ns, 1119 slew and 6 capacitance pins over
+    ECO branch balance pass 0: 62 branches from 2.741 to 3.173 ns at ss, latest pin 3.272
+    ECO branch balance pass 1: 62 branches from 2.945 to 3.431 ns at ss, latest pin 3.431
+    ECO branch balance: 65 pads
+    ECO clock balance: 1 pads, register clock pins 2.930 to 3.431 ns at ss
+    ECO pass 1 after setup repair: setup -0.907 ns, hold 0.002 ns, 1124 slew and 6 capacitance pins over
+    ECO pass 2 after legalization: setup -0.901 ns, hold 0.032 ns, 151 slew and 0 capacitance pins over
+    ECO: 972 nets to route again
+
+Seven SRAM ``clk0`` pins got a ``clkbuf_8`` beside them (242 to 296 ps at
+ss), and that stage moved the latest pin from 3.272 to 3.431 ns before the
+branch pass, so the pass padded toward it. Its routing reached zero
+violations with 74 antenna nets for round 2. The setup repair again made
+the ECO's own estimate worse in its first ten moves, on the crossbar's stage
+gate copies (-0.303 to -0.845 ns), though their enables now come through
+their own buffers. Those nets were estimated at placement once changed, and
+sign-off's extraction of eco1 (``signoff-eco2-input``) puts the worst setup
+path at -0.221 ns instead, from ``walker[1]``'s ``current_cx[1]`` through
+dispatch's assignment back to ``walker[1]``'s ``current_row[5]``. That path
+is launched by a gate copy under ``clock_branch_39`` at 3.309 ns and
+captured by one under ``clock_branch_38`` (the middle node) at 2.816 ns, so
+0.49 ns of its miss is skew inside the window that the balance allows.
+
+``make clock-check`` on eco1 with the same parasitics: insertion delay
+3.455 ns and skew 0.533 ns at ss (flops 2.923 to 3.397 ns, SRAM pins 3.114
+to 3.455 ns), no tree pin over the 0.45 ns clock-path limit at any corner
+(worst 399 ps), and one register or SRAM clock pin over 150 ps at typical,
+the SRAM ``clk0`` pin that was under the ECO's 0.24 ns threshold at ss.
+
+Round 2 began at -0.494 ns in its own estimate, added 161 diodes at 77
+gates (two gates left over the ratio), 14 branch pads, 87 far-load buffers
+and 179 useful-skew pads (-0.535 ns after them), and its setup repair went
+to -0.761 ns in its own estimate. The session ended during round 2, so
+eco-47 has no final database from this session and no sign-off.

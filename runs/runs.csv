@@ -153,3 +153,7 @@ eco-45,eco_release12.rst,ECO round 1 on route-s12c (stopped in round 2),,,,,4772
 cts-s13a,eco_release12.rst,4_1 clock tree,,,,,,,,"commit afdc56e: SRAM branches judged by their latest pin, leaf pass rounded to the nearest pad, SRAM pads in front of their pin's buffer, clkinv_8 middle heads; 450 pads; at ss on placement parasitics flops 2.872 to 3.229 ns, SRAM clock pins 2.835 to 3.035 ns"
 route-s13a,eco_release12.rst,5_3 routed with fill,-0.058,,,0,0,,,"cts-s13a's tree routed: no overflow at global routing (-0.058 ns after antenna repair), zero violations after two antenna rounds (99 nets, then 10), 3 antenna nets left (ANT-0002); extracted (signoff-eco-input) flops 2.690 to 3.254 ns and SRAM clock pins 2.780 to 3.113 ns at ss; two pins of clock_branch_28 at 0.453 ns of slew"
 eco-46,eco_release12.rst,ECO rounds 1 and 2 on route-s13a (not finished),,,,,0,,,"first attempt stopped after round 1 (clock_branch_28 routed again, 0.776 ns, pins to 3.654 ns); second attempt (commits bc941f4, 317ed0e): 36 branch pads, no unit pad, round 1 routed to zero violations, eco1 extracted flops 2.846 to 3.291 ns and SRAM pins 2.983 to 3.351 ns at ss, clock_branch_28 at 0.4545 ns; round 1's setup repair went from -0.196 to -0.806 ns in its own estimate on the crossbar's stage gate enables; round 2 began at -0.176 ns and its detailed routing reached zero violations, then the session ended and the machine was replaced before its report; no sign-off"
+place-s14a,eco_release12.rst,3_5 detailed placement,,,,,,,,"the flow built again from an empty build folder on a new machine; placement inputs those of place-s12c (commit 6a448f0)"
+cts-s14a,eco_release12.rst,4_1 clock tree,-0.02,-0.02,0.05,,,,,"commits 145a181 and 829041d: 617 enable buffers for 121 gates and 2,685 copies (review H2), two branch groups cut at 750 um (H4), 62 branches, 481 pads; the first build named the enable buffers like their nets and sign-off's extraction left 559 nets unread, so the stages were run again from the tree with the same figures"
+route-s14a,eco_release12.rst,5_3 routed with fill,-0.021,-0.02,,0,0,,,"global routing with no overflow after ten extra iterations (6.853 m), -0.021 ns after antenna repair; detailed routing to zero violations, antenna rounds 107 and 6 nets, 1 left; flow's final report +0.04 ns; first build with sign-off's extraction: 3.272 ns insertion delay, 0.601 ns skew, no tree pin over 0.45 ns (worst 396 ps), eight SRAM clk0 pins at 152 to 189 ps at typical"
+eco-47,eco_release12.rst,ECO rounds 1 and 2 on route-s14a (round 2 not finished in the session),,,,,0,,,"round 1: 7 SRAM clk0 buffers, 65 branch pads, 1 unit pad, setup repair -0.303 to -0.901 ns in its own estimate, 972 nets routed again to zero violations, 74 antenna nets; eco1 with sign-off's extraction: -0.221 ns on a walker-dispatch-walker path with 0.49 ns of skew against it, insertion delay 3.455 ns, skew 0.533 ns, no tree pin over 0.45 ns, one SRAM clock pin over 150 ps at typical; round 2 at -0.761 ns in its own estimate after its first setup repair; no sign-off"
