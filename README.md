@@ -17,8 +17,8 @@ accumulate while the previous one resolves. The block is one flat level,
 
 **Status: not signed off, neither revision. Release 1.1 (main at the commit
 that records run release-3) is the last declared release. Release 1.2 is in
-progress on main: its base is placed and routed, its ECO stage does not yet
-complete, and its Revision B has not been made again.** The RTL is frozen (commit f87c85e,
+progress on main: its base is placed, routed and through the ECO's first
+round, and no sign-off of it has run yet.** The RTL is frozen (commit f87c85e,
 record `runs/rtl_freeze.rst`).
 
 Release 1.2 gives resolve a region of its own at the east end, between the
@@ -30,24 +30,26 @@ and its coverage compare missed setup by 0.505 ns at sign-off. After global
 placement the flow also moves the crossbar's first transport register beside
 its merge, the coverage port buffers beside their pins, and ends a scan chain
 that stops far from its port on a `buf_8`. The tree step gives each spine
-node a head of its own and each half a root. A review of resolve's place
-(the design review, H1 to H14) found the port buffers and the region's edge
-at the east macro's write pins, both fixed before routing.
+node a head of its own and each half a root, drives the enables of each group
+of a gate's copies through a buffer of their own, and cuts a branch that
+reaches too far below the spine. A review of resolve's place (the design
+review, H1 to H15) found the port buffers, the region's edge at the east
+macro's write pins, the copies' shared enables and the long branches, each
+now fixed.
 
-On the new base (run place-s12c, commit 6a448f0) resolve's worst path has
-1.73 ns of slack at placement and the longest word transport 3.60 ns (2.89 ns
-on global routing). Global routing ended with no overflow and -0.025 ns
-after the router's antenna repair, on two walker paths. Detailed routing
-reached zero violations with 2 antenna nets, and with sign-off's extraction
-the routed base stands at -0.10 ns (a walker path and the enables of one
-dispatch clock gate's copies) before the ECO, with no tree pin over 0.45 ns of
-slew at ss (worst 439 ps, against 452 to 454 ps at the west spine's nodes on
-eco-44). The ECO's second round now repairs its own antennas by the ratio and
-its slew on its own extraction (record `runs/eco_release12.rst`). On the new
-base its first round padded 840 units toward two late SRAM `clk1` pins and
-routed them with 4,772 violations, so it was stopped (run eco-45). No
-sign-off of release 1.2's base has run, and none of its sign-off figures
-exist yet.
+The flow was built again from an empty build folder (the build machine was
+replaced) at commit 829041d (record `runs/eco_release12.rst`). Global routing
+of route-s14a ended with no overflow and -0.021 ns after the router's
+antenna repair, and detailed routing with zero violations and 1 antenna net.
+With sign-off's extraction, the first build of that base had no clock tree
+pin over the 0.45 ns clock-path limit at ss (worst 396 ps), which release
+1.1 missed at its west spine nodes. After the ECO's first round (eco-47),
+sign-off's extraction puts the worst setup path at -0.221 ns at ss, a loop
+from a walker through dispatch back to the walker, 0.49 ns of which is clock
+skew between the launching and capturing gate copies. Insertion delay is
+3.455 ns and skew 0.533 ns at ss there. The second round and the sign-off of
+release 1.2's base had not finished when the last session ended, so none of
+its sign-off figures exist yet.
 
 Release 1.1 puts standard-cell rows in the gaps between banks, drives every
 SRAM input from a cell beside its pin, rebuilds the `clk` tree to a budget of
@@ -61,7 +63,8 @@ with clock-path slew open (3 pins at 452 to 454 ps). Revision B on eco-44
 (revb-10) adds no miss of its own (`SIGNOFF OPEN rasterizer-revb: 27
 passed`, run signoff-revb-9). `signoff/pending` still carries release 1.1's
 open items with their figures, causes and three attempts each, since no
-sign-off of release 1.2's base has run. Release 1.0's one `make signoff`
+sign-off of release 1.2's base has run; each row also gives release 1.2's
+latest figure where one exists. Release 1.0's one `make signoff`
 from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 37 min.
 
@@ -71,7 +74,7 @@ from a clean checkout (run release-1, record `runs/release_run.rst`) took 4 h
 |---|---|---|
 | 1.0 | a281790 | not signed off: both revisions open on slew (44 pins at ss), antennas (68 nets), clock insertion delay (4.606 ns), skew (0.749 ns) and clock-path slew (63 pins); run release-1 |
 | 1.1 | main at the commit that records run release-3 (flow of 456c001, Revision B script of 1673a00) | not signed off: both revisions built and judged by clean-checkout `make signoff` runs (release-2 and release-3, then signoff-revb-8 with `--record`); both open on setup (-0.505 ns, resolve), antennas (3 nets), slew (33 pins, 32 in Revision B) and clock-path slew (3 pins at 452 to 454 ps); insertion delay, skew, DRC, LVS, recovery, hold and Revision B's budgets met |
-| 1.2 | in progress on main | not built by a clean-checkout run; base placed and routed (place-s12c, route-s12c), ECO stage not complete (eco-45 stopped with 4,772 routing violations after padding 840 units), Revision B not made again |
+| 1.2 | in progress on main | not built by a clean-checkout run; base rebuilt from an empty build folder at 829041d (place-s14a, route-s14a: no overflow, zero violations, 1 antenna net), ECO round 1 done (eco1 at -0.221 ns setup at ss with sign-off's extraction, insertion delay 3.455 ns, skew 0.533 ns, no clock-path slew miss), round 2 and sign-off not run to the end, Revision B not made again |
 
 ## Targets
 
