@@ -894,7 +894,7 @@ ends within that window without its own latest pin passing the latest. The
 latest pin, and with it the insertion delay, does not move. At most 150
 units are padded in a round, the earliest first; on route-s12c, padding unit
 by unit alone took 840 pads in round 1 of eco-45. Before that, an
-SRAM clock pin with more than 0.24 ns of slew at ss gets a ``clkbuf_8``
+SRAM clock pin with more than 0.22 ns of slew at ss gets a ``clkbuf_8``
 beside it, which keeps the SRAM clock pins within 150 ps at typical, and a
 clock net that was routed with a detour and leaves a pin over 0.45 ns is
 routed again. Every clock net that the ECO routes over more than 100 um gets

@@ -131,8 +131,9 @@ proc eco_clock_guides {nets} {
 # SRAM clock pins over ECO_SRAM_CLOCK_SLEW at ss get a clkbuf_8 beside the pin
 # The clk0 pins are driven from a clkbuf_16 leaf at the macro's corner over about 375 um of the top edge, and
 # on route-16 seven of the eight were over the 150 ps that the leaves must keep at typical (worst 259 ps,
-# 417 ps at ss). 0.24 ns at ss is 150 ps at typical by route-16's ratio of the two on those pins. The wire
-# then ends on the buffer's input, as each clk1 run does.
+# 417 ps at ss). The limit was 0.24 ns by route-16's ratio of the two, but on eco1 of eco-47 bank 0's first clk0
+# had 229 ps at ss and 152 ps at typical, so the limit is 0.22 ns. The wire then ends on the buffer's input, as
+# each clk1 run does.
 proc eco_sram_clock_buffers {block limit} {
   source $::env(RASTERIZER_ROOT)/flow/macro_pin_location.tcl
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
@@ -285,7 +286,7 @@ proc eco_branch_balance {block reread} {
 # ECO_CLOCK_PAD_LIMIT units are padded in a round, the earliest first: the branch balance above moves regions,
 # and what is left for units is their spread inside a branch.
 proc eco_clock_balance {block window reread} {
-  set sram_limit [expr {[info exists ::env(ECO_SRAM_CLOCK_SLEW)] ? $::env(ECO_SRAM_CLOCK_SLEW) : 0.24}]
+  set sram_limit [expr {[info exists ::env(ECO_SRAM_CLOCK_SLEW)] ? $::env(ECO_SRAM_CLOCK_SLEW) : 0.22}]
   if {[eco_sram_clock_buffers $block $sram_limit]} {
     {*}$reread
   }

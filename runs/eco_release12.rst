@@ -361,7 +361,9 @@ captured by one under ``clock_branch_38`` (the middle node) at 2.816 ns, so
 3.455 ns and skew 0.533 ns at ss (flops 2.923 to 3.397 ns, SRAM pins 3.114
 to 3.455 ns), no tree pin over the 0.45 ns clock-path limit at any corner
 (worst 399 ps), and one register or SRAM clock pin over 150 ps at typical,
-the SRAM ``clk0`` pin that was under the ECO's 0.24 ns threshold at ss.
+bank 0's first SRAM's ``clk0`` at 152 ps, which had 229 ps at ss and so
+stayed under the ECO's 0.24 ns threshold for a ``clkbuf_8``. The threshold is
+now 0.22 ns.
 
 Round 2 began at -0.494 ns in its own estimate, added 161 diodes at 77
 gates (two gates left over the ratio), 14 branch pads, 87 far-load buffers
