@@ -368,5 +368,13 @@ now 0.22 ns.
 Round 2 began at -0.494 ns in its own estimate, added 161 diodes at 77
 gates (two gates left over the ratio), 14 branch pads, 87 far-load buffers
 and 179 useful-skew pads (-0.535 ns after them), and its setup repair went
-to -0.761 ns in its own estimate. The session ended during round 2, so
-eco-47 has no final database from this session and no sign-off.
+to -0.761 ns in its own estimate, then -0.554 ns after its second pass.
+It routed 682 nets again, and its own checks on its routing gave::
+
+    ECO routed check 1: 2 nets over the antenna ratio, 319 pins over 0.98 ns, 27 over 1 ns
+    ECO routed repair 1: 4 diodes, 0 gate buffers, 19 buffers beside drivers, 27 drivers sized up
+    ECO routed check 2: 8 nets over the antenna ratio, 5 pins over 0.98 ns, 4 over 1 ns
+    ECO routed repair 2: 20 diodes, 0 gate buffers, 0 buffers beside drivers, 2 drivers sized up
+
+The session ended during round 2's third pass, so eco-47 has no final
+database from this session and no sign-off.
