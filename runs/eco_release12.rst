@@ -375,6 +375,9 @@ It routed 682 nets again, and its own checks on its routing gave::
     ECO routed repair 1: 4 diodes, 0 gate buffers, 19 buffers beside drivers, 27 drivers sized up
     ECO routed check 2: 8 nets over the antenna ratio, 5 pins over 0.98 ns, 4 over 1 ns
     ECO routed repair 2: 20 diodes, 0 gate buffers, 0 buffers beside drivers, 2 drivers sized up
+    ECO routed check 3: 1 nets over the antenna ratio, 1 pins over 0.98 ns, 1 over 1 ns
+    ECO routed repair 3: 2 diodes, 0 gate buffers, 0 buffers beside drivers, 0 drivers sized up
 
-The session ended during round 2's third pass, so eco-47 has no final
-database from this session and no sign-off.
+The session ended after the third repair, before round 2's last routing,
+report and GDS, so eco-47 has no final database from this session and no
+sign-off.

@@ -156,4 +156,4 @@ eco-46,eco_release12.rst,ECO rounds 1 and 2 on route-s13a (not finished),,,,,0,,
 place-s14a,eco_release12.rst,3_5 detailed placement,,,,,,,,"the flow built again from an empty build folder on a new machine; placement inputs those of place-s12c (commit 6a448f0)"
 cts-s14a,eco_release12.rst,4_1 clock tree,-0.02,-0.02,0.05,,,,,"commits 145a181 and 829041d: 617 enable buffers for 121 gates and 2,685 copies (review H2), two branch groups cut at 750 um (H4), 62 branches, 481 pads; the first build named the enable buffers like their nets and sign-off's extraction left 559 nets unread, so the stages were run again from the tree with the same figures"
 route-s14a,eco_release12.rst,5_3 routed with fill,-0.021,-0.02,,0,0,,,"global routing with no overflow after ten extra iterations (6.853 m), -0.021 ns after antenna repair; detailed routing to zero violations, antenna rounds 107 and 6 nets, 1 left; flow's final report +0.04 ns; first build with sign-off's extraction: 3.272 ns insertion delay, 0.601 ns skew, no tree pin over 0.45 ns (worst 396 ps), eight SRAM clk0 pins at 152 to 189 ps at typical"
-eco-47,eco_release12.rst,ECO rounds 1 and 2 on route-s14a (round 2 not finished in the session),,,,,0,,,"round 1: 7 SRAM clk0 buffers, 65 branch pads, 1 unit pad, setup repair -0.303 to -0.901 ns in its own estimate, 972 nets routed again to zero violations, 74 antenna nets; eco1 with sign-off's extraction: -0.221 ns on a walker-dispatch-walker path with 0.49 ns of skew against it, insertion delay 3.455 ns, skew 0.533 ns, no tree pin over 0.45 ns, one SRAM clock pin over 150 ps at typical; round 2 at -0.554 ns in its own estimate after two setup repairs, 682 nets routed again, its own checks 2 antenna nets and 27 pins over 1 ns, then 8 and 4 after the first repair; stopped in its third pass by the end of the session; no sign-off"
+eco-47,eco_release12.rst,ECO rounds 1 and 2 on route-s14a (round 2 not finished in the session),,,,,0,,,"round 1: 7 SRAM clk0 buffers, 65 branch pads, 1 unit pad, setup repair -0.303 to -0.901 ns in its own estimate, 972 nets routed again to zero violations, 74 antenna nets; eco1 with sign-off's extraction: -0.221 ns on a walker-dispatch-walker path with 0.49 ns of skew against it, insertion delay 3.455 ns, skew 0.533 ns, no tree pin over 0.45 ns, one SRAM clock pin over 150 ps at typical; round 2 at -0.554 ns in its own estimate after two setup repairs, 682 nets routed again, its own checks 2 antenna nets and 27 pins over 1 ns, then 8 and 4, then 1 and 1 in the third check; the session ended before its last routing and report; no sign-off"
