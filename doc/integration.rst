@@ -467,8 +467,8 @@ no hold check, because neither reset has a clock relation at the pins.
    * - ``rst_n``
      - 8 ``clk`` cycles
      - ``seg_ready`` and ``cov_valid``
-     - the core clears both accumulator buffers, and ``seg_ready`` rises
-       about 516 ``clk`` cycles after ``rst_n`` rises
+     - the core clears both accumulator buffers, and ``seg_ready`` rises at
+       the 517th ``clk`` edge after ``rst_n`` rises, the 515th in test mode
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - the AXI ready and valid outputs

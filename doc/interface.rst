@@ -171,22 +171,40 @@ with the previous segment's fill rule, the sticky ``TAG_ERROR`` bit is set, and
 the new segment opens the next group. The error is raised only between two
 segments of one group, never for the first segment after a ``last``.
 ``TAG_ERROR`` is set when the segment that changes the tag enters edge setup,
-which can wait until a buffer is free.
+which can wait until a buffer is free. A segment that changes the tag while
+``ENABLE`` is clear is taken, and the group that it opens is finished.
 
 Endpoints may lie anywhere in the 16.8 range. Every crossing of a segment with
 the tile's edges and with the pixel grid is rounded to the nearest unit (1/256
 pixel), with slopes of 17 significant bits, as the specification's
 "Intersections" section gives. With both endpoints within one tile of the
 tile, a crossing with the tile's edges is within one unit of the exact one,
-and a crossing between pixels lies within 1.4 units of the exact segment
-(within one unit for 99.8% of them, in a sample of 320,000). An endpoint 1,000
-pixels away gives crossings within about six units.
+and a crossing between pixels lies less than 1.5 units from the exact
+segment: up to 0.5 from the rounding of the walk's start where it lies on a
+tile edge, under 0.5 from the slopes' truncation (under 2^-16 of the distance
+from the endpoint along the segment's longer axis, at most 32,768 units into
+the tile) and up to 0.5 from the crossing's own rounding. The segment (32739,
+1932) to (322, 5301), in units, crosses x = 1280 at (1280, 5200), 1.43 units
+from the exact segment, and over 100,000 random segments within one tile of
+the tile 0.31% of the crossings between pixels lay beyond one unit
+(``tests/accuracy.py crossings``). Farther endpoints add the slopes' error over
+the longer distance, as "Intersections" gives.
 
-Alpha is within 2 of 255 times the exact coverage, rounded, for every pixel,
-and within 1 for nearly all. Over 300 random polygons with corners up to 12
-pixels outside the tile, 46 of 614,400 pixels were off by 2, and the largest
-difference from 255 times the coverage was 1.88. Edges on pixel lines, and
-areas without an edge, are within 1.
+The exact coverage of a pixel is its mean winding number: its magnitude, up
+to 1, under non-zero, and under even-odd the mean taken modulo 2 and folded
+about 1 (v = w mod 2, then 2 - v where v > 1). That is the covered area where
+the path does not overlap itself within the pixel.
+
+With every endpoint within one tile of the tile, alpha is within 2 of 255
+times the exact coverage, rounded, for every pixel, and within 1 for nearly
+all: over 300 random polygons with corners up to 12 pixels outside the tile,
+49 of 614,400 pixels were off by 2, and the largest difference from 255 times
+the coverage was 1.97 (``tests/accuracy.py near``). Edges on pixel lines, and
+areas without an edge, are within 1. A farther endpoint costs accuracy with
+its distance. On triangles with two corners within 8 pixels of the tile and
+the third d pixels from its centre, 300 for each d, the largest difference
+from 255 times the coverage was 1.8 at d = 64, 3.5 at 512, 6.3 at 1,000, 12.6
+at 2,000, 41 at 8,000 and 172 at 32,000 (``tests/accuracy.py far``).
 
 Coverage stream
 ---------------
@@ -204,26 +222,31 @@ Handshakes
 the cycle of the transfer. The segment port accepts only when the post-reset
 clear has finished and either ``ENABLE`` is set or a group is open.
 
-The first segment accepted after ``seg_ready`` rises has its first SRAM write
-within 24 cycles of its acceptance.
+A segment accepted while no other segment or tile is in the block has its
+first SRAM write sampled at the 23rd ``clk`` edge after its transfer, within
+the 24 cycles of the requirements.
 
 AXI4-Lite
 ---------
 
-The slave handles one write and one read at a time. A write is taken when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high; ``s_axi_awready`` and
-``s_axi_wready`` then rise together for one cycle, and ``s_axi_bvalid`` follows
-and is held until ``s_axi_bready``. A read is taken while no read response is
-pending, and ``s_axi_rvalid`` is held until ``s_axi_rready``. Both responses are
+The slave handles one write and one read at a time. A write whose two valids
+are seen at an ``aclk`` edge with no write response pending is taken at the
+next edge, where ``s_axi_bvalid`` rises; ``s_axi_awready`` and
+``s_axi_wready`` are high together for the one cycle between, and
+``s_axi_bvalid`` is held until ``s_axi_bready``. A read likewise: an
+``s_axi_arvalid`` seen with no read response pending is taken at the next
+edge, where ``s_axi_rvalid`` rises, and ``s_axi_rvalid`` is held until
+``s_axi_rready``. Both responses are
 always OKAY. Address bits 1:0 are ignored. An address outside the map reads 0
 and ignores writes. Byte strobes apply to ``CONTROL``; ``STATUS`` and ``COMMAND``
 act on bits whose byte strobe is set.
 
-When a read and a write of the same register are taken at the same ``aclk``
-edge, the read returns the value from before the write. A read taken one edge
-after the write may return either value, and a read taken two or more edges
-after it returns the new one. Bits of a register that the map does not name
-read 0.
+When a read and a write of ``CONTROL`` are taken at the same ``aclk`` edge,
+the read returns the value from before the write. A read taken one edge after
+the write may return either value, and a read taken two or more edges after it
+returns the new one. A ``STATUS`` clear or a ``COMMAND`` acts within 32 ``clk``
+cycles of its write response (below). Bits of a register that the map does not
+name read 0.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -237,13 +260,17 @@ read 0.
      - ``CONTROL``
      - read/write
      - 0
-     - bit 0 ``ENABLE``: take new groups; bit 1 ``IRQ_ENABLE``
+     - bit 0 ``ENABLE``: take new groups; bit 1 ``IRQ_ENABLE``. A write acts at
+       the ``aclk`` edge that takes it, and the segment port follows from the
+       next ``clk`` edge.
    * - 0x04
      - ``STATUS``
      - read, write 1 to clear
      - 0
      - bit 0 ``TAG_ERROR`` (sticky, write 1 to clear); bit 1 ``INIT_DONE`` (read
-       only, the post-reset clear has finished); bit 2 ``GROUP_OPEN`` (read only)
+       only, the post-reset clear has finished); bit 2 ``GROUP_OPEN`` (read
+       only), set from the ``clk`` edge after the port takes a segment without
+       ``last`` to the ``clk`` edge after it takes one with ``last``
    * - 0x08
      - ``COMMAND``
      - write only, reads 0
@@ -272,9 +299,9 @@ read 0.
 
 ``irq`` is ``TAG_ERROR`` and ``IRQ_ENABLE``, registered on ``aclk``.
 
-A counter read returns the count at the ``aclk`` edge that takes the read
-address. A counter trails the event at the port by at most 8 ``clk`` cycles.
-A ``CLEAR_COUNTERS`` drops the events that fall in the cycle in which it acts,
+A ``STATUS`` or counter read returns the value at the ``aclk`` edge that
+takes the read address. A counter trails the event at the port by at most 8
+``clk`` cycles. A ``CLEAR_COUNTERS`` drops the events that fall in the cycle in which it acts,
 and a tag error in the cycle in which a ``STATUS`` clear acts leaves
 ``TAG_ERROR`` set. A ``STATUS`` clear or a ``COMMAND`` is held as a level until the core
 acknowledges it, so it acts exactly once. The write response does not wait for
@@ -299,12 +326,14 @@ Resets
      - the whole core: open group, walkers, queues, the tile in progress,
        counters, ``TAG_ERROR``; both buffers are cleared again in 512 cycles
      - ``CONTROL``
-     - ``seg_ready`` rises about 516 cycles after ``rst_n`` rises;
-       ``cov_valid`` stays low until the next group's tile
+     - ``seg_ready`` rises at the 517th ``clk`` edge after ``rst_n`` rises,
+       the 515th in test mode; ``cov_valid`` stays low until the next group's
+       tile
    * - ``aresetn``
      - 4 ``aclk`` cycles
      - ``CONTROL`` (so ``ENABLE`` and ``IRQ_ENABLE`` are 0), pending AXI
-       transfers and ``irq``
+       transfers and ``irq``; a ``STATUS`` clear or ``COMMAND`` that has not
+       acted when ``aresetn`` falls acts once or not at all
      - the core, its counters and ``TAG_ERROR``
      - an access offered in the first ``aclk`` cycle after the release is
        taken within four ``aclk`` edges
@@ -319,7 +348,8 @@ resets are taken from their ports.
 A tile interrupted by ``rst_n`` is abandoned. The compositor, which shares
 ``rst_n``, restarts its beat count, and output resumes at beat 0 of the next
 group's tile. When ``aresetn`` alone clears ``ENABLE``, the core finishes the
-open group and takes no new group until ``ENABLE`` is set again.
+open group, and a group that a tag change opens from it, and takes no other new
+group until ``ENABLE`` is set again.
 
 Scan
 ----

@@ -84,10 +84,17 @@ the nearest unit::
     xat(yc) = Px + ((yc - Py) * m + 32768) >>> 16                  for yc >= Py
     yat(xc) = Py + ((|xc - Px| * n + 32768) >> 16)                 for xc between Px and Qx
 
-A crossing is within one unit of the exact one when the segment spans less
-than 256 pixels each way. A longer segment loses mantissa bits, and its error
-grows by about one unit for every 16,384 units of |xc - Px| or |yc - Py|. The interface specification
-states this accuracy.
+While |dx| and dy are below 2^16 (256 pixels), the slopes' truncation moves a
+crossing by less than 2^-16 of its distance L from P along the segment's
+longer axis, so a crossing lies less than 0.5 + L / 65536 units from the exact
+segment, 0.5 being its rounding. With both
+endpoints within one tile of the tile, L is at most 32,768 units to any point
+of the tile, so a crossing with the tile's edges is within one unit. A
+walker's crossing adds the rounding of its start point where that lies on a
+tile edge (section Walker start values), and is within 1.5 units. A longer
+segment loses mantissa bits, and its error grows by about one unit for every
+16,384 units of |xc - Px| or |yc - Py|. The interface specification states
+this accuracy.
 
 Clipping to the rows
 ~~~~~~~~~~~~~~~~~~~~
@@ -375,18 +382,23 @@ Buffer handoff
 ~~~~~~~~~~~~~~
 
 Groups do not overlap in the banks. The dispatcher holds the next group's first
-record until every walker, queue and buffer pipeline of the current group is
-empty, while setup keeps working on the next group, so the bubble is about ten
-cycles a group. The drained buffer then goes to resolve, and accumulation goes
-on in the other buffer once resolve has finished with it and its last clearing
-write has been sampled. With resolve idle and ``cov_ready`` high, the first beat
-of a tile leaves 12 cycles after the last accumulator write of its group is
-sampled.
+record until ``group_done`` is accepted, that is until every walker, queue and
+buffer pipeline of the current group is empty. Setup's pipeline, the port's
+FIFO and its register fill with the next group's segments meanwhile, so at
+each handoff ``seg_ready`` is low for the rest of the group's last walks and
+then the drain of the lane queues, the transport and the accumulator
+pipelines: 12 to 38 cycles a group with four walkers on the dense groups of
+section Throughput. The drained buffer
+then goes to resolve, and accumulation goes on in the other buffer once
+resolve has finished with it and its last clearing write has been sampled.
+With resolve idle and ``cov_ready`` high, ``cov_valid`` rises at the 11th
+``clk`` edge after the last accumulator write of its group is sampled, and the
+tile's first beat is transferred at the 12th.
 
 After ``rst_n`` both buffers of every bank are cleared in 512 cycles, and
-``seg_ready`` stays low until the last clearing write has been sampled, about
-516 cycles after ``rst_n`` rises. The 24-cycle latency limit counts from the
-segment's acceptance.
+``seg_ready`` stays low until the last clearing write has been sampled: it
+rises at the 517th ``clk`` edge after ``rst_n`` rises, the 515th in test mode.
+The 24-cycle latency limit counts from the segment's acceptance.
 
 Resolve
 ~~~~~~~
@@ -402,13 +414,26 @@ Throughput
 
 Resolve takes 512 cycles a tile, so accumulation rather than resolve limits
 the rate only when a group brings at least 0.6 x WALKERS x (512 + handoff)
-contributions, about 940 for three walkers and 1,260 for four, with a handoff
-of ten cycles. The
+contributions, about 990 for three walkers and 1,320 for four, with a handoff
+of up to 38 cycles. The
 sustained workload therefore has at least 1,600 cell crossings per group. The
-input port takes one segment per cycle, and segments of 1 to 4 pixels cross
-about four cells each. The flattener sends each connected run of a path left of
-the tile as one segment between its end points, which gives the same row covers,
-so a group brings at least 2.4 crossings per accepted segment.
+input port takes at most one segment per cycle, and segments of 1 to 4 pixels
+cross about four cells each. The flattener sends each connected run of a path
+left of the tile as one segment between its end points, which gives the same
+row covers, so a group brings at least 2.4 crossings per accepted segment.
+
+The port does not take a segment in every cycle: ``seg_ready`` is low at each
+group handoff (section Buffer handoff), and two backdrop pieces close together
+stall intake for 5 to 6 cycles (section Unit boundaries). With four walkers,
+on eight back-to-back groups of 1,650 to 2,200 crossings (rounded buttons,
+round icons, glyph rings and strokes in segments of 1 to 4 pixels, straight
+sides one segment each, runs left of the tile merged) at 2.46 crossings per
+accepted segment, with ``seg_valid`` and ``cov_ready`` high throughout,
+``seg_ready`` was low in 224 to 310 of 6,240 to 7,141 cycles, and
+``walker_rate`` was 0.587 to 0.596. The port thus loses about 4% of its cycles
+on this workload, so three walkers reach about 0.77 from 2.4 crossings a
+segment (0.766 to 0.775 on these groups), and four walkers need about 2.5
+crossings a segment for 0.6 (0.611 to 0.617 at 2.54 to 2.57).
 
 The figure is ``walker_rate``: contributions counted by the block's own
 counter, divided by WALKERS times the cycles from the first segment accepted to

@@ -146,7 +146,9 @@ constraint, macro and supply checks, `signoff run --early` on the placed
 database, and the floorplan and scan check.
 
 Other targets: `make lint`, `make formal` (the accumulator buffer's
-forwarding proof), `make cases` (regenerates `tests/cases/`), `make synth`,
+forwarding proof), `make cases` (regenerates `tests/cases/`),
+`python3 tests/accuracy.py crossings|near|far` (the accuracy figures of the
+interface specification, on the reference model), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco-base` (the base's last stage, in two rounds: the routed design is
 extracted by `signoff run --only parasitics` and repaired against those
