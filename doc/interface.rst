@@ -195,16 +195,30 @@ to 1, under non-zero, and under even-odd the mean taken modulo 2 and folded
 about 1 (v = w mod 2, then 2 - v where v > 1). That is the covered area where
 the path does not overlap itself within the pixel.
 
-With every endpoint within one tile of the tile, alpha is within 2 of 255
-times the exact coverage, rounded, for every pixel, and within 1 for nearly
-all: over 300 random polygons with corners up to 12 pixels outside the tile,
-49 of 614,400 pixels were off by 2, and the largest difference from 255 times
-the coverage was 1.97 (``tests/accuracy.py near``). Edges on pixel lines, and
-areas without an edge, are within 1. A farther endpoint costs accuracy with
-its distance. On triangles with two corners within 8 pixels of the tile and
-the third d pixels from its centre, 300 for each d, the largest difference
-from 255 times the coverage was 1.8 at d = 64, 3.5 at 512, 6.3 at 1,000, 12.6
-at 2,000, 41 at 8,000 and 172 at 32,000 (``tests/accuracy.py far``).
+With every endpoint within one tile of the tile, alpha is less than 1 + 1.5 k
+from 255 times the exact coverage, where k counts the segments that pass within
+1.5 units of the pixel, a segment sent twice counting twice. Under non-zero
+this holds while the heights of the segments inside the pixel add up to less
+than four pixels; beyond that the area can wrap, as the specification's
+"Resolve" section gives. Alpha's rounding gives less than 1. Each segment adds
+less than 1.5: its walk lies less than 1.5 units from the exact segment along
+the segment's shorter axis, and the pixel is 256 units along the longer one, so
+the area between them is under 1.5/256 of the pixel, with 0.5 square units more
+from the halving of the area. A segment with both endpoints in the tile has no
+start rounding and lies at most 16,384 units from its start, so it adds less
+than 0.75 and counts only within 0.75 units. A segment along a pixel line adds
+nothing. So alpha is less than 1 off where no segment comes that close, less
+than 1.75 off where the only one has both endpoints in the tile, and less than
+2.5, 4 and 5.5 off where one, two and three segments do. The triangle (12080,
+6373), (4424, 7811), (11941, 6695), sent twice, is 2.71 off at pixel (29, 28),
+which four segments cross. Over 300 random polygons with corners up to 12
+pixels outside the tile, 49 of 614,400 pixels were off by 2 from the rounded
+value, and the largest difference from 255 times the coverage was 1.97
+(``tests/accuracy.py near``). A farther endpoint costs accuracy with its
+distance. On triangles with two corners within 8 pixels of the tile and the
+third d pixels from its centre, 300 for each d, the largest difference from 255
+times the coverage was 1.8 at d = 64, 3.5 at 512, 6.3 at 1,000, 12.6 at 2,000,
+41 at 8,000 and 172 at 32,000 (``tests/accuracy.py far``).
 
 Coverage stream
 ---------------
