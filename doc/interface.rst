@@ -199,12 +199,14 @@ With every endpoint within one tile of the tile, alpha is less than 1 + 1.5 k
 from 255 times the exact coverage, where k counts the segments that pass within
 1.5 units of the pixel, a segment sent twice counting twice. Under non-zero
 this holds while the heights of the segments inside the pixel add up to less
-than four pixels; beyond that the area can wrap, as the specification's
-"Resolve" section gives. Alpha's rounding gives less than 1. Each segment adds
-less than 1.5: its walk lies less than 1.5 units from the exact segment along
-the segment's shorter axis, and the pixel is 256 units along the longer one, so
-the area between them is under 1.5/256 of the pixel, with 0.5 square units more
-from the halving of the area. A segment with both endpoints in the tile has no
+than four pixels, those inside each pixel to its left in the row to less than
+32 pixels, and the row's winding number left of the tile stays from -128 to
+under 128; beyond that an area, a cover or the backdrop can wrap, as the
+specification's "Resolve" section gives. Alpha's rounding gives less than 1.
+Each segment adds less than 1.5: its walk lies less than 1.5 units from the
+exact segment along the segment's shorter axis, and the pixel is 256 units
+along the longer one, so the area between them is under 1.5/256 of the pixel,
+with 0.5 square units more from the halving of the area. A segment with both endpoints in the tile has no
 start rounding and lies at most 16,384 units from its start, so it adds less
 than 0.75 and counts only within 0.75 units. A segment along a pixel line adds
 nothing. So alpha is less than 1 off where no segment comes that close, less

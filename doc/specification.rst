@@ -245,7 +245,13 @@ cover is positive and in (-131072, 131072] when it is negative. The code
 -131072 is read as +131072 for a negative cover, so four coincident
 same-direction edges, such as four pixel-aligned boxes stacked on one column
 line, stay exact under both rules. Even-odd is exact for any input. Non-zero is
-exact while each pixel's accumulated area stays in that range.
+exact while each pixel's accumulated area stays in that range, the cover of
+each pixel to its left in the row in its 14 bits (same-direction heights under
+32 pixels), and the row's backdrop in its 16 bits (a winding number left of the
+tile from -128 to under 128), since C carries each cover and the backdrop to
+every pixel to its right. C's 20 bits need no limit of their own: under these
+limits C leaves them only where the winding number is 2,048 or more in
+magnitude, and the wrapped C still reads alpha 255.
 
 Example: a unit box from (10, 5) to (11, 6) pixels. The right edge runs down at
 x = 11 (cell 11, fx = 0, cover -256, area +32768) and the left edge up at
